@@ -352,8 +352,18 @@ def diag_sums(w):
 HEIGHTS = 48
 
 
-def scan_power(s0, sd, e, theta):
-    """Power word at one scan phase."""
+def scan_scale(s0, sd):
+    """Diagonal sums cut to 18-bit mantissas with a shared shift g."""
+    values = [s0] + [part for pair in sd for part in pair]
+    longest = max((v if v >= 0 else ~v).bit_length() for v in values)
+    g = max(0, longest - 17)
+    s0_cut = s0 >> g
+    sd_cut = [(re >> g, im >> g) for re, im in sd]
+    return s0_cut, sd_cut, g
+
+
+def scan_power(s0, sd, e, theta, g=0):
+    """Power word at one scan phase, from 18-bit sums with shift g."""
     total = 0
     for d in range(1, 5):
         c, s = sincos((d * theta) & 0xFFFF)
@@ -363,7 +373,7 @@ def scan_power(s0, sd, e, theta):
         denominator = 1
 
     y, k = recip(denominator)
-    exponent = 40 - e - k
+    exponent = 40 - e - k - g
     if exponent < 0:
         return 0
     if exponent > 31:
@@ -372,10 +382,11 @@ def scan_power(s0, sd, e, theta):
 
 
 def scan_powers(s0, sd, e, scan_start, scan_step):
+    s0_cut, sd_cut, g = scan_scale(s0, sd)
     powers = []
     for h in range(HEIGHTS):
         theta = (scan_start + h * scan_step) & 0xFFFF
-        powers.append(scan_power(s0, sd, e, theta))
+        powers.append(scan_power(s0_cut, sd_cut, e, theta, g))
     return powers
 
 

@@ -1,0 +1,869 @@
+=================================
+Elbert-RIM Specification
+=================================
+
+1 Overview
+==========
+
+Elbert-RIM (``rim_top``) is the range-imaging processor of the wind-profiler
+radar chip. The radar sends five carriers 250 kHz apart, switched from pulse to
+pulse. The block takes one down-converted sample per range gate and pulse,
+removes the phase offset of its carrier, and integrates the samples coherently
+per gate and carrier. Each completed set of five coherent sums is a vector z,
+whose 5x5 outer product is added to the covariance record of its gate over the
+dwell. At dwell end every gate's covariance is loaded on its diagonal, inverted,
+and scanned over 48 sub-gate heights with Capon weights. The resulting power
+profile leaves on a 64-bit AXI4-Stream port, one packet per gate.
+
+The block is one flat hardened level on IHP SG13G2. The core clock is 125 MHz
+(8 ns), the configuration ring runs on its own 20 MHz clock, and the memories
+are fourteen single-port RM_IHPSG13_1P_256x64_c2_bm_bist macros. The planned
+size is 110,000 cells with three gate engines. The ports, the sample and stream
+protocols and the register semantics are given in the Elbert-RIM interface
+specification. This document gives the internal organisation, the cycle budget,
+the arithmetic, the memory plan, the floorplan and the timing budget.
+
+The single top-level parameter is listed below.
+
+=============== ======= ======= ==========================================
+Parameter       Default Range   Meaning
+=============== ======= ======= ==========================================
+``NUM_ENGINES`` 3       1 to 4  number of gate engines, chosen as in
+                                section 13
+=============== ======= ======= ==========================================
+
+The ring node address ``NODE_ID`` is a parameter of ``rim_ring_node`` only
+(default 1). It is not passed from the top, so the hardened block answers to
+node 1.
+
+2 Register ring
+===============
+
+The register ring runs on ``ring_clk``. Frames of two 16-bit words pass
+through the node with a fixed delay of two ``ring_clk`` cycles. A write or
+read addressed to node ``NODE_ID`` is answered in the passing frame. The frame
+format and the semantics of each register are specified in the Elbert-RIM
+interface specification, section 6.
+
+The register map is given below. Registers are 16 bits wide and unused bits
+read 0.
+
+======== ============== ====== ======== ===========================================
+Address  Name           Access Reset    Fields
+======== ============== ====== ======== ===========================================
+0x00     CONTROL        W      0        bit 0 COMMIT (write 1 to commit), reads 0
+0x01     STATUS         R      0        bit 0 COMMIT_BUSY, bit 1 CFG_VALID,
+                                        bit 2 DWELL_OPEN, bit 3 DRAIN_ACTIVE,
+                                        bit 4 DWELL_REFUSED, bit 5 SAMPLE_OVERRUN,
+                                        bit 6 SATURATED
+0x02     GATE_COUNT     RW     256      [8:0] gates per pulse, 0 and values over
+                                        256 act as 256
+0x03     COH_LEN        RW     1        [6:0] pulses of each carrier per coherent
+                                        interval, 0 and values over 64 act as 64
+0x08     PHASE0         RW     0        [15:0] phase offset of carrier 0
+0x09     PHASE1         RW     0        [15:0] phase offset of carrier 1
+0x0A     PHASE2         RW     0        [15:0] phase offset of carrier 2
+0x0B     PHASE3         RW     0        [15:0] phase offset of carrier 3
+0x0C     PHASE4         RW     0        [15:0] phase offset of carrier 4
+0x10     SCAN_START     RW     0        [15:0] scan phase of height 0
+0x11     SCAN_STEP      RW     0x0400   [15:0] scan phase step per height
+0x12     LOADING        RW     0x1000   [15:0] relative diagonal loading
+0x1F     ID             R      0x5249   block identifier
+======== ============== ====== ======== ===========================================
+
+Phases are unsigned fractions of a turn (0x10000 is one turn). STATUS bit 0 is
+kept on the ring side. Bits 1 to 6 are the latest status snapshot received from
+the core (section 3.3), and read 0 until the first snapshot arrives after a
+ring reset.
+
+3 Configuration and status crossings
+====================================
+
+3.1 Signals crossing between the clocks
+---------------------------------------
+
+Configuration moves from ``ring_clk`` to ``clk`` by a four-phase request and
+acknowledge handshake, and status moves back by a second handshake of the same
+kind. Every single-bit crossing goes through a two-flop ``rim_sync``. The
+multi-bit values are qualified crossings, which are held stable while the
+synchronized request that enables their capture is high. The crossings are
+listed below.
+
+================ ============== ====== ===========================================
+Signal           Direction      Bits   Method
+================ ============== ====== ===========================================
+``req``          ring to core   1      ``rim_sync`` in the core
+commit copy      ring to core   144    captured by the core while synchronized
+                                       ``req`` is high, stable until ``ack`` falls
+``ack``          core to ring   1      ``rim_sync`` in the ring node
+``cfg_valid``    core to ring   1      ``rim_sync`` in the ring node
+``sreq``         core to ring   1      ``rim_sync`` in the ring node
+status snapshot  core to ring   6      captured by the ring while synchronized
+                                       ``sreq`` is high, stable until ``sack``
+                                       is seen
+``sack``         ring to core   1      ``rim_sync`` in the core
+``rst_n``        pin to core    1      ``rim_reset_sync`` on ``clk``
+``ring_rst_n``   pin to ring    1      ``rim_reset_sync`` on ``ring_clk``
+================ ============== ====== ===========================================
+
+The commit copy holds GATE_COUNT (9 bits), COH_LEN (7), PHASE0 to PHASE4 (80),
+SCAN_START, SCAN_STEP and LOADING (16 each). It holds the effective values, and is
+loaded at the same ``ring_clk`` edge at which ``req`` rises. The status holding
+register is loaded at the same ``clk`` edge at which ``sreq`` rises. Each
+capture happens only after the request has passed a two-flop synchronizer, at
+least two edges of the capturing clock (16 ns in the core) after the launch.
+Every path between the clocks, into a synchronizer or into a capture register,
+is therefore bounded by a maximum delay of one ``clk`` period (8 ns) with the
+hold check removed, so the captured value is always settled. These bounds are
+the only timing exceptions between the clocks.
+
+The synchronizers have no reset. They follow their source within two edges of
+a running clock, so that a reset of one domain alone never shows the other
+domain a false level. For the same reason the automatic commit (section 3.2)
+waits one ``ring_clk`` cycle after the ring reset ends.
+
+3.2 Commit
+----------
+
+A commit starts when CONTROL bit 0 is written with 1, or by itself as described
+below. The ring node copies the programmable registers into the commit copy and
+raises ``req``. The copy has no reset and stays unchanged until ``ack`` has
+fallen.
+
+The core takes a commit when its synchronized ``req`` is high, its ``ack`` is
+low and the dwell sequencer permits it. The sequencer permits a commit only in
+its states RESET_WAIT and IDLE (section 6.4). Taking a commit loads every core
+shadow register from the copy in one cycle, sets ``cfg_valid``, raises ``ack``
+and pulses ``cfg_landed``, which clears the sticky status bits. The core drops
+``ack`` when its synchronized ``req`` falls, and the ring drops ``req`` when it
+sees ``ack`` high.
+
+A commit requested while a handshake is in flight sets one pending bit. When
+the ring sees ``ack`` fall, a fresh copy is taken from the registers as they
+are then, and a new handshake starts. Further requests while one is pending
+merge into it. COMMIT_BUSY is set at the edge that stores the CONTROL write
+and clears when ``req`` and the synchronized ``ack`` are both low and nothing
+is pending, that is after the last commit has landed.
+
+The core holds ``cfg_valid`` low from its reset until a commit lands. Whenever
+the ring node sees ``cfg_valid`` low with no handshake in flight (``req``,
+synchronized ``ack`` and the pending bit all low), it starts a commit by itself.
+A core reset therefore reloads the current ring registers, and overlapping
+resets in any order end in one commit.
+
+The core's shadow registers drive the effective values to the units:
+``cfg_gate_count`` (1 to 256), ``cfg_coh_len`` (1 to 64), ``cfg_phase`` (carrier
+c at bits 16c+15 to 16c), ``cfg_scan_start``, ``cfg_scan_step``,
+``cfg_loading`` and ``cfg_valid``. They do not change from an accepted
+dwell_start to the end of that dwell's profile.
+
+3.3 Status
+----------
+
+The core loads the snapshot {SATURATED, SAMPLE_OVERRUN, DWELL_REFUSED,
+DRAIN_ACTIVE, DWELL_OPEN, CFG_VALID} into its holding register and raises
+``sreq``. The ring captures the snapshot on its synchronized ``sreq`` and raises
+``sack``. The core drops ``sreq`` on its synchronized ``sack``, the ring drops
+``sack`` when its synchronized ``sreq`` falls, and the core then loads the next
+snapshot. The loop runs without stop. One round takes at most six ``ring_clk``
+and eight ``clk`` cycles (364 ns), so a change in the core is visible in STATUS
+within 12 ``ring_clk`` cycles (600 ns).
+
+The sticky bits DWELL_REFUSED, SAMPLE_OVERRUN and SATURATED are set by their
+events in the core. They clear on a core reset and when a commit lands. An
+event in the same cycle as ``cfg_landed`` leaves its bit set.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods by mode are given
+below.
+
+============ ============ ============ =========================================
+Clock        func         shift        Drives
+============ ============ ============ =========================================
+``clk``      8.0 ns       50.0 ns      datapath, SRAMs, engines (each through
+                                       its own clock gate)
+``ring_clk`` 50.0 ns      50.0 ns      ring node, ring side of the crossings
+============ ============ ============ =========================================
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 5% on-chip variation on cells and nets, a setup uncertainty
+of 0.25 ns and a hold uncertainty of 0.05 ns.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously, and released through a two-flop
+``rim_reset_sync`` of their own clock. No port accepts a transfer while the
+logic behind it is in reset. The behaviour of each reset is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain
+     - Ring domain
+   * - ``rst_n`` alone
+     - Control state cleared, samples and strobes ignored, ``prof_tvalid``
+       low. The shadow registers keep their values, but ``cfg_valid`` and
+       ``ack`` go low. After release both stores are swept to zero and
+       dwell_start is refused until the sweep has ended and a commit has
+       landed.
+     - Registers kept. The ring sees ``cfg_valid`` low and commits the current
+       registers by itself.
+   * - ``ring_rst_n`` alone
+     - Configuration kept. The core sees ``req`` fall and drops ``ack``, so
+       its side of the handshake is idle before the ring reset ends.
+     - Registers return to their reset values. ``req``, the pending bit,
+       COMMIT_BUSY and the status snapshot are cleared, and frames are neither
+       answered nor forwarded. The commit copy keeps its value.
+   * - both
+     - As for ``rst_n`` alone.
+     - As for ``ring_rst_n`` alone. Whichever reset ends last, one automatic
+       commit of the reset values follows.
+
+Each reset must be held low for at least 8 ``ring_clk`` cycles (400 ns, which
+is 50 ``clk`` cycles), whether it is applied alone or together with the other.
+The length is set by what the reset must clear.
+
+* The ring node's data registers (input register, held first word and output
+  register) have no reset. Four ``ring_clk`` cycles with valid low flush one
+  whole frame and its two-cycle forwarding path (200 ns).
+* The other side of each handshake must see the reset side's signals fall and
+  answer before the reset ends. That takes the ring-side synchronizer depth of
+  two ``ring_clk`` cycles (100 ns) and the core-side depth of two ``clk``
+  cycles (16 ns).
+* The reset edge has an arbitrary phase to both clocks, which can lose one
+  cycle of each (58 ns).
+
+The sum is 374 ns, which is rounded up to eight ``ring_clk`` cycles.
+
+The internal reset ends at the second rising edge of the clock after the pin
+is released. The first transfer is then accepted at the following edge. After a
+core reset the demodulator store and the covariance store are swept to zero in
+256 cycles, both banks at once. A dwell_start presented 300 ``clk`` cycles or
+more after the release of ``rst_n`` is accepted, provided that the ring has been
+out of reset for at least 8 ``ring_clk`` cycles.
+
+4.3 Modes
+---------
+
+The block has two modes. In mode func, ``scan_en`` and ``scan_mode`` are 0
+and both clocks run at their functional periods. In mode shift, ``scan_en``
+and ``scan_mode`` are 1 and both clocks run at 50 ns. In shift mode every clock
+gate is forced on through its test enable, and every reset synchronizer passes
+its raw reset pin.
+
+4.4 Engine clock gates
+----------------------
+
+Each engine has one ``rim_clock_gate`` (the kit's ``sg13g2_slgcp_1``), whose
+test enable is ``scan_en``. Its enable is computed on the ungated clock as the
+OR of the drain's registered load enable for that engine and the engine's busy
+output. Busy is high while a gate is in the engine, its scan pipeline or its
+packet buffer. The engine therefore wakes in the cycle before its first load
+edge and keeps its clock until its last beat has left. Engines idle between
+dwells have their clock stopped.
+
+5 Units
+=======
+
+The units, their instance names and their planned sizes are listed below. The
+sizes are estimates and are replaced by the counts of the first full-size
+synthesis.
+
+================================ ===================== =========== =============================================== ==========
+Unit                             Instance              Clock       Function                                        Cells
+================================ ===================== =========== =============================================== ==========
+reset synchronizers              ``u_rst_core``,       clk,        asynchronous assert, synchronous release
+                                 ``u_rst_ring``        ring_clk
+register ring node               ``u_ring``            ring_clk    frames, registers, commit request, status view  1,500
+configuration crossing           ``u_cfg``             both        commit copy, handshakes, shadow registers       1,500
+sample input                     ``u_smp``             clk         port registers, sample filters                  300
+carrier demodulator              ``u_demod``           clk         phase rotation, coherent sums                   5,000
+demodulator store                ``u_demod_mem``       clk         four SRAM wrappers, reset sweep                 400
+covariance accumulator           ``u_cov_acc``         clk         outer product, scaling, two-row update          16,000
+covariance store                 ``u_cov_mem``         clk         ten SRAM wrappers, bank select, reset sweep     2,500
+drain sequencer                  ``u_drain``           clk         dwell states, drain, gate hand-out              800
+gate engine (per copy)           ``g_engine[n]``       gated clk   load, inversion, diagonal sums, scan, packet    27,000
+                                 ``.u_engine``                     buffer
+engine clock gate (per copy)     ``g_engine[n]``       clk         clock gate of one engine
+                                 ``.u_clock_gate``
+profile output                   ``u_prof``            clk         gate-ordered merge, AXI4-Stream register slice  1,000
+================================ ===================== =========== =============================================== ==========
+
+With three engines the planned size is 29,000 cells for the common units and 81,000 for
+the engines, 110,000 in all. SRAMs, clock gates, synchronizers and reset
+synchronizers are used only through the wrappers ``rim_sram_256x64``,
+``rim_clock_gate``, ``rim_sync`` and ``rim_reset_sync``.
+
+6 Data flow and cycle budget
+============================
+
+6.1 Sample slot
+---------------
+
+Samples arrive at most once every 8 cycles, which defines the 8-cycle slot.
+Every unit that works per sample finishes its memory traffic within 7 cycles of
+the slot, so that two consecutive slots never use one macro in the same cycle.
+
+6.2 Demodulator
+---------------
+
+The sample input registers the sample at the port and applies the filters of
+the interface specification. The demodulator looks up the cosine and sine of
+the carrier's phase offset, rotates the sample, and reads, updates and writes
+back the gate's row of the demodulator store. A row holds five complex coherent
+sums of 24-bit I and Q (240 of 256 bits). Each carrier has a pulse counter that
+is cleared by an accepted dwell_start. The first pulse of a coherent interval
+writes its rotated sample into the sum, later pulses add to it. On the sample
+that completes the last pulse of carrier 4, the demodulator passes all five sums
+(vector z) to the covariance accumulator and writes the row back as zero in the
+same slot. A carrier's pulse counter advances on its accepted sample of the last
+gate (``cfg_gate_count`` - 1) and wraps after ``cfg_coh_len`` pulses.
+
+6.3 Covariance accumulator
+--------------------------
+
+The accumulator forms the 25 real terms of z z\ :sup:`H` (five diagonal powers
+and ten complex cross terms) with pipelined multipliers, scales each to 24 bits
+and adds it with saturation to the gate's record. The record is two 320-bit
+rows, row 0 in bank 0 and row 1 in bank 1. The read-modify-write of the two
+rows is staggered by one cycle as given below, and ends within 7 cycles of the
+slot.
+
+===== ===================================== =====================================
+Cycle Row 0 (bank 0)                        Row 1 (bank 1)
+===== ===================================== =====================================
+t0    address register set
+t1    SRAM read                             address register set
+t2    read register (after bank select)     SRAM read
+t3    transport register at the accumulator read register (after bank select)
+t4    add and saturate                      transport register
+t5    SRAM write                            add and saturate
+t6                                          SRAM write, record complete
+===== ===================================== =====================================
+
+A term that saturates, in the scaling or in the add, sets the flag bit of its
+row. The flags stay set for the rest of the dwell.
+
+6.4 Dwell sequencer
+-------------------
+
+The drain sequencer has the states RESET_WAIT, IDLE, OPEN, FLUSH, DRAIN and
+OUTPUT. RESET_WAIT follows a core reset and lasts until both stores have been
+swept and ``cfg_valid`` is high. In IDLE an accepted dwell_start moves to OPEN.
+In OPEN a dwell_end moves to FLUSH, which waits until the demodulator and the
+accumulator pipelines are empty. DRAIN hands the gates to the engines, and
+OUTPUT waits until the last beat of the profile has left. A commit is taken only
+in RESET_WAIT and IDLE, so one profile never mixes two configurations.
+
+6.5 Drain
+---------
+
+The drain handles gates 0 to ``cfg_gate_count`` - 1 in ascending order and
+hands gate g to engine g mod NUM_ENGINES as soon as that engine is ready to
+load. For each gate it reads row 0 and row 1, sends them as two consecutive
+320-bit beats on the drain bus with a load enable for the chosen engine, and
+writes zero to both rows in one cycle. A gate occupies the covariance store for
+a few cycles, far less than the 30 cycles per gate that three engines consume.
+
+6.6 Engine schedule
+-------------------
+
+The inversion of a 5x5 matrix does not fit the 40 cycles that a serial schedule
+would leave beside a 48-height scan. Each engine therefore scans gate i while
+gate i+1 is loaded and inverted. The diagonal sums of gate i are held in their
+own registers, so the inversion of the next gate can overwrite the matrix. An
+engine accepts a new gate at least every 90 cycles. The budget of one gate is
+given below.
+
+========================================== ============== =====================
+Step                                       Cycles         Runs alongside
+========================================== ============== =====================
+load (two beats)                           2              scan of previous gate
+Hermitian build, trace, loading, scaling   4              scan of previous gate
+sweep, five pivots                         at most 80     scan of previous gate
+diagonal sums into their registers         4
+gate period (load to next load)            at most 90
+scan, 48 heights at one a cycle            48             next gate's load and
+                                                          sweep
+scan pipeline to the last power word       at most 24
+packet burst to the profile port           12
+========================================== ============== =====================
+
+Each engine collects the 12 beats of a gate in a one-packet buffer and sends
+them as one burst, because AXI4-Stream packets cannot interleave on one port.
+The profile output grants the engine that holds the next gate in order. Three
+engines produce 36 beats per 90 cycles, so the port is loaded below one half.
+
+7 Profile throughput
+====================
+
+The figure of merit is profile_cycles, the number of cycles from the cycle in
+which dwell_end is high at the pin to the handshake of the last beat of the
+profile, with ``prof_tready`` held high and 256 gates. The target is 8,300
+cycles with three engines.
+
+With N engines, engine 0 takes the last of its ceil(256 / N) gates after
+ceil(256 / N) - 1 full periods, and the profile ends when that gate is scanned
+and sent. The estimate from the budgets of section 6.6 is derived below for
+three engines.
+
+=============================================================== ==========
+Item                                                            Cycles
+=============================================================== ==========
+dwell_end port register and sequencer                           2
+flush of the demodulator and accumulator pipelines (allowance)  32
+first gate read and sent to engine 0                            6
+85 further gates on engine 0 at 90 cycles                       7,650
+load, build, sweep and diagonal sums of gate 255                90
+scan of gate 255 and its pipeline                               72
+packet burst and register slice                                 14
+total                                                           7,866
+=============================================================== ==========
+
+The estimate leaves 434 cycles against 8,300. The same sum gives about 5,900
+cycles with four engines, 11,650 with two and 23,170 with one. The measured
+figure is printed by the testbench's sustained workload run (test=workload) as
+``FIGURE profile_cycles``. It will be recorded in the run table at the first
+run of that test.
+
+8 Arithmetic
+============
+
+This section defines every value that the block computes, bit for bit. The
+reference model (``model/rim_model.py``) implements this section, and the RTL
+must match it exactly.
+
+All values are integers. ``x >> n`` is an arithmetic shift right, which rounds
+towards minus infinity. ``sat(w, x)`` clamps x to the range -2^(w-1) to
+2^(w-1) - 1. ``bit_length(x)`` is the number of bits of a positive x without
+leading zeros. Phases are 16-bit unsigned fractions of a turn. The formats of
+the stages are listed below.
+
+======================== ======= ============================== ===================================
+Value                    Bits    Format                         Rounding and limits
+======================== ======= ============================== ===================================
+sample I, Q              16      signed                         as received
+cosine c, sine s         16      signed Q14 (16384 = 1.0)       table, section 8.1
+rotated ri, rq           18      signed, sample LSB             +8192 then >> 14 (half up)
+coherent sum             24      signed, sample LSB             saturating add
+covariance term          24      signed, 2^16 x sample LSB^2    +32768 then >> 16, saturate, flag
+record term R_t          24      signed                         saturating add, flag
+trace, A_kk              27      unsigned                       exact
+engine matrix a, W       28      signed Q9.18                   shift, floor, saturate
+reciprocal y             24      unsigned, about 2^45 / m       floor
+pivot reciprocal r       28      signed Q9.18                   floor, saturate
+diagonal sums S0, S_d    32      signed Q9.18                   exact
+denominator D            37      signed Q18                     floor, at least 1
+power word               16      5-bit exponent, 11-bit         truncated mantissa, clamped
+                                 mantissa
+======================== ======= ============================== ===================================
+
+8.1 Cosine and sine
+-------------------
+
+The table and the lookup are::
+
+    SIN[k] = floor(16384 * sin(2*pi*k/1024) + 0.5)      k = 0 .. 256, SIN[256] = 16384
+    idx = phase >> 6          (10 bits)
+    q   = idx >> 8
+    j   = idx & 255
+    q = 0:  s =  SIN[j],        c =  SIN[256 - j]
+    q = 1:  s =  SIN[256 - j],  c = -SIN[j]
+    q = 2:  s = -SIN[j],        c = -SIN[256 - j]
+    q = 3:  s = -SIN[256 - j],  c =  SIN[j]
+
+``rim_sincos`` has one register stage from phase to (c, s).
+
+8.2 Rotation and coherent sums
+------------------------------
+
+The rotation removes the phase offset of the sample's carrier c::
+
+    (c, s) = sincos(PHASE_c)
+    ri = (I*c + Q*s + 8192) >> 14
+    rq = (Q*c - I*s + 8192) >> 14
+
+The sums of I and Q are kept separately. The first pulse of a coherent interval
+sets ``sum = r``, and every later pulse sets ``sum = sat(24, sum + r)``. With
+at most 64 pulses of at most 2^16 the sum cannot clamp, but the saturation is
+part of the definition.
+
+8.3 Covariance terms
+--------------------
+
+z holds five complex sums z_k = (I_k, Q_k). The scaling of a product and the
+25 terms are::
+
+    scale(p) = sat(24, (p + 32768) >> 16)                flag if it clamps
+    term k         = scale(I_k*I_k + Q_k*Q_k)            k = 0 .. 4
+    term 5 + 2p    = scale(I_m*I_n + Q_m*Q_n)            real part of z_m conj(z_n)
+    term 6 + 2p    = scale(Q_m*I_n - I_m*Q_n)            imaginary part
+
+The pairs (m, n) are numbered p = 0 to 9 in the order (0,1), (0,2), (0,3),
+(0,4), (1,2), (1,3), (1,4), (2,3), (2,4), (3,4). Each term is accumulated as::
+
+    R_t = sat(24, R_t + term_t)                          flag if it clamps
+
+The flag of row 0 is the OR of the flags of terms 0 to 12 over the dwell, and
+the flag of row 1 that of terms 13 to 24. Because terms clamp independently,
+a flagged record need not be positive semidefinite, so the powers of a flagged
+gate are replaced (section 8.9).
+
+8.4 Loading and normalisation
+-----------------------------
+
+The engine builds the Hermitian matrix A from the record::
+
+    R_kk = term k                                        k = 0 .. 4
+    R_mn = (term 5+2p) + j (term 6+2p)                   m < n, pair p
+    trace = R_00 + R_11 + R_22 + R_33 + R_44
+    delta = (trace * LOADING) >> 16;  if delta < 1: delta = 1
+    A_kk  = R_kk + delta                                 27 bits
+    A_mn  = R_mn
+    M  = max_k A_kk                                      M >= 1
+    kM = bit_length(M) - 1
+    e  = 22 - kM                                         -4 .. 22
+    a  = sat(28, shift(x, e - 5))                        for every real component x of A
+
+Here ``shift(x, n)`` is ``x << n`` for n >= 0 and ``x >> -n`` for n < 0. The
+components are the diagonal and the real and imaginary parts of the upper
+triangle. The result is in Q9.18, 28-bit signed with real value a / 2^18, and
+the largest diagonal lies in [0.5, 1).
+
+8.5 Reciprocal core
+-------------------
+
+``recip(x)`` for an integer x >= 1 returns (y, k)::
+
+    k  = bit_length(x) - 1
+    m  = x << (22 - k)   if k <= 22,   x >> (k - 22)   otherwise     m in [2^22, 2^23)
+    i  = (m >> 15) & 127
+    T[i] = floor(2^31 / (257 + 2*i) + 0.5)                           i = 0 .. 127
+    y0 = T[i]
+    t  = (2^46 - m*y0) >> 22
+    y  = (y0 * t) >> 23
+    if y < 2^22: y = 2^22
+
+T[i] is round(2^30 / (128 + i + 0.5)), so y0 and y approximate 2^45 / m, and
+y lies in [2^22, 2^23). The clamp is needed because truncation leaves y a few
+units below 2^22 for m of 2^23 - 32 or more, which would otherwise give a
+power word one octave high.
+
+8.6 Pivot reciprocal
+--------------------
+
+For a Q9.18 pivot d::
+
+    if d <= 0: d = 1
+    (y, k) = recip(d)
+    n = 13 - k
+    r = sat(28, y << n)   if n >= 0,   y >> -n   otherwise
+
+8.7 Sweep
+---------
+
+The matrix is held as its upper triangle, a[i][i] real and a[i][j] complex for
+i < j. The products and differences are::
+
+    mul(x, y) = sat(28, (x*y + 131072) >> 18)
+    sub(x, y) = sat(28, x - y)
+
+Pivots k = 0, 1, 2, 3, 4 are swept in order. For every i other than k, u_i is
+a[i][k] if i < k and conj(a[k][i]) if i > k. All u_i and b_i of a pivot are
+taken from the values before that pivot's updates::
+
+    d = a[k][k];  if d <= 0: d = 1
+    r = recipq(d)
+    b_i = (mul(Re u_i, r), mul(Im u_i, r))                              i != k
+    for i <= j, both != k:
+      i == j:  a[i][i]    = sub(a[i][i],    sat(28, mul(Re b_i, Re u_i) + mul(Im b_i, Im u_i)))
+      i <  j:  Re a[i][j] = sub(Re a[i][j], sat(28, mul(Re b_i, Re u_j) + mul(Im b_i, Im u_j)))
+               Im a[i][j] = sub(Im a[i][j], sat(28, mul(Im b_i, Re u_j) - mul(Re b_i, Im u_j)))
+    a[i][k] = b_i         for i < k
+    a[k][i] = conj(b_i)   for i > k
+    a[k][k] = -r
+
+After the fifth pivot the matrix W equals -A^-1 in Q9.18.
+
+8.8 Diagonal sums
+-----------------
+
+The sums are 32-bit signed::
+
+    S0  = -(W[0][0] + W[1][1] + W[2][2] + W[3][3] + W[4][4])
+    S_d = -(W[0][d] + W[1][d+1] + ... + W[4-d][4])                   d = 1 .. 4, complex
+
+8.9 Scan and power word
+-----------------------
+
+The nine diagonal-sum values are first cut to 18-bit mantissas with one
+shared shift g, so that the eight scan products are 18 x 16 bits::
+
+    L = max over v in {S0, Re S_1, Im S_1, ..., Re S_4, Im S_4} of
+        bit_length(v)  if v >= 0,   bit_length(~v)  otherwise
+    g = max(0, L - 17)
+    v = v >> g                                                    for all nine
+
+For heights h = 0 to 47, with carrier index m as the steering phase
+exp(j m theta), and S0 and S_d now the 18-bit values::
+
+    theta = (SCAN_START + h * SCAN_STEP) mod 2^16
+    (c_d, s_d) = sincos((d * theta) mod 2^16)                        d = 1 .. 4
+    T = sum over d = 1 .. 4 of (Re S_d * c_d - Im S_d * s_d)
+    D = ((S0 << 14) + 2*T) >> 14;  if D < 1: D = 1
+    (y, k) = recip(D)
+    E = 40 - e - k - g
+    power = 0                                  if E < 0
+            0xFFFF                             if E > 31
+            (E << 11) | ((y >> 11) & 0x7FF)    otherwise
+
+D is the Capon denominator of the normalised matrix, and power approximates
+1 / D scaled back by e. A gate whose record has either flag set gives 0xFFFF at
+all 48 heights, and its saturation has set the sticky SATURATED status bit
+during the dwell.
+
+8.10 Power word and packet
+--------------------------
+
+A power word is a 16-bit floating value in units of one LSB of a covariance
+term. The top five bits are the exponent E and the low eleven the mantissa f::
+
+    value = (1 + f / 2048) * 2^E
+
+0x0000 means below one LSB. 0xFFFF means overflow or a saturated gate, and is
+never read as the largest finite value. Gate g's packet has 12 beats, beat b
+holds heights 4b to 4b+3, and height 4b+i lies in bits 16i+15 to 16i.
+
+9 Memory plan
+=============
+
+The store uses one macro shape, RM_IHPSG13_1P_256x64_c2_bm_bist. The kit's LEF
+gives 784.48 x 118.78 um, which is 0.0932 mm2 a macro. The covariance
+previously held in five 512x64 macros, a shape that is no longer released,
+goes into ten 256x64 macros. The plan is given below. Bits used include the
+saturation flag of each covariance row.
+
+=================== ======= ===== =========================================== ========== ========== ========
+Logical array       Shape   Count Organisation                                Bits used  Bits held  mm2
+=================== ======= ===== =========================================== ========== ========== ========
+demodulator store   256x64  4     address = gate, carrier c I sum at bits     61,440     65,536     0.373
+                                  48c+23 to 48c, Q sum at 48c+47 to
+                                  48c+24, 240 of 256 bits
+covariance bank 0   256x64  5     address = gate, record row 0, terms 0 to    80,128     81,920     0.466
+                                  12 at bits 24t+23 to 24t, flag at bit 312,
+                                  313 of 320 bits
+covariance bank 1   256x64  5     address = gate, record row 1, terms 13 to   73,984     81,920     0.466
+                                  24 at bits 24(t-13)+23 to 24(t-13), flag
+                                  at bit 288, 289 of 320 bits
+total                       14                                                215,552    229,376    1.305
+=================== ======= ===== =========================================== ========== ========== ========
+
+Macro m of the demodulator store holds row bits 64m+63 to 64m. Macro k of
+covariance bank b holds bits 64k+63 to 64k of row b, so macros k of both banks
+form bit slice k. 256x64 is chosen over 512x32 because its read access at the
+slow corner is 5.18 ns against 6.41 ns (kit Liberty, 10 fF load), which gives
+the one-cycle bank read 1.2 ns more room for select and wire. Every write is a
+full word, so the bit-mask inputs are tied high. A_DLY is tied high and the
+BIST inputs are tied inactive.
+
+10 Floorplan
+============
+
+10.1 Outline and utilization
+----------------------------
+
+The first outline is 2,820 x 1,760 um (1.6:1, 4.963 mm2), with the core 10 um
+inside the die. Utilization is the standard-cell area divided by the core area
+outside the bounding boxes of the macro pairs. A pair's box includes both
+macros, their channel and a 10 um halo (804.48 x 337.56 um, 0.272 mm2). The
+channels are counted out because they are reserved for their pair's slice
+logic and routing.
+
+The core is 2,800 x 1,740 um (4.872 mm2). Seven pairs take 1.901 mm2, which
+leaves 2.971 mm2. At the estimate of 2.0 mm2 of standard cells (18.2 um2 a
+cell at 110,000 cells) this gives 67%, one point above the 66% start. The
+outline is recomputed from the first full-size synthesis to give 66%, and
+frozen at RTL freeze.
+
+10.2 Macro pairs and regions
+----------------------------
+
+Macros are placed in facing pairs. The lower macro is mirrored so that its pins
+lie on its top edge, an 80 um channel follows, and the upper macro is unmirrored
+with its pins on its bottom edge. A pair measures 784.48 x 317.56 um. Each
+channel holds its pair's bank select, read registers and write-data drivers,
+opens at both ends, and has a soft placement blockage beyond those cells. The
+regions are listed below from west to east.
+
+=================== ================ ===========================================================
+Region              x (um)           Contents
+=================== ================ ===========================================================
+west edge           10 to 328        demodulator store, two pairs turned by 90 degrees at y 10 to
+                                     794 and 966 to 1,750, channels running north to south
+pin gap             10 to 328        y 794 to 966, where the sample and strobe pins enter
+west logic          340 to 690       sample input, demodulator, covariance accumulator against
+                                     the column, ring node and crossing at the north edge
+covariance column   700 to 1,485     five pairs at y 46 to 1,714 with 20 um between pairs, slice
+                                     k = bank 0 macro k below and bank 1 macro k above, channels
+                                     running east to west
+east logic          1,500 to 2,810   drain bus along the column, engines 0, 1 and 2 from north
+                                     to south, profile output at the centre of the east edge
+=================== ================ ===========================================================
+
+At the estimate the east logic holds 82,800 cells in 2.28 mm2 (66%) and the
+west logic 24,300 cells in 0.61 mm2 (72%). The SRAM wrappers of each store sit
+in their pairs' channels.
+
+10.3 Channels and crossings of the column
+-----------------------------------------
+
+Signals cross the covariance column east to west on Metal5 over the macros and
+on Metal3 and Metal5 in the channels. Nothing crosses it north to south. The
+channels carry only the drain bus (320 bits, registered at both ends) and the
+accumulator traffic (64 read and 64 write bits per slice). That is about 150
+nets at each channel mouth, against 190 Metal3 tracks in 80 um. The demodulator
+pairs' traffic leaves their channels on Metal5 over the eastern macro of each
+pair (about 1,860 tracks a pair) and through the pin gap.
+
+10.4 Pins
+---------
+
+Pins are placed by script from the port lists. Samples and strobes enter on the
+west edge in the pin gap, the profile stream leaves on the east edge at its
+centre, the ring ports and ``ring_clk`` and ``ring_rst_n`` are on the north
+edge, and ``clk``, ``rst_n`` and the scan ports are on the south edge.
+
+10.5 Clock tree
+---------------
+
+``clk`` feeds the registers, the SRAM clock pins and the clock gate of each
+engine. The SRAM clock pins are tapped about 0.4 ns ahead of the register leaves
+so that the macros' input hold (1.05 ns slow, 0.41 ns fast) is met mostly by
+the tap, with hold buffers for the rest. ``ring_clk`` has its own small tree in
+the north of the west logic.
+
+11 Power
+========
+
+11.1 Grid
+---------
+
+Signals use Metal1 to Metal5. The grid consists of Metal1 rails, Metal5
+horizontal straps and TopMetal1 vertical straps, which are the block's supply
+pins. TopMetal2 is left to the chip. The Metal4 supply pins of the covariance
+macros (VDD!, VDDARRAY! and VSS!) run north to south and are crossed by the
+Metal5 straps of a macro grid. The demodulator macros are turned, so their
+Metal4 supply pins run east to west, parallel to Metal5. They are fed from the
+TopMetal1 straps through stacked vias down to Metal4, and Metal5 over them is
+kept free of straps for signals.
+
+11.2 Static IR drop and workload windows
+----------------------------------------
+
+Static IR drop must be at most 3% of the supply on each rail. The block is fed
+at the points where the chip's TopMetal2 straps cross its TopMetal1 straps, at
+the pitch given in the Elbert-RIM integration notes.
+
+The sustained workload run of the testbench gives the activity. It uses
+GATE_COUNT 256 and COH_LEN 1, so that the accumulator runs at its highest rate,
+with a sample in every 8-cycle slot, dwells of at least 51,200 cycles (five
+pulses of each carrier at every gate) and ``prof_tready`` held high.
+
+The workload has two phases of very different activity. During accumulation
+the engines are idle with their clocks stopped, and during the drain they run
+at full rate while the demodulator and accumulator are idle. The engines hold
+most of the cells, and a dwell is far longer than a drain (51,200 cycles
+against about 8,300), so the average over a whole run would hide the drain's
+drop. The analysis is therefore made on two windows of the run, separately:
+
+* accumulation, from an accepted dwell_start to the following dwell_end;
+* drain, from dwell_end to the last beat of the profile.
+
+The 3% limit applies to each window, and the two are never averaged.
+
+12 Timing budget and latency
+============================
+
+12.1 Budgets
+------------
+
+The paths that set the pipeline are budgeted below at the slow corner.
+
+=============================== ===================================================== ==========================================
+Path                            Budget                                                Answer
+=============================== ===================================================== ==========================================
+bank read                       5.44 ns access (5.18 with 5% derate), 0.10 wire,      1.76 ns slack before skew
+                                0.30 select, 0.15 setup, 0.25 uncertainty = 6.24 ns
+16x16 multiply                  6.8 ns alone                                          two stages
+24x24 and 28x28 multiply                                                              three stages
+32x16 multiply                                                                        two or three stages
+reciprocal                      table and one Newton step                             four stages
+adder above 32 bits                                                                   its own stage
+wire over 1 mm                  about 1 ns buffered                                   its own register stage
+SRAM input hold                 1.05 ns (A_DIN, slow), 0.41 ns (fast)                 early SRAM clock tap, hold buffers
+=============================== ===================================================== ==========================================
+
+A stage holds about 20 gate levels (about 4 ns of logic). Long paths are
+removed in the RTL until the placed slack at the slow corner, with scan flops,
+clock gates, variation and uncertainty, is within 5% of the period (-0.40 ns).
+
+12.2 Latency requirements
+-------------------------
+
+Two latencies are fixed by the requirements and held by the RTL:
+
+* A bank read takes one cycle from the SRAM clock edge that samples the address
+  to the read register, including the two-input bank select.
+* A gate's two-row read-modify-write finishes within 7 cycles of its 8-cycle
+  slot (section 6.3).
+
+Both are checked by assertions, which must pass on the RTL and on the routed
+netlist. They observe the SRAM macro pins and the read registers, whose
+instance names survive synthesis and routing.
+
+12.3 Hierarchy
+--------------
+
+``rim_top`` is hardened as one flat level. No path crosses a hardened boundary
+inside the block, so no flat timing across a hierarchy is needed.
+
+13 Engine count and size
+========================
+
+NUM_ENGINES is set after the first full-size synthesis to the value whose count
+lies nearest 110,000 among the values that meet the profile target (3 or 4). It
+goes below 3 only if three engines exceed the 150,000 cells that sign-off fits
+on this machine, and the missed profile target is then listed with its figure.
+If the count is still off the estimate, the planned size is corrected. The
+design is never padded or cut to reach a size. The figures for each engine
+count are given below.
+
+=========== ================= ================= ============ ===========================
+NUM_ENGINES Gates on engine 0 Profile estimate  Meets 8,300  Planned cells
+=========== ================= ================= ============ ===========================
+1           256               about 23,170      no           56,000
+2           128               about 11,650      no           83,000
+3           86                7,866             yes          110,000
+4           64                about 5,900       yes          137,000
+=========== ================= ================= ============ ===========================
+
+The synthesized count is recorded below.
+
+=========== ==================================================================
+NUM_ENGINES Cells at the first full-size synthesis
+=========== ==================================================================
+3           to be recorded at the first full-size synthesis
+=========== ==================================================================
+
+The sign-off cell ceiling is 220,000, twice the estimate, because synthesis
+settings alone move the count by half. The count is reported against the
+planned 110,000.
