@@ -55,6 +55,68 @@ module rim_top #(
     .rst_out_n (core_rst_n)
   );
 
+  // Each unit releases from its own second stage, placed with the unit, so
+  // that the recovery paths stay local. Every stage is two flops deep from
+  // core_rst_n, so all units leave reset in the same cycle.
+  logic                   rst_cfg_n;
+  logic                   rst_smp_n;
+  logic                   rst_demod_n;
+  logic                   rst_cov_n;
+  logic                   rst_drain_n;
+  logic                   rst_prof_n;
+  logic [NUM_ENGINES-1:0] rst_engine_n;
+
+  rim_reset_sync u_rst_cfg (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_cfg_n)
+  );
+
+  rim_reset_sync u_rst_smp (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_smp_n)
+  );
+
+  rim_reset_sync u_rst_demod (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_demod_n)
+  );
+
+  rim_reset_sync u_rst_cov (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_cov_n)
+  );
+
+  rim_reset_sync u_rst_drain (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_drain_n)
+  );
+
+  rim_reset_sync u_rst_prof (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_prof_n)
+  );
+
+  for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_engine_reset
+    rim_reset_sync u_rst_engine (
+      .clk       (clk),
+      .rst_in_n  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (rst_engine_n[n])
+    );
+  end
+
   rim_reset_sync u_rst_ring (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
@@ -126,7 +188,7 @@ module rim_top #(
     .commit_busy    (commit_busy),
     .status_word    (status_word),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_cfg_n),
     .cfg_take_ok    (cfg_take_ok),
     .dwell_open     (dwell_open),
     .drain_active   (drain_active),
@@ -158,7 +220,7 @@ module rim_top #(
 
   rim_sample_in u_smp (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_smp_n),
     .smp_valid          (smp_valid),
     .smp_i              (smp_i),
     .smp_q              (smp_q),
@@ -192,7 +254,7 @@ module rim_top #(
 
   rim_demod u_demod (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_demod_n),
     .cfg_gate_count     (cfg_gate_count),
     .cfg_coh_len        (cfg_coh_len),
     .cfg_phase          (cfg_phase),
@@ -215,7 +277,7 @@ module rim_top #(
 
   rim_demod_mem u_demod_mem (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_demod_n),
     .addr       (demod_mem_addr),
     .read       (demod_mem_read),
     .write      (demod_mem_write),
@@ -241,7 +303,7 @@ module rim_top #(
 
   rim_cov_acc u_cov_acc (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (rst_cov_n),
     .z_valid   (z_valid),
     .z_gate    (z_gate),
     .z_data    (z_data),
@@ -256,7 +318,7 @@ module rim_top #(
 
   rim_cov_mem u_cov_mem (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_cov_n),
     .acc_bank    (acc_mem_bank),
     .acc_write   (acc_mem_write),
     .acc_addr    (acc_mem_addr),
@@ -285,7 +347,7 @@ module rim_top #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_drain (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_drain_n),
     .demod_sweep_done   (demod_sweep_done),
     .cov_sweep_done     (cov_sweep_done),
     .cfg_valid          (cfg_valid),
@@ -339,7 +401,7 @@ module rim_top #(
 
     rim_engine u_engine (
       .clk            (engine_clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (rst_engine_n[n]),
       .drain_data     (drain_data),
       .drain_row      (drain_row),
       .drain_gate     (drain_gate),
@@ -366,7 +428,7 @@ module rim_top #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_prof (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_prof_n),
     .prof_gate_count (prof_gate_count),
     .profile_done    (profile_done),
     .pkt_ready       (pkt_ready),
