@@ -3,16 +3,23 @@
 // Covariance accumulator: outer product terms, record update
 // ============================================================================
 
-// Schedule of one z, in cycles after the z_valid cycle (phase[k] is cycle k+1):
-//   phase 0..7    issue: three lanes start one term each, lane D one product
-//   phase 2..9    third stage adds the two products of a term
-//   phase 3..10   scaled terms are written to the term registers
+// Every term is built from squares. A diagonal term is |z_k|^2. For a pair,
+// |z_m + z_n|^2 and |z_m + j z_n|^2 exceed |z_m|^2 + |z_n|^2 by twice the
+// real and the imaginary part of z_m conj(z_n), so both parts follow exactly
+// from two squares each once the diagonal sums are held.
+//
+// Schedule of one z, by the phase bit that is set (phase[k] is cycle k+1
+// after the z_valid cycle):
+//   phase 0..7    issue: three lanes start one term each, lane D one square
+//   phase 2..9    lane adders; diagonal sums are held from phase 2 or 3 on
+//   phase 3..10   scaled pair terms enter the lane delay lines
 //   phase 6, 7    read row 0 (bank 0), read row 1 (bank 1)
-//   phase 9, 10   transport register takes row 0, row 1
-//   phase 10, 11  add row 0 and write bank 0, add row 1 and write bank 1
-// Row 0 terms are complete after phase 6 and row 1 terms after phase 10. A
-// later z comes at least 8 cycles after, so it overwrites a term register only
-// after the add that reads it.
+//   phase 9, 10   add row 0, row 1 as they arrive; the write data register
+//                 takes the sums
+//   phase 10, 11  write bank 0, write bank 1
+// A later z comes at least 8 cycles after, so its first diagonal sums
+// replace the held ones at the end of phase 10 at the earliest, and its first
+// scaled terms appear in phase 11, after both adds.
 module rim_cov_acc (
   input  logic           clk,
   input  logic           rst_n,
@@ -37,7 +44,6 @@ module rim_cov_acc (
 
   assign in_reset = ~rst_n;
 
-  localparam int TERMS  = 25;
   localparam int ROW0   = 13;
   localparam int LANES  = 3;
   localparam int ISSUES = 8;
@@ -47,18 +53,47 @@ module rim_cov_acc (
   // Term schedule
   // ---------------------------------------------------------------------------
 
-  // Lanes 0..2 take terms 0..11 in issues 0..3 and terms 13..24 in issues
-  // 4..7. Lane D takes term 12 in issues 0 and 1.
-  function automatic int term_of(int issue, int lane);
-    return 3 * issue + lane + ((issue >= 4) ? 1 : 0);
-  endfunction
+  // Lanes 0..2 take the diagonal sums of carriers 0, 1, 2 in issue 0, lane 0
+  // that of carrier 4 in issue 1, and lane D that of carrier 3 in issues 0
+  // and 1. Every other slot takes one pair term. A row 1 term that shares a
+  // record column with a row 0 term follows it on the same lane one issue
+  // later, so both reach the add from the same delay stage.
+  localparam int LANE_D_TERM = 3;
+  localparam int DELAY       = 6;
+
+  localparam int SCHEDULE [LANES][ISSUES] = '{
+    '{0, 4, 11, 24, 12, 13, 14, 15},
+    '{1, 5, 18,  6, 19,  7, 20, 16},
+    '{2, 8, 21,  9, 22, 10, 23, 17}
+  };
 
   function automatic int issue_of(int term);
-    return (term < 12) ? term / 3 : (term - 13) / 3 + 4;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int issue = 0; issue < ISSUES; issue++) begin
+        if (SCHEDULE[lane][issue] == term) begin
+          return issue;
+        end
+      end
+    end
+    return -1;
   endfunction
 
   function automatic int lane_of(int term);
-    return (term < 12) ? term % 3 : (term - 13) % 3;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int issue = 0; issue < ISSUES; issue++) begin
+        if (SCHEDULE[lane][issue] == term) begin
+          return lane;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Delay stage that holds a pair term during its add: row 0 adds in
+  // phase 9, row 1 in phase 10. Stage 0 is the scaled lane sum, which is
+  // valid in phase issue + 3, and stage s holds it s cycles later.
+  function automatic int stage_of(int term);
+    return ((term < ROW0) ? 6 : 7) - issue_of(term);
   endfunction
 
   function automatic int pair_first(int pair);
@@ -74,28 +109,30 @@ module rim_cov_acc (
     endcase
   endfunction
 
-  // Component index 2k is I of carrier k, 2k+1 is Q. Operands 0 and 1 form
-  // the first product, 2 and 3 the second.
-  function automatic int operand_of(int term, int operand);
-    int first;
-    int second;
-    bit imaginary;
-    if (term < 5) begin
-      return 2 * term + operand / 2;
-    end
-    first     = pair_first((term - 5) / 2);
-    second    = pair_second((term - 5) / 2);
-    imaginary = ((term - 5) % 2) == 1;
-    case (operand)
-      0:       return imaginary ? 2 * first + 1 : 2 * first;
-      1:       return 2 * second;
-      2:       return imaginary ? 2 * first : 2 * first + 1;
-      default: return 2 * second + 1;
-    endcase
+  function automatic bit is_diagonal(int term);
+    return term < 5;
   endfunction
 
-  function automatic bit subtracts(int term);
-    return term >= 5 && ((term - 5) % 2) == 1;
+  // Component index 2k is I of carrier k, 2k+1 is Q. Square 0 of a pair term
+  // is of I_m + I_n (real) or I_m - Q_n (imaginary), square 1 of Q_m + Q_n or
+  // Q_m + I_n. A diagonal term squares I_k and Q_k alone.
+  function automatic int first_of(int term, int square);
+    if (is_diagonal(term)) begin
+      return 2 * term + square;
+    end
+    return 2 * pair_first((term - 5) / 2) + square;
+  endfunction
+
+  function automatic int second_of(int term, int square);
+    int  n;
+    bit  imaginary;
+    n         = pair_second((term - 5) / 2);
+    imaginary = ((term - 5) % 2) == 1;
+    return imaginary ? 2 * n + 1 - square : 2 * n + square;
+  endfunction
+
+  function automatic bit subtracts(int term, int square);
+    return !is_diagonal(term) && ((term - 5) % 2) == 1 && square == 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -141,164 +178,199 @@ module rim_cov_acc (
   // Operand select
   // ---------------------------------------------------------------------------
 
-  logic               issue_active;
-  logic signed [23:0] operand [LANES][4];
-  logic               subtract_issue [LANES];
-
-  assign issue_active = |phase[ISSUES-1:0];
+  // Outside the issue phases every operand is zero.
+  logic signed [23:0] first    [LANES][2];
+  logic signed [23:0] second   [LANES][2];
+  logic               subtract [LANES][2];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      subtract_issue[lane] = 1'b0;
-      for (int op = 0; op < 4; op++) begin
-        operand[lane][op] = 24'sd0;
-      end
-      for (int issue = 0; issue < ISSUES; issue++) begin
-        if (phase[issue]) begin
-          subtract_issue[lane] = subtracts(term_of(issue, lane));
-          for (int op = 0; op < 4; op++) begin
-            operand[lane][op] = operand[lane][op] | component[operand_of(term_of(issue, lane), op)];
+      for (int square = 0; square < 2; square++) begin
+        first[lane][square]    = 24'sd0;
+        second[lane][square]   = 24'sd0;
+        subtract[lane][square] = 1'b0;
+        for (int issue = 0; issue < ISSUES; issue++) begin
+          if (phase[issue]) begin
+            first[lane][square] = first[lane][square]
+                                | component[first_of(SCHEDULE[lane][issue], square)];
+            if (!is_diagonal(SCHEDULE[lane][issue])) begin
+              second[lane][square] = second[lane][square]
+                                   | component[second_of(SCHEDULE[lane][issue], square)];
+            end
+            subtract[lane][square] = subtract[lane][square]
+                                   | subtracts(SCHEDULE[lane][issue], square);
           end
         end
       end
     end
   end
 
-  logic signed [23:0] operand_d_a;
-  logic signed [23:0] operand_d_b;
+  logic signed [23:0] first_d;
 
-  assign operand_d_a = phase[0] ? component[operand_of(12, 0)] : component[operand_of(12, 2)];
-  assign operand_d_b = phase[0] ? component[operand_of(12, 1)] : component[operand_of(12, 3)];
+  assign first_d = phase[0] ? component[2*LANE_D_TERM]
+                 : phase[1] ? component[2*LANE_D_TERM+1]
+                 : 24'sd0;
 
   // ---------------------------------------------------------------------------
-  // Multipliers
+  // Squarers
   // ---------------------------------------------------------------------------
 
-  logic signed [32:0] part_low  [2*LANES+1];
-  logic signed [32:0] part_mid  [2*LANES+1];
-  logic signed [31:0] part_high [2*LANES+1];
+  logic [48:0] square [LANES][2];
+  logic [48:0] square_d;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    for (genvar product = 0; product < 2; product++) begin : g_product
+    for (genvar s = 0; s < 2; s++) begin : g_square
       rim_cov_mult u_mult (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .load      (issue_active),
-        .a         (operand[lane][2*product]),
-        .b         (operand[lane][2*product+1]),
-        .part_low  (part_low[2*lane+product]),
-        .part_mid  (part_mid[2*lane+product]),
-        .part_high (part_high[2*lane+product])
+        .clk      (clk),
+        .x        (first[lane][s]),
+        .y        (second[lane][s]),
+        .subtract (subtract[lane][s]),
+        .square   (square[lane][s])
       );
     end
   end
 
   rim_cov_mult u_mult_d (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .load      (phase[0] | phase[1]),
-    .a         (operand_d_a),
-    .b         (operand_d_b),
-    .part_low  (part_low[2*LANES]),
-    .part_mid  (part_mid[2*LANES]),
-    .part_high (part_high[2*LANES])
+    .clk      (clk),
+    .x        (first_d),
+    .y        (24'sd0),
+    .subtract (1'b0),
+    .square   (square_d)
   );
 
   // ---------------------------------------------------------------------------
-  // Term sums with rounding
+  // Lane sums and held diagonal sums
   // ---------------------------------------------------------------------------
 
-  // A subtracted product enters as its three inverted parts plus three, so
-  // both products and the rounding constant go through one adder tree.
-  function automatic logic signed [48:0] part_sum(input logic signed [32:0] low,
-                                                  input logic signed [32:0] mid,
-                                                  input logic signed [31:0] high,
-                                                  input logic               invert,
-                                                  input logic signed [48:0] base);
-    logic signed [48:0] mask;
-    mask = {49{invert}};
-    return base
-         + (49'(low) ^ mask)
-         + ((49'(mid) <<< 8) ^ mask)
-         + ((49'(high) <<< 16) ^ mask)
-         + (invert ? 49'sd3 : 49'sd0);
-  endfunction
+  // A diagonal sum is held with its rounding constant, as D' = |z_k|^2 + 2^15.
+  // A pair sum is then s0 + s1 - D'_m - D'_n + 2^17 = 2 x + 2^16, where x is
+  // the real or imaginary part, so it scales with a shift of 17 instead of 16.
+  localparam logic [49:0] ROUND_DIAGONAL = 50'd32768;
+  localparam logic [49:0] ROUND_PAIR     = 50'd131072;
 
-  localparam logic signed [48:0] ROUNDING = 49'sd32768;
+  logic [47:0] held [5];
+  logic [47:0] held_m   [LANES];
+  logic [47:0] held_n   [LANES];
+  logic [49:0] rounding [LANES];
+  logic [49:0] lane_sum [LANES];
 
-  logic               subtract_operand [LANES];
-  logic               subtract_part    [LANES];
-  logic signed [48:0] term_sum         [LANES+1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        subtract_operand[lane] <= 1'b0;
-        subtract_part[lane]    <= 1'b0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (issue_active) begin
-          subtract_operand[lane] <= subtract_issue[lane];
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      held_m[lane]   = '0;
+      held_n[lane]   = '0;
+      rounding[lane] = '0;
+      for (int issue = 0; issue < ISSUES; issue++) begin
+        if (phase[issue+2]) begin
+          if (is_diagonal(SCHEDULE[lane][issue])) begin
+            rounding[lane] = rounding[lane] | ROUND_DIAGONAL;
+          end else begin
+            rounding[lane] = rounding[lane] | ROUND_PAIR;
+            held_m[lane]   = held_m[lane] | held[pair_first((SCHEDULE[lane][issue] - 5) / 2)];
+            held_n[lane]   = held_n[lane] | held[pair_second((SCHEDULE[lane][issue] - 5) / 2)];
+          end
         end
-        subtract_part[lane] <= subtract_operand[lane];
       end
+      lane_sum[lane] = 50'(square[lane][0]) + 50'(square[lane][1])
+                     - 50'(held_m[lane]) - 50'(held_n[lane]) + rounding[lane];
     end
   end
+
+  // No reset: every register below is written in the phase before its use.
+  logic signed [32:0] sum_high [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      term_sum[lane] <= part_sum(part_low[2*lane], part_mid[2*lane], part_high[2*lane],
-                                 1'b0, ROUNDING)
-                      + part_sum(part_low[2*lane+1], part_mid[2*lane+1], part_high[2*lane+1],
-                                 subtract_part[lane], 49'sd0);
+      sum_high[lane] <= lane_sum[lane][49:17];
     end
   end
 
-  // Lane D adds its first product in phase 2 and subtracts the second in
-  // phase 3.
+  for (genvar k = 0; k < 5; k++) begin : g_held
+    if (k != LANE_D_TERM) begin : g_lane_sum
+      always_ff @(posedge clk) begin
+        if (phase[issue_of(k)+2]) begin
+          held[k] <= lane_sum[lane_of(k)][47:0];
+        end
+      end
+    end
+  end
+
+  // Lane D adds its first square in phase 2 and its second in phase 3, and
+  // then holds D'_3 until the next z.
+  logic [47:0] sum_d;
+
   always_ff @(posedge clk) begin
     if (phase[2] | phase[3]) begin
-      term_sum[LANES] <= part_sum(part_low[2*LANES], part_mid[2*LANES], part_high[2*LANES],
-                                  phase[3], phase[2] ? ROUNDING : term_sum[LANES]);
+      sum_d <= 48'(square_d + (phase[2] ? ROUND_DIAGONAL[48:0] : 49'(sum_d)));
     end
   end
 
+  assign held[LANE_D_TERM] = sum_d;
+
   // ---------------------------------------------------------------------------
-  // Scaling and term registers
+  // Pair term scaling and delay lines
   // ---------------------------------------------------------------------------
 
-  logic signed [23:0] scaled      [LANES+1];
-  logic               scaled_flag [LANES+1];
+  logic signed [23:0] scaled      [LANES];
+  logic               scaled_flag [LANES];
 
   always_comb begin
-    for (int lane = 0; lane <= LANES; lane++) begin
-      // term_sum >>> 16 lies in 33 bits; it fits 24 bits when bits 48:39 agree
-      if (!term_sum[lane][48] && (|term_sum[lane][47:39])) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!sum_high[lane][32] && (|sum_high[lane][31:23])) begin
         scaled[lane]      = 24'sh7FFFFF;
         scaled_flag[lane] = 1'b1;
-      end else if (term_sum[lane][48] && !(&term_sum[lane][47:39])) begin
+      end else if (sum_high[lane][32] && !(&sum_high[lane][31:23])) begin
         scaled[lane]      = 24'sh800000;
         scaled_flag[lane] = 1'b1;
       end else begin
-        scaled[lane]      = term_sum[lane][39:16];
+        scaled[lane]      = sum_high[lane][23:0];
         scaled_flag[lane] = 1'b0;
       end
     end
   end
 
-  logic signed [23:0] term      [TERMS];
-  logic               term_flag [TERMS];
+  // No reset and no enable: the lanes shift every cycle, and a pair term
+  // stands in a fixed stage during its add (stage_of), whatever came before.
+  logic signed [23:0] delay_term [LANES][DELAY];
+  logic               delay_flag [LANES][DELAY];
+  logic signed [23:0] shift_term [LANES][1:DELAY-1];
+  logic               shift_flag [LANES][1:DELAY-1];
 
-  // No reset: a term register is written in its phase before any add reads it.
-  for (genvar t = 0; t < TERMS; t++) begin : g_term
-    localparam int SOURCE = (t == 12) ? LANES : lane_of(t);
-    localparam int WRITE  = (t == 12) ? 4 : issue_of(t) + 3;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stage = 1; stage < DELAY; stage++) begin
+        shift_term[lane][stage] <= delay_term[lane][stage-1];
+        shift_flag[lane][stage] <= delay_flag[lane][stage-1];
+      end
+    end
+  end
 
-    always_ff @(posedge clk) begin
-      if (phase[WRITE]) begin
-        term[t]      <= scaled[SOURCE];
-        term_flag[t] <= scaled_flag[SOURCE];
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      delay_term[lane][0] = scaled[lane];
+      delay_flag[lane][0] = scaled_flag[lane];
+      for (int stage = 1; stage < DELAY; stage++) begin
+        delay_term[lane][stage] = shift_term[lane][stage];
+        delay_flag[lane][stage] = shift_flag[lane][stage];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Diagonal term scaling
+  // ---------------------------------------------------------------------------
+
+  // Diagonal terms are scaled from the held sums during the row 0 add.
+  logic signed [23:0] diagonal      [5];
+  logic               diagonal_flag [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      if (|held[k][47:39]) begin
+        diagonal[k]      = 24'sh7FFFFF;
+        diagonal_flag[k] = 1'b1;
+      end else begin
+        diagonal[k]      = held[k][39:16];
+        diagonal_flag[k] = 1'b0;
       end
     end
   end
@@ -306,15 +378,6 @@ module rim_cov_acc (
   // ---------------------------------------------------------------------------
   // Record update
   // ---------------------------------------------------------------------------
-
-  logic [319:0] transport;
-
-  // No reset: transport is loaded in phases 9 and 10 and read in 10 and 11.
-  always_ff @(posedge clk) begin
-    if (phase[9] | phase[10]) begin
-      transport <= mem_rdata;
-    end
-  end
 
   logic               add_row1;
   logic signed [23:0] addend     [ROW0];
@@ -324,20 +387,22 @@ module rim_cov_acc (
   logic               old_flag;
   logic               new_flag;
 
-  assign add_row1 = phase[11];
+  assign add_row1 = phase[10];
   assign row_mask = add_row1 ? {1'b0, {(ROW0-1){1'b1}}} : {ROW0{1'b1}};
-  assign old_flag = add_row1 ? transport[288] : transport[312];
+  assign old_flag = add_row1 ? mem_rdata[288] : mem_rdata[312];
 
   logic signed [23:0] old_value [ROW0];
   logic signed [24:0] sum       [ROW0];
 
   always_comb begin
     for (int j = 0; j < ROW0; j++) begin
-      old_value[j] = transport[24*j+23 -: 24];
-      if (j < ROW0 - 1) begin
-        addend[j] = add_row1 ? term[ROW0+j] : term[j];
+      old_value[j] = mem_rdata[24*j+23 -: 24];
+      if (add_row1 && j < ROW0 - 1) begin
+        addend[j] = delay_term[lane_of(ROW0+j)][stage_of(ROW0+j)];
+      end else if (j < 5) begin
+        addend[j] = diagonal[j];
       end else begin
-        addend[j] = term[j];
+        addend[j] = delay_term[lane_of(j)][stage_of(j)];
       end
       sum[j] = 25'(old_value[j]) + 25'(addend[j]);
       if (sum[j][24] != sum[j][23]) begin
@@ -354,10 +419,12 @@ module rim_cov_acc (
 
   always_comb begin
     for (int j = 0; j < ROW0; j++) begin
-      if (j < ROW0 - 1) begin
-        term_clamp[j] = add_row1 ? term_flag[ROW0+j] : term_flag[j];
+      if (add_row1 && j < ROW0 - 1) begin
+        term_clamp[j] = delay_flag[lane_of(ROW0+j)][stage_of(ROW0+j)];
+      end else if (j < 5) begin
+        term_clamp[j] = diagonal_flag[j];
       end else begin
-        term_clamp[j] = term_flag[j];
+        term_clamp[j] = delay_flag[lane_of(j)][stage_of(j)];
       end
     end
   end
@@ -370,19 +437,25 @@ module rim_cov_acc (
     assign total_bits[24*j+23:24*j] = total[j];
   end
 
-  always_comb begin
+  // No reset and no enable: the store only takes the data in phases 10
+  // and 11.
+  always_ff @(posedge clk) begin
     if (add_row1) begin
-      mem_wdata = {31'd0, new_flag, total_bits[287:0]};
+      mem_wdata <= {31'd0, new_flag, total_bits[287:0]};
     end else begin
-      mem_wdata = {7'd0, new_flag, total_bits};
+      mem_wdata <= {7'd0, new_flag, total_bits};
     end
   end
 
+  logic flag_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      flag_set  <= 1'b0;
       sat_event <= 1'b0;
     end else begin
-      sat_event <= (phase[10] | phase[11]) & new_flag & ~old_flag;
+      flag_set  <= (phase[9] | phase[10]) & new_flag & ~old_flag;
+      sat_event <= flag_set;
     end
   end
 

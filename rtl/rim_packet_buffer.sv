@@ -67,8 +67,15 @@ module rim_packet_buffer (
   // ---------------------------------------------------------------------------
   // Data flops carry no reset; pkt_data is qualified by pkt_valid.
   always_ff @(posedge clk) begin
-    if (power_valid && lane != 2'd3) begin
-      partial[16 * lane +: 16] <= power;
+    // Lanes are written by a case, not a variable part-select, because one
+    // synthesis reader dropped the upper lanes of the part-select form.
+    if (power_valid) begin
+      case (lane)
+        2'd0:    partial[15:0]  <= power;
+        2'd1:    partial[31:16] <= power;
+        2'd2:    partial[47:32] <= power;
+        default: ;
+      endcase
     end
     if (push || take) begin
       beat[0] <= {power, partial};

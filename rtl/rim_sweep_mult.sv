@@ -23,14 +23,10 @@ module rim_sweep_mult (
   // ---------------------------------------------------------------------------
   // Operand and partial product stages
   // ---------------------------------------------------------------------------
-  logic signed [14:0] a_low;
-  logic signed [14:0] a_high;
   logic signed [14:0] b_low;
   logic signed [13:0] b_high;
-  logic signed [29:0] part_low_low;
-  logic signed [29:0] part_low_high;
-  logic signed [29:0] part_high_low;
-  logic signed [28:0] part_high_high;
+  logic signed [43:0] part_low;
+  logic signed [42:0] part_high;
 
   always_ff @(posedge clk) begin
     a_q   <= a;
@@ -38,17 +34,13 @@ module rim_sweep_mult (
     raw_q <= raw;
   end
 
-  assign a_low  = $signed({1'b0, a_q[13:0]});
-  assign a_high = a_q[28:14];
   assign b_low  = $signed({1'b0, b_q[13:0]});
   assign b_high = b_q[27:14];
 
   always_ff @(posedge clk) begin
-    part_low_low   <= a_low * b_low;
-    part_low_high  <= a_low * b_high;
-    part_high_low  <= a_high * b_low;
-    part_high_high <= a_high * b_high;
-    raw_part       <= raw_q;
+    part_low  <= a_q * b_low;
+    part_high <= a_q * b_high;
+    raw_part  <= raw_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -59,10 +51,8 @@ module rim_sweep_mult (
   logic signed [27:0] saturated;
 
   always_comb begin
-    sum = 58'(part_low_low)
-        + (58'(part_low_high) <<< 14)
-        + (58'(part_high_low) <<< 14)
-        + (58'(part_high_high) <<< 28)
+    sum = 58'(part_low)
+        + (58'(part_high) <<< 14)
         + (raw_part ? 58'sd0 : 58'sd131072);
     shifted = sum[57:18];
     if (shifted > 40'sd134217727) begin
