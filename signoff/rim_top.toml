@@ -18,6 +18,81 @@ name = "shift"
 sdc  = ["constraints/rim_top.shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets outside the specification's functional limits
+# ---------------------------------------------------------------------------
+# The specification budgets the functional ports in mode func only. Scan
+# ports in func, every port in shift, and the drivers of clocks, resets and
+# mode pins are held here to what the constraints write.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 3.2]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.2]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "smp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "dwell_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.6]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "prof_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 30
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 22.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 22.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]

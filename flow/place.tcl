@@ -1,0 +1,52 @@
+# ============================================================================
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# ============================================================================
+
+source flow/setup.tcl
+source flow/scan.tcl
+
+set block [ord::get_db_block]
+set placement_density 0.68
+
+# ---------------------------------------------------------------------------
+# First placement and scan chains
+# ---------------------------------------------------------------------------
+# A quick placement without timing gives the flop locations for the chains.
+global_placement -density $placement_density -skip_nesterov_place
+stitch_scan_chains
+save_stage 2_1_stitched
+
+# ---------------------------------------------------------------------------
+# Timing-driven placement
+# ---------------------------------------------------------------------------
+global_placement -timing_driven -density $placement_density
+save_stage 2_2_global
+
+# ---------------------------------------------------------------------------
+# Electrical and setup repair, legalization
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+save_stage 2_3_repaired
+
+detailed_placement
+check_placement -verbose
+save_stage 2_place
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Setup is worst at the slow corner and hold at the fast one.
+report_worst_slack -max -digits 3 > $report_dir/place_wns.txt
+report_tns         -max -digits 3 > $report_dir/place_tns.txt
+report_worst_slack -min -digits 3 > $report_dir/place_hold.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $report_dir/place_endpoints.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/place_paths.txt
+report_design_area > $report_dir/place_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
