@@ -49,18 +49,20 @@ endef
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
-# The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real build folder with its inputs one level below. Scan is
-# held off and the scan outputs are left out of both sides.
+# $(1): folder, $(2): sources, $(3): netlist. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level below. Scan is held off, and the scan
+# outputs, which only the stitched netlist drives, are left out of both.
 define run_equivalence
 	@rm -rf $(1) && mkdir -p $(1)/in
-	cp build/synth/rim_top.v $(1)/in/net.v
+	$(PYTHON) scripts/drop_port.py $(3) $(1)/in/net.v scan_out
 	cp -r build/synth/stages $(1)/in/stages
 	$(SYNTHESIS) ref --top rim_top -G NUM_ENGINES=$(NUM_ENGINES) \
 	    --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2)
+	    --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(2)
 	sed -e 's|@LIB@|$(FLOW_HOME)/platforms/ihp-sg13g2/lib|g' tools/eqcheck.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
 	    || (tail -20 eqcheck.log; exit 1)
+	@grep -E "Verdict" $(1)/eqcheck.log
 endef
