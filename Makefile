@@ -11,7 +11,7 @@ FLOW_BUILD := build/flow
 STAMPS     := build/flow/stamps
 PYTHON     ?= python3
 
-.PHONY: all ci synth floorplan place early check-floorplan picture equivalence signoff-ci FORCE
+.PHONY: all ci synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -40,8 +40,30 @@ $(STAMPS)/place.sha: $(FLOW_BUILD)/1_floorplan.odb flow/place.tcl flow/scan.tcl 
 $(FLOW_BUILD)/2_place.def: $(STAMPS)/place.sha
 	$(call run_layout,flow/place.tcl,$(FLOW_BUILD)/2_place.log,FLOW_DB=$(FLOW_BUILD)/1_floorplan.odb)
 
+$(STAMPS)/cts.sha: $(FLOW_BUILD)/2_place.def flow/setup.tcl flow/cts.tcl $(SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/3_cts.def: $(STAMPS)/cts.sha
+	$(call run_layout,flow/cts.tcl,$(FLOW_BUILD)/3_cts.log,FLOW_DB=$(FLOW_BUILD)/2_place.odb)
+
+$(STAMPS)/route.sha: $(FLOW_BUILD)/3_cts.def flow/route.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/4_route.def: $(STAMPS)/route.sha
+	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/4_route.log,FLOW_DB=$(FLOW_BUILD)/3_cts.odb)
+
+$(STAMPS)/finish.sha: $(FLOW_BUILD)/4_route.def flow/finish.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/final.def: $(STAMPS)/finish.sha
+	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/5_finish.log,FLOW_DB=$(FLOW_BUILD)/4_route.odb)
+
+.PHONY: cts route finish
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/2_place.def
+cts: $(FLOW_BUILD)/3_cts.def
+route: $(FLOW_BUILD)/4_route.def
+finish: $(FLOW_BUILD)/final.def
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -53,13 +75,17 @@ check-floorplan: $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py --test $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/2_place.def
 
+check-slack: $(FLOW_BUILD)/2_place.def
+	$(PYTHON) scripts/check_slack.py --test
+	$(PYTHON) scripts/check_slack.py $(FLOW_BUILD)/reports/place_wns.txt
+
 picture: $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png
 
-equivalence: build/synth/rim_top.v
-	$(call run_equivalence,build/flow/equivalence,$(RTL))
+equivalence: $(FLOW_BUILD)/2_place.def
+	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/2_place.v)
 
 signoff-ci:
 	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants
 
-ci: signoff-ci synth place equivalence early check-floorplan
+ci: signoff-ci synth place check-slack equivalence early check-floorplan

@@ -28,7 +28,7 @@ The single top-level parameter is listed below.
 =============== ======= ======= ==========================================
 Parameter       Default Range   Meaning
 =============== ======= ======= ==========================================
-``NUM_ENGINES`` 3       1 to 4  number of gate engines, chosen as in
+``NUM_ENGINES`` 1       1 to 4  number of gate engines, chosen as in
                                 section 13
 =============== ======= ======= ==========================================
 
@@ -690,9 +690,11 @@ logic and routing.
 
 The core is 2,800 x 1,740 um (4.872 mm2). Seven pairs take 1.901 mm2, which
 leaves 2.971 mm2. At the estimate of 2.0 mm2 of standard cells (18.2 um2 a
-cell at 110,000 cells) this gives 67%, one point above the 66% start. The
-outline is recomputed from the first full-size synthesis to give 66%, and
-frozen at RTL freeze.
+cell at 110,000 cells) this gives 67%, one point above the 66% start. With one engine the placed
+standard-cell area is 1.403 mm2, which gives 47% (runs R5). The macro
+arrangement fixes the height near 1,760 um, so an outline at 66% would be
+about 2,330 x 1,760 um (1.3:1). The outline is recomputed from the measured
+area and frozen at RTL freeze.
 
 10.2 Macro pairs and regions
 ----------------------------
@@ -701,8 +703,11 @@ Macros are placed in facing pairs. The lower macro is mirrored so that its pins
 lie on its top edge, an 80 um channel follows, and the upper macro is unmirrored
 with its pins on its bottom edge. A pair measures 784.48 x 317.56 um. Each
 channel holds its pair's bank select, read registers and write-data drivers,
-opens at both ends, and has a soft placement blockage beyond those cells. The
-regions are listed below from west to east.
+and opens at both ends. The channels carry no placement blockage: a soft
+blockage over the whole channel pushed the select and read registers out of
+it and the bank read failed by 1.18 ns (runs R4), so the timing-driven placer
+keeps the slice logic at the pins instead. The regions are listed below from
+west to east.
 
 =================== ================ ===========================================================
 Region              x (um)           Contents
@@ -856,13 +861,24 @@ NUM_ENGINES Gates on engine 0 Profile estimate  Meets 8,300  Planned cells
 4           64                about 5,900       yes          137,000
 =========== ================= ================= ============ ===========================
 
-The synthesized count is recorded below.
+The synthesized counts are recorded below. The first synthesis, with the
+first engine of 69,959 cells, gave 271,077 cells for three engines (runs R1).
+After the scan products were cut to 18 x 16 bits and the covariance terms
+formed from squares, the same script gave the counts below (runs R3).
 
-=========== ==================================================================
-NUM_ENGINES Cells at the first full-size synthesis
-=========== ==================================================================
-3           to be recorded at the first full-size synthesis
-=========== ==================================================================
+=========== ========= ========= ========================= =================
+NUM_ENGINES Cells     Registers Profile cycles (workload) Fits 150,000
+=========== ========= ========= ========================= =================
+1           97,300    7,777     23,390                    yes
+2           160,362   11,376    not run                   no
+3           225,356   15,633    7,920                     no
+=========== ========= ========= ========================= =================
+
+An engine is about 62,000 cells against the planned 27,000, and the rest of
+the block about 35,000 against 29,000. Three and two engines exceed 150,000
+cells, so NUM_ENGINES is 1. Its profile of 23,390 cycles misses the target of
+8,300 and is listed as open. The planned size is corrected to these counts,
+and the engine must come down to about 35,000 cells before three engines fit.
 
 The sign-off cell ceiling is 220,000, twice the estimate, because synthesis
 settings alone move the count by half. The count is reported against the

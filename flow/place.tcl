@@ -33,7 +33,15 @@ save_stage 2_3_repaired
 
 detailed_placement
 check_placement -verbose
+
+# Supply nets in one piece
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "supply net $net is not in one piece"
+    }
+}
 save_stage 2_place
+write_verilog $build_dir/2_place.v
 
 # ---------------------------------------------------------------------------
 # Reports

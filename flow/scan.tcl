@@ -122,14 +122,18 @@ proc connect_chain {chain index} {
         set source [pin_net $inst Q]
     }
 
-    # The chain output reaches its port through a buffer, and the constant
-    # driver that synthesis left on the port goes.
+    # The chain output reaches its port through a buffer. Synthesis drives
+    # the port from a tie cell, directly or through a buffer of its own, and
+    # that driver goes; anything else on the port is an error.
     set out_net [port_net "scan_out\[$index\]"]
     foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
+        if {![$iterm isOutputSignal]} continue
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf* $master]} {
+            error "scan_out\[$index\] is driven by [$driver getName] ($master)"
         }
+        odb::dbInst_destroy $driver
     }
     set buffer [odb::dbInst_create $::block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $source

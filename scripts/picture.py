@@ -1,44 +1,142 @@
 #!/usr/bin/env python3
 # ============================================================================
 # picture.py
-# PNG of a placed DEF
+# PNG of a placed DEF, cells coloured by unit
 # ============================================================================
-"""Draw a placed DEF with its macros, cells and pins into a PNG."""
 
 import argparse
 import os
-
-import klayout.db as db
-import klayout.lay as lay
+import re
+import struct
+import zlib
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+LEFS = ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
+
+# Unit colours, by instance name prefix; the first match wins
+UNITS = [
+    ("g_engine",      (214, 96, 77)),
+    ("u_cov_acc",     (67, 147, 195)),
+    ("u_cov_mem",     (33, 102, 172)),
+    ("u_demod_mem",   (27, 120, 55)),
+    ("u_demod",       (90, 174, 97)),
+    ("u_smp",         (166, 219, 160)),
+    ("u_drain",       (153, 112, 171)),
+    ("u_prof",        (231, 212, 232)),
+    ("u_ring",        (254, 224, 139)),
+    ("u_cfg",         (253, 174, 97)),
+]
+OTHER = (190, 190, 190)
+MACRO = (110, 110, 130)
+BACKGROUND = (255, 255, 255)
+OUTLINE = (0, 0, 0)
+
+
+def read_sizes():
+    sizes = {}
+    for name in LEFS:
+        macro = None
+        with open(os.path.join(PLATFORM, "lef", name)) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    units = 1000
+    die = None
+    components = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    in_components = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[2] / units, numbers[3] / units)
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = pattern.match(line)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+    return die, components
+
+
+def colour_of(name, master):
+    if master.startswith("RM_IHPSG13"):
+        return MACRO
+    for prefix, colour in UNITS:
+        if name.startswith(prefix):
+            return colour
+    return OTHER
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("png_file")
-    parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
 
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = [os.path.join(PLATFORM, "lef", name) for name in
-                        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")]
-    config.read_lef_with_def = False
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "OUTLINE (200/0)"
-    options.lefdef_config = config
+    sizes = read_sizes()
+    die, components = read_def(args.def_file)
+    scale = args.width / die[0]
+    width = args.width
+    height = int(round(die[1] * scale))
+    pixels = bytearray(BACKGROUND * (width * height))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.load_layout(args.def_file, options, True)
-    view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * view.box().height() / max(view.box().width(), 1))
-    view.save_image(args.png_file, args.width, height)
-    print(f"wrote {args.png_file}")
+    def fill(x0, y0, x1, y1, colour):
+        left = max(0, int(x0 * scale))
+        right = min(width, max(left + 1, int(x1 * scale)))
+        top = max(0, height - int(y1 * scale))
+        bottom = min(height, max(top + 1, height - int(y0 * scale)))
+        line = bytes(colour) * (right - left)
+        for row in range(top, bottom):
+            start = (row * width + left) * 3
+            pixels[start:start + len(line)] = line
+
+    # macros first, cells over them
+    ordered = sorted(components, key=lambda item: not item[1].startswith("RM_IHPSG13"))
+    for name, master, x, y, orient in ordered:
+        if master not in sizes or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        size_x, size_y = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        fill(x, y, x + size_x, y + size_y, colour_of(name, master))
+
+    for row in (0, height - 1):
+        pixels[row * width * 3:(row + 1) * width * 3] = bytes(OUTLINE) * width
+    for row in range(height):
+        for column in (0, width - 1):
+            start = (row * width + column) * 3
+            pixels[start:start + 3] = bytes(OUTLINE)
+
+    write_png(args.png_file, width, height, pixels)
+    print(f"wrote {args.png_file} ({width} x {height})")
 
 
 if __name__ == "__main__":

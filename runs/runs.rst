@@ -1,0 +1,36 @@
+..
+   ============================================================================
+   runs.rst
+   Table of layout and synthesis runs of rim_top
+   ============================================================================
+
+====
+Runs
+====
+
+Every run below was made on this machine at full size. Slack is at the slow
+corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops and
+the engine clock gates in, and ideal clocks before the tree. Hold before the
+tree is not meaningful and is given only for completeness. Overflow and DRC
+columns stay empty until global and detailed routing have run.
+
+The runs are listed below in order.
+
+===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
+Run  Stage reached                 Engines  Cells     WNS (ns)   TNS (ns)  Hold      Overflow  DRC   Area (mm2)    Record
+===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
+R1   synthesis                     3        271,077   +0.33 est  --        --        --        --    4.683         `r01_first_synthesis.rst`_
+R2   placement, 3,460 x 2,160 um   3        271,077   -0.923     -42.27    -0.523    --        --    5.158         `r02_first_placement.rst`_
+R3   synthesis                     1/2/3    see R3    --         --        --        --        --    2.522 (1)     `r03_engine_count.rst`_
+R4   placement, 2,820 x 1,760 um   1        97,300    -1.184     -13.51    -0.488    --        --    2.708         `r04_channel_blockage.rst`_
+R5   placement, 2,820 x 1,760 um   1        97,300    +0.022     0.000     -0.621    --        --    2.708         `r04_channel_blockage.rst`_
+===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
+
+Area is the placed cell and macro area as the layout tool reports it, or the
+synthesized area for synthesis runs. The synthesis estimate of R1 is the tool's
+own, by fan-out wires and ideal clocks.
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_first_placement.rst: r02_first_placement.rst
+.. _r03_engine_count.rst: r03_engine_count.rst
+.. _r04_channel_blockage.rst: r04_channel_blockage.rst
