@@ -99,8 +99,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - NUM_ENGINES is the count nearest 110,000 among those that meet the
        profile target (3 or 4), and goes lower only above 150,000 cells. The
        sign-off ceiling stays at 220,000 (specification, section 13).
-     - First full-size synthesis, with its count recorded beside the chosen
-       NUM_ENGINES. Planned and not yet made.
+     - First full-size synthesis (runs R1 and R3). An engine came out at about
+       62,000 cells, so two and three engines exceed 150,000 and the rule gives
+       one engine; the missed profile (23,390 cycles) is listed as open.
    * - R8
      - With the first region limits the east logic holds 82,800 cells in
        1.80 mm2 (84% before about 30% growth from scan and the clock tree)
@@ -109,14 +110,16 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - The covariance column moves west to x 700 um, the outline grows to
        2,820 x 1,760 um, and utilization counts the pair channels out
        (specification, section 10).
-     - First full-size placement (density map and layout picture), and the
-       floorplan target check in CI. Planned and not yet made.
+     - First full-size placement and its layout picture (runs R2 and R5), and
+       the floorplan target check in CI. With one engine the east logic is at
+       47% by the specification's definition. No density map has been made.
    * - R9
      - A 50 um channel has 119 Metal3 tracks against at least 145 nets at its
        mouth, beside 692 Metal2 pins.
      - high
-     - 80 um channels, routed on Metal3 and Metal5, with a soft placement
-       blockage beyond the slice cells.
+     - 80 um channels, routed on Metal3 and Metal5. The soft blockage beyond
+       the slice cells was dropped because it pushed the slice registers out of
+       the channel (runs R4).
      - First global route (channel overflow and congestion map). Planned and
        not yet made.
    * - R10
@@ -177,6 +180,10 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
 3 Status
 ========
 
-This document records no run results. Each testbench result is recorded in
-the run table when its run is made. The flow runs named above and the
-two-window power analysis are planned and have not been made.
+The testbench runs named above pass on the RTL with one engine, and passed
+with three (signoff lock, design and bench at the commit the README names).
+With three engines test=workload gave 7,920 cycles, so C3's fix meets 8,300;
+with the one engine that fits on this machine it gives 23,390. The gate
+period measured by the engine's unit bench is 87 cycles at most. The first
+global route, the grid and macros checks of a full sign-off run and the
+two-window power analysis have not been made.
