@@ -11,7 +11,7 @@ FLOW_BUILD := build/flow
 STAMPS     := build/flow/stamps
 PYTHON     ?= python3
 
-.PHONY: all ci synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci FORCE
+.PHONY: all ci unit synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -66,6 +66,26 @@ route: $(FLOW_BUILD)/4_route.def
 finish: $(FLOW_BUILD)/final.def
 
 # ---------------------------------------------------------------------------
+# Unit testbenches
+# ---------------------------------------------------------------------------
+UNIT     := build/unit
+KIT_CELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+UNIT_SIM := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps
+
+unit:
+	@mkdir -p $(UNIT)/engine $(UNIT)/cov $(UNIT)/ring
+	$(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT)/engine/vectors 1 > /dev/null
+	$(UNIT_SIM) --top-module tb_rim_engine -f tb/unit/engine/files.f --Mdir $(UNIT)/engine/obj -o tb > $(UNIT)/engine/build.log
+	$(UNIT)/engine/obj/tb +vectors=$(UNIT)/engine/vectors | tee $(UNIT)/engine/run.log | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	$(UNIT_SIM) --top-module tb_rim_recip -f tb/unit/engine/recip_files.f --Mdir $(UNIT)/engine/recip -o tb > $(UNIT)/engine/recip.log
+	$(UNIT)/engine/recip/tb +vectors=$(UNIT)/engine/vectors | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	DEMOD_BUILD=$(CURDIR)/$(UNIT)/demod bash tb/unit/demod/run.sh 1 | tail -1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	$(UNIT_SIM) --assert --top-module tb -f tb/unit/cov/cov.f --Mdir $(UNIT)/cov/obj -o tb > $(UNIT)/cov/build.log
+	$(UNIT)/cov/obj/tb +verilator+seed+3 +verilator+quiet | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	$(UNIT_SIM) --top-module ring_tb -f tb/unit/ring/ring_tb.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v --Mdir $(UNIT)/ring/obj -o tb > $(UNIT)/ring/build.log
+	$(UNIT)/ring/obj/tb +seed=1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 early: $(FLOW_BUILD)/2_place.def
@@ -88,4 +108,4 @@ equivalence: $(FLOW_BUILD)/2_place.def
 signoff-ci:
 	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants
 
-ci: signoff-ci synth place check-slack equivalence early check-floorplan
+ci: unit signoff-ci synth place check-slack equivalence early check-floorplan
