@@ -93,6 +93,8 @@ def write_case(folder, config, samples, packets):
         words.append("%012x" % word)
     write_hex(os.path.join(folder, "samples.hex"), 12, (words, words))
 
+    if packets is None:
+        return
     lines = []
     for gate, beats in packets:
         lines.append("%016x" % gate)
@@ -253,6 +255,243 @@ def case_short_dwell():
     return config, [first, second]
 
 
+# ---------------------------------------------------------------------------
+# Clamp cases
+# ---------------------------------------------------------------------------
+
+# Samples per carrier per interval in the clamps case, enough for a coherent
+# sum of 2^19.5 in I and in Q.
+CLAMP_COH_LEN = 24
+CLAMP_INTERVALS = 5
+FULL_SCALE = 32767 * CLAMP_COH_LEN
+TERM_LIMIT = 1 << 23
+
+# Per interval, scale() of 181^2 is 0, of 182^2 and of 181 * 182 is 1. Two
+# intervals with the pair swapped move a pair part 2 LSB and each diagonal
+# 1 LSB, which is how a pair part is pushed past the limit alone.
+SMALL = 181
+LARGE = 182
+
+
+def scaled(product):
+    return (product + 32768) >> 16
+
+
+def base_sum(target):
+    """Coherent sum (i, q) with scale(i^2 + q^2) exactly target."""
+    i = int(math.isqrt(target << 15))
+    while i > 0:
+        rest = (target << 16) - 32768 - i * i
+        q = int(math.isqrt(max(rest, 0)))
+        while q * q < rest:
+            q += 1
+        if scaled(i * i + q * q) == target and (i * i + q * q) & 0xFFFF != 0x8000:
+            return i, q
+        i -= 1
+    raise ValueError("no coherent sum for %d" % target)
+
+
+def product_sum(low, high):
+    """Coherent sum (i, q) with low <= i^2 + q^2 <= high."""
+    i = int(math.isqrt(high // 2))
+    while i > 0:
+        q = int(math.isqrt(max(high - i * i, 0)))
+        if low <= i * i + q * q <= high:
+            return i, q
+        i -= 1
+    raise ValueError("no coherent sum in range")
+
+
+def pair_plan(part, negative):
+    """Five intervals of z_m, z_n for one pair part pushed past the limit."""
+    sign = -1 if negative else 1
+    target = TERM_LIMIT - (3 if negative else 2)
+    i, q = base_sum(target)
+    if part == "real":
+        first = [((i, q), (sign * i, sign * q))]
+        swaps = [((SMALL, 0), (sign * LARGE, 0)), ((LARGE, 0), (sign * SMALL, 0))]
+    else:
+        first = [((i, q), (sign * q, -sign * i))]
+        swaps = [((0, SMALL), (sign * LARGE, 0)), ((0, LARGE), (sign * SMALL, 0))]
+    plan = first + swaps * (2 if negative else 1)
+    return plan + [((0, 0), (0, 0))] * (CLAMP_INTERVALS - len(plan))
+
+
+def split_sum(value, count):
+    """count samples that add up to value, none beyond 16 bits."""
+    base, rest = divmod(value, count)
+    return [base + (1 if n < rest else 0) for n in range(count)]
+
+
+def sparse_train(config, plans, filler):
+    """Samples of one dwell from planned coherent sums.
+
+    plans maps a gate to a list of intervals, each a list of five (i, q)
+    sums. A gate sees its pulse 0 of every carrier, the samples that build
+    its sums and the last pulse of carrier 4, so the store rows start and
+    end every interval. The last gate sees every pulse from filler, so the
+    pulse counters advance.
+    """
+    coh_len = model.effective_coh_len(config["coh_len"])
+    gate_count = model.effective_gate_count(config["gate_count"])
+    last = gate_count - 1
+    intervals = max(len(plan) for plan in plans.values())
+    parts = {}
+    for gate, plan in plans.items():
+        for interval, sums in enumerate(plan):
+            for carrier, (value_i, value_q) in enumerate(sums):
+                count = max(1, -(-abs(value_i) // 32767), -(-abs(value_q) // 32767))
+                if count > coh_len:
+                    raise ValueError("sum needs %d samples" % count)
+                parts[gate, interval, carrier] = list(zip(split_sum(value_i, count), split_sum(value_q, count)))
+
+    samples = []
+    for interval in range(intervals):
+        for pulse in range(coh_len):
+            for carrier in range(5):
+                for gate in range(gate_count):
+                    if gate == last:
+                        samples.append((gate, carrier) + filler(interval, pulse, carrier))
+                        continue
+                    if gate not in plans:
+                        continue
+                    values = parts.get((gate, interval, carrier), [(0, 0)])
+                    if pulse < len(values):
+                        samples.append((gate, carrier) + values[pulse])
+                    elif pulse == 0 or (carrier == 4 and pulse == coh_len - 1):
+                        samples.append((gate, carrier, 0, 0))
+    return samples
+
+
+def case_clamps():
+    # Gates 0..44 each push exactly one term past the limit in the add: the
+    # five diagonal terms, then every pair part up and down. Gates 45..47
+    # clamp in the scaling of one interval only. Gate 48 sits one LSB below
+    # the scaling limit, and gates 49 and 50 and the last gate, which carries
+    # every pulse, do not clamp at all.
+    config = config_of(52, CLAMP_COH_LEN, scan_start=0x0800, scan_step=0x0400, loading=0x1000,
+                       phases=[0] * 5)
+    rng = random.Random(1009)
+    zero = (0, 0)
+    plans = {}
+    gate = 0
+    low = base_sum(TERM_LIMIT - 2)
+    for k in range(5):
+        plan = [[zero] * 5 for _ in range(CLAMP_INTERVALS)]
+        plan[0][k] = low
+        plan[1][k] = (LARGE, 0)
+        plan[2][k] = (LARGE, 0)
+        plans[gate] = plan
+        gate += 1
+    for negative in (False, True):
+        for part in ("real", "imag"):
+            for m, n in model.PAIRS:
+                plan = []
+                for z_m, z_n in pair_plan(part, negative):
+                    sums = [zero] * 5
+                    sums[m] = z_m
+                    sums[n] = z_n
+                    plan.append(sums)
+                plans[gate] = plan
+                gate += 1
+
+    full = FULL_SCALE
+    idle = [[zero] * 5 for _ in range(CLAMP_INTERVALS - 1)]
+    plans[gate] = [[(full, full), (full, full), (-full, -full), (-full, full), (full, -full)]] + idle
+    gate += 1
+    plans[gate] = [[(full, -full), zero, zero, zero, (-full, full)]] + idle
+    gate += 1
+    edge = product_sum((1 << 39) - 32768, (1 << 39) + 32767)
+    plans[gate] = [[zero, zero, edge, zero, zero]] + idle
+    gate += 1
+    below = product_sum((1 << 39) - 32768 - 65535, (1 << 39) - 32769)
+    plans[gate] = [[zero, zero, zero, below, zero]] + idle
+    gate += 1
+    for _ in range(2):
+        plans[gate] = [[(rng.randint(-150000, 150000), rng.randint(-150000, 150000)) for _ in range(5)]
+                       for _ in range(CLAMP_INTERVALS)]
+        gate += 1
+
+    def filler(interval, pulse, carrier):
+        return rng.randint(-20000, 20000), rng.randint(-20000, 20000)
+
+    return config, [sparse_train(config, plans, filler)]
+
+
+# Seeds of near_limit_echo() whose sweeps have a product within 2^16 below
+# the positive Q9.18 limit, so that the rounded value and the limit give
+# different powers. They were found by trying seeds 0 to 20,199.
+NEAR_LIMIT_SEEDS = [481, 2722, 3009, 4915, 6029, 6594, 6770, 7675, 7881, 12791, 12965,
+                    14006, 15694, 16165, 17401, 18452]
+NEAR_LIMIT = (1 << 27) - (1 << 16)
+
+
+def near_limit_echo(seed):
+    """One strong echo, an optional weak second one and little noise."""
+    rng = random.Random(seed)
+    theta = rng.uniform(0, 65536)
+    amplitude = rng.uniform(3000, 30000)
+    gains = [rng.uniform(0.2, 1.0) for _ in range(5)]
+    noise = rng.choice([0, 0, 1, 3, 10, 30])
+    second = rng.choice([0, 0, rng.uniform(0, 0.3)])
+    theta_second = rng.uniform(0, 65536)
+    phases = {}
+
+    def value(carrier, interval):
+        if interval not in phases:
+            phases[interval] = (rng.uniform(0, 2 * math.pi), rng.uniform(0, 2 * math.pi))
+        first_phase, second_phase = phases[interval]
+        total = cmath.exp(1j * (2 * math.pi * carrier * theta / 65536 + first_phase))
+        total += second * cmath.exp(1j * (2 * math.pi * carrier * theta_second / 65536 + second_phase))
+        total *= gains[carrier] * amplitude / (1 + second)
+        return total + complex(rng.gauss(0, noise), rng.gauss(0, noise))
+
+    return value
+
+
+def case_singular():
+    # One noiseless echo per gate and LOADING 0 leave the matrix of rank one,
+    # so the pivots after the first are near zero. Carrier 0 is the weakest in
+    # gates 0..5, so the first pivot's row exceeds one and its products with
+    # the next pivot's reciprocal run into the Q9.18 limits. Gates 6..21 have
+    # products just below the limit.
+    config = config_of(6 + len(NEAR_LIMIT_SEEDS), 2, scan_start=0x0000, scan_step=0x0400,
+                       loading=0x0000)
+    rng = random.Random(1010)
+    echoes = [(rng.uniform(1.0, 46.0) * 0x0400, rng.uniform(3000.0, 30000.0)) for _ in range(6)]
+    near = [near_limit_echo(seed) for seed in NEAR_LIMIT_SEEDS]
+    phases = {}
+
+    def value(gate, carrier, interval, pulse):
+        if gate >= 6:
+            return near[gate - 6](carrier, interval)
+        theta, amplitude = echoes[gate]
+        if (gate, interval) not in phases:
+            phases[gate, interval] = rng.uniform(0, 2 * math.pi)
+        gain = [0.35, 1.0, 0.7, 0.9, 0.8][carrier]
+        return gain * amplitude * cmath.exp(1j * (2 * math.pi * carrier * theta / 65536 + phases[gate, interval]))
+
+    return config, [pulse_train(config, 20, range(config["gate_count"]), value)]
+
+
+def case_stale():
+    # d0 stops inside an interval and is cut off by a core reset, which leaves
+    # partial sums in every row. In d1 each gate but the last misses pulse 0
+    # of one carrier in every interval, so it adds onto whatever the store
+    # holds. After the reset sweep that is zero.
+    config = config_of(8, 2, scan_start=0x0400, scan_step=0x0380, loading=0x1000)
+    first = echo_train(config, 7, seed=1011)
+    second = echo_train(config, 20, seed=1012)
+    coh_len = model.effective_coh_len(config["coh_len"])
+    kept = []
+    for n, (gate, carrier, i, q) in enumerate(second):
+        pulse = (n // 8) // 5 % coh_len
+        if gate < 7 and pulse == 0 and carrier == gate % 5:
+            continue
+        kept.append((gate, carrier, i, q))
+    return config, [first, kept]
+
+
 CASES = [
     ("workload",    case_workload),
     ("small",       case_small),
@@ -260,6 +499,9 @@ CASES = [
     ("saturate",    case_saturate),
     ("filters",     case_filters),
     ("short_dwell", case_short_dwell),
+    ("clamps",      case_clamps),
+    ("singular",    case_singular),
+    ("stale",       case_stale),
 ]
 
 
@@ -271,8 +513,115 @@ def flags_of(records):
     return [any(model.unpack_record(row0, row1)[1:]) for row0, row1 in records]
 
 
+def clamped_terms(config, samples):
+    """Per gate, the terms that clamp in the scaling and in the add."""
+    block = model.Block(**config)
+    found = {}
+    for gate, carrier, i, q in samples:
+        old_terms = list(block.records[gate][0]) if block.accepts(gate, carrier) else None
+        z = block.apply_sample(gate, carrier, i, q)
+        if z is None:
+            continue
+        terms, flags = model.cov_terms_flags(z)
+        scaling, adding = found.setdefault(gate, (set(), set()))
+        for t in range(25):
+            if flags[t]:
+                scaling.add(t)
+            if model.sat_flag(24, old_terms[t] + terms[t])[1]:
+                adding.add(t)
+    return found
+
+
+def unflagged_powers(records, gate, config):
+    terms, _, _ = model.unpack_record(*records[gate])
+    row0, row1 = model.pack_record(terms, False, False)
+    return model.engine_gate(row0, row1, config["scan_start"], config["scan_step"], config["loading"])
+
+
+def check_clamps(config, dwells, results):
+    records, packets = results[0]
+    found = clamped_terms(config, dwells[0])
+    flags = flags_of(records)
+    overflow = [0xFFFFFFFFFFFFFFFF] * 12
+    for gate in range(45):
+        scaling, adding = found[gate]
+        assert not scaling and len(adding) == 1, (gate, found[gate])
+        term = sorted(adding)[0]
+        index = gate - 5
+        expected = gate if gate < 5 else 5 + 2 * (index % 10) + (index // 10) % 2
+        assert term == expected, (gate, term)
+        sign = -1 if gate >= 25 else 1
+        terms, _, _ = model.unpack_record(*records[gate])
+        assert terms[term] == (model.sat(24, sign << 24)), (gate, terms[term])
+    for gate in (45, 46, 47):
+        scaling, adding = found[gate]
+        assert scaling and not adding, (gate, found[gate])
+    assert found[45][0] >= {0, 5, 7, 10, 12}
+    for gate in range(48, 52):
+        assert found.get(gate, (set(), set())) == (set(), set()), gate
+    assert flags == [True] * 48 + [False] * 4
+    # a missed flag must show in the profile
+    for gate in range(48):
+        assert packets[gate][1] == overflow
+        assert model.packet_beats(unflagged_powers(records, gate, config)) != overflow, gate
+
+
+def count_sweep_limits(records, config):
+    hits = [0, 0]
+    plain = model.mul
+
+    def counting(x, y):
+        raw = (x * y + 131072) >> 18
+        if raw > (1 << 27) - 1:
+            hits[0] += 1
+        elif raw < -(1 << 27):
+            hits[1] += 1
+        return plain(x, y)
+
+    model.mul = counting
+    try:
+        for row0, row1 in records:
+            model.engine_gate(row0, row1, config["scan_start"], config["scan_step"], config["loading"])
+    finally:
+        model.mul = plain
+    return hits
+
+
+def near_limit_gates(records, config):
+    """Gates whose powers change if mul() clamps from NEAR_LIMIT up."""
+    plain = model.mul
+
+    def early(x, y):
+        value = plain(x, y)
+        return (1 << 27) - 1 if value > NEAR_LIMIT - 1 else value
+
+    gates = []
+    for gate, (row0, row1) in enumerate(records):
+        expected = model.engine_gate(row0, row1, config["scan_start"], config["scan_step"], config["loading"])
+        model.mul = early
+        try:
+            changed = model.engine_gate(row0, row1, config["scan_start"], config["scan_step"], config["loading"])
+        finally:
+            model.mul = plain
+        if changed != expected:
+            gates.append(gate)
+    return gates
+
+
 def check_case(name, config, dwells, results):
     overflow = [0xFFFFFFFFFFFFFFFF] * 12
+    if name == "clamps":
+        check_clamps(config, dwells, results)
+        return
+    if name == "singular":
+        assert min(count_sweep_limits(results[0][0], config)) > 0
+        assert near_limit_gates(results[0][0], config) == list(range(6, config["gate_count"]))
+    if name == "stale":
+        # the partial sums of d0 would change d1
+        block = model.Block(**config)
+        block.run_dwell(dwells[0])
+        assert block.run_dwell(dwells[1])[1] != results[1][1]
+        results = results[1:]
     for records, packets in results:
         assert [gate for gate, _ in packets] == list(range(model.effective_gate_count(config["gate_count"])))
         flags = flags_of(records)
@@ -299,6 +648,9 @@ def generate(output):
         config, dwells = builder()
         block = model.Block(**config)
         results = [block.run_dwell(samples) for samples in dwells]
+        if name == "stale":
+            # d0 never ends: a core reset clears the block before d1
+            results = [(None, None), model.Block(**config).run_dwell(dwells[1])]
         check_case(name, config, dwells, results)
 
         if len(dwells) == 1:

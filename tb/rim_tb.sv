@@ -14,6 +14,10 @@ module rim_tb;
   localparam int  SAMPLE_MAX     = 16384;
   localparam int  EXPECT_MAX     = 8192;
   localparam int  REGS_MAX       = 256;
+  localparam real STATUS_NS      = 600.0;
+  localparam int  SWEEP_MIN      = 256;
+  localparam int  ACCEPT_BY      = 300;
+  localparam int  STALE_READ     = 100;
 
   localparam logic [5:0] NODE = 6'd1;
 
@@ -43,6 +47,7 @@ module rim_tb;
   localparam int OPT_OUTSIDE  = 1;
   localparam int OPT_OVERRUN  = 2;
   localparam int OPT_FILTERED = 4;
+  localparam int OPT_NO_START = 8;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -343,6 +348,15 @@ module rim_tb;
       fail($sformatf("%s: STATUS bit %0d is %b (STATUS 0x%04h)", what, index, status[index], status));
   endtask
 
+  // A core status change shows in STATUS within 12 ring_clk cycles. The read
+  // starts that long after the change, counted from the strobe's register
+  // stage, so its answer must hold the new value.
+  task automatic check_status_late(input int index, input logic value, input string what);
+    repeat (4) clk_tick();
+    #(STATUS_NS);
+    check_status(index, value, what);
+  endtask
+
   // Busy low and CFG_VALID high together mean the last commit has landed.
   task automatic wait_commit_done(input string what);
     logic [15:0] status;
@@ -593,7 +607,7 @@ module rim_tb;
     for (int t = 0; t <= last_t; t++) begin
       clk_tick();
       idle_inputs();
-      if (t == start_t)
+      if (t == start_t && (options & OPT_NO_START) == 0)
         dwell_start = 1'b1;
       if (t > start_t && (t - start_t) % 8 == 0 && (t - start_t) / 8 <= slots) begin
         slot = (t - start_t) / 8;
@@ -826,6 +840,103 @@ module rim_tb;
     repeat (3000) clk_tick();
     wait_core_ready("reload after reset in mid-packet");
     run_dwell("small");
+
+    // reset inside an interval, then a dwell that misses some pulse-0
+    // samples and so adds onto the swept rows
+    configure("stale/d0");
+    load_samples("stale/d0");
+    drive_dwell(8, 0, sample_count);
+    clk_tick();
+    rst_n = 1'b0;
+    repeat (core_reset_cycles) clk_tick();
+    rst_n = 1'b1;
+    retry_dwell_start(7);
+    load_samples("stale/d1");
+    load_expect("stale/d1");
+    sb_arm("stale/d1", 1'b1, expect_count);
+    drive_dwell(8, OPT_NO_START);
+    wait_profile(40000);
+
+    reset_in_handshake();
+  endtask
+
+  // dwell_start in every cycle after the release of rst_n until STATUS shows
+  // the dwell open. Until the sweep can have ended, each eighth strobe comes
+  // with a sample for the last gate, so an early acceptance shifts the pulse
+  // counters and spoils the profile. The status loop stops during the reset,
+  // so reads in the first 100 cycles may still show the dwell cut off by it.
+  task automatic retry_dwell_start(input int last_gate);
+    bit          open_seen;
+    int          cycles;
+    int          read_cycle;
+    logic [15:0] status;
+    open_seen = 1'b0;
+    cycles    = 0;
+    fork
+      begin
+        while (!open_seen) begin
+          clk_tick();
+          idle_inputs();
+          dwell_start = 1'b1;
+          if (cycles < SWEEP_MIN - 4 && cycles % 8 == 4)
+            put_sample({5'd0, 3'd0, 8'(last_gate), 16'h5A00, 16'hA600});
+          cycles++;
+        end
+        clk_tick();
+        idle_inputs();
+      end
+      while (!open_seen) begin
+        read_cycle = cycles;
+        read_status(status);
+        if (status[ST_DWELL_OPEN] && read_cycle >= STALE_READ) begin
+          open_seen = 1'b1;
+          if (read_cycle < SWEEP_MIN - 30)
+            fail($sformatf("dwell open %0d cycles after the core reset", read_cycle));
+        end else if (read_cycle > ACCEPT_BY + 80) begin
+          fail($sformatf("dwell_start in every cycle not accepted %0d cycles after the core reset",
+                         read_cycle));
+        end
+      end
+    join
+    $display("dwell open seen by a read %0d cycles after the core reset", read_cycle);
+  endtask
+
+  // A core reset that meets the commit handshake, and a ring reset inside it.
+  // The automatic commit carries the ring registers as they are when the
+  // ring first sees CFG_VALID low, so a GATE_COUNT written later must not
+  // reach the core, whatever state the handshake was in.
+  task automatic reset_in_handshake();
+    for (int offset = 0; offset < 40; offset++) begin
+      configure("one_gate");
+      ring_put({OP_WRITE, NODE, ADDR_CONTROL});
+      ring_put(16'h0001);
+      ring_tick();
+      ring_in_valid = 1'b0;
+      repeat (offset) clk_tick();
+      rst_n = 1'b0;
+      sb_abort();
+      repeat (core_reset_cycles) clk_tick();
+      ring_reset(10);
+      ring_gap(10);
+      ring_write(ADDR_GATE_COUNT, 16'd1);
+      ring_gap(2);
+      clk_tick();
+      rst_n = 1'b1;
+      wait_core_ready($sformatf("core reset %0d cycles into a commit, then a ring reset", offset));
+
+      // the first two packets tell 256 gates from one
+      sb_arm("reset values", 1'b0, 256);
+      pulse_dwell_start();
+      repeat (20) clk_tick();
+      pulse_dwell_end();
+      for (int n = 0; n < 3000 && sb_packet < 2; n++)
+        clk_tick();
+      if (sb_packet < 2)
+        fail($sformatf("reset values not in force after a core reset %0d cycles into a commit",
+                       offset));
+      core_reset(core_reset_cycles);
+      wait_core_ready("reset after the partial profile");
+    end
   endtask
 
   task automatic test_ring_reset();
@@ -1057,6 +1168,18 @@ module rim_tb;
     wait_status(ST_SATURATED, 1'b0, 20, "commit clears SATURATED");
     run_dwell("saturate");
     wait_status(ST_SATURATED, 1'b1, 20, "saturated gate");
+
+    // one term past the limit in each gate, and clamps in the scaling alone
+    configure("clamps");
+    wait_status(ST_SATURATED, 1'b0, 20, "commit clears SATURATED");
+    run_dwell("clamps");
+    wait_status(ST_SATURATED, 1'b1, 20, "clamped terms");
+
+    // sweep products at the Q9.18 limits
+    configure("singular");
+    wait_status(ST_SATURATED, 1'b0, 20, "commit clears SATURATED");
+    run_dwell("singular");
+    check_status(ST_SATURATED, 1'b0, "singular matrices");
   endtask
 
   task automatic test_filters();
@@ -1086,7 +1209,20 @@ module rim_tb;
     power_on();
     configure("small");
     foreach (gaps[n]) begin
-      run_dwell("small");
+      load_samples("small");
+      load_expect("small");
+      sb_arm("small", 1'b1, expect_count);
+      fork
+        drive_dwell(8, 0);
+        begin
+          check_status_late(ST_DWELL_OPEN, 1'b1, "dwell_start");
+          check_status(ST_DRAIN_ACTIVE, 1'b0, "dwell_start");
+        end
+      join
+      check_status_late(ST_DWELL_OPEN, 1'b0, "dwell_end");
+      check_status(ST_DRAIN_ACTIVE, 1'b1, "dwell_end");
+      wait_profile(40000);
+      check_status_late(ST_DRAIN_ACTIVE, 1'b0, "last beat");
       repeat (gaps[n]) clk_tick();
     end
   endtask
