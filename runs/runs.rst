@@ -34,3 +34,7 @@ own, by fan-out wires and ideal clocks.
 .. _r02_first_placement.rst: r02_first_placement.rst
 .. _r03_engine_count.rst: r03_engine_count.rst
 .. _r04_channel_blockage.rst: r04_channel_blockage.rst
+
+The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6).
+
+.. _r05_mutants.rst: r05_mutants.rst
