@@ -10,6 +10,7 @@ SDC        := constraints/rim_top.func.sdc constraints/rim_top.shift.sdc
 FLOW_BUILD := build/flow
 STAMPS     := build/flow/stamps
 PYTHON     ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all ci unit synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci FORCE
 all: place
@@ -58,12 +59,17 @@ $(STAMPS)/finish.sha: $(FLOW_BUILD)/4_route.def flow/finish.tcl FORCE
 $(FLOW_BUILD)/final.def: $(STAMPS)/finish.sha
 	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/5_finish.log,FLOW_DB=$(FLOW_BUILD)/4_route.odb)
 
-.PHONY: cts route finish
+# GDS merged from the final DEF and the kit's cell layouts
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(FLOW_BUILD)/final.def $@
+
+.PHONY: cts route finish gds
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/2_place.def
 cts: $(FLOW_BUILD)/3_cts.def
 route: $(FLOW_BUILD)/4_route.def
 finish: $(FLOW_BUILD)/final.def
+gds: $(FLOW_BUILD)/final.gds
 
 # ---------------------------------------------------------------------------
 # Unit testbenches
@@ -95,17 +101,18 @@ check-floorplan: $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py --test $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/2_place.def
 
-check-slack: $(FLOW_BUILD)/2_place.def
+check-slack: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_slack.py --test
-	$(PYTHON) scripts/check_slack.py $(FLOW_BUILD)/reports/place_wns.txt
+	$(PYTHON) scripts/check_slack.py $(FLOW_BUILD)/reports --stage place
+	$(PYTHON) scripts/check_slack.py $(FLOW_BUILD)/reports --stage finish
 
 picture: $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png
 
-equivalence: $(FLOW_BUILD)/2_place.def
-	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/2_place.v)
+equivalence: $(FLOW_BUILD)/final.def
+	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/final.v)
 
 signoff-ci:
 	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants
 
-ci: unit signoff-ci synth place check-slack equivalence early check-floorplan
+ci: unit signoff-ci synth place early check-floorplan finish gds check-slack equivalence

@@ -107,7 +107,7 @@ if {[llength [macros_matching *]] != 14} {
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # ---------------------------------------------------------------------------
-# Halos
+# Halos and channel blockages
 # ---------------------------------------------------------------------------
 # A hard halo of 10 um rings each pair.
 set halo 10.0
@@ -141,9 +141,21 @@ foreach pair [concat $covariance_pairs $demodulator_pairs] {
     blockage $x1 $y0 [expr {$x1 + $halo}] $y1
 }
 
-# The channels take no blockage. A soft blockage there pushed the bank
-# select and read registers 100 um and more out of the channel, and the bank
-# read then missed by 1.2 ns; the timing-driven placer keeps them at the pins.
+# Each channel takes a soft blockage, which keeps general logic out so that
+# the channel's tracks are left to the slice nets. Without it the channels
+# filled to half their area and global route overflowed by 5,000 tracks. The
+# bank read registers then sit at the channel mouths, and setup repair after
+# placement closes the bank read.
+foreach pair $covariance_pairs {
+    lassign $pair lower upper
+    blockage [expr {[[$lower getBBox] xMin] / double($dbu)}] [expr {[[$lower getBBox] yMax] / double($dbu)}] \
+             [expr {[[$upper getBBox] xMax] / double($dbu)}] [expr {[[$upper getBBox] yMin] / double($dbu)}] 1
+}
+foreach pair $demodulator_pairs {
+    lassign $pair west east
+    blockage [expr {[[$west getBBox] xMax] / double($dbu)}] [expr {[[$west getBBox] yMin] / double($dbu)}] \
+             [expr {[[$east getBBox] xMin] / double($dbu)}] [expr {[[$east getBBox] yMax] / double($dbu)}] 1
+}
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -162,15 +174,23 @@ proc port_names {patterns} {
     return $names
 }
 
+# Pins sit on a routing track and inside the die, so the router reaches them
+# without off-grid markers.
+proc on_track {at offset pitch} {
+    expr {$offset + round(($at - $offset) / $pitch) * $pitch}
+}
+
 proc spread_pins {names edge from to} {
     set step [expr {($to - $from) / double([llength $names])}]
     set at [expr {$from + $step / 2}]
     foreach name $names {
+        set y [on_track $at 0.21 0.42]
+        set x [on_track $at [expr {fmod($::track_x, 0.48)}] 0.48]
         switch $edge {
-            west  { place_pin -pin_name $name -layer Metal3 -location [list 0 $at] -pin_size {0.8 0.2} }
-            east  { place_pin -pin_name $name -layer Metal3 -location [list $::die_width $at] -pin_size {0.8 0.2} }
-            south { place_pin -pin_name $name -layer Metal2 -location [list $at 0] -pin_size {0.2 0.8} }
-            north { place_pin -pin_name $name -layer Metal2 -location [list $at $::die_height] -pin_size {0.2 0.8} }
+            west  { place_pin -pin_name $name -layer Metal3 -location [list 0.4 $y] -pin_size {0.8 0.2} }
+            east  { place_pin -pin_name $name -layer Metal3 -location [list [expr {$::die_width - 0.4}] $y] -pin_size {0.8 0.2} }
+            south { place_pin -pin_name $name -layer Metal2 -location [list $x 0.4] -pin_size {0.2 0.8} }
+            north { place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$::die_height - 0.4}]] -pin_size {0.2 0.8} }
         }
         set at [expr {$at + $step}]
     }

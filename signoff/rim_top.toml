@@ -102,6 +102,40 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Built views
 # ---------------------------------------------------------------------------
 [files]
-synth = "build/rim_top/synth.v"
-odb   = "build/rim_top/final.odb"
-gds   = "build/rim_top/final.gds"
+synth = "build/synth/rim_top.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# ---------------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.cfg_req", "u_cfg.cfg_ack", "u_cfg.cfg_valid", "u_cfg.status_req", "u_cfg.status_ack"]
+reason = "request, acknowledge and configuration-valid levels of the two four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.commit_copy", "u_cfg.status_hold"]
+reason = "commit copy and status word, held stable while the synchronized request enables their capture"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives every reset"
