@@ -493,9 +493,10 @@ The rotation removes the phase offset of the sample's carrier c::
     rq = (Q*c - I*s + 8192) >> 14
 
 The sums of I and Q are kept separately. The first pulse of a coherent interval
-sets ``sum = r``, and every later pulse sets ``sum = sat(24, sum + r)``. With
-at most 64 pulses of at most 2^16 the sum cannot clamp, but the saturation is
-part of the definition.
+sets ``sum = r``, and every later pulse sets ``sum = sat(24, sum + r)``.
+Within one interval 64 pulses of at most 2^16 cannot clamp. A gate that misses
+its carrier's first pulse in every interval is never written fresh, so its sum
+keeps growing across intervals and can clamp.
 
 8.3 Covariance terms
 --------------------

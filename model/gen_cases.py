@@ -19,6 +19,13 @@
 # subfolders d0 and d1. They must run in that order with no reset between
 # them, because d0 ends in mid-interval and d1 checks that its partial sums
 # do not reach the second dwell. d1/regs.hex repeats the configuration of d0.
+# scan_table has three dwells in d0 to d2, each with its own configuration
+# and complete in itself.
+#
+# sum_clamp leaves out pulse 0 of carrier 0 for gate 0 in every interval and
+# presents only carriers 0 and 4. It needs the demodulator rows of gates 0 and
+# 1 at zero when it starts, as they are after a reset or a complete dwell, and
+# leaves them at zero.
 #
 # Every case starts its coherent intervals on carrier 0 and presents all five
 # carriers for every gate, so its results do not depend on the cases run
@@ -492,6 +499,90 @@ def case_stale():
     return config, [first, kept]
 
 
+# ---------------------------------------------------------------------------
+# Table and sum limit cases
+# ---------------------------------------------------------------------------
+
+# Three scans of one table step per height, started at these steps, reach
+# every table index through theta and its multiples 2, 3 and 4 but the twelve
+# in TABLE_REST. The PHASEn registers of the three dwells look those up.
+TABLE_STARTS = [22, 108, 216]
+TABLE_REST = [11, 13, 17, 19, 73, 79, 85, 91, 97, 103, 213, 215]
+
+
+def table_indexes(config):
+    """Table indexes that the scan and the carrier phases look up."""
+    found = {(config["phases"][c] >> 6) & 255 for c in range(5)}
+    for height in range(model.HEIGHTS):
+        theta = (config["scan_start"] + height * config["scan_step"]) % 65536
+        for d in range(1, 5):
+            found.add(((d * theta) % 65536 >> 6) & 255)
+    return found
+
+
+def case_scan_table():
+    rng = random.Random(1013)
+    rest = list(TABLE_REST)
+    configs = []
+    dwells = []
+    for n, start in enumerate(TABLE_STARTS):
+        phases = []
+        for c in range(5):
+            index = rest.pop(0) if rest else rng.randrange(256)
+            phases.append(rng.randrange(4) << 14 | index << 6 | rng.randrange(64))
+        config = config_of(2, 1, scan_start=start << 6, scan_step=0x0040, loading=0x1000,
+                           phases=phases)
+        configs.append(config)
+        dwells.append(echo_train(config, 5, seed=1016 + n))
+    return configs, dwells
+
+
+# Gate 0 misses pulse 0 of carrier 0 in every interval, so its carrier 0 sum
+# runs on over eight intervals. Its I sum clamps high and its Q sum low, and
+# both are then brought back well inside the range.
+SUM_PUSH = 258
+SUM_PULL = 246
+
+
+def case_sum_clamp():
+    config = config_of(2, 64, scan_start=0x0C00, scan_step=0x0400, loading=0x1000,
+                       phases=[0] * 5)
+    rng = random.Random(1015)
+    pushed = [(32767, -32768)] * SUM_PUSH + [(-32768, 32767)] * SUM_PULL
+    samples = []
+    for pulse in range(8 * 64):
+        if pulse % 64 != 0:
+            samples.append((0, 0) + pushed.pop(0))
+        samples.append((1, 0, rng.randint(-3000, 3000), rng.randint(-3000, 3000)))
+    for pulse in range(64):
+        if pulse == 63:
+            samples.append((0, 4, rng.randint(-3000, 3000), rng.randint(-3000, 3000)))
+        samples.append((1, 4, rng.randint(-3000, 3000), rng.randint(-3000, 3000)))
+    return config, [samples]
+
+
+def check_sum_clamp(config, samples):
+    """The unclamped sums of gate 0 pass both limits, the clamped end inside."""
+    total_i = total_q = 0
+    low = high = 0
+    for gate, carrier, i, q in samples:
+        if gate == 0 and carrier == 0:
+            rotated = model.rotate(i, q, config["phases"][0])
+            total_i += rotated[0]
+            total_q += rotated[1]
+            high = max(high, total_i)
+            low = min(low, total_q)
+    assert high > (1 << 23) - 1 and low < -(1 << 23), (high, low)
+    block = model.Block(**config)
+    z = None
+    for sample in samples:
+        emitted = block.apply_sample(*sample)
+        if sample[0] == 0 and emitted is not None:
+            z = emitted
+    limit = 1 << 20
+    assert -limit < z[0][0] < limit and -limit < z[0][1] < limit, z[0]
+
+
 CASES = [
     ("workload",    case_workload),
     ("small",       case_small),
@@ -502,6 +593,8 @@ CASES = [
     ("clamps",      case_clamps),
     ("singular",    case_singular),
     ("stale",       case_stale),
+    ("scan_table",  case_scan_table),
+    ("sum_clamp",   case_sum_clamp),
 ]
 
 
@@ -613,6 +706,8 @@ def check_case(name, config, dwells, results):
     if name == "clamps":
         check_clamps(config, dwells, results)
         return
+    if name == "sum_clamp":
+        check_sum_clamp(config, dwells[0])
     if name == "singular":
         assert min(count_sweep_limits(results[0][0], config)) > 0
         assert near_limit_gates(results[0][0], config) == list(range(6, config["gate_count"]))
@@ -646,6 +741,16 @@ def check_case(name, config, dwells, results):
 def generate(output):
     for name, builder in CASES:
         config, dwells = builder()
+        if isinstance(config, list):
+            # a configuration per dwell, each dwell complete in itself
+            results = [model.Block(**c).run_dwell(samples) for c, samples in zip(config, dwells)]
+            for c, samples, result in zip(config, dwells, results):
+                check_case(name, c, [samples], [result])
+            covered = set().union(*(table_indexes(c) for c in config))
+            assert covered == set(range(256)), sorted(set(range(256)) - covered)
+            for n, (c, samples, (_, packets)) in enumerate(zip(config, dwells, results)):
+                write_case(os.path.join(output, name, "d%d" % n), c, samples, packets)
+            continue
         block = model.Block(**config)
         results = [block.run_dwell(samples) for samples in dwells]
         if name == "stale":

@@ -1156,6 +1156,12 @@ module rim_tb;
     configure("one_gate");
     for (int gap = 0; gap <= 8; gap++)
       run_dwell("one_gate", gap);
+
+    // every index of the sine table
+    for (int n = 0; n < 3; n++) begin
+      configure($sformatf("scan_table/d%0d", n));
+      run_dwell($sformatf("scan_table/d%0d", n));
+    end
   endtask
 
   task automatic test_saturate();
@@ -1180,6 +1186,11 @@ module rim_tb;
     wait_status(ST_SATURATED, 1'b0, 20, "commit clears SATURATED");
     run_dwell("singular");
     check_status(ST_SATURATED, 1'b0, "singular matrices");
+
+    // coherent sums clamped at both limits, then brought back in range
+    configure("sum_clamp");
+    run_dwell("sum_clamp");
+    check_status(ST_SATURATED, 1'b0, "clamped coherent sums");
   endtask
 
   task automatic test_filters();
