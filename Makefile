@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := constraints/rim_top.func.sdc constraints/rim_top.shift.sdc
 FLOW_BUILD := build/flow
-STAMPS     := build/flow/stamps
+STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -18,10 +18,10 @@ all: place
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-$(STAMPS)/synth.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
+build/synth/stamps/synth.sha: $(RTL) $(SDC) tools/synth.tcl FORCE
 	$(content_stamp)
 
-build/synth/rim_top.v: $(STAMPS)/synth.sha
+build/synth/rim_top.v: build/synth/stamps/synth.sha
 	$(call run_synthesis,build/synth,$(RTL))
 
 synth: build/synth/rim_top.v
@@ -113,6 +113,6 @@ equivalence: $(FLOW_BUILD)/final.def
 	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/final.v)
 
 signoff-ci:
-	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants
+	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants,coverage
 
 ci: unit signoff-ci synth place early check-floorplan finish gds check-slack equivalence

@@ -26,6 +26,9 @@ save_stage 2_2_global
 # ---------------------------------------------------------------------------
 # Electrical and setup repair, legalization
 # ---------------------------------------------------------------------------
+# A buffer on every port, so that no port drives or loads logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -102,8 +102,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/4_route.spef
 read_spef $build_dir/4_route.spef
 
+# Sign-off extracts the slow corner at maximum RC, which read 0.35 ns worse
+# than these nominal rules on the first full run and still 0.11 ns worse
+# after a repair with that margin, so setup is repaired with 0.5 ns here and
+# capacitance with a tenth in hand.
 global_route -start_incremental
-repair_timing -setup
+repair_design -cap_margin 10
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental

@@ -6,6 +6,10 @@
 include = "signoff/rim_top.limits.toml"
 design  = "design.json"
 
+# Layout folder: signoff run ... -D layout=build/flow2 judges a trial layout
+[vars]
+layout = "build/flow"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -103,8 +107,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # ---------------------------------------------------------------------------
 [files]
 synth = "build/synth/rim_top.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Scan
