@@ -120,8 +120,10 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - 80 um channels, routed on Metal3 and Metal5. The soft blockage beyond
        the slice cells was dropped because it pushed the slice registers out of
        the channel (runs R4).
-     - First global route (channel overflow and congestion map). Planned and
-       not yet made.
+     - First routes (runs R7, R8). With no blockage the channels filled and
+       global route overflowed by 5,153 tracks; with the soft blockages back
+       and reduced reserves the block routed with no router violation. The
+       congestion report is text only; no congestion map has been drawn.
    * - R10
      - The turned demodulator macros have their Metal4 supply pins parallel to
        the Metal5 straps, so the grid can miss them, and their channel traffic
@@ -129,8 +131,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - medium
      - The macros are fed from TopMetal1 through stacked vias, and Metal5 over
        them is kept free for signals (specification, section 11.1).
-     - Sign-off grid and macros checks, and the first global route. Planned
-       and not yet made.
+     - Sign-off grid (7 of 7) and macros (7 of 7) checks, and the first
+       routes (runs R8, R9). Metal5 over the turned macros is not yet kept
+       free of straps.
    * - R11
      - A commit during the drain splits one profile between two
        configurations.
@@ -181,9 +184,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
 ========
 
 The testbench runs named above pass on the RTL with one engine, and passed
-with three (signoff lock, design and bench at the commit the README names).
-With three engines test=workload gave 7,920 cycles, so C3's fix meets 8,300;
-with the one engine that fits on this machine it gives 23,390. The gate
-period measured by the engine's unit bench is 87 cycles at most. The first
-global route, the grid and macros checks of a full sign-off run and the
-two-window power analysis have not been made.
+with three. With three engines test=workload gave 7,920 cycles, so C3's fix
+meets 8,300; with the one engine that fits on this machine it gives 23,390.
+The gate period measured by the engine's unit bench is 87 cycles at most. The
+first full sign-off run (runs R9) passed grid, macros, routing, IR drop on the
+whole-workload average, and LVS. The two-window power analysis of C1 has not
+been made.

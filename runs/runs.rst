@@ -11,8 +11,11 @@ Runs
 Every run below was made on this machine at full size. Slack is at the slow
 corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops and
 the engine clock gates in, and ideal clocks before the tree. Hold before the
-tree is not meaningful and is given only for completeness. Overflow and DRC
-columns stay empty until global and detailed routing have run.
+tree is not meaningful and is given only for completeness. From R7 on, hold
+is at the fast corner with propagated clocks, R7's figures are at global
+route, and R8's are on extracted wires after detailed routing. Overflow is in
+tracks over the adjusted capacity, DRC is the router's marker count. Figures
+marked "so" are sign-off's, on its own extraction at maximum RC.
 
 The runs are listed below in order.
 
@@ -21,9 +24,13 @@ Run  Stage reached                 Engines  Cells     WNS (ns)   TNS (ns)  Hold 
 ===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
 R1   synthesis                     3        271,077   +0.33 est  --        --        --        --    4.683         `r01_first_synthesis.rst`_
 R2   placement, 3,460 x 2,160 um   3        271,077   -0.923     -42.27    -0.523    --        --    5.158         `r02_first_placement.rst`_
-R3   synthesis                     1/2/3    see R3    --         --        --        --        --    2.522 (1)     `r03_engine_count.rst`_
+R3   synthesis                     1/2/3    see R3    --         --        --        --        --    2.522         `r03_engine_count.rst`_
 R4   placement, 2,820 x 1,760 um   1        97,300    -1.184     -13.51    -0.488    --        --    2.708         `r04_channel_blockage.rst`_
 R5   placement, 2,820 x 1,760 um   1        97,300    +0.022     0.000     -0.621    --        --    2.708         `r04_channel_blockage.rst`_
+R7   global route, no blockage     1        97,300    +0.236     0.000     +0.099    5,153     --    --            `r07_first_route.rst`_
+R8   detailed route, finish        1        97,300    +0.017     0.000     +0.131    0         0     2.733         `r07_first_route.rst`_
+R9   sign-off of R8                1        97,300    -0.331 so  -3.40     +0.114    0         0     2.733         `r09_first_signoff.rst`_
+R10  finish, sign-off timing       1        97,300    -0.107 so  -0.495    +0.123    0         0     --            `r09_first_signoff.rst`_
 ===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -34,6 +41,8 @@ own, by fan-out wires and ideal clocks.
 .. _r02_first_placement.rst: r02_first_placement.rst
 .. _r03_engine_count.rst: r03_engine_count.rst
 .. _r04_channel_blockage.rst: r04_channel_blockage.rst
+.. _r07_first_route.rst: r07_first_route.rst
+.. _r09_first_signoff.rst: r09_first_signoff.rst
 
 The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6).
 
