@@ -37,8 +37,11 @@ bench and constraints of that time. Its verdict lines, in order of their end::
     PASS  lvs          10 of 10
     PASS  rtl          7 of 7      1,252 of 27,328 points on 20,000 random cycles
 
-Hold passed at every corner and mode (worst +0.114 ns, fast corner). The run's DRC check
-had not ended when this record was written.
+Hold passed at every corner and mode (worst +0.114 ns, fast corner). The DRC
+check had not ended when this record was written. Its front-end, back-end and
+four of the extra decks had found nothing. The wells deck had found 208
+markers of NW.b1, all at x 129 to 131 um along the turned demodulator macros,
+where the first cells of the channels stand 2 um from the macros' n-well.
 
 Fixes, each judged by a run of sign-off's slack and electrical checks:
 
