@@ -66,3 +66,75 @@ define run_equivalence
 	    || (tail -20 eqcheck.log; exit 1)
 	@grep -E "Verdict" $(1)/eqcheck.log
 endef
+
+# ---------------------------------------------------------------------------
+# Gate-level simulation
+# ---------------------------------------------------------------------------
+GATE      := build/gate
+GATE_NET  ?= $(FLOW_BUILD)/final.v
+GATE_SIM  := $(SIMULATOR) sim --threads 3 --build-threads 3 --seed 1
+GATE_PASS := grep -E "^[1-9][0-9]* passed, 0 failed$$"
+
+.PHONY: gate gate-scan gate-reset gate-latency gate-negative
+gate: gate-scan gate-reset gate-latency gate-negative
+
+$(GATE)/rtl.f: design.json
+	@mkdir -p $(GATE)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+
+gate-scan:
+	@mkdir -p $(GATE)/net
+	$(PYTHON) scripts/gate_chains.py $(GATE_NET) $(GATE)/net
+	$(GATE_SIM) -nospecify -f tb/gate/scan.f +incdir+$(GATE)/net $(GATE_NET) --top gate_scan_tb \
+	    +chains=$(GATE)/net/chains.txt > $(GATE)/scan.log 2>&1 || (tail -30 $(GATE)/scan.log; exit 1)
+	tail -1 $(GATE)/scan.log | $(GATE_PASS)
+
+gate-reset: $(GATE)/rtl.f
+	$(GATE_SIM) -f tb/gate/reset.f -f $(GATE)/rtl.f --top gate_reset_tb \
+	    > $(GATE)/reset_rtl.log 2>&1 || (tail -20 $(GATE)/reset_rtl.log; exit 1)
+	tail -1 $(GATE)/reset_rtl.log | $(GATE_PASS)
+	$(GATE_SIM) -nospecify -f tb/gate/reset.f $(GATE_NET) --top gate_reset_tb \
+	    > $(GATE)/reset_net.log 2>&1 || (tail -20 $(GATE)/reset_net.log; exit 1)
+	tail -1 $(GATE)/reset_net.log | $(GATE_PASS)
+
+gate-latency: $(GATE)/rtl.f
+	$(PYTHON) scripts/gate_hooks.py --rtl $(GATE)/rtl
+	$(GATE_SIM) -f tb/gate/latency.f -f $(GATE)/rtl.f +incdir+$(GATE)/rtl --top gate_latency_tb \
+	    > $(GATE)/latency_rtl.log 2>&1 || (tail -30 $(GATE)/latency_rtl.log; exit 1)
+	tail -1 $(GATE)/latency_rtl.log | $(GATE_PASS)
+	$(PYTHON) scripts/gate_hooks.py $(GATE_NET) $(GATE)/net
+	$(GATE_SIM) -nospecify -f tb/gate/latency.f +incdir+$(GATE)/net $(GATE_NET) --top gate_latency_tb \
+	    > $(GATE)/latency.log 2>&1 || (tail -30 $(GATE)/latency.log; exit 1)
+	tail -1 $(GATE)/latency.log | $(GATE_PASS)
+
+# Each check on a damaged copy of the netlist, with the files of the good one
+gate-negative: gate-scan gate-latency
+	@mkdir -p $(GATE)/bad
+	$(PYTHON) scripts/gate_chains.py --test $(GATE_NET)
+	$(PYTHON) scripts/gate_mutate.py $(GATE_NET) $(GATE)/bad/scan.v --order $(GATE)/net/chain_order.txt \
+	    swap:2:47% cut:4:66% sce:6:28%
+	status=0; $(GATE_SIM) -nospecify -f tb/gate/scan.f +incdir+$(GATE)/net $(GATE)/bad/scan.v --top gate_scan_tb \
+	    +chains=$(GATE)/net/chains.txt > $(GATE)/bad/scan.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/scan.log --status $$status \
+	    --fail "chain 2 flops in traced order" \
+	    --fail "chain 4 returns the pattern" --fail "chain 4 length" --fail "chain 4 flops in traced order" \
+	    --fail "chain 6 returns the pattern" --fail "chain 6 length" --fail "chain 6 flops in traced order"
+	$(PYTHON) scripts/gate_mutate.py $(GATE_NET) $(GATE)/bad/reset.v \
+	    x:prof_tvalid x:prof_tlast xlow:ring_out_valid "x:ring_out_data[3]"
+	status=0; $(GATE_SIM) -nospecify -initreg 0 -f tb/gate/reset.f $(GATE)/bad/reset.v --top gate_reset_tb \
+	    > $(GATE)/bad/reset.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/reset.log --status $$status \
+	    --fail "outputs unknown at power-up" --fail "prof_tvalid known" --fail "prof_tlast known" \
+	    --fail "ring_out_valid known" --fail "ring_out_data known while valid"
+	$(PYTHON) scripts/gate_mutate.py $(GATE_NET) $(GATE)/bad/latency.v "delay:u_cov_mem.g_slice[2].read_q[5]"
+	status=0; $(GATE_SIM) -nospecify -f tb/gate/latency.f +incdir+$(GATE)/net $(GATE)/bad/latency.v \
+	    --top gate_latency_tb > $(GATE)/bad/latency.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/latency.log --status $$status \
+	    --fail "slice 2 bank 0 read in one cycle" --fail "slice 2 bank 1 read in one cycle" \
+	    --may-fail "slice [0-4] bank [01] read in one cycle" --may-fail "profile leaves" \
+	    --may-fail "prof_tdata and prof_tuser known while valid"
+	$(PYTHON) scripts/gate_mutate.py $(GATE_NET) $(GATE)/bad/data.v "x:prof_tdata[5]"
+	status=0; $(GATE_SIM) -nospecify -f tb/gate/latency.f +incdir+$(GATE)/net $(GATE)/bad/data.v \
+	    --top gate_latency_tb > $(GATE)/bad/data.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/data.log --status $$status \
+	    --fail "prof_tdata and prof_tuser known while valid"
