@@ -1,0 +1,2 @@
+-f tb/gate/kit.f
+tb/gate/gate_scan_tb.sv
