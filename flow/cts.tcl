@@ -14,9 +14,86 @@ file mkdir $report_dir
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
 # holds at most 8 sinks. clk and ring_clk get a tree each, and the engine
 # clock gate's branch is balanced against the free registers of clk.
+# The tree builder puts the SRAM clock pins on a macro tree of their own,
+# which clocked them 1.3 ns ahead of the registers. They are taken off clk
+# for the build and tapped afterwards one level above the register leaves.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram} {
+        set pin [$inst findITerm A_CLK]
+        $pin disconnect
+        lappend sram_clock_pins $pin
+    }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8
 report_cts -out_file $report_dir/cts_tree.txt
+
+# Each SRAM joins the clk tree net, above the leaf buffer nearest to its
+# pin, whose arrival is closest to 0.4 ns ahead of the mean register leaf
+# and which has room under the fanout limit of 8.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {inst} {
+    get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] arrival_max_rise
+}
+
+# Leaf buffers are the clk tree buffers that drive registers. Their names
+# don't tell, since the builder also names trunk buffers clkbuf_leaf_*.
+set leaf_buffers {}
+set leaf_sum 0.0
+set leaf_count 0
+foreach buffer [$block getInsts] {
+    set name [$buffer getName]
+    if {![string match clkbuf_* $name] || [string match *_ring_clk $name] || ![string match *_clk $name]} continue
+    set registers 0
+    foreach sink [[[$buffer findITerm X] getNet] getITerms] {
+        set inst [$sink getInst]
+        if {[$sink isOutputSignal] || [string match clkbuf_* [$inst getName]]} continue
+        set sink_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$sink getMTerm] getName]"]
+        set leaf_sum [expr {$leaf_sum + [get_property $sink_pin arrival_max_rise]}]
+        incr leaf_count
+        incr registers
+    }
+    if {$registers} {
+        lappend leaf_buffers $buffer
+    }
+}
+set tap_target [expr {$leaf_sum / $leaf_count - 0.4}]
+puts "clk register leaves: $leaf_count, mean arrival [format %.3f [expr {$leaf_sum / $leaf_count}]] ns, SRAM tap aimed at [format %.3f $tap_target] ns"
+
+foreach pin $sram_clock_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set ranked {}
+    foreach buffer $leaf_buffers {
+        lassign [$buffer getLocation] x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $buffer]
+    }
+    set chosen {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set buffer [lindex $entry 1]
+        set best_miss 1e9
+        while {[string match clkbuf_* [$buffer getName]]} {
+            set net [[$buffer findITerm A] getNet]
+            set miss [expr {abs([clock_arrival $buffer] - $tap_target)}]
+            if {[llength [$net getITerms]] <= 8 && $miss < $best_miss} {
+                set chosen $net
+                set best_miss $miss
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} break
+            set buffer [$driver getInst]
+        }
+        if {$chosen ne {}} break
+    }
+    if {$chosen eq {}} {
+        error "no clock net with room for [[$pin getInst] getName]"
+    }
+    $pin connect $chosen
+}
 
 # ---------------------------------------------------------------------------
 # Constraints behind the tree

@@ -27,9 +27,7 @@ write_verilog -remove_cells {sg13g2_fill_*} $build_dir/final.v
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.spef
 
 set summary [open $report_dir/finish_slack.txt w]
 foreach corner {slow fast} {

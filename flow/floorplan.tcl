@@ -8,9 +8,10 @@ source flow/setup.tcl
 # ---------------------------------------------------------------------------
 # Outline and rows
 # ---------------------------------------------------------------------------
-# The plan's first outline. FLOW_DIE_WIDTH and FLOW_DIE_HEIGHT try another
-# one while the outline is not frozen.
-set die_width  [expr {[info exists ::env(FLOW_DIE_WIDTH)]  ? $::env(FLOW_DIE_WIDTH)  : 2820}]
+# Frozen outline: 66% utilization of the measured standard-cell area. The
+# covariance column sets the height. FLOW_DIE_WIDTH and FLOW_DIE_HEIGHT are
+# for trial outlines only.
+set die_width  [expr {[info exists ::env(FLOW_DIE_WIDTH)]  ? $::env(FLOW_DIE_WIDTH)  : 2370}]
 set die_height [expr {[info exists ::env(FLOW_DIE_HEIGHT)] ? $::env(FLOW_DIE_HEIGHT) : 1760}]
 set core_margin 10
 
@@ -103,8 +104,10 @@ if {[llength [macros_matching *]] != 14} {
     error "expected 14 macros, found [llength [macros_matching *]]"
 }
 
-# Rows stop 2 um short of every macro, which the macro grids need.
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Rows stop 2 um short of the macros' long sides, which the macro grids
+# need, and 4 um short of their ends. At 2 um the cells' n-well came within
+# 1.8 um of the turned macros' n-well (NW.b1).
+cut_rows -halo_width_x 4.0 -halo_width_y 2.0
 
 # ---------------------------------------------------------------------------
 # Halos and channel blockages
@@ -156,6 +159,14 @@ foreach pair $demodulator_pairs {
     blockage [expr {[[$west getBBox] xMax] / double($dbu)}] [expr {[[$west getBBox] yMin] / double($dbu)}] \
              [expr {[[$east getBBox] xMin] / double($dbu)}] [expr {[[$east getBBox] yMax] / double($dbu)}] 1
 }
+
+# The strips between the column's ends and the core edge are left to the
+# wires that round the column. Slice 0 and slice 4 logic placed there
+# overflowed global routing at the column's corners.
+set column_south [expr {$column_y - $halo}]
+set column_north [expr {$column_y + 5 * $pair_depth + 4 * $pair_space + $halo}]
+blockage [expr {$column_x - $halo}] 0 [expr {$column_x + $macro_length + $halo}] $column_south
+blockage [expr {$column_x - $halo}] $column_north [expr {$column_x + $macro_length + $halo}] $die_height
 
 # ---------------------------------------------------------------------------
 # Pins

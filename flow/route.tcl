@@ -15,19 +15,26 @@ file mkdir $report_dir
 # Metal2 and Metal3 keep tracks in reserve for the detailed router. At the
 # larger reserves of 0.65 and 0.5 the engine and accumulator logic east of
 # the covariance column overflowed by 6,460 tracks and the detours cost
-# 1 ns of setup, so the reserves are cut to what these rows can spare.
-set_global_routing_layer_adjustment Metal2 0.4
+# 1 ns of setup. In the frozen outline the engine's slot register logic
+# overflowed Metal2 and Metal4 at 0.4 and 0.1 (runs R11), so those two are
+# cut further.
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
-# The report lists the gcells over their adjusted capacity. Later
-# incremental routes write to it again, so the first one is kept apart.
-set congestion_report $report_dir/route_congestion.rpt
-file delete $congestion_report
+# The report lists the gcells over their adjusted capacity. Every later
+# incremental route writes it again, but only where it finds overflow, so
+# each one starts from an empty file. The first route and the state before
+# detailed routing are kept apart.
+set congestion_report $report_dir/route_congestion_work.rpt
+close [open $congestion_report w]
 global_route -congestion_report_file $congestion_report -verbose
-if {[file exists $congestion_report]} {
-    file copy -force $congestion_report $report_dir/route_congestion_first.rpt
+file copy -force $congestion_report $report_dir/route_congestion_first.rpt
+
+proc end_incremental_route {} {
+    close [open $::congestion_report w]
+    global_route -end_incremental
 }
 
 # ---------------------------------------------------------------------------
@@ -41,7 +48,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental
+end_incremental_route
 
 foreach round {1 2 3} {
     estimate_parasitics -global_routing
@@ -49,12 +56,13 @@ foreach round {1 2 3} {
     repair_timing -setup
     repair_timing -hold -hold_margin 0.1
     detailed_placement
-    global_route -end_incremental
+    end_incremental_route
 }
 
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
+close [open $congestion_report w]
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $report_dir/route_antennas_global.txt
@@ -90,6 +98,7 @@ set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow]
 if {$setup_worst < -0.3} {
     error "no detailed route: setup worst slack $setup_worst ns on global routes"
 }
+file copy -force $congestion_report $report_dir/route_congestion.rpt
 
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
@@ -98,20 +107,15 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal
 # ---------------------------------------------------------------------------
 # Some nets read up to 0.7 ns slower once extracted than on global routes,
 # so the paths that fail are repaired once more and their nets rerouted.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/4_route.spef
-read_spef $build_dir/4_route.spef
+extract_wires $build_dir/4_route.spef
 
-# Sign-off extracts the slow corner at maximum RC, which read 0.35 ns worse
-# than these nominal rules on the first full run and still 0.11 ns worse
-# after a repair with that margin, so setup is repaired with 0.5 ns here and
-# capacitance with a tenth in hand.
+# Setup is repaired with 0.1 ns and capacitance with a tenth in hand.
 global_route -start_incremental
 repair_design -cap_margin 10
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -end_incremental
+end_incremental_route
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
 # Detailed wires differ from the global ones, so antennas are checked again
