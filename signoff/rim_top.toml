@@ -1,168 +1,16 @@
 # ============================================================================
 # rim_top.toml
-# Sign-off configuration of rim_top
+# Sign-off configuration of rim_top, accumulation window
 # ============================================================================
 
-include = "signoff/rim_top.limits.toml"
-design  = "design.json"
-
-# Layout folder: signoff run ... -D layout=build/flow2 judges a trial layout
-[vars]
-layout = "build/flow"
+include = ["signoff/rim_top.limits.toml", "signoff/rim_top.common.toml", "signoff/rim_top.sources.toml"]
 
 # ---------------------------------------------------------------------------
-# Modes
+# Power window
 # ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/rim_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rim_top.shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Port budgets outside the specification's functional limits
-# ---------------------------------------------------------------------------
-# The specification budgets the functional ports in mode func only. Scan
-# ports in func, every port in shift, and the drivers of clocks, resets and
-# mode pins are held here to what the constraints write.
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 3.2]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 3.2]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "smp_*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.2]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "dwell_*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.6]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "prof_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 30
-
-[[timing.port]]
-name      = "ring_in_*"
-modes     = ["shift"]
-input_ns  = [0.0, 22.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "ring_out_*"
-modes     = ["shift"]
-output_ns = [0.0, 22.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "scan_in*"
-modes     = ["shift"]
-input_ns  = [0.0, 20.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
-output_ns = [0.0, 20.0]
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "*"
-driver    = "sg13g2_buf_2"
-load_ff   = 20
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Built views
-# ---------------------------------------------------------------------------
-[files]
-synth = "build/synth/rim_top.v"
-def   = "$layout/final.def"
-gds   = "$layout/final.gds"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
-
-# ---------------------------------------------------------------------------
-# Clock domain crossings
-# ---------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg.cfg_req", "u_cfg.cfg_ack", "u_cfg.cfg_valid", "u_cfg.status_req", "u_cfg.status_ack"]
-reason = "request, acknowledge and configuration-valid levels of the two four-phase handshakes"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg.commit_copy", "u_cfg.status_hold"]
-reason = "commit copy and status word, held stable while the synchronized request enables their capture"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "each reset is released through its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers so that the tester drives every reset"
-
-# ---------------------------------------------------------------------------
-# Coverage exclusions
-# ---------------------------------------------------------------------------
-[[coverage.exclude]]
-module = "rim_drain"
-text   = ["if (next_engine == ENGINE_BITS'(NUM_ENGINES - 1)) begin"]
-reason = "with NUM_ENGINES = 1, the value of the design, next_engine is always the last engine and the hand-out never advances"
-
-[[coverage.exclude]]
-module = "rim_drain"
-text   = ["default: begin"]
-reason = "the state register holds only the encodings of the named states, so no input reaches the default item"
-
-[[coverage.exclude]]
-module = "rim_scan"
-text   = ["scan_phase <= (shift_measured == 4'd0) ? PHASE_ISSUE : PHASE_SHIFT;"]
-reason = "a cut of 0 needs S0 below 2^17, but every pivot reciprocal is at least 2^18 and later pivots only lower a swept diagonal, so S0 is at least 5 * 2^18"
-
-[[coverage.exclude]]
-module = "rim_reset_sync"
-text   = ["assign rst_out_n = scan_mode ? rst_in_n : stage_second;"]
-reason = "the scan bypass of the reset synchronizers is a test-mode path, to be exercised by the scan shift simulation, which is not yet written"
+# Power and IR drop are judged on two windows of the workload run, never on
+# their average. This file takes the accumulation of the dwell, and
+# rim_top.drain.toml the drain up to the last beat of the profile.
+[power]
+from_ns = "accumulation_start_ns"
+to_ns   = "accumulation_end_ns"

@@ -463,6 +463,9 @@ module rim_tb;
   int     sb_beat;
   longint sb_last_edge;
   longint dwell_end_edge;
+  realtime sb_last_time;
+  realtime dwell_start_time;
+  realtime dwell_end_time;
   string  sb_label;
 
   task automatic sb_arm(input string label, input bit check_data, input int packets);
@@ -506,6 +509,7 @@ module rim_tb;
           sb_active    = 1'b0;
           sb_done      = 1'b1;
           sb_last_edge = cycle;
+          sb_last_time = $realtime;
         end
       end else begin
         sb_beat = sb_beat + 1;
@@ -607,8 +611,10 @@ module rim_tb;
     for (int t = 0; t <= last_t; t++) begin
       clk_tick();
       idle_inputs();
-      if (t == start_t && (options & OPT_NO_START) == 0)
-        dwell_start = 1'b1;
+      if (t == start_t && (options & OPT_NO_START) == 0) begin
+        dwell_start      = 1'b1;
+        dwell_start_time = $realtime;
+      end
       if (t > start_t && (t - start_t) % 8 == 0 && (t - start_t) / 8 <= slots) begin
         slot = (t - start_t) / 8;
         if (slot == filter_slot)
@@ -629,6 +635,7 @@ module rim_tb;
       if (t == end_t) begin
         dwell_end      = 1'b1;
         dwell_end_edge = cycle;
+        dwell_end_time = $realtime;
         dwell_driving  = 1'b0;
       end
     end
@@ -735,6 +742,12 @@ module rim_tb;
     configure("workload");
     run_dwell("workload", 1);
     $display("FIGURE profile_cycles %0d", sb_last_edge - dwell_end_edge);
+
+    // Power windows: accumulation, then the drain up to the last beat
+    $display("FIGURE accumulation_start_ns %0d", longint'(dwell_start_time));
+    $display("FIGURE accumulation_end_ns %0d", longint'(dwell_end_time));
+    $display("FIGURE drain_start_ns %0d", longint'(dwell_end_time));
+    $display("FIGURE drain_end_ns %0d", longint'(sb_last_time));
     check_status(ST_DWELL_REFUSED, 1'b0, "workload");
     check_status(ST_SAMPLE_OVERRUN, 1'b0, "workload");
   endtask
