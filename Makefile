@@ -12,7 +12,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: all ci unit synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci FORCE
+.PHONY: all ci unit synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -115,4 +115,32 @@ equivalence: $(FLOW_BUILD)/final.def
 signoff-ci:
 	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants,coverage
 
-ci: unit signoff-ci synth place early check-floorplan finish gds check-slack equivalence
+# Utilization, clock latency, port skew and straps of the routed layout
+measure: $(FLOW_BUILD)/final.def
+	$(call run_layout,flow/measure.tcl,$(FLOW_BUILD)/measure.log,FLOW_DB=$(FLOW_BUILD)/final.odb)
+	$(PYTHON) scripts/check_layout.py --test
+	$(PYTHON) scripts/check_layout.py $(FLOW_BUILD)
+
+# Density and congestion maps
+maps: $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/layout_maps.py $(FLOW_BUILD) $(FLOW_BUILD)/maps
+
+# IR-drop feed points, which must match the committed list
+power-sources: $(FLOW_BUILD)/final.def
+	$(PYTHON) scripts/power_sources.py --test
+	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/rim_top.sources.toml \
+	    --check signoff/rim_top.sources.toml
+
+# The gate-level benches run on the routed netlist
+gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
+
+ci: unit signoff-ci synth place early check-floorplan finish gds check-slack measure maps power-sources gate equivalence
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Everything from a clean checkout, then the whole sign-off run in the
+# accumulation window and the power and IR checks in the drain window.
+signoff: ci
+	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/full
+	signoff run signoff/rim_top.drain.toml -j $(THREADS) --out build/signoff/drain --only power,ir
