@@ -53,21 +53,28 @@ $(STAMPS)/route.sha: $(FLOW_BUILD)/3_cts.def flow/route.tcl FORCE
 $(FLOW_BUILD)/4_route.def: $(STAMPS)/route.sha
 	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/4_route.log,FLOW_DB=$(FLOW_BUILD)/3_cts.odb)
 
-$(STAMPS)/finish.sha: $(FLOW_BUILD)/4_route.def flow/finish.tcl FORCE
+$(STAMPS)/eco.sha: $(FLOW_BUILD)/4_route.def flow/setup.tcl flow/eco.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/4_eco.def: $(STAMPS)/eco.sha
+	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/4_eco.log,FLOW_DB=$(FLOW_BUILD)/4_route.odb)
+
+$(STAMPS)/finish.sha: $(FLOW_BUILD)/4_eco.def flow/finish.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/final.def: $(STAMPS)/finish.sha
-	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/5_finish.log,FLOW_DB=$(FLOW_BUILD)/4_route.odb)
+	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/5_finish.log,FLOW_DB=$(FLOW_BUILD)/4_eco.odb)
 
 # GDS merged from the final DEF and the kit's cell layouts
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(FLOW_BUILD)/final.def $@
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/2_place.def
 cts: $(FLOW_BUILD)/3_cts.def
 route: $(FLOW_BUILD)/4_route.def
+eco: $(FLOW_BUILD)/4_eco.def
 finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 

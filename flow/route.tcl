@@ -102,22 +102,6 @@ file copy -force $congestion_report $report_dir/route_congestion.rpt
 
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
-# ---------------------------------------------------------------------------
-# Repair on extracted wires
-# ---------------------------------------------------------------------------
-# Some nets read up to 0.7 ns slower once extracted than on global routes,
-# so the paths that fail are repaired once more and their nets rerouted.
-extract_wires $build_dir/4_route.spef
-
-# Setup is repaired with 0.1 ns and capacitance with a tenth in hand.
-global_route -start_incremental
-repair_design -cap_margin 10
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-end_incremental_route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-
 # Detailed wires differ from the global ones, so antennas are checked again
 # and cured with diodes and another pass of the router.
 foreach round {1 2 3} {
