@@ -164,4 +164,4 @@ reason = "a cut of 0 needs S0 below 2^17, but every pivot reciprocal is at least
 [[coverage.exclude]]
 module = "rim_reset_sync"
 text   = ["assign rst_out_n = scan_mode ? rst_in_n : stage_second;"]
-reason = "the scan bypass of the reset synchronizers is a test-mode path, to be exercised by the scan shift simulation, which is not yet written"
+reason = "the scan bypass of the reset synchronizers is a test-mode path, which the functional bench never selects; the scan shift simulation of the routed netlist (tb/gate) runs with scan_mode high"
