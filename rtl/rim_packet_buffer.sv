@@ -3,9 +3,10 @@
 // One-packet buffer of twelve profile beats
 // ============================================================================
 
-// Powers are packed four to a beat and pushed into a twelve-stage shift
-// register; the oldest beat sits in the last stage. Filling and sending never
-// overlap, so both use the same shift.
+// Heights 4b+i of every beat b sit in lane i, a twelve-stage shift register
+// of powers. A power enters its lane when it arrives, so a lane moves one
+// place per four powers; the oldest beat sits in the last stage of all four
+// lanes. Filling and sending never overlap, so both use the same shift.
 module rim_packet_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,12 +25,11 @@ module rim_packet_buffer (
   localparam int BEATS = 12;
 
   logic [1:0]  lane;
-  logic [47:0] partial;
   logic [3:0]  count;
   logic        full;
   logic        push;
   logic        take;
-  logic [63:0] beat [BEATS];
+  logic [15:0] stage [4][BEATS];
 
   assign push = power_valid && (lane == 2'd3);
   assign take = full && pkt_take;
@@ -67,20 +67,12 @@ module rim_packet_buffer (
   // ---------------------------------------------------------------------------
   // Data flops carry no reset; pkt_data is qualified by pkt_valid.
   always_ff @(posedge clk) begin
-    // Lanes are written by a case, not a variable part-select, because one
-    // synthesis reader dropped the upper lanes of the part-select form.
-    if (power_valid) begin
-      case (lane)
-        2'd0:    partial[15:0]  <= power;
-        2'd1:    partial[31:16] <= power;
-        2'd2:    partial[47:32] <= power;
-        default: ;
-      endcase
-    end
-    if (push || take) begin
-      beat[0] <= {power, partial};
-      for (int index = 1; index < BEATS; index++) begin
-        beat[index] <= beat[index - 1];
+    for (int position = 0; position < 4; position++) begin
+      if ((power_valid && lane == 2'(position)) || take) begin
+        stage[position][0] <= power;
+        for (int index = 1; index < BEATS; index++) begin
+          stage[position][index] <= stage[position][index - 1];
+        end
       end
     end
   end
@@ -88,7 +80,7 @@ module rim_packet_buffer (
   assign empty     = !full && (count == 4'd0);
   assign pkt_ready = full;
   assign pkt_valid = full;
-  assign pkt_data  = beat[BEATS - 1];
+  assign pkt_data  = {stage[3][BEATS - 1], stage[2][BEATS - 1], stage[1][BEATS - 1], stage[0][BEATS - 1]};
   assign pkt_last  = full && (count == 4'd1);
 
 endmodule

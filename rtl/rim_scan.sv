@@ -181,20 +181,30 @@ module rim_scan (
   // Denominator
   // ---------------------------------------------------------------------------
   // D = ((S0 << 14) + 2T) >> 14, taken as (S0 * 2^13 + T) >> 13. With 18-bit
-  // values |T| < 2^34, so D fits 23 bits.
+  // values |T| < 2^34, so D fits 23 bits. The sum is split over two stages.
+  logic signed [36:0] partial_next [2];
+  logic signed [36:0] partial [2];
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [37:0] numerator;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [22:0] denominator;
 
   always_comb begin
-    numerator = 38'(hold[0][17:0]) <<< 13;
+    partial_next[0] = 37'(hold[0][17:0]) <<< 13;
+    partial_next[1] = 37'sd0;
     for (int multiple = 0; multiple < 4; multiple++) begin
-      numerator = numerator
-                + 38'(signed'(hold[1 + 2 * multiple][17:0]) * cosine[multiple])
-                - 38'(signed'(hold[2 + 2 * multiple][17:0]) * sine[multiple]);
+      partial_next[multiple / 2] = partial_next[multiple / 2]
+                                 + 37'(signed'(hold[1 + 2 * multiple][17:0]) * cosine[multiple])
+                                 - 37'(signed'(hold[2 + 2 * multiple][17:0]) * sine[multiple]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    partial[0] <= partial_next[0];
+    partial[1] <= partial_next[1];
+  end
+
+  assign numerator = 38'(partial[0]) + 38'(partial[1]);
 
   always_ff @(posedge clk) begin
     denominator <= numerator[35:13];
@@ -232,8 +242,7 @@ module rim_scan (
     end
   end
 
-  always_ff @(posedge clk) begin
-    power <= power_next;
-  end
+  // The packet buffer registers the word, so it leaves here unregistered
+  assign power = power_next;
 
 endmodule

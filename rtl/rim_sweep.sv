@@ -38,13 +38,13 @@ module rim_sweep (
     return 3 + 2 * column;
   endfunction
 
-  // Shift order: diagonal 0 and row 0 first, the pivot chain reads them first
-  localparam int SHIFT_ORDER [SLOTS] = '{
-    0, 5, 6, 7, 8,
-    9, 10, 11, 12, 1,
-    2, 3, 4, 13, 14,
-    15, 16, 17, 18, 19,
-    20, 21, 22, 23, 24
+  // Normalisation order, two slots a cycle: diagonal 0 and row 0 first, the
+  // pivot chain reads them first. Slot number SLOTS marks an empty place.
+  localparam int SHIFT_CYCLES = 13;
+  localparam int SHIFT_ORDER [2 * SHIFT_CYCLES] = '{
+    0, 5,   6, 7,   8, 9,   10, 11, 12, 1,
+    2, 13,  14, 15, 16, 17, 18, 19, 20, 21,
+    22, 23, 3, 24,  4, SLOTS
   };
 
   // ---------------------------------------------------------------------------
@@ -57,22 +57,27 @@ module rim_sweep (
     STATE_DONE
   } state_t;
 
+  // First normalisation step and last step of a pivot
+  localparam logic [4:0] SHIFT_START = 5'd4;
+  localparam logic [3:0] LAST_STEP   = 4'd14;
+
   state_t     state;
   logic       prep_active;
-  logic [3:0] prep_step;
+  logic [4:0] prep_step;
   logic       sweep_active;
   logic [2:0] round;
   logic [3:0] step;
   logic       sweep_last;
 
-  assign sweep_last = sweep_active && (round == 3'd6);
+  // The last pivot's updates finish in step 2 of round 6
+  assign sweep_last = sweep_active && (round == 3'd6) && (step == 4'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= STATE_IDLE;
       load_ready   <= 1'b1;
       prep_active  <= 1'b0;
-      prep_step    <= 4'd0;
+      prep_step    <= 5'd0;
       sweep_active <= 1'b0;
       round        <= 3'd0;
       step         <= 4'd0;
@@ -83,21 +88,21 @@ module rim_sweep (
       end else if (drain_load && drain_row) begin
         state       <= STATE_RUN;
         prep_active <= 1'b1;
-        prep_step   <= 4'd0;
+        prep_step   <= 5'd0;
       end else if (state == STATE_DONE && result_take) begin
         state      <= STATE_IDLE;
         load_ready <= 1'b1;
       end
 
       if (prep_active) begin
-        prep_step <= prep_step + 4'd1;
-        if (prep_step == 4'd9) begin
+        prep_step <= prep_step + 5'd1;
+        if (prep_step == SHIFT_START + 5'(SHIFT_CYCLES - 1)) begin
           prep_active <= 1'b0;
         end
-        if (prep_step == 4'd5) begin
+        if (prep_step == SHIFT_START) begin
           sweep_active <= 1'b1;
           round        <= 3'd0;
-          step         <= 4'd7;
+          step         <= 4'd8;
         end
       end
 
@@ -105,7 +110,7 @@ module rim_sweep (
         if (sweep_last) begin
           sweep_active <= 1'b0;
           state        <= STATE_DONE;
-        end else if (step == 4'd13) begin
+        end else if (step == LAST_STEP) begin
           step  <= 4'd0;
           round <= round + 3'd1;
         end else begin
@@ -118,12 +123,15 @@ module rim_sweep (
   assign active       = (state != STATE_IDLE);
   assign result_valid = (state == STATE_DONE);
 
-  // Pivot in progress (rounds 1..5) and reciprocal of the next pivot (0..4)
+  // Pivot in progress (rounds 1..5), reciprocal of the next pivot (0..4) and
+  // the last updates of the previous pivot, which run into steps 0..2
   logic pivot_on;
   logic next_on;
+  logic tail_on;
 
   assign pivot_on = sweep_active && (round >= 3'd1) && (round <= 3'd5);
   assign next_on  = sweep_active && (round <= 3'd4);
+  assign tail_on  = sweep_active && (round >= 3'd2);
 
   // ---------------------------------------------------------------------------
   // Matrix slots and gate attributes
@@ -150,14 +158,14 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Shared multipliers
   // ---------------------------------------------------------------------------
-  logic signed [28:0] mult_a [4];
-  logic signed [27:0] mult_b [4];
+  logic signed [28:0] mult_a [3];
+  logic signed [27:0] mult_b [3];
   logic               mult_raw;
-  logic signed [27:0] mult_round [4];
+  logic signed [27:0] mult_round [3];
   logic signed [47:0] mult_raw_out;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [47:0] raw_unused [1:3];
+  logic signed [47:0] raw_unused [1:2];
   /* verilator lint_on UNUSEDSIGNAL */
 
   rim_sweep_mult u_mult_0 (
@@ -169,7 +177,7 @@ module rim_sweep (
     .result_raw   (mult_raw_out)
   );
 
-  for (genvar unit = 1; unit < 4; unit++) begin : g_mult
+  for (genvar unit = 1; unit < 3; unit++) begin : g_mult
     rim_sweep_mult u_mult (
       .clk          (clk),
       .a            (mult_a[unit]),
@@ -214,30 +222,30 @@ module rim_sweep (
   end
 
   always_ff @(posedge clk) begin
-    if (prep_active && prep_step == 4'd4) begin
+    if (prep_active && prep_step == 5'd3) begin
       exponent   <= 6'sd22 - $signed({1'b0, largest_bit});
       shift_left <= 5'd26 - largest_bit;
     end
   end
 
-  // Five shifters, one group of five slots per cycle: x * 2^(e-5), clamped
-  logic signed [27:0] shift_in [5];
-  logic signed [27:0] shift_out [5];
-  logic [2:0]         shift_group;
+  // Two shifters, two slots a cycle: x * 2^(e-5), clamped
+  logic signed [27:0] shift_in [2];
+  logic signed [27:0] shift_out [2];
+  logic [3:0]         shift_cycle;
 
-  assign shift_group = 3'(prep_step - 4'd5);
+  assign shift_cycle = 4'(prep_step - SHIFT_START);
 
   always_comb begin
-    for (int unit = 0; unit < 5; unit++) begin
+    for (int unit = 0; unit < 2; unit++) begin
       // The low nine bits fall below the result LSB
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [53:0] widened;
       /* verilator lint_on UNUSEDSIGNAL */
       logic signed [44:0] scaled;
-      shift_in[unit] = slot[SHIFT_ORDER[unit]];
-      for (int group = 1; group < 5; group++) begin
-        if (shift_group == 3'(group)) begin
-          shift_in[unit] = slot[SHIFT_ORDER[5 * group + unit]];
+      shift_in[unit] = 28'sd0;
+      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+        if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
+          shift_in[unit] = slot[SHIFT_ORDER[2 * cycle + unit] % SLOTS];
         end
       end
       widened = 54'(shift_in[unit]) <<< shift_left;
@@ -284,11 +292,11 @@ module rim_sweep (
   end
 
   always_ff @(posedge clk) begin
-    if (next_on && step == 4'd7) begin
+    if (next_on && step == 4'd8) begin
       pivot_mantissa <= pivot_mantissa_next;
       pivot_k        <= pivot_top;
     end
-    if (next_on && step == 4'd8) begin
+    if (next_on && step == 4'd9) begin
       seed <= seed_value;
     end
   end
@@ -323,47 +331,52 @@ module rim_sweep (
 
   always_ff @(posedge clk) begin
     if (pivot_on && step == 4'd0) begin
+      reciprocal_q <= reciprocal;
       for (int column = 0; column < 4; column++) begin
         u_real[column] <= slot[row_real(column + 1)];
         u_imag[column] <= -29'(slot[row_real(column + 1) + 1]);
       end
-      reciprocal_q <= reciprocal;
     end
-    if (step == 4'd3) begin
-      b_real[0] <= mult_round[0];
-      b_imag[0] <= mult_round[1];
-      b_real[1] <= mult_round[2];
-      b_imag[1] <= mult_round[3];
-    end
-    if (step == 4'd4) begin
-      b_real[2] <= mult_round[0];
-      b_imag[2] <= mult_round[1];
-      b_real[3] <= mult_round[2];
-      b_imag[3] <= mult_round[3];
+    for (int column = 0; column < 4; column++) begin
+      if (pivot_on && step == 4'(3 + column)) begin
+        b_real[column] <= mult_round[0];
+        b_imag[column] <= mult_round[1];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Multiplier schedule
   // ---------------------------------------------------------------------------
-  // Steps of one pivot (b_i of column i, (i,j) an update, R1 and R2 the
-  // reciprocal products of the next pivot on multiplier 0):
-  //   0 b1 b2   1 b3 b4   3 (1,1) (2,2)   4 (1,2)   5 (1,3)   6 (1,4)
-  //   7 (2,3)   8 R1 (3,3)   9 (2,4)   10 (3,4)   11 R2 (4,4)
-  // Each result is combined three steps after its issue.
-  localparam logic [3:0] TAG_NONE  = 4'd0;
-  localparam logic [3:0] TAG_D12   = 4'd1;
-  localparam logic [3:0] TAG_P12   = 4'd2;
-  localparam logic [3:0] TAG_P13   = 4'd3;
-  localparam logic [3:0] TAG_P14   = 4'd4;
-  localparam logic [3:0] TAG_P23   = 4'd5;
-  localparam logic [3:0] TAG_D3    = 4'd6;
-  localparam logic [3:0] TAG_P24   = 4'd7;
-  localparam logic [3:0] TAG_P34   = 4'd8;
-  localparam logic [3:0] TAG_D4    = 4'd9;
+  // Lane A runs multipliers 0 and 1 side by side. Lane B runs multiplier 2
+  // and pairs each product with the one issued a cycle before it, or with
+  // multiplier 1 while multiplier 0 forms R1 and R2. Issue steps of one pivot
+  // (b_i of column i, (i,j) an update, R1 and R2 the reciprocal products of
+  // the next pivot on multiplier 0):
+  //   lane A  0 b1  1 b2  2 b3  3 b4  4 (2,2)  5 (1,2)  6 (1,3)  7 (1,4)
+  //           8 (3,3)  9 R1  10 (4,4)  11 (2,3)  12 R2  13 (2,4)  14 (3,4)
+  //   lane B  3-4 (1,1)  5-6 (1,2)  7-8 (1,3)  9 (1,4)  10-11 (2,3)
+  //           12 (2,4)  13-14 (3,4)
+  // Each result is combined three steps after its (last) issue, so the last
+  // ones land in steps 0..2 of the next pivot.
+  localparam logic [3:0] TAG_NONE = 4'd0;
+  localparam logic [3:0] TAG_D1   = 4'd1;
+  localparam logic [3:0] TAG_D2   = 4'd2;
+  localparam logic [3:0] TAG_D3   = 4'd3;
+  localparam logic [3:0] TAG_D4   = 4'd4;
+  localparam logic [3:0] TAG_P12  = 4'd5;
+  localparam logic [3:0] TAG_P13  = 4'd6;
+  localparam logic [3:0] TAG_P14  = 4'd7;
+  localparam logic [3:0] TAG_P23  = 4'd8;
+  localparam logic [3:0] TAG_P24  = 4'd9;
+  localparam logic [3:0] TAG_P34  = 4'd10;
 
-  logic [3:0] tag_issue;
-  logic [3:0] tag_pipe [3];
+  logic [3:0] tag_a_issue;
+  logic [3:0] tag_b_issue;
+  logic       add_b_issue;
+  logic [3:0] tag_a_pipe [3];
+  logic [3:0] tag_b_pipe [3];
+  logic       add_b_pipe [3];
 
   // The specification orients every off-diagonal update by the original
   // indices: b of the lower index times u of the higher. Where the
@@ -388,155 +401,282 @@ module rim_sweep (
     return {2'(row - 3'd1), 2'(column - 3'd1)};
   endfunction
 
-  logic       pair_issue;
-  logic [2:0] pair_issue_row;
-  logic [2:0] pair_issue_column;
-  logic [1:0] pair_b_index;
-  logic [1:0] pair_u_index;
+  // Lane A update of step: diagonal or pair (row, column)
+  logic       a_issue;
+  logic       a_diagonal;
+  logic [2:0] a_row;
+  logic [2:0] a_column;
+  logic [1:0] a_b_index;
+  logic [1:0] a_u_index;
+
+  // Lane B update of step: first or second product of (row, column), or
+  // both at once on multipliers 1 and 2
+  logic       b_issue;
+  logic       b_second;
+  logic       b_both;
+  logic       b_diagonal;
+  logic [2:0] b_row;
+  logic [2:0] b_column;
+  logic [1:0] b_b_index;
+  logic [1:0] b_u_index;
 
   always_comb begin
-    for (int unit = 0; unit < 4; unit++) begin
+    a_issue     = 1'b0;
+    a_diagonal  = 1'b0;
+    a_row       = 3'd1;
+    a_column    = 3'd2;
+    tag_a_issue = TAG_NONE;
+    if (pivot_on) begin
+      case (step)
+        4'd4: begin
+          a_issue     = 1'b1;
+          a_diagonal  = 1'b1;
+          a_row       = 3'd2;
+          tag_a_issue = TAG_D2;
+        end
+        4'd5: begin
+          a_issue     = 1'b1;
+          tag_a_issue = TAG_P12;
+        end
+        4'd6: begin
+          a_issue     = 1'b1;
+          a_column    = 3'd3;
+          tag_a_issue = TAG_P13;
+        end
+        4'd7: begin
+          a_issue     = 1'b1;
+          a_column    = 3'd4;
+          tag_a_issue = TAG_P14;
+        end
+        4'd8: begin
+          a_issue     = 1'b1;
+          a_diagonal  = 1'b1;
+          a_row       = 3'd3;
+          tag_a_issue = TAG_D3;
+        end
+        4'd10: begin
+          a_issue     = 1'b1;
+          a_diagonal  = 1'b1;
+          a_row       = 3'd4;
+          tag_a_issue = TAG_D4;
+        end
+        4'd11: begin
+          a_issue     = 1'b1;
+          a_row       = 3'd2;
+          a_column    = 3'd3;
+          tag_a_issue = TAG_P23;
+        end
+        4'd13: begin
+          a_issue     = 1'b1;
+          a_row       = 3'd2;
+          a_column    = 3'd4;
+          tag_a_issue = TAG_P24;
+        end
+        4'd14: begin
+          a_issue     = 1'b1;
+          a_row       = 3'd3;
+          a_column    = 3'd4;
+          tag_a_issue = TAG_P34;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (a_diagonal) begin
+      a_b_index = 2'(a_row - 3'd1);
+      a_u_index = 2'(a_row - 3'd1);
+    end else begin
+      {a_b_index, a_u_index} = pair_indexes(a_row, a_column, boundary);
+    end
+  end
+
+  always_comb begin
+    b_issue    = 1'b0;
+    b_second   = 1'b0;
+    b_both     = 1'b0;
+    b_diagonal = 1'b0;
+    b_row      = 3'd1;
+    b_column   = 3'd2;
+    if (pivot_on) begin
+      case (step)
+        4'd3, 4'd4: begin
+          b_issue    = 1'b1;
+          b_second   = (step == 4'd4);
+          b_diagonal = 1'b1;
+        end
+        4'd5, 4'd6: begin
+          b_issue  = 1'b1;
+          b_second = (step == 4'd6);
+        end
+        4'd7, 4'd8: begin
+          b_issue  = 1'b1;
+          b_second = (step == 4'd8);
+          b_column = 3'd3;
+        end
+        4'd9: begin
+          b_issue  = 1'b1;
+          b_second = 1'b1;
+          b_both   = 1'b1;
+          b_column = 3'd4;
+        end
+        4'd10, 4'd11: begin
+          b_issue  = 1'b1;
+          b_second = (step == 4'd11);
+          b_row    = 3'd2;
+          b_column = 3'd3;
+        end
+        4'd12: begin
+          b_issue  = 1'b1;
+          b_second = 1'b1;
+          b_both   = 1'b1;
+          b_row    = 3'd2;
+          b_column = 3'd4;
+        end
+        4'd13, 4'd14: begin
+          b_issue  = 1'b1;
+          b_second = (step == 4'd14);
+          b_row    = 3'd3;
+          b_column = 3'd4;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (b_diagonal) begin
+      b_b_index = 2'(b_row - 3'd1);
+      b_u_index = 2'(b_row - 3'd1);
+    end else begin
+      {b_b_index, b_u_index} = pair_indexes(b_row, b_column, boundary);
+    end
+  end
+
+  // Lane B tag, set with the second product of an update
+  always_comb begin
+    tag_b_issue = TAG_NONE;
+    add_b_issue = 1'b0;
+    if (b_issue && b_second) begin
+      if (b_diagonal) begin
+        tag_b_issue = TAG_D1;
+      end else begin
+        case ({b_row, b_column})
+          {3'd1, 3'd2}: tag_b_issue = TAG_P12;
+          {3'd1, 3'd3}: tag_b_issue = TAG_P13;
+          {3'd1, 3'd4}: tag_b_issue = TAG_P14;
+          {3'd2, 3'd3}: tag_b_issue = TAG_P23;
+          {3'd2, 3'd4}: tag_b_issue = TAG_P24;
+          default:      tag_b_issue = TAG_P34;
+        endcase
+        add_b_issue = flipped(b_row, b_column, boundary);
+      end
+    end
+  end
+
+  // Operands
+  always_comb begin
+    for (int unit = 0; unit < 3; unit++) begin
       mult_a[unit] = 29'sd0;
       mult_b[unit] = 28'sd0;
     end
-    mult_raw          = 1'b0;
-    tag_issue         = TAG_NONE;
-    pair_issue        = 1'b0;
-    pair_issue_row    = 3'd1;
-    pair_issue_column = 3'd2;
+    mult_raw = 1'b0;
 
-    if (prep_active && prep_step == 4'd0) begin
+    // The loading product starts with the second beat; the diagonal came
+    // with the first
+    if (drain_load && drain_row) begin
       mult_a[0] = trace;
       mult_b[0] = $signed({12'd0, cfg_loading});
       mult_raw  = 1'b1;
     end
 
-    if (next_on && step == 4'd8) begin
+    if (next_on && step == 4'd9) begin
       mult_a[0] = $signed({6'd0, pivot_mantissa});
       mult_b[0] = $signed({5'd0, seed_value});
       mult_raw  = 1'b1;
     end
-    if (next_on && step == 4'd11) begin
+    if (next_on && step == 4'd12) begin
       mult_a[0] = $signed({6'd0, seed});
       mult_b[0] = $signed({3'd0, correction});
       mult_raw  = 1'b1;
     end
 
+    // b_i = u_i * r, column 1 straight from the slots
     if (pivot_on) begin
       case (step)
         4'd0: begin
           mult_a[0] = 29'(slot[row_real(1)]);
           mult_a[1] = -29'(slot[row_real(1) + 1]);
-          mult_a[2] = 29'(slot[row_real(2)]);
-          mult_a[3] = -29'(slot[row_real(2) + 1]);
-          for (int unit = 0; unit < 4; unit++) begin
-            mult_b[unit] = reciprocal;
-          end
+          mult_b[0] = reciprocal;
+          mult_b[1] = reciprocal;
         end
-        4'd1: begin
-          mult_a[0] = 29'(u_real[2]);
-          mult_a[1] = u_imag[2];
-          mult_a[2] = 29'(u_real[3]);
-          mult_a[3] = u_imag[3];
-          for (int unit = 0; unit < 4; unit++) begin
-            mult_b[unit] = reciprocal_q;
-          end
-        end
-        4'd3: begin
-          mult_a[0] = 29'(u_real[0]);
-          mult_a[1] = u_imag[0];
-          mult_a[2] = 29'(u_real[1]);
-          mult_a[3] = u_imag[1];
-          for (int unit = 0; unit < 4; unit++) begin
-            mult_b[unit] = mult_round[unit];
-          end
-          tag_issue = TAG_D12;
-        end
-        4'd4: begin
-          pair_issue        = 1'b1;
-          pair_issue_row    = 3'd1;
-          pair_issue_column = 3'd2;
-          tag_issue         = TAG_P12;
-        end
-        4'd5: begin
-          pair_issue        = 1'b1;
-          pair_issue_row    = 3'd1;
-          pair_issue_column = 3'd3;
-          tag_issue         = TAG_P13;
-        end
-        4'd6: begin
-          pair_issue        = 1'b1;
-          pair_issue_row    = 3'd1;
-          pair_issue_column = 3'd4;
-          tag_issue         = TAG_P14;
-        end
-        4'd7: begin
-          pair_issue        = 1'b1;
-          pair_issue_row    = 3'd2;
-          pair_issue_column = 3'd3;
-          tag_issue         = TAG_P23;
-        end
-        4'd8: begin
-          mult_a[2] = 29'(u_real[2]);
-          mult_b[2] = b_real[2];
-          mult_a[3] = u_imag[2];
-          mult_b[3] = b_imag[2];
-          tag_issue = TAG_D3;
-        end
-        4'd9: begin
-          pair_issue        = 1'b1;
-          pair_issue_row    = 3'd2;
-          pair_issue_column = 3'd4;
-          tag_issue         = TAG_P24;
-        end
-        4'd10: begin
-          pair_issue        = 1'b1;
-          pair_issue_row    = 3'd3;
-          pair_issue_column = 3'd4;
-          tag_issue         = TAG_P34;
-        end
-        4'd11: begin
-          mult_a[2] = 29'(u_real[3]);
-          mult_b[2] = b_real[3];
-          mult_a[3] = u_imag[3];
-          mult_b[3] = b_imag[3];
-          tag_issue = TAG_D4;
+        4'd1, 4'd2, 4'd3: begin
+          mult_a[0] = 29'(u_real[step[1:0]]);
+          mult_a[1] = u_imag[step[1:0]];
+          mult_b[0] = reciprocal_q;
+          mult_b[1] = reciprocal_q;
         end
         default: begin
         end
       endcase
     end
 
-    {pair_b_index, pair_u_index} = pair_indexes(pair_issue_row, pair_issue_column, boundary);
-    if (pair_issue) begin
-      mult_a[0] = 29'(u_real[pair_u_index]);
-      mult_b[0] = b_real[pair_b_index];
-      mult_a[1] = u_imag[pair_u_index];
-      mult_b[1] = b_imag[pair_b_index];
-      mult_a[2] = 29'(u_real[pair_u_index]);
-      mult_b[2] = b_imag[pair_b_index];
-      mult_a[3] = u_imag[pair_u_index];
-      mult_b[3] = b_real[pair_b_index];
+    // (2,2) is issued as b2 comes out of the multipliers
+    if (a_issue) begin
+      mult_a[0] = 29'(u_real[a_u_index]);
+      mult_a[1] = u_imag[a_u_index];
+      if (step == 4'd4) begin
+        mult_b[0] = mult_round[0];
+        mult_b[1] = mult_round[1];
+      end else begin
+        mult_b[0] = b_real[a_b_index];
+        mult_b[1] = b_imag[a_b_index];
+      end
+    end
+
+    // First product: Re u * Im b, or Im u * Im b for (1,1) with b1 as it
+    // comes out of multiplier 1. Second product: Im u * Re b, or Re u * Re b.
+    if (b_both) begin
+      mult_a[1] = 29'(u_real[b_u_index]);
+      mult_b[1] = b_imag[b_b_index];
+    end
+    if (b_issue) begin
+      if (b_second == b_diagonal) begin
+        mult_a[2] = 29'(u_real[b_u_index]);
+      end else begin
+        mult_a[2] = u_imag[b_u_index];
+      end
+      if (b_second) begin
+        mult_b[2] = b_real[b_b_index];
+      end else if (b_diagonal) begin
+        mult_b[2] = mult_round[1];
+      end else begin
+        mult_b[2] = b_imag[b_b_index];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_pipe[0] <= TAG_NONE;
-      tag_pipe[1] <= TAG_NONE;
-      tag_pipe[2] <= TAG_NONE;
+      for (int stage = 0; stage < 3; stage++) begin
+        tag_a_pipe[stage] <= TAG_NONE;
+        tag_b_pipe[stage] <= TAG_NONE;
+        add_b_pipe[stage] <= 1'b0;
+      end
     end else begin
-      tag_pipe[0] <= tag_issue;
-      tag_pipe[1] <= tag_pipe[0];
-      tag_pipe[2] <= tag_pipe[1];
+      tag_a_pipe[0] <= tag_a_issue;
+      tag_b_pipe[0] <= tag_b_issue;
+      add_b_pipe[0] <= add_b_issue;
+      for (int stage = 1; stage < 3; stage++) begin
+        tag_a_pipe[stage] <= tag_a_pipe[stage - 1];
+        tag_b_pipe[stage] <= tag_b_pipe[stage - 1];
+        add_b_pipe[stage] <= add_b_pipe[stage - 1];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Combine and write back
   // ---------------------------------------------------------------------------
-  // Lane A takes multipliers 0 and 1, lane B multipliers 2 and 3. An update
-  // of (i,j) reads slot (i,j) and writes slot (i-1,j-1).
+  // An update of (i,j) reads slot (i,j) and writes slot (i-1,j-1). Lane A
+  // gives diagonals and real parts, lane B (1,1) and imaginary parts.
   function automatic logic signed [27:0] sat28(input logic signed [29:0] value);
     if (value > 30'sd134217727) begin
       return 28'sh7FFFFFF;
@@ -547,119 +687,136 @@ module rim_sweep (
     return value[27:0];
   endfunction
 
-  // Lane sources are 5-bit indexes; the read goes through 32 entries, the
-  // unused top ones zero, so no index can pass the end of the slots.
-  logic signed [27:0] slot_read [32];
+  // Lane B's first product, one cycle old, or from multiplier 1 for (1,4)
+  // and (2,4)
+  logic signed [27:0] first_product;
+  logic signed [27:0] lane_b_first;
 
-  always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      slot_read[index] = (index < SLOTS) ? slot[index % SLOTS] : 28'sd0;
-    end
+  always_ff @(posedge clk) begin
+    first_product <= mult_round[2];
   end
+
+  assign lane_b_first = (tag_b_pipe[2] == TAG_P14 || tag_b_pipe[2] == TAG_P24) ? mult_round[1]
+                                                                               : first_product;
 
   logic               lane_a_on;
   logic               lane_b_on;
-  logic               lane_b_diagonal;
-  logic               lane_b_add;
-  logic [2:0]         pair_row;
-  logic [2:0]         pair_column;
   logic [4:0]         lane_a_source;
   logic [4:0]         lane_a_target;
   logic [4:0]         lane_b_source;
   logic [4:0]         lane_b_target;
+  logic signed [27:0] lane_a_read;
+  logic signed [27:0] lane_b_read;
   logic signed [27:0] lane_a_sum;
   logic signed [27:0] lane_b_sum;
   logic signed [27:0] lane_a_result;
   logic signed [27:0] lane_b_result;
 
   always_comb begin
-    lane_a_on       = 1'b1;
-    lane_b_on       = 1'b1;
-    lane_b_diagonal = 1'b0;
-    pair_row        = 3'd0;
-    pair_column     = 3'd0;
-    lane_a_source   = 5'd0;
-    lane_a_target   = 5'd0;
-    lane_b_source   = 5'd0;
-    lane_b_target   = 5'd0;
-    case (tag_pipe[2])
-      TAG_D12: begin
-        lane_a_source   = 5'd1;
-        lane_a_target   = 5'd0;
-        lane_b_source   = 5'd2;
-        lane_b_target   = 5'd1;
-        lane_b_diagonal = 1'b1;
+    lane_a_on     = 1'b1;
+    lane_a_source = 5'd0;
+    lane_a_target = 5'd0;
+    case (tag_a_pipe[2])
+      TAG_D2: begin
+        lane_a_source = 5'd2;
+        lane_a_target = 5'd1;
+      end
+      TAG_D3: begin
+        lane_a_source = 5'd3;
+        lane_a_target = 5'd2;
+      end
+      TAG_D4: begin
+        lane_a_source = 5'd4;
+        lane_a_target = 5'd3;
       end
       TAG_P12: begin
-        pair_row      = 3'd1;
-        pair_column   = 3'd2;
         lane_a_source = 5'd13;
         lane_a_target = 5'd5;
       end
       TAG_P13: begin
-        pair_row      = 3'd1;
-        pair_column   = 3'd3;
         lane_a_source = 5'd15;
         lane_a_target = 5'd7;
       end
       TAG_P14: begin
-        pair_row      = 3'd1;
-        pair_column   = 3'd4;
         lane_a_source = 5'd17;
         lane_a_target = 5'd9;
       end
       TAG_P23: begin
-        pair_row      = 3'd2;
-        pair_column   = 3'd3;
         lane_a_source = 5'd19;
         lane_a_target = 5'd13;
       end
-      TAG_D3: begin
-        lane_a_on       = 1'b0;
-        lane_b_source   = 5'd3;
-        lane_b_target   = 5'd2;
-        lane_b_diagonal = 1'b1;
-      end
       TAG_P24: begin
-        pair_row      = 3'd2;
-        pair_column   = 3'd4;
         lane_a_source = 5'd21;
         lane_a_target = 5'd15;
       end
       TAG_P34: begin
-        pair_row      = 3'd3;
-        pair_column   = 3'd4;
         lane_a_source = 5'd23;
         lane_a_target = 5'd19;
       end
-      TAG_D4: begin
-        lane_a_on       = 1'b0;
-        lane_b_source   = 5'd4;
-        lane_b_target   = 5'd3;
-        lane_b_diagonal = 1'b1;
-      end
       default: begin
         lane_a_on = 1'b0;
+      end
+    endcase
+
+    lane_b_on     = 1'b1;
+    lane_b_source = 5'd0;
+    lane_b_target = 5'd0;
+    case (tag_b_pipe[2])
+      TAG_D1: begin
+        lane_b_source = 5'd1;
+        lane_b_target = 5'd0;
+      end
+      TAG_P12: begin
+        lane_b_source = 5'd14;
+        lane_b_target = 5'd6;
+      end
+      TAG_P13: begin
+        lane_b_source = 5'd16;
+        lane_b_target = 5'd8;
+      end
+      TAG_P14: begin
+        lane_b_source = 5'd18;
+        lane_b_target = 5'd10;
+      end
+      TAG_P23: begin
+        lane_b_source = 5'd20;
+        lane_b_target = 5'd14;
+      end
+      TAG_P24: begin
+        lane_b_source = 5'd22;
+        lane_b_target = 5'd16;
+      end
+      TAG_P34: begin
+        lane_b_source = 5'd24;
+        lane_b_target = 5'd20;
+      end
+      default: begin
         lane_b_on = 1'b0;
       end
     endcase
-    lane_b_add = !lane_b_diagonal && flipped(pair_row, pair_column, boundary);
-    if (!lane_b_diagonal) begin
-      lane_b_source = lane_a_source + 5'd1;
-      lane_b_target = lane_a_target + 5'd1;
+
+    lane_a_read = 28'sd0;
+    lane_b_read = 28'sd0;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (lane_a_source == 5'(index)) begin
+        lane_a_read = slot[index];
+      end
+      if (lane_b_source == 5'(index)) begin
+        lane_b_read = slot[index];
+      end
     end
 
     lane_a_sum = sat28(30'(mult_round[0]) + 30'(mult_round[1]));
-    if (lane_b_diagonal) begin
-      lane_b_sum = sat28(30'(mult_round[2]) + 30'(mult_round[3]));
+    if (tag_b_pipe[2] == TAG_D1) begin
+      lane_b_sum = sat28(30'(lane_b_first) + 30'(mult_round[2]));
     end else begin
-      lane_b_sum = sat28(30'(mult_round[2]) - 30'(mult_round[3]));
+      lane_b_sum = sat28(30'(lane_b_first) - 30'(mult_round[2]));
     end
-    lane_a_result = sat28(30'(slot_read[lane_a_source]) - 30'(lane_a_sum));
-    if (lane_b_add) begin
-      lane_b_result = sat28(30'(slot_read[lane_b_source]) + 30'(lane_b_sum));
+    lane_a_result = sat28(30'(lane_a_read) - 30'(lane_a_sum));
+    if (add_b_pipe[2]) begin
+      lane_b_result = sat28(30'(lane_b_read) + 30'(lane_b_sum));
     end else begin
-      lane_b_result = sat28(30'(slot_read[lane_b_source]) - 30'(lane_b_sum));
+      lane_b_result = sat28(30'(lane_b_read) - 30'(lane_b_sum));
     end
   end
 
@@ -681,31 +838,34 @@ module rim_sweep (
     end
 
     // Diagonal loading and normalisation
-    if (prep_active && prep_step == 4'd3) begin
+    if (prep_active && prep_step == 5'd2) begin
       for (int index = 0; index < 5; index++) begin
         slot_next[index] = 28'(slot[index] + delta);
       end
     end
-    if (prep_active && prep_step >= 4'd5) begin
-      for (int unit = 0; unit < 5; unit++) begin
-        for (int group = 0; group < 5; group++) begin
-          if (shift_group == 3'(group)) begin
-            slot_next[SHIFT_ORDER[5 * group + unit]] = shift_out[unit];
+    if (prep_active && prep_step >= SHIFT_START) begin
+      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
+            slot_next[SHIFT_ORDER[2 * cycle + unit] % SLOTS] = shift_out[unit];
           end
         end
       end
     end
 
-    // Sweep results
+    // Sweep results. b1 becomes row 0 of the next pivot and goes back at
+    // once; b2..b4 wait for the previous pivot's last reads of their slots.
     if (lane_a_on) begin
       slot_next[lane_a_target] = lane_a_result;
     end
     if (lane_b_on) begin
       slot_next[lane_b_target] = lane_b_result;
     end
-    if (pivot_on && step == 4'd13) begin
+    if (pivot_on && step == LAST_STEP) begin
       slot_next[11] = b_real[0];
       slot_next[12] = b_imag[0];
+    end
+    if (tail_on && step == 4'd2) begin
       slot_next[17] = b_real[1];
       slot_next[18] = b_imag[1];
       slot_next[21] = b_real[2];

@@ -77,9 +77,17 @@ def trial_record(trial):
     return direct_record(diagonal, (1 << off_bits) - 1, rng), loading
 
 
-def cut_dwells(rng):
+# Records in which a sweep product lands less than 2^16 below the 28-bit
+# clamp and changes the power words, found by a search over trial_record. A
+# wrong clamp limit in a sweep multiplier shows only in such records. In 4551
+# the model also holds an imaginary part of 2^27, the conjugate of a clamped
+# b, in the upper triangle.
+WINDOW_TRIALS = [4551, 6868]
+
+
+def trial_dwells(rng, trials):
     groups = {}
-    for trial in CUT_TRIALS:
+    for trial in trials:
         record, loading = trial_record(trial)
         groups.setdefault(loading, []).append(record)
     return [(rng.getrandbits(16), rng.getrandbits(16), loading, 0, records)
@@ -113,7 +121,8 @@ def build(seed):
         (rng.getrandbits(16), rng.getrandbits(16), 0x1000, 1, [random_record(rng) for _ in range(8)]),
         (rng.getrandbits(16), rng.getrandbits(16), 0x0000, 0, clamp_records(rng)),
     ]
-    dwells += cut_dwells(rng)
+    dwells += trial_dwells(rng, CUT_TRIALS)
+    dwells += trial_dwells(rng, WINDOW_TRIALS)
     return dwells
 
 
