@@ -148,11 +148,6 @@ reason = "scan_mode bypasses the reset synchronizers so that the tester drives e
 # ---------------------------------------------------------------------------
 [[coverage.exclude]]
 module = "rim_drain"
-text   = ["if (next_engine == ENGINE_BITS'(NUM_ENGINES - 1)) begin"]
-reason = "with NUM_ENGINES = 1, the value of the design, next_engine is always the last engine and the hand-out never advances"
-
-[[coverage.exclude]]
-module = "rim_drain"
 text   = ["default: begin"]
 reason = "the state register holds only the encodings of the named states, so no input reaches the default item"
 
