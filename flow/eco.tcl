@@ -13,7 +13,10 @@ proc worst {corner side} {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
 }
 
+set rerouted 0
+
 proc route_changed_nets {} {
+    set ::rerouted 1
     detailed_route -output_drc $::report_dir/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     foreach round {1 2 3} {
         if {[check_antennas] == 0} break
@@ -49,9 +52,13 @@ foreach round {1 2 3 4} {
 }
 close $rounds
 
-set drc_file [open $report_dir/route_drc_count.txt w]
-puts $drc_file "detailed route violations: [detailed_route_num_drvs]"
-close $drc_file
+# The router's count stands only where this stage routed; otherwise the
+# route stage's count is left as it is.
+if {$rerouted} {
+    set drc_file [open $report_dir/route_drc_count.txt w]
+    puts $drc_file "detailed route violations: [detailed_route_num_drvs]"
+    close $drc_file
+}
 
 check_antennas -report_file $report_dir/route_antennas.txt
 save_stage 4_eco

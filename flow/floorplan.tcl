@@ -11,7 +11,7 @@ source flow/setup.tcl
 # Frozen outline: 66% utilization of the measured standard-cell area. The
 # covariance column sets the height. FLOW_DIE_WIDTH and FLOW_DIE_HEIGHT are
 # for trial outlines only.
-set die_width  [expr {[info exists ::env(FLOW_DIE_WIDTH)]  ? $::env(FLOW_DIE_WIDTH)  : 2370}]
+set die_width  [expr {[info exists ::env(FLOW_DIE_WIDTH)]  ? $::env(FLOW_DIE_WIDTH)  : 2900}]
 set die_height [expr {[info exists ::env(FLOW_DIE_HEIGHT)] ? $::env(FLOW_DIE_HEIGHT) : 1760}]
 set core_margin 10
 
