@@ -12,7 +12,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: all ci unit synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
+.PHONY: all ci unit unit-miss synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -97,6 +97,15 @@ unit:
 	$(UNIT)/cov/obj/tb +verilator+seed+3 +verilator+quiet | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	$(UNIT_SIM) --top-module ring_tb -f tb/unit/ring/ring_tb.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v --Mdir $(UNIT)/ring/obj -o tb > $(UNIT)/ring/build.log
 	$(UNIT)/ring/obj/tb +seed=1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+
+# Known miss of the engine unit bench, listed in signoff/pending: seeds on
+# which one gate fails. Not part of CI.
+unit-miss:
+	@mkdir -p $(UNIT)/engine
+	for seed in 4 5 7 9; do \
+	    $(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT)/engine/vectors_$$seed $$seed > /dev/null; \
+	    $(UNIT)/engine/obj/tb +vectors=$(UNIT)/engine/vectors_$$seed | grep -E "passed, [0-9]+ failed"; \
+	done
 
 # ---------------------------------------------------------------------------
 # Checks
