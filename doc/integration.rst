@@ -5,13 +5,10 @@ Elbert-RIM Integration Notes
 1 Block
 =======
 
-``rim_top`` is one flat hardened block on IHP SG13G2. Its first outline is
-2,820 x 1,760 um. The outline is recomputed from the first full-size synthesis
-and frozen at RTL freeze, and the frozen size will be recorded here. Signals
-are routed on Metal1 to Metal5, and the block's supply pins are on TopMetal1.
-TopMetal2 over the whole block is left to the chip. The block is not yet signed
-off. This first version gives what the chip needs before the first routed
-views exist.
+``rim_top`` is one flat hardened block on IHP SG13G2. Its outline is frozen
+at 2,900 x 1,760 um (5,104,000 um2). Signals are routed on Metal1 to Metal5,
+and the block's supply pins are on TopMetal1. TopMetal2 over the whole block
+is left to the chip. The block is not yet signed off.
 
 2 Ports
 =======
@@ -82,7 +79,8 @@ VSS inside the block.
 
 The chip must run horizontal TopMetal2 straps of both nets over the block at a
 pitch of 100 um, with vias to every TopMetal1 strap of the same net that they
-cross. The block's static IR-drop analysis feeds the grid at exactly these
+cross. The block's analysis places the VDD straps at y = 50 + 100k um and the
+VSS straps at y = 100 + 100k um from the block's lower edge. The block's static IR-drop analysis feeds the grid at exactly these
 crossings, so the 100 um pitch is the value that analysis assumes, and the
 chip's grid must match it or be denser. The block's limit of 3% per rail is
 counted from those crossings. The chip's own drop down to TopMetal2 adds to it

@@ -381,7 +381,7 @@ The inversion of a 5x5 matrix does not fit the 40 cycles that a serial schedule
 would leave beside a 48-height scan. Each engine therefore scans gate i while
 gate i+1 is loaded and inverted. The diagonal sums of gate i are held in their
 own registers, so the inversion of the next gate can overwrite the matrix. An
-engine accepts a new gate at least every 90 cycles. The budget of one gate is
+engine accepts a new gate at least every 93 cycles. The budget of one gate is
 given below.
 
 ========================================== ============== =====================
@@ -389,9 +389,9 @@ Step                                       Cycles         Runs alongside
 ========================================== ============== =====================
 load (two beats)                           2              scan of previous gate
 Hermitian build, trace, loading, scaling   4              scan of previous gate
-sweep, five pivots                         at most 80     scan of previous gate
+sweep, five pivots                         at most 83     scan of previous gate
 diagonal sums into their registers         4
-gate period (load to next load)            at most 90
+gate period (load to next load)            at most 93
 scan, 48 heights at one a cycle            48             next gate's load and
                                                           sweep
 scan pipeline to the last power word       at most 24
@@ -401,7 +401,7 @@ packet burst to the profile port           12
 Each engine collects the 12 beats of a gate in a one-packet buffer and sends
 them as one burst, because AXI4-Stream packets cannot interleave on one port.
 The profile output grants the engine that holds the next gate in order. Three
-engines produce 36 beats per 90 cycles, so the port is loaded below one half.
+engines produce 36 beats per 93 cycles, so the port is loaded below one half.
 
 7 Profile throughput
 ====================
@@ -422,18 +422,17 @@ Item                                                            Cycles
 dwell_end port register and sequencer                           2
 flush of the demodulator and accumulator pipelines (allowance)  32
 first gate read and sent to engine 0                            6
-85 further gates on engine 0 at 90 cycles                       7,650
-load, build, sweep and diagonal sums of gate 255                90
+85 further gates on engine 0 at 93 cycles                       7,905
+load, build, sweep and diagonal sums of gate 255                93
 scan of gate 255 and its pipeline                               72
 packet burst and register slice                                 14
-total                                                           7,866
+total                                                           8,124
 =============================================================== ==========
 
-The estimate leaves 434 cycles against 8,300. The same sum gives about 5,900
-cycles with four engines, 11,650 with two and 23,170 with one. The measured
+The estimate leaves 176 cycles against 8,300. The same sum gives about 6,130
+cycles with four engines, 12,030 with two and 23,930 with one. The measured
 figure is printed by the testbench's sustained workload run (test=workload) as
-``FIGURE profile_cycles``. It will be recorded in the run table at the first
-run of that test.
+``FIGURE profile_cycles``.
 
 8 Arithmetic
 ============
@@ -682,20 +681,20 @@ BIST inputs are tied inactive.
 10.1 Outline and utilization
 ----------------------------
 
-The first outline is 2,820 x 1,760 um (1.6:1, 4.963 mm2), with the core 10 um
-inside the die. Utilization is the standard-cell area divided by the core area
-outside the bounding boxes of the macro pairs. A pair's box includes both
-macros, their channel and a 10 um halo (804.48 x 337.56 um, 0.272 mm2). The
-channels are counted out because they are reserved for their pair's slice
-logic and routing.
+The outline is frozen at 2,900 x 1,760 um (5,104,000 um2), with the core
+10 um inside the die. Utilization is the standard-cell area divided by the core
+area outside the bounding boxes of the macro pairs. A pair's box includes both
+macros, their channel and a 10 um halo (804.48 x 337.56 um, 0.272 mm2), and is
+clipped to the core. The channels are counted out because they are reserved
+for their pair's slice logic and routing.
 
-The core is 2,800 x 1,740 um (4.872 mm2). Seven pairs take 1.901 mm2, which
-leaves 2.971 mm2. At the estimate of 2.0 mm2 of standard cells (18.2 um2 a
-cell at 110,000 cells) this gives 67%, one point above the 66% start. With one engine the placed
-standard-cell area is 1.403 mm2, which gives 47% (runs R5). The macro
-arrangement fixes the height near 1,760 um, so an outline at 66% would be
-about 2,330 x 1,760 um (1.3:1). The outline is recomputed from the measured
-area and frozen at RTL freeze.
+The frozen outline follows from the routed standard-cell area of the
+two-engine trial of runs R15, 2.070 mm2, at the 66% start value. That needs
+3.136 mm2 of core outside the seven pair boxes (1.878 mm2 inside the core), so
+5.015 mm2 of core. The macro column fixes the core height at 1,740 um, which
+gives a core width of 2,882 um and a die of 2,900 x 1,760 um (1.65:1). The
+first outline of 2,820 x 1,760 um gave 47% with one engine (runs R5), and the
+trial at 2,960 um gave 64.3% with two (runs R15).
 
 10.2 Macro pairs and regions
 ----------------------------
@@ -721,13 +720,14 @@ west logic          340 to 690       sample input, demodulator, covariance accum
 covariance column   700 to 1,485     five pairs at y 46 to 1,714 with 20 um between pairs, slice
                                      k = bank 0 macro k below and bank 1 macro k above, channels
                                      running east to west
-east logic          1,500 to 2,810   drain bus along the column, engines 0, 1 and 2 from north
-                                     to south, profile output at the centre of the east edge
+east logic          1,500 to 2,360   drain bus along the column, the engines, profile output at
+                                     the centre of the east edge
 =================== ================ ===========================================================
 
-At the estimate the east logic holds 82,800 cells in 2.28 mm2 (66%) and the
-west logic 24,300 cells in 0.61 mm2 (72%). The SRAM wrappers of each store sit
-in their pairs' channels.
+The SRAM wrappers of each store sit in their pairs' channels. The strips
+between the column's ends and the core edge are blocked for cells and left to
+the wires that round the column, because slice logic placed there overflowed
+global routing at the column's corners (runs R11).
 
 10.3 Channels and crossings of the column
 -----------------------------------------
@@ -757,6 +757,13 @@ so that the macros' input hold (1.05 ns slow, 0.41 ns fast) is met mostly by
 the tap, with hold buffers for the rest. ``ring_clk`` has its own small tree in
 the north of the west logic.
 
+The tree builder would put the SRAMs on a macro tree of their own, so their
+clock pins are taken off ``clk`` while the tree is built. Each is then joined
+to the tree net above the leaf buffer nearest to it whose arrival at the slow
+corner lies closest to 0.4 ns ahead of the mean register leaf, among the nets
+that stay within the fanout limit of 8. Runs R12 measured an advance of
+0.37 ns at the slow corner and 0.15 ns at the fast one on the routed block.
+
 11 Power
 ========
 
@@ -777,7 +784,9 @@ kept free of straps for signals.
 
 Static IR drop must be at most 3% of the supply on each rail. The block is fed
 at the points where the chip's TopMetal2 straps cross its TopMetal1 straps, at
-the pitch given in the Elbert-RIM integration notes.
+the pitch given in the Elbert-RIM integration notes. The analysis takes the
+VDD straps at y = 50 + 100k um and the VSS straps at y = 100 + 100k um, and a
+feed point on every TopMetal1 strap of the same net that each one crosses.
 
 The sustained workload run of the testbench gives the activity. It uses
 GATE_COUNT 256 and COH_LEN 1, so that the accumulator runs at its highest rate,
@@ -865,22 +874,42 @@ NUM_ENGINES Gates on engine 0 Profile estimate  Meets 8,300  Planned cells
 The synthesized counts are recorded below. The first synthesis, with the
 first engine of 69,959 cells, gave 271,077 cells for three engines (runs R1).
 After the scan products were cut to 18 x 16 bits and the covariance terms
-formed from squares, the same script gave the counts below (runs R3).
+formed from squares, the same script gave the counts of runs R3. The engine
+was then rebuilt with three sweep multipliers, two normalising shifters, a
+scan sum in two registered halves and a sine table folded at 45 degrees, with
+bit-exact results and a gate period of 93 cycles (runs R14).
 
 =========== ========= ========= ========================= =================
 NUM_ENGINES Cells     Registers Profile cycles (workload) Fits 150,000
 =========== ========= ========= ========================= =================
-1           97,300    7,777     23,390                    yes
-2           160,362   11,376    not run                   no
-3           225,356   15,633    7,920                     no
+1 (R3)      97,300    7,777     23,390                    yes
+2 (R3)      160,362   11,376    not run                   no
+3 (R3)      225,356   15,633    7,920                     no
+1 (R14)     89,159    not kept  24,926                    yes
+2 (R14)     143,888   11,160    12,524                    yes
+3 (R14)     197,418   not kept  not run                   no
 =========== ========= ========= ========================= =================
 
-An engine is about 62,000 cells against the planned 27,000, and the rest of
-the block about 35,000 against 29,000. Three and two engines exceed 150,000
-cells, so NUM_ENGINES is 1. Its profile of 23,390 cycles misses the target of
-8,300 and is listed as open. The planned size is corrected to these counts,
-and the engine must come down to about 35,000 cells before three engines fit.
+An engine is now about 54,000 cells against the planned 27,000, and the rest
+of the block about 35,000 against 29,000. Three engines exceed 150,000 cells
+and two fit, so NUM_ENGINES is 2. Its profile of 12,524 cycles misses the
+target of 8,300 and is listed as open. Three engines would need an engine of
+about 38,000 cells.
 
 The sign-off cell ceiling is 220,000, twice the estimate, because synthesis
 settings alone move the count by half. The count is reported against the
 planned 110,000.
+
+14 RTL freeze
+=============
+
+RTL freeze is declared on the RTL of commit ``12c641e``, with NUM_ENGINES = 2.
+The last RTL changes before it were the engine's area work, which let a second
+engine fit (runs R14). The timing misses of runs R9 to R13 called for no RTL
+change: the setup miss of R10 came from the flow's extraction, which read
+0.29 ns better than sign-off's, and closed once the flow extracted as sign-off
+does. From freeze on, coverage of 90% of lines and branches is checked in CI,
+and an RTL change needs a reason from a report, a review or a failing test.
+
+The frozen outline is 2,900 x 1,760 um, a die area of 5,104,000 um2 (section
+10.1).

@@ -14,8 +14,10 @@ the engine clock gates in, and ideal clocks before the tree. Hold before the
 tree is not meaningful and is given only for completeness. From R7 on, hold
 is at the fast corner with propagated clocks, R7's figures are at global
 route, and R8's are on extracted wires after detailed routing. Overflow is in
-tracks over the adjusted capacity, DRC is the router's marker count. Figures
-marked "so" are sign-off's, on its own extraction at maximum RC.
+tracks over the adjusted capacity, at the last global route before detailed
+routing up to R8 and at the first one from R11 on. DRC is the router's marker
+count. Figures marked "so" are sign-off's, on its own extraction at maximum
+RC. From R12 on the flow extracts as sign-off does.
 
 The runs are listed below in order.
 
@@ -31,6 +33,9 @@ R7   global route, no blockage     1        97,300    +0.236     0.000     +0.09
 R8   detailed route, finish        1        97,300    +0.017     0.000     +0.131    0         0     2.733         `r07_first_route.rst`_
 R9   sign-off of R8                1        97,300    -0.331 so  -3.40     +0.114    0         0     2.733         `r09_first_signoff.rst`_
 R10  finish, sign-off timing       1        97,300    -0.107 so  -0.495    +0.123    0         0     --            `r09_first_signoff.rst`_
+R11  finish, 2,370 x 1,760 um      1        97,300    -0.094 so  --        +0.121 so 349       0     2.713         `r11_frozen_outline.rst`_
+R12  finish, scaled extraction     1        97,300    met so     0.000     --        846       0     2.755         `r11_frozen_outline.rst`_
+R13  finish, smaller reserves      1        97,300    -0.175     -0.242    +0.138    208       0     2.754         `r11_frozen_outline.rst`_
 ===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -43,6 +48,7 @@ own, by fan-out wires and ideal clocks.
 .. _r04_channel_blockage.rst: r04_channel_blockage.rst
 .. _r07_first_route.rst: r07_first_route.rst
 .. _r09_first_signoff.rst: r09_first_signoff.rst
+.. _r11_frozen_outline.rst: r11_frozen_outline.rst
 
 The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6).
 
