@@ -5,6 +5,10 @@
 
 design = "design.json"
 
+# Two engines put about 165,000 cells into the layout: every tool gets twice
+# its time-out.
+patience = 2
+
 # Layout folder: signoff run ... -D layout=build/flow2 judges a trial layout
 [vars]
 layout = "build/flow"
