@@ -871,6 +871,7 @@ module rim_tb;
     wait_profile(40000);
 
     reset_in_handshake();
+    reset_around_ack();
   endtask
 
   // dwell_start in every cycle after the release of rst_n until STATUS shows
@@ -950,6 +951,67 @@ module rim_tb;
       core_reset(core_reset_cycles);
       wait_core_ready("reset after the partial profile");
     end
+  endtask
+
+  // Gate count of the configuration in force, from a dwell without samples
+  task automatic measure_gate_count(output int packets);
+    sb_arm("gate count", 1'b0, 256);
+    pulse_dwell_start();
+    repeat (20) clk_tick();
+    pulse_dwell_end();
+    for (int n = 0; n < 3000 && sb_packet == 0; n++)
+      clk_tick();
+    repeat (300) clk_tick();
+    packets = sb_packet;
+    sb_abort();
+  endtask
+
+  // A core reset after a commit, with GATE_COUNT written behind the commit.
+  // The ring learns of ack only at its own edges, so two resets inside one
+  // ring_clk cycle must end alike: either the commit in flight lands (one
+  // gate), or the ring has seen ack and commits the new register by itself
+  // (two gates). Resets 1 ns after an edge and 1 ns before the next one are
+  // compared for each cycle of the handshake.
+  task automatic reset_around_ack();
+    int  packets [2];
+    bit  seen [3];
+    seen = '{default: 1'b0};
+    for (int ring_cycle = 0; ring_cycle < 8; ring_cycle++) begin
+      for (int late = 0; late < 2; late++) begin
+        configure("one_gate");
+        fork
+          begin
+            ring_put({OP_WRITE, NODE, ADDR_CONTROL});
+            ring_put(16'h0001);
+            ring_put({OP_WRITE, NODE, ADDR_GATE_COUNT});
+            ring_put(16'd2);
+            ring_gap(1);
+          end
+          begin
+            repeat (2 + ring_cycle) ring_tick();
+            if (late)
+              #(RING_PERIOD_NS - 2.0);
+            rst_n = 1'b0;
+            sb_abort();
+            repeat (core_reset_cycles) clk_tick();
+            rst_n = 1'b1;
+          end
+        join
+        wait_core_ready($sformatf("core reset in ring cycle %0d of a commit", ring_cycle));
+        measure_gate_count(packets[late]);
+        if (packets[late] < 1 || packets[late] > 2)
+          fail($sformatf("%0d gates after a core reset in ring cycle %0d of a commit",
+                         packets[late], ring_cycle));
+        seen[packets[late]] = 1'b1;
+      end
+      $display("core reset in ring cycle %0d of a commit: %0d and %0d gates",
+               ring_cycle, packets[0], packets[1]);
+      if (packets[0] != packets[1])
+        fail($sformatf("core resets early and late in ring cycle %0d of a commit end unlike",
+                       ring_cycle));
+    end
+    if (!seen[1] || !seen[2])
+      fail("core resets never span the acknowledge of a commit");
   endtask
 
   task automatic test_ring_reset();
