@@ -26,6 +26,50 @@ proc route_changed_nets {} {
 }
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Timing repair after the tree once removed the buffer behind ring_rst_n,
+# which sign-off's electrical check fails (runs R17). Every port other than
+# a clock must meet exactly one buffer, so one is put back where it is
+# missing and its nets are routed. Hold delay cells count as buffers, and
+# antenna diodes are left out of the count.
+proc is_buffer_or_delay {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+proc buffer_bare_ports {} {
+    set count 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} continue
+        set pins [lmap pin [$net getITerms] {
+            expr {[string match sg13g2_antenna* [[[$pin getInst] getMaster] getName]] ? [continue] : $pin}
+        }]
+        if {[$port getIoType] eq "INPUT"} {
+            set bare [expr {[llength $pins] != 1 || ![is_buffer_or_delay [[lindex $pins 0] getInst]]}]
+        } else {
+            set driver [$net getFirstOutput]
+            set bare [expr {[llength $pins] != 1 || $driver eq "NULL" || ![is_buffer_or_delay [$driver getInst]]}]
+        }
+        if {$bare} {
+            puts "eco: buffer for port [$port getName]"
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name port_buffer
+            incr count
+        }
+    }
+    return $count
+}
+
+global_route -start_incremental
+set bare_ports [buffer_bare_ports]
+detailed_placement
+global_route -end_incremental
+if {$bare_ports} {
+    route_changed_nets
+}
+
+# ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------
 # Some nets read up to 0.7 ns slower once extracted than on global routes,
