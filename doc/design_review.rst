@@ -100,8 +100,10 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
        profile target (3 or 4), and goes lower only above 150,000 cells. The
        sign-off ceiling stays at 220,000 (specification, section 13).
      - First full-size synthesis (runs R1 and R3). An engine came out at about
-       62,000 cells, so two and three engines exceed 150,000 and the rule gives
-       one engine; the missed profile (23,390 cycles) is listed as open.
+       62,000 cells, so two and three engines exceeded 150,000. After the
+       engine's area work (runs R14) two engines take 143,888 cells and three
+       197,418, so the rule gives two; the missed profile (12,524 cycles) is
+       listed as open.
    * - R8
      - With the first region limits the east logic holds 82,800 cells in
        1.80 mm2 (84% before about 30% growth from scan and the clock tree)
@@ -111,8 +113,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
        2,820 x 1,760 um, and utilization counts the pair channels out
        (specification, section 10).
      - First full-size placement and its layout picture (runs R2 and R5), and
-       the floorplan target check in CI. With one engine the east logic is at
-       47% by the specification's definition. No density map has been made.
+       the floorplan target check in CI. In the frozen outline with two
+       engines utilization is 66.6% by the specification's definition, and
+       the density map of the placed design is committed (runs R16).
    * - R9
      - A 50 um channel has 119 Metal3 tracks against at least 145 nets at its
        mouth, beside 692 Metal2 pins.
@@ -123,7 +126,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - First routes (runs R7, R8). With no blockage the channels filled and
        global route overflowed by 5,153 tracks; with the soft blockages back
        and reduced reserves the block routed with no router violation. The
-       congestion report is text only; no congestion map has been drawn.
+       congestion map of the frozen layout shows no overflow in the channels
+       or the pin gap at the first global route, and none anywhere before
+       detailed routing (runs R16).
    * - R10
      - The turned demodulator macros have their Metal4 supply pins parallel to
        the Metal5 straps, so the grid can miss them, and their channel traffic
@@ -131,9 +136,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - medium
      - The macros are fed from TopMetal1 through stacked vias, and Metal5 over
        them is kept free for signals (specification, section 11.1).
-     - Sign-off grid (7 of 7) and macros (7 of 7) checks, and the first
-       routes (runs R8, R9). Metal5 over the turned macros is not yet kept
-       free of straps.
+     - Sign-off grid and macros checks (runs R9, R18). The layout measurement
+       finds no Metal5 strap over the turned macros (runs R16); the core
+       straps stop at their halos.
    * - R11
      - A commit during the drain splits one profile between two
        configurations.
@@ -149,7 +154,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - Power and IR drop are analysed on two windows separately, the drain
        (dwell_end to the last beat) and accumulation, with the 3% limit on
        each and no averaging (specification, section 11.2).
-     - Two-window power analysis. Planned and not yet made.
+     - Two-window power and IR analysis, fed at the TopMetal2 crossings: the
+       accumulation window in the whole sign-off run and the drain window in
+       a run of its own (runs R18).
    * - C2
      - Terms that saturate separately leave an indefinite matrix, whose
        inversion gives powers that look valid but are meaningless.
@@ -166,7 +173,7 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
        cycles.
      - high
      - Each engine scans gate i while gate i+1 loads and inverts, with the
-       diagonal sums in their own registers and a gate period of at most 90
+       diagonal sums in their own registers and a gate period of at most 93
        cycles (specification, sections 6.6 and 7).
      - test=workload (profile_cycles against 8,300), test=small (repeated
        short profiles with gaps, where the overlap starts and ends).
