@@ -36,6 +36,11 @@ R10  finish, sign-off timing       1        97,300    -0.107 so  -0.495    +0.12
 R11  finish, 2,370 x 1,760 um      1        97,300    -0.094 so  --        +0.121 so 349       0     2.713         `r11_frozen_outline.rst`_
 R12  finish, scaled extraction     1        97,300    met so     0.000     --        846       0     2.755         `r11_frozen_outline.rst`_
 R13  finish, smaller reserves      1        97,300    -0.175     -0.242    +0.138    208       0     2.754         `r11_frozen_outline.rst`_
+R14  synthesis, smaller engine     1/2/3    143,888   +0.30 est  --        --        --        --    3.094         `r14_two_engines.rst`_
+R15  finish, 2,960 x 1,760 um      2        143,888   +0.088     0.000     +0.037    113       0     3.375         `r14_two_engines.rst`_
+R16  make ci, 2,900 x 1,760 um     2        143,888   +0.136     0.000     +0.030    117       0     3.381         `r16_frozen_layout.rst`_
+R17  sign-off of R16, stopped      2        143,888   met so     0.000     met so    --        0     --            `r16_frozen_layout.rst`_
+R18  port ECO, whole sign-off      2        143,888   met so     0.000     met so    --        0     3.381         `r16_frozen_layout.rst`_
 ===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -49,6 +54,8 @@ own, by fan-out wires and ideal clocks.
 .. _r07_first_route.rst: r07_first_route.rst
 .. _r09_first_signoff.rst: r09_first_signoff.rst
 .. _r11_frozen_outline.rst: r11_frozen_outline.rst
+.. _r14_two_engines.rst: r14_two_engines.rst
+.. _r16_frozen_layout.rst: r16_frozen_layout.rst
 
 The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6).
 
