@@ -72,3 +72,8 @@ load_ff   = 20
 [[goal]]
 figure = "bench_profile_cycles"
 max    = 8300
+
+# outline frozen at RTL freeze: 2,900 x 1,760 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5104000
