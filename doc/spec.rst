@@ -854,12 +854,15 @@ inside the block, so no flat timing across a hierarchy is needed.
 13 Engine count and size
 ========================
 
-NUM_ENGINES is set after the first full-size synthesis to the value whose count
-lies nearest 110,000 among the values that meet the profile target (3 or 4). It
-goes below 3 only if three engines exceed the 150,000 cells that sign-off fits
-on this machine, and the missed profile target is then listed with its figure.
-If the count is still off the estimate, the planned size is corrected. The
-design is never padded or cut to reach a size. The figures for each engine
+NUM_ENGINES is the count that meets the profile target (3 or 4) and whose
+layout fits the frozen outline (die area at most 5,104,000 um2, section 10.1)
+with timing closed. An earlier form of this rule held the block to the
+150,000 synthesized cells that sign-off was thought to fit on this machine.
+That bound was an estimate, never a measured limit, and is withdrawn: the
+outline, not a cell count, bounds the design. If three recorded attempts
+cannot bring a count that meets the target into the outline, the best closed
+design is kept and the missed target is listed with its figure. The design is
+never padded or cut to reach a size. The figures for each engine
 count are given below.
 
 =========== ================= ================= ============ ===========================
