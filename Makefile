@@ -69,7 +69,54 @@ $(FLOW_BUILD)/final.def: $(STAMPS)/finish.sha
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(FLOW_BUILD)/final.def $@
 
-.PHONY: cts route eco finish gds
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Everything is written from the final routed database. Each timing model
+# is written in a session with its corner alone, from the functional
+# constraints without their driving cells.
+VIEWS      := $(FLOW_BUILD)/views
+VIEW_INPUT := FLOW_DB=$(FLOW_BUILD)/final.odb VIEWS_DIR=$(VIEWS)
+VIEW_FILES := rim_top.lef rim_top_slow_1p08V_125C.lib rim_top_fast_1p32V_m40C.lib rim_top.v \
+              rim_top.func.sdc rim_top.shift.sdc
+
+$(VIEWS)/manifest.txt: $(FLOW_BUILD)/final.def $(SDC) flow/views.tcl flow/views_timing.tcl \
+                       scripts/merge_gds.py scripts/view_header.py scripts/gate_chains.py
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/model $(VIEWS)/check $(VIEWS)/scan
+	$(call run_layout,flow/views.tcl,$(VIEWS)/views.log,$(VIEW_INPUT))
+	grep -v set_driving_cell constraints/rim_top.func.sdc > $(VIEWS)/model/rim_top.func.sdc
+	grep set_driving_cell constraints/rim_top.func.sdc > $(VIEWS)/model/drive.sdc
+	$(call run_layout,flow/views_timing.tcl,$(VIEWS)/timing_slow.log,$(VIEW_INPUT) VIEWS_CORNER=slow)
+	$(call run_layout,flow/views_timing.tcl,$(VIEWS)/timing_fast.log,$(VIEW_INPUT) VIEWS_CORNER=fast)
+	for view in rim_top.lef rim_top.v rim_top.func.sdc rim_top.shift.sdc; do \
+	    $(PYTHON) scripts/view_header.py $(VIEWS)/$$view "make views (flow/views.tcl)" || exit 1; \
+	done
+	for view in rim_top_slow_1p08V_125C.lib rim_top_fast_1p32V_m40C.lib; do \
+	    $(PYTHON) scripts/view_header.py $(VIEWS)/$$view "make views (flow/views_timing.tcl)" || exit 1; \
+	done
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(FLOW_BUILD)/final.def $(VIEWS)/rim_top.gds
+	$(PYTHON) scripts/gate_chains.py $(VIEWS)/rim_top.v $(VIEWS)/scan > $(VIEWS)/scan/trace.txt
+	cd $(VIEWS) && sha256sum rim_top.gds rim_top.slow.spef rim_top.fast.spef $(VIEW_FILES) scan/chain_order.txt > manifest.new
+	cd $(VIEWS) && ls -l rim_top.gds rim_top.v | awk '{print "bytes", $$5, $$9}' >> manifest.new && mv manifest.new manifest.txt
+
+views: $(VIEWS)/manifest.txt
+
+# The block as its abstract and timing model in a wrapper, timed at each
+# corner and compared with the block's own port slack
+check-views: $(VIEWS)/manifest.txt
+	$(KLAYOUT_PYTHON) scripts/check_views.py wrapper $(VIEWS)
+	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/check/wrapper_slow.log,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=slow)
+	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/check/wrapper_fast.log,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=fast)
+	$(KLAYOUT_PYTHON) scripts/check_views.py check --test $(VIEWS) $(FLOW_BUILD)/final.def $(VIEWS)/rim_top.gds
+	$(KLAYOUT_PYTHON) scripts/check_views.py check $(VIEWS) $(FLOW_BUILD)/final.def $(VIEWS)/rim_top.gds
+
+# Committed copies of the views, which sign-off compares with a rebuild
+views-commit: $(VIEWS)/manifest.txt
+	@mkdir -p views
+	cd $(VIEWS) && cp rim_top.lef rim_top_slow_1p08V_125C.lib rim_top_fast_1p32V_m40C.lib \
+	    rim_top.func.sdc rim_top.shift.sdc $(CURDIR)/views/
+
+.PHONY: cts route eco finish gds views check-views views-commit
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/2_place.def
 cts: $(FLOW_BUILD)/3_cts.def
@@ -150,7 +197,8 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit signoff-ci synth place early check-floorplan finish gds check-slack measure maps power-sources gate equivalence
+ci: unit signoff-ci synth place early check-floorplan finish gds check-slack measure maps power-sources gate equivalence \
+    check-views
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -49,7 +49,10 @@ def main():
         print(f"merge_gds: masters without layout: {' '.join(empty[:10])}")
         return 1
 
-    layout.write(args.gds_file)
+    # No time stamps, so that the checksum of a rebuild is repeatable
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.gds_file, save)
     print(f"wrote {args.gds_file}")
     return 0
 
