@@ -114,6 +114,31 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# make views writes them from the routed database, and make views-commit
+# copies them here.
+[[rebuilt]]
+committed = "views/rim_top.lef"
+built     = "$layout/views/rim_top.lef"
+
+[[rebuilt]]
+committed = "views/rim_top_slow_1p08V_125C.lib"
+built     = "$layout/views/rim_top_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/rim_top_fast_1p32V_m40C.lib"
+built     = "$layout/views/rim_top_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/rim_top.func.sdc"
+built     = "$layout/views/rim_top.func.sdc"
+
+[[rebuilt]]
+committed = "views/rim_top.shift.sdc"
+built     = "$layout/views/rim_top.shift.sdc"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]
