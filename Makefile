@@ -116,7 +116,14 @@ views-commit: $(VIEWS)/manifest.txt
 	cd $(VIEWS) && cp rim_top.lef rim_top_slow_1p08V_125C.lib rim_top_fast_1p32V_m40C.lib \
 	    rim_top.func.sdc rim_top.shift.sdc $(CURDIR)/views/
 
-.PHONY: cts route eco finish gds views check-views views-commit
+# Generated tables of the integration notes and the memory plan, after the
+# sign-off runs of both power windows. RUN names the run that made the
+# layout, such as RUN=R18.
+hand-off-tables: check-views
+	@test -n "$(RUN)" || (echo "hand-off-tables: give the run, such as RUN=R18"; exit 1)
+	$(PYTHON) scripts/hand_off_tables.py --run $(RUN) --signoff build/signoff $(VIEWS) $(FLOW_BUILD) doc/generated
+
+.PHONY: cts route eco finish gds views check-views views-commit hand-off-tables
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/2_place.def
 cts: $(FLOW_BUILD)/3_cts.def
