@@ -102,12 +102,17 @@ $(VIEWS)/manifest.txt: $(FLOW_BUILD)/final.def $(SDC) flow/views.tcl flow/views_
 views: $(VIEWS)/manifest.txt
 
 # The block as its abstract and timing model in a wrapper, timed at each
-# corner and compared with the block's own port slack
+# corner and compared with the block's own port slack. Damaged copies of
+# the views must fail, and so must the wrapper with the slow model at the
+# fast corner.
 check-views: $(VIEWS)/manifest.txt
 	$(KLAYOUT_PYTHON) scripts/check_views.py wrapper $(VIEWS)
 	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/check/wrapper_slow.log,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=slow)
 	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/check/wrapper_fast.log,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=fast)
 	$(KLAYOUT_PYTHON) scripts/check_views.py check --test $(VIEWS) $(FLOW_BUILD)/final.def $(VIEWS)/rim_top.gds
+	$(KLAYOUT_PYTHON) scripts/check_views.py bad-model $(VIEWS) $(VIEWS)/bad
+	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/bad/check/wrapper_fast.log,VIEWS_DIR=$(VIEWS)/bad VIEWS_CORNER=fast)
+	$(KLAYOUT_PYTHON) scripts/check_views.py check --expect "slack fast:" $(VIEWS)/bad $(FLOW_BUILD)/final.def $(VIEWS)/rim_top.gds
 	$(KLAYOUT_PYTHON) scripts/check_views.py check $(VIEWS) $(FLOW_BUILD)/final.def $(VIEWS)/rim_top.gds
 
 # Committed copies of the views, which sign-off compares with a rebuild

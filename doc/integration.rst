@@ -55,7 +55,8 @@ views are given below.
 agree in name, layer and place, that every RTL port has its Liberty pin and
 the arcs its interface needs, and that a wrapper holding the block as its LEF
 and Liberty meets the port budgets with the block's own slack (section 6).
-Its own test damages a copy of each view and must see each check fail.
+Its own test damages a copy of each view and times the wrapper with the slow
+model in place of the fast one, and each of these must fail.
 
 3 Pins
 ======

@@ -8,6 +8,8 @@
   check_views.py wrapper VIEWS            write the wrapper netlist and constraints
   check_views.py check VIEWS DEF GDS      compare the views
   check_views.py check --test VIEWS DEF GDS    damaged copies must fail
+  check_views.py bad-model VIEWS BAD      copy the views with the slow model at the fast corner
+  check_views.py check --expect TEXT BAD DEF GDS   passes only on a failure that holds TEXT
 """
 
 import argparse
@@ -687,18 +689,35 @@ def def_layer_change(scratch, small_def, pin, layer):
     return path
 
 
+def bad_model(views, bad):
+    """A copy of the views whose fast model is the slow one, for the wrapper."""
+    if bad.exists():
+        shutil.rmtree(bad)
+    (bad / "check").mkdir(parents=True)
+    for name in (f"{TOP}.lef", f"{TOP}.{MODE}.sdc", f"{CORNERS['slow']}.lib"):
+        shutil.copy(views / name, bad / name)
+    shutil.copy(views / f"{CORNERS['slow']}.lib", bad / f"{CORNERS['fast']}.lib")
+    for name in ("rim_wrapper.v", "wrapper_fast.sdc", "wrapper_slow.txt", "block_slow.txt", "block_fast.txt"):
+        shutil.copy(views / "check" / name, bad / "check" / name)
+    print(f"wrote {bad} with the slow model as the fast one")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("action", choices=["wrapper", "check"])
+    parser.add_argument("action", choices=["wrapper", "check", "bad-model"])
     parser.add_argument("views")
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("gds_file", nargs="?")
     parser.add_argument("--test", action="store_true", help="damage copies and expect each check to fail")
+    parser.add_argument("--expect", help="pass only if the checks fail with this text")
     args = parser.parse_args()
     views = Path(args.views)
 
     if args.action == "wrapper":
         return write_wrapper(views)
+    if args.action == "bad-model":
+        return bad_model(views, Path(args.def_file))
     if not args.def_file or not args.gds_file:
         parser.error("the DEF and the GDS are needed")
     for path in (args.def_file, args.gds_file):
@@ -708,7 +727,12 @@ def main():
     if args.test:
         return self_test(views, Path(args.def_file), Path(args.gds_file))
 
-    failures = run_checks(views, Path(args.def_file), Path(args.gds_file))
+    failures = run_checks(views, Path(args.def_file), Path(args.gds_file), quiet=bool(args.expect))
+    if args.expect:
+        found = [failure for failure in failures if args.expect in failure]
+        print(f"{'PASS' if found else 'FAIL'} expected failure '{args.expect}': "
+              f"{len(found)} of {len(failures)} failures, such as {found[0] if found else failures[:1]}")
+        return 0 if found else 1
     for failure in failures:
         print(f"FAIL {failure}")
     print("views: " + ("all checks met" if not failures else f"{len(failures)} failures"))
