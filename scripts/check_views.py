@@ -3,14 +3,7 @@
 # check_views.py
 # Hand-off views against the layout, the RTL and the block's slack
 # ============================================================================
-"""Check the hand-off views of rim_top.
-
-  check_views.py wrapper VIEWS            write the wrapper netlist and constraints
-  check_views.py check VIEWS DEF GDS      compare the views
-  check_views.py check --test VIEWS DEF GDS    damaged copies must fail
-  check_views.py bad-model VIEWS BAD      copy the views with the slow model at the fast corner
-  check_views.py check --expect TEXT BAD DEF GDS   passes only on a failure that holds TEXT
-"""
+"""Check the hand-off views of rim_top against the layout, the RTL and the block's slack."""
 
 import argparse
 import math
@@ -704,11 +697,12 @@ def bad_model(views, bad):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("action", choices=["wrapper", "check", "bad-model"])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("action", choices=["wrapper", "check", "bad-model"],
+                        help="wrapper: write the wrapper and its constraints; check: compare the views; "
+                             "bad-model: copy the views with the slow model as the fast one")
     parser.add_argument("views")
-    parser.add_argument("def_file", nargs="?")
-    parser.add_argument("gds_file", nargs="?")
+    parser.add_argument("paths", nargs="*", help="the DEF and the GDS for check, the copy's folder for bad-model")
     parser.add_argument("--test", action="store_true", help="damage copies and expect each check to fail")
     parser.add_argument("--expect", help="pass only if the checks fail with this text")
     args = parser.parse_args()
@@ -717,17 +711,20 @@ def main():
     if args.action == "wrapper":
         return write_wrapper(views)
     if args.action == "bad-model":
-        return bad_model(views, Path(args.def_file))
-    if not args.def_file or not args.gds_file:
-        parser.error("the DEF and the GDS are needed")
-    for path in (args.def_file, args.gds_file):
-        if not Path(path).exists():
+        if len(args.paths) != 1:
+            parser.error("bad-model needs the folder of the copy")
+        return bad_model(views, Path(args.paths[0]))
+    if len(args.paths) != 2:
+        parser.error("check needs the DEF and the GDS")
+    def_file, gds_file = (Path(path) for path in args.paths)
+    for path in (def_file, gds_file):
+        if not path.exists():
             print(f"FAIL {path} missing")
             return 1
     if args.test:
-        return self_test(views, Path(args.def_file), Path(args.gds_file))
+        return self_test(views, def_file, gds_file)
 
-    failures = run_checks(views, Path(args.def_file), Path(args.gds_file), quiet=bool(args.expect))
+    failures = run_checks(views, def_file, gds_file, quiet=bool(args.expect))
     if args.expect:
         found = [failure for failure in failures if args.expect in failure]
         print(f"{'PASS' if found else 'FAIL'} expected failure '{args.expect}': "

@@ -3,10 +3,7 @@
 # hand_off_tables.py
 # Tables of the integration notes and the memory plan
 # ============================================================================
-"""Write the generated tables of doc/integration.rst and doc/memory_plan.rst.
-
-  hand_off_tables.py --run R18 [--signoff build/signoff] VIEWS LAYOUT OUT
-"""
+"""Write the generated tables of the integration notes and the memory plan."""
 
 import argparse
 import hashlib
@@ -331,7 +328,7 @@ def memory_tables(layout, run, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="run that made the layout and views, such as R18")
     parser.add_argument("views")
     parser.add_argument("layout")
