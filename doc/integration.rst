@@ -242,8 +242,8 @@ included.
 The abstract obstructs every layer that the block uses, Metal1 to TopMetal1,
 over the whole outline, as given below. The chip therefore routes nothing on
 those layers over the block and reaches each signal pin from outside the
-outline on the pin's own layer. TopMetal2 over the block is free for the
-chip's supply straps of section 4 and for nothing else that would block them.
+outline on the pin's own layer. TopMetal2 over the block belongs to the
+chip, which must run the supply straps of section 4 there.
 
 .. include:: generated/obstructions.rst
 
