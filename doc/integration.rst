@@ -24,7 +24,7 @@ They must be regenerated from the final run before release.
 listed below. The abstract, the timing models and the mode constraints are
 also committed under ``views/``, and sign-off compares each committed copy
 with a rebuild. The netlist, the GDS and the parasitics are rebuilt and not
-committed.
+committed, because the project commits no netlists, layouts or parasitics.
 
 ============ =================================== ==========================================
 View         File                                Content
@@ -33,8 +33,8 @@ GDS          ``rim_top.gds``                     final layout, merged with the k
                                                  and SRAM layouts
 LEF          ``rim_top.lef``                     abstract: outline, signal pins, TopMetal1
                                                  supply pins, obstructions
-Liberty      ``rim_top_slow_1p08V_125C.lib``,    timing model of mode func, one a corner
-             ``rim_top_fast_1p32V_m40C.lib``
+Liberty      ``rim_top_slow_1p08V_125C.lib``,    timing model of mode func, one for each
+             ``rim_top_fast_1p32V_m40C.lib``     corner
 netlist      ``rim_top.v``                       Verilog netlist of the routed layout,
                                                  without fillers
 SPEF         ``rim_top.slow.spef``,              extracted parasitics, maximum RC at the
