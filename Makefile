@@ -101,11 +101,15 @@ $(VIEWS)/manifest.txt: $(FLOW_BUILD)/final.def $(SDC) flow/views.tcl flow/views_
 
 views: $(VIEWS)/manifest.txt
 
-# The block as its abstract and timing model in a wrapper, timed at each
-# corner and compared with the block's own port slack. Damaged copies of
-# the views must fail, and so must the wrapper with the slow model at the
-# fast corner.
+# Each hand-off SDC read alone at each corner, and the block as its
+# abstract and timing model in a wrapper, timed at each corner and compared
+# with the block's own port slack. Damaged copies of the views must fail,
+# and so must the wrapper with the slow model at the fast corner.
 check-views: $(VIEWS)/manifest.txt
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS)/check/sdc_func_slow.log,$(VIEW_INPUT) VIEWS_CORNER=slow VIEWS_MODE=func)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS)/check/sdc_func_fast.log,$(VIEW_INPUT) VIEWS_CORNER=fast VIEWS_MODE=func)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS)/check/sdc_shift_slow.log,$(VIEW_INPUT) VIEWS_CORNER=slow VIEWS_MODE=shift)
+	$(call run_layout,flow/views_sdc.tcl,$(VIEWS)/check/sdc_shift_fast.log,$(VIEW_INPUT) VIEWS_CORNER=fast VIEWS_MODE=shift)
 	$(KLAYOUT_PYTHON) scripts/check_views.py wrapper $(VIEWS)
 	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/check/wrapper_slow.log,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=slow)
 	$(call run_layout,flow/views_wrapper.tcl,$(VIEWS)/check/wrapper_fast.log,VIEWS_DIR=$(VIEWS) VIEWS_CORNER=fast)

@@ -36,3 +36,20 @@ foreach mode {func shift} {
     read_sdc -mode $mode constraints/rim_top.$mode.sdc
     write_sdc -mode $mode -map_hpins -digits 4 $views_dir/rim_top.$mode.sdc
 }
+
+# The writer names the slow library in every set_driving_cell, which a
+# session with the fast corner alone cannot read. The cell name alone is
+# found in whichever library is loaded, so the library is taken out.
+foreach mode {func shift} {
+    set path $views_dir/rim_top.$mode.sdc
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+    if {$count == 0} {
+        error "views: no set_driving_cell with a library in $path"
+    }
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+}

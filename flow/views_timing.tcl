@@ -62,4 +62,6 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set hold  [get_property $port slack_min]
     puts $out [format "slack   %-24s %10s %10s" [get_full_name $port] $setup $hold]
 }
+puts $out [format "worst   %-24s %10.4f %10.4f" func \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $out

@@ -38,6 +38,11 @@ MODE_PINS = ["scan_en", "scan_mode"]
 DERATE = 0.05
 SLEW_MARGIN = 0.030
 
+# The hand-off SDC names the reference registers chosen on both corners, the
+# committed one those of the corner alone, which moves port paths slightly.
+SDC_MARGIN = 0.005
+MODES = ["func", "shift"]
+
 
 # ---------------------------------------------------------------------------
 # Readers
@@ -272,6 +277,8 @@ def read_slack(path):
         elif len(words) == 4 and words[0] == "arrival":
             latency[(words[1], "early")] = float(words[2])
             latency[(words[1], "late")] = float(words[3])
+        elif len(words) == 4 and words[0] == "worst":
+            latency[("worst", words[1])] = (float(words[2]), float(words[3]))
         elif len(words) == 4 and words[0] == "slack":
             slack[words[1]] = tuple(math.inf if value == "INF" else float(value) for value in words[2:])
         else:
@@ -508,6 +515,31 @@ def check_slack(block, wrapper, corner, sdc, failures):
     return compared, worst
 
 
+def check_sdc(views, corner, block, failures, quiet):
+    """Each hand-off SDC reads alone, and func times the block as the committed one."""
+    own = block[0].get(("worst", MODE))
+    if own is None:
+        failures.append(f"sdc {corner}: no worst slack of the block itself")
+        return
+    for mode in MODES:
+        path = views / "check" / f"sdc_{mode}_{corner}.txt"
+        if not path.exists():
+            failures.append(f"sdc {corner}: {path.name} missing, so the {mode} SDC was not read")
+            continue
+        handed = read_slack(path)[0].get(("worst", mode))
+        if handed is None:
+            failures.append(f"sdc {corner}: no worst slack in {path.name}")
+            continue
+        if mode == MODE:
+            for side, own_value, handed_value in zip(("setup", "hold"), own, handed):
+                if abs(handed_value - own_value) > SDC_MARGIN:
+                    failures.append(f"sdc {corner}: worst {side} {handed_value:.4f} ns under the hand-off SDC, "
+                                    f"{own_value:.4f} ns under the committed one")
+        if not quiet:
+            print(f"sdc {corner}: {mode} read alone, worst setup {handed[0]:.4f} ns, hold {handed[1]:.4f} ns"
+                  + (f" (committed SDC {own[0]:.4f}, {own[1]:.4f})" if mode == MODE else ""))
+
+
 def run_checks(views, def_path, gds_path, quiet=False):
     failures = []
     ports = rtl_ports()
@@ -535,6 +567,7 @@ def run_checks(views, def_path, gds_path, quiet=False):
                   f"no arcs on {', '.join(MODE_PINS)} (held by case analysis)")
         block = read_slack(views / "check" / f"block_{corner}.txt")
         wrapper = read_slack(views / "check" / f"wrapper_{corner}.txt")
+        check_sdc(views, corner, block, failures, quiet)
         compared, worst = check_slack(block, wrapper, corner, sdc, failures)
         if not quiet:
             print(f"slack {corner}: {compared} port checks; closest to its margin {worst[1]}, "
@@ -633,6 +666,8 @@ def self_test(views, def_path, gds_path):
                            lib_text, re.S)
     if not hold_group:
         raise SystemExit(f"{slow_lib}: no hold arc of smp_q[2] to damage")
+    sdc_text = (views / "check" / "sdc_func_slow.txt").read_text()
+    sdc_worst = re.search(r"worst\s+func\s+(\S+)", sdc_text)
     wrapper_text = (views / "check" / "wrapper_fast.txt").read_text()
     tvalid = re.search(r"slack\s+prof_tvalid\s+(\S+)\s+(\S+)", wrapper_text)
 
@@ -657,6 +692,10 @@ def self_test(views, def_path, gds_path):
                                                    tvalid.group(0).replace(tvalid.group(1),
                                                                            f"{float(tvalid.group(1)) - 0.5:.6f}"))),
          small_def, small_gds, "slack fast: prof_tvalid setup"),
+        ("hand-off SDC off", views_copy("sdc", ("check/sdc_func_slow.txt", sdc_worst.group(0),
+                                                sdc_worst.group(0).replace(sdc_worst.group(1),
+                                                                           f"{float(sdc_worst.group(1)) + 0.02:.4f}"))),
+         small_def, small_gds, "sdc slow: worst setup"),
     ]
     caught = 0
     for label, case_views, case_def, case_gds, wanted in cases:
@@ -692,6 +731,8 @@ def bad_model(views, bad):
     shutil.copy(views / f"{CORNERS['slow']}.lib", bad / f"{CORNERS['fast']}.lib")
     for name in ("rim_wrapper.v", "wrapper_fast.sdc", "wrapper_slow.txt", "block_slow.txt", "block_fast.txt"):
         shutil.copy(views / "check" / name, bad / "check" / name)
+    for path in (views / "check").glob("sdc_*.txt"):
+        shutil.copy(path, bad / "check" / path.name)
     print(f"wrote {bad} with the slow model as the fast one")
     return 0
 
