@@ -55,6 +55,10 @@ views are given below.
 agree in name, layer and place, that every RTL port has its Liberty pin and
 the arcs its interface needs, and that a wrapper holding the block as its LEF
 and Liberty meets the port budgets with the block's own slack (section 6).
+It also reads each hand-off SDC alone, with one corner's libraries, as a chip
+would, and requires the worst slack of mode func to be within 5 ps of that
+under the committed constraints. The driving cells of the hand-off SDC name
+no library, so that either corner's library serves.
 Its own test damages a copy of each view and times the wrapper with the slow
 model in place of the fast one, and each of these must fail.
 
