@@ -37,7 +37,24 @@ set ::scan_free 0
 read_sdc $views_dir/model/rim_top.func.sdc
 
 set model_name rim_top_[string map {sg13g2_stdcell_ {}} $cell_library]
-write_timing_model -library_name $model_name -cell_name rim_top $views_dir/$model_name.lib
+set model_path $views_dir/$model_name.lib
+write_timing_model -library_name $model_name -cell_name rim_top $model_path
+
+# The writer gives the cell the sum of its instances' areas, fillers
+# included. The chip places the block by its outline, so the model takes the
+# outline's area instead.
+set die  [[ord::get_db_block] getDieArea]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+set file [open $model_path r]
+set text [read $file]
+close $file
+if {[regsub -line {^(    area : )[0-9.]+;} $text "\\1[format %.3f $outline];" text] != 1} {
+    error "views_timing: no cell area in $model_path"
+}
+set file [open $model_path w]
+puts -nonewline $file $text
+close $file
 
 # ---------------------------------------------------------------------------
 # Port slack of the block itself

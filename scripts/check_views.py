@@ -213,8 +213,9 @@ def read_liberty(path):
     text = Path(path).read_text()
     cell = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)
     unit = re.search(r'time_unit\s*:\s*"([^"]+)"', text)
+    area = re.search(r'\bcell\s*\([^)]*\)\s*\{\s*area\s*:\s*([0-9.]+)\s*;', text)
     library = {"cell": cell.group(1) if cell else None, "time_unit": unit.group(1) if unit else None,
-               "pins": {}}
+               "area": float(area.group(1)) if area else None, "pins": {}}
     starts = [match for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text)]
     for index, match in enumerate(starts):
         end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
@@ -448,10 +449,13 @@ def expected_arcs(port, direction, sdc):
     return {("rising_edge", clock)}
 
 
-def check_liberty(library, corner, ports, sdc, failures):
+def check_liberty(library, corner, ports, sdc, size, failures):
     label = f"liberty {corner}"
     if library["cell"] != TOP:
         failures.append(f"{label}: cell {library['cell']}, expected {TOP}")
+    outline = size[0] * size[1] / 1e6
+    if library["area"] is None or abs(library["area"] - outline) > 0.01:
+        failures.append(f"{label}: area {library['area']} um2, the outline is {outline:.3f} um2")
     if library["time_unit"] != "1ns":
         failures.append(f"{label}: time unit {library['time_unit']}")
     pins = library["pins"]
@@ -560,7 +564,7 @@ def run_checks(views, def_path, gds_path, quiet=False):
 
     for corner, name in CORNERS.items():
         library = read_liberty(views / f"{name}.lib")
-        check_liberty(library, corner, ports, sdc, failures)
+        check_liberty(library, corner, ports, sdc, lef["size"], failures)
         if not quiet:
             arcs = sum(len(pin["arcs"]) for pin in library["pins"].values())
             print(f"liberty {corner}: {len(library['pins'])} pins, {arcs} arc kinds by related pin; "
@@ -688,6 +692,9 @@ def self_test(views, def_path, gds_path):
          small_def, small_gds, "smp_q[2] lacks hold_rising on clk"),
         ("Liberty pin missing", views_copy("lib_pin", (slow_lib, 'pin("dwell_end")', 'pin("dwell_stop")')),
          small_def, small_gds, "liberty slow: no pin dwell_end"),
+        ("Liberty area of the instances", views_copy("lib_area", (slow_lib, "area : 5104000.000;",
+                                                                  "area : 4781458.296;")),
+         small_def, small_gds, "liberty slow: area 4781458.296"),
         ("wrapper slack off", views_copy("slack", (f"check/wrapper_fast.txt", tvalid.group(0),
                                                    tvalid.group(0).replace(tvalid.group(1),
                                                                            f"{float(tvalid.group(1)) - 0.5:.6f}"))),
