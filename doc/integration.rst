@@ -34,7 +34,7 @@ GDS          ``rim_top.gds``                     final layout, merged with the k
 LEF          ``rim_top.lef``                     abstract: outline, signal pins, TopMetal1
                                                  supply pins, obstructions
 Liberty      ``rim_top_slow_1p08V_125C.lib``,    timing model of mode func, one for each
-             ``rim_top_fast_1p32V_m40C.lib``     corner
+             ``rim_top_fast_1p32V_m40C.lib``     corner, with the outline's area
 netlist      ``rim_top.v``                       Verilog netlist of the routed layout,
                                                  without fillers
 SPEF         ``rim_top.slow.spef``,              extracted parasitics, maximum RC at the
