@@ -161,13 +161,15 @@ timed in mode func at the budgets that the constraints give them.
 
 The timing models are those of mode func. In them ``scan_en`` and
 ``scan_mode`` are held at 0 and have no arcs, and each reset has a setup arc
-for its release only, because its assertion is asynchronous. Through the models
-the wrapper reads port paths up to 5% of their length inside the block more
-optimistically than the block's own timing, which puts 5% on-chip variation
-on every path, as if the models' arcs left that variation out. The views
-check allows that share of the period less the budget, and 30 ps more. The largest difference on run R18 is 150 ps, on ``scan_out[4]`` at the
-slow corner, against its allowance of 270 ps. Timing of mode shift at the
-chip level uses the netlist, the parasitics and ``rim_top.shift.sdc``.
+for its release only, because its assertion is asynchronous. Through the
+models the wrapper reads port slack up to 5% of the path inside the block
+apart from the block's own timing, which puts 5% on-chip variation on every
+path. The models read setup and output hold more optimistically and input
+hold more pessimistically. The views check allows 5% of the period less the
+budget, and 30 ps more. The largest difference on run R18 is 150 ps, on
+``scan_out[4]`` at the slow corner, against its allowance of 270 ps. Timing
+of mode shift at the chip level uses the netlist, the parasitics and
+``rim_top.shift.sdc``.
 
 7 Resets
 ========

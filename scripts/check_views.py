@@ -31,11 +31,11 @@ RESETS = {"rst_n": "clk", "ring_rst_n": "ring_clk"}
 # Held at 0 by case analysis in mode func, so the model has no arc on them
 MODE_PINS = ["scan_en", "scan_mode"]
 
-# The model reads port paths up to 5% of their length more optimistically
-# than the block's own timing, which puts 5% on-chip variation on every
-# path, and a port path lies within the period less the port's budget. The
-# wrapper's port slack may differ from the block's by that share, and by
-# 30 ps more for slew and wire.
+# The model reads port slack up to 5% of the path apart from the block's own
+# timing, which puts 5% on-chip variation on every path, and a port path
+# lies within the period less the port's budget. The wrapper's port slack
+# may differ from the block's by that share, and by 30 ps more for slew and
+# wire.
 DERATE = 0.05
 SLEW_MARGIN = 0.030
 
