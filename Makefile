@@ -12,7 +12,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: all ci unit unit-miss synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
+.PHONY: netlist-def all ci unit unit-miss synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -199,6 +199,11 @@ measure: $(FLOW_BUILD)/final.def
 	$(call run_layout,flow/measure.tcl,$(FLOW_BUILD)/measure.log,FLOW_DB=$(FLOW_BUILD)/final.odb)
 	$(PYTHON) scripts/check_layout.py --test
 	$(PYTHON) scripts/check_layout.py $(FLOW_BUILD)
+
+# The synthesized netlist as an unplaced final DEF, for the crossing fault,
+# which sign-off plants without a layout
+netlist-def: build/synth/rim_top.v
+	$(call run_layout,flow/netlist_def.tcl,$(FLOW_BUILD)/netlist_def.log,FLOW_NETLIST=build/synth/rim_top.v)
 
 # Density and congestion maps
 maps: $(FLOW_BUILD)/final.def

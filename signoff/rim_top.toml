@@ -14,3 +14,19 @@ include = ["signoff/rim_top.limits.toml", "signoff/rim_top.common.toml", "signof
 [power]
 from_ns = "accumulation_start_ns"
 to_ns   = "accumulation_end_ns"
+
+# ---------------------------------------------------------------------------
+# Faults of this block
+# ---------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/bank_read_two_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_before_sync.patch"
+build = "make netlist-def THREADS=4"
+fails = "crossings"
+
+[[fault]]
+patch = "tests/faults/gate_off_with_packet.patch"
+fails = "bench"
