@@ -97,13 +97,16 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
        engines, which take 12,288 cycles against 8,300.
      - medium
      - NUM_ENGINES is the count nearest 110,000 among those that meet the
-       profile target (3 or 4), and goes lower only above 150,000 cells. The
+       profile target (3 or 4), and goes lower only if that count does not fit
+       the frozen outline with timing closed. The
        sign-off ceiling stays at 220,000 (specification, section 13).
      - First full-size synthesis (runs R1 and R3). An engine came out at about
        62,000 cells, so two and three engines exceeded 150,000. After the
        engine's area work (runs R14) two engines take 143,888 cells and three
-       197,418, so the rule gives two; the missed profile (12,524 cycles) is
-       listed as open.
+       197,418. The 150,000-cell bound was an estimate and is withdrawn: the
+       frozen outline now bounds the count. Three engines did not fit it in
+       three recorded attempts (runs R19), so two engines stay and the missed
+       profile (12,524 cycles) is listed as open.
    * - R8
      - With the first region limits the east logic holds 82,800 cells in
        1.80 mm2 (84% before about 30% growth from scan and the clock tree)

@@ -880,24 +880,30 @@ After the scan products were cut to 18 x 16 bits and the covariance terms
 formed from squares, the same script gave the counts of runs R3. The engine
 was then rebuilt with three sweep multipliers, two normalising shifters, a
 scan sum in two registered halves and a sine table folded at 45 degrees, with
-bit-exact results and a gate period of 93 cycles (runs R14).
+bit-exact results and a gate period of 93 cycles (runs R14). The three
+attempts of runs R19 took three engines through the flow in the frozen
+outline.
 
-=========== ========= ========= ========================= =================
-NUM_ENGINES Cells     Registers Profile cycles (workload) Fits 150,000
-=========== ========= ========= ========================= =================
-1 (R3)      97,300    7,777     23,390                    yes
-2 (R3)      160,362   11,376    not run                   no
-3 (R3)      225,356   15,633    7,920                     no
-1 (R14)     89,159    not kept  24,926                    yes
-2 (R14)     143,888   11,160    12,524                    yes
-3 (R14)     197,418   not kept  not run                   no
-=========== ========= ========= ========================= =================
+=========== ========= ========= ========================= ===========================
+NUM_ENGINES Cells     Registers Profile cycles (workload) In the frozen outline
+=========== ========= ========= ========================= ===========================
+1 (R3)      97,300    7,777     23,390                    not tried
+2 (R3)      160,362   11,376    not run                   not tried
+3 (R3)      225,356   15,633    7,920                     not tried
+1 (R14)     89,159    not kept  24,926                    not tried
+2 (R14)     143,888   11,160    12,524                    routed and closed (R16, R18)
+3 (R14)     197,418   14,655    8,436                     placed at -2.75 ns (R19)
+3 (R19)     181,389   14,233    8,098 to 8,264            global route overflow (R19)
+=========== ========= ========= ========================= ===========================
 
-An engine is now about 54,000 cells against the planned 27,000, and the rest
-of the block about 35,000 against 29,000. Three engines exceed 150,000 cells
-and two fit, so NUM_ENGINES is 2. Its profile of 12,524 cycles misses the
-target of 8,300 and is listed as open. Three engines would need an engine of
-about 38,000 cells.
+An engine is about 54,000 cells against the planned 27,000, and the rest of
+the block about 35,000 against 29,000. In the layout an engine takes about
+0.61 mm2 of cells even after the bit-exact steps of runs R19, where three
+engines in the frozen outline have about 0.45 mm2 each. Three engines
+therefore did not fit in three recorded attempts, and NUM_ENGINES stays at 2
+on the frozen RTL. Its profile of 12,524 cycles misses the target of 8,300 and
+is listed as open. Three engines need narrower mantissas in the scan products
+and the sweep, which is a change of section 8.
 
 The sign-off cell ceiling is 220,000, twice the estimate, because synthesis
 settings alone move the count by half. The count is reported against the
@@ -916,3 +922,11 @@ and an RTL change needs a reason from a report, a review or a failing test.
 
 The frozen outline is 2,900 x 1,760 um, a die area of 5,104,000 um2 (section
 10.1).
+
+The goals item of run R18 (profile cycles 12,524 against 8,300) was the
+reason for engine changes after freeze. They were bit-exact and cut the gate
+period to 91 cycles and the engine by about 5,300 cells, but three engines
+still did not fit the outline (runs R19, section 13). They were therefore not
+adopted, and the frozen RTL stands. The only later change to the RTL files is
+to the store assertions, which hold from the first reset on, and it
+leaves the synthesized logic as it was.

@@ -41,10 +41,17 @@ R15  finish, 2,960 x 1,760 um      2        143,888   +0.088     0.000     +0.03
 R16  make ci, 2,900 x 1,760 um     2        143,888   +0.136     0.000     +0.030    117       0     3.381         `r16_frozen_layout.rst`_
 R17  sign-off of R16, stopped      2        143,888   met so     0.000     met so    --        0     --            `r16_frozen_layout.rst`_
 R18  port ECO, whole sign-off      2        143,888   met so     0.000     met so    --        0     3.381         `r16_frozen_layout.rst`_
+R19  placement, three engines     3        197,418   -2.750     --        --        --        --    4.031         `r19_three_engines.rst`_
+R19  global route, engine bands    3        180,373   +0.231 cts 0.000     +0.100    45,776 gr --    3.864         `r19_three_engines.rst`_
+R19  global route, even density    3        181,389   -0.329 cts -0.375    +0.100    35,001 gr --    3.862         `r19_three_engines.rst`_
 ===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
-synthesized area for synthesis runs. The synthesis estimate of R1 is the tool's
+synthesized area for synthesis runs. The three R19 attempts give slack after
+the tree ("cts") where they got that far, and the overflow of their last
+global route ("gr"), which ended with congestion. Their steps are recorded in
+`r19_engine_breakdown.rst`_, `r19_scan_steps.rst`_, `r19_sweep_steps.rst`_
+and `r19_drain_steps.rst`_. The synthesis estimate of R1 is the tool's
 own, by fan-out wires and ideal clocks.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
@@ -56,6 +63,12 @@ own, by fan-out wires and ideal clocks.
 .. _r11_frozen_outline.rst: r11_frozen_outline.rst
 .. _r14_two_engines.rst: r14_two_engines.rst
 .. _r16_frozen_layout.rst: r16_frozen_layout.rst
+.. _r19_three_engines.rst: r19_three_engines.rst
+
+.. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
+.. _r19_scan_steps.rst: r19_scan_steps.rst
+.. _r19_sweep_steps.rst: r19_sweep_steps.rst
+.. _r19_drain_steps.rst: r19_drain_steps.rst
 
 The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6).
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # picture.py
-# PNG of a placed DEF, cells coloured by unit
+# PNG of a placed DEF, cells coloured by unit and engine
 # ============================================================================
 
 import argparse
@@ -15,7 +15,6 @@ LEFS = ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
 
 # Unit colours, by instance name prefix; the first match wins
 UNITS = [
-    ("g_engine",      (214, 96, 77)),
     ("u_cov_acc",     (67, 147, 195)),
     ("u_cov_mem",     (33, 102, 172)),
     ("u_demod_mem",   (27, 120, 55)),
@@ -26,10 +25,16 @@ UNITS = [
     ("u_ring",        (254, 224, 139)),
     ("u_cfg",         (253, 174, 97)),
 ]
+ENGINES = [(214, 96, 77), (140, 45, 4), (197, 27, 125), (241, 163, 64)]
+ENGINE_NAME = re.compile(r"^g_engine\[(\d+)\]\.")
 OTHER = (190, 190, 190)
 MACRO = (110, 110, 130)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
+
+# Nets with more pins than this (clocks, resets, enables, broadcast buses)
+# carry no unit from one cell to the next.
+LOCAL_NET_PINS = 32
 
 
 def read_sizes():
@@ -50,8 +55,11 @@ def read_def(path):
     units = 1000
     die = None
     components = []
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-    in_components = False
+    nets = []
+    placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    connection = re.compile(r"\(\s*(\S+)\s+\S+\s*\)")
+    section = None
+    members = None
     with open(path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
@@ -60,24 +68,70 @@ def read_def(path):
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 die = (numbers[2] / units, numbers[3] / units)
             elif line.startswith("COMPONENTS"):
-                in_components = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif in_components:
-                match = pattern.match(line)
+                section = "components"
+            elif line.startswith("NETS"):
+                section = "nets"
+            elif line.startswith("END "):
+                section = None
+            elif section == "components":
+                match = placement.match(line)
                 if match:
                     name, master, x, y, orient = match.groups()
                     components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
-    return die, components
+            elif section == "nets":
+                text = line.strip()
+                if text.startswith("- "):
+                    members = []
+                    nets.append(members)
+                    text = text[2:].split(None, 1)[1] if len(text[2:].split(None, 1)) > 1 else ""
+                if members is None:
+                    continue
+                if text.startswith("+") or text.startswith(";"):
+                    members = None
+                    continue
+                for name in connection.findall(text):
+                    if name not in ("PIN", "*") and not name[0].isdigit():
+                        members.append(name.replace("\\", ""))
+                if text.endswith(";"):
+                    members = None
+    return die, components, nets
 
 
-def colour_of(name, master):
-    if master.startswith("RM_IHPSG13"):
-        return MACRO
+def unit_of(name):
+    match = ENGINE_NAME.match(name)
+    if match:
+        return ENGINES[int(match.group(1)) % len(ENGINES)]
     for prefix, colour in UNITS:
         if name.startswith(prefix):
             return colour
-    return OTHER
+    return None
+
+
+# Synthesis keeps names on registers only. Every other cell takes the colour
+# of the nearest named cell, found breadth-first over local nets.
+def attribute(components, nets):
+    colour = {}
+    frontier = []
+    for name, _, _, _, _ in components:
+        found = unit_of(name)
+        if found:
+            colour[name] = found
+            frontier.append(name)
+    neighbours = {}
+    for members in nets:
+        if len(members) <= LOCAL_NET_PINS:
+            for name in members:
+                neighbours.setdefault(name, []).append(members)
+    while frontier:
+        following = []
+        for name in frontier:
+            for members in neighbours.get(name, ()):
+                for other in members:
+                    if other not in colour:
+                        colour[other] = colour[name]
+                        following.append(other)
+        frontier = following
+    return colour
 
 
 def write_png(path, width, height, pixels):
@@ -102,18 +156,19 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes()
-    die, components = read_def(args.def_file)
+    die, components, nets = read_def(args.def_file)
+    colour = attribute(components, nets)
     scale = args.width / die[0]
     width = args.width
     height = int(round(die[1] * scale))
     pixels = bytearray(BACKGROUND * (width * height))
 
-    def fill(x0, y0, x1, y1, colour):
+    def fill(x0, y0, x1, y1, shade):
         left = max(0, int(x0 * scale))
         right = min(width, max(left + 1, int(x1 * scale)))
         top = max(0, height - int(y1 * scale))
         bottom = min(height, max(top + 1, height - int(y0 * scale)))
-        line = bytes(colour) * (right - left)
+        line = bytes(shade) * (right - left)
         for row in range(top, bottom):
             start = (row * width + left) * 3
             pixels[start:start + len(line)] = line
@@ -126,7 +181,8 @@ def main():
         size_x, size_y = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             size_x, size_y = size_y, size_x
-        fill(x, y, x + size_x, y + size_y, colour_of(name, master))
+        shade = MACRO if master.startswith("RM_IHPSG13") else colour.get(name, OTHER)
+        fill(x, y, x + size_x, y + size_y, shade)
 
     for row in (0, height - 1):
         pixels[row * width * 3:(row + 1) * width * 3] = bytes(OUTLINE) * width
@@ -136,7 +192,10 @@ def main():
             pixels[start:start + 3] = bytes(OUTLINE)
 
     write_png(args.png_file, width, height, pixels)
-    print(f"wrote {args.png_file} ({width} x {height})")
+    logic = [name for name, master, _, _, _ in components
+             if master in sizes and not master.startswith(("RM_IHPSG13", "sg13g2_fill", "sg13g2_decap", "sg13g2_tap"))]
+    grey = sum(1 for name in logic if name not in colour)
+    print(f"wrote {args.png_file} ({width} x {height}), {len(logic) - grey} cells coloured by unit, {grey} grey")
 
 
 if __name__ == "__main__":
