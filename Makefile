@@ -12,7 +12,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 PYTHON     ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: all ci unit unit-miss synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
+.PHONY: all ci unit synth floorplan place early check-floorplan check-slack picture equivalence signoff-ci measure maps power-sources signoff FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -85,27 +85,23 @@ UNIT     := build/unit
 KIT_CELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_SIM := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps
 
+ENGINE_SEEDS := 1 2 3 4 5 6 7 8 9 10
+
 unit:
 	@mkdir -p $(UNIT)/engine $(UNIT)/cov $(UNIT)/ring
-	$(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT)/engine/vectors 1 > /dev/null
 	$(UNIT_SIM) --top-module tb_rim_engine -f tb/unit/engine/files.f --Mdir $(UNIT)/engine/obj -o tb > $(UNIT)/engine/build.log
-	$(UNIT)/engine/obj/tb +vectors=$(UNIT)/engine/vectors | tee $(UNIT)/engine/run.log | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	for seed in $(ENGINE_SEEDS); do \
+	    $(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT)/engine/vectors_$$seed $$seed || exit 1; \
+	    $(UNIT)/engine/obj/tb +vectors=$(UNIT)/engine/vectors_$$seed > $(UNIT)/engine/run_$$seed.log; \
+	    printf "seed %s: " $$seed; grep -E "^[1-9][0-9]* passed, 0 failed$$" $(UNIT)/engine/run_$$seed.log || exit 1; \
+	done
 	$(UNIT_SIM) --top-module tb_rim_recip -f tb/unit/engine/recip_files.f --Mdir $(UNIT)/engine/recip -o tb > $(UNIT)/engine/recip.log
-	$(UNIT)/engine/recip/tb +vectors=$(UNIT)/engine/vectors | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	$(UNIT)/engine/recip/tb +vectors=$(UNIT)/engine/vectors_1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	DEMOD_BUILD=$(CURDIR)/$(UNIT)/demod bash tb/unit/demod/run.sh 1 | tail -1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	$(UNIT_SIM) --assert --top-module tb -f tb/unit/cov/cov.f --Mdir $(UNIT)/cov/obj -o tb > $(UNIT)/cov/build.log
 	$(UNIT)/cov/obj/tb +verilator+seed+3 +verilator+quiet | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	$(UNIT_SIM) --top-module ring_tb -f tb/unit/ring/ring_tb.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v --Mdir $(UNIT)/ring/obj -o tb > $(UNIT)/ring/build.log
 	$(UNIT)/ring/obj/tb +seed=1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
-
-# Known miss of the engine unit bench, listed in signoff/pending: seeds on
-# which one gate fails. Not part of CI.
-unit-miss:
-	@mkdir -p $(UNIT)/engine
-	for seed in 4 5 7 9; do \
-	    $(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT)/engine/vectors_$$seed $$seed > /dev/null; \
-	    $(UNIT)/engine/obj/tb +vectors=$(UNIT)/engine/vectors_$$seed | grep -E "passed, [0-9]+ failed"; \
-	done
 
 # ---------------------------------------------------------------------------
 # Checks

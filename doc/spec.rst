@@ -587,10 +587,19 @@ taken from the values before that pivot's updates::
     for i <= j, both != k:
       i == j:  a[i][i]    = sub(a[i][i],    sat(28, mul(Re b_i, Re u_i) + mul(Im b_i, Im u_i)))
       i <  j:  Re a[i][j] = sub(Re a[i][j], sat(28, mul(Re b_i, Re u_j) + mul(Im b_i, Im u_j)))
-               Im a[i][j] = sub(Im a[i][j], sat(28, mul(Im b_i, Re u_j) - mul(Re b_i, Im u_j)))
+               p          = sat(28, mul(Im b_i, Re u_j) - mul(Re b_i, Im u_j))
+               Im a[i][j] = -sub(p, Im a[i][j])     if i < k < j
+               Im a[i][j] = sub(Im a[i][j], p)      otherwise
     a[i][k] = b_i         for i < k
     a[k][i] = conj(b_i)   for i > k
     a[k][k] = -r
+
+An entry a[i][j] with i < j is held as its conjugate from pivot i, which
+writes it as conj(b_j), until pivot j, which replaces it with b_i. Its
+imaginary part then lies in -2^27 + 1 to 2^27, and every update between the
+two pivots clamps the conjugate, as the case i < k < j above shows. An
+imaginary part of b_j clamped to -2^27 is therefore held as exactly 2^27, and
+u of the same entry at a later pivot takes that value unchanged.
 
 After the fifth pivot the matrix W equals -A^-1 in Q9.18.
 

@@ -317,7 +317,13 @@ def sweep_pivot(a, k):
             else:
                 product_real = sat(28, mul(b[i][0], u[j][0]) + mul(b[i][1], u[j][1]))
                 product_imag = sat(28, mul(b[i][1], u[j][0]) - mul(b[i][0], u[j][1]))
-                result[i][j] = (sub(a[i][j][0], product_real), sub(a[i][j][1], product_imag))
+                # Held as its conjugate from pivot i to pivot j, so the
+                # imaginary part clamps to -2^27 + 1 .. 2^27.
+                if i < k < j:
+                    imag = -sub(product_imag, a[i][j][1])
+                else:
+                    imag = sub(a[i][j][1], product_imag)
+                result[i][j] = (sub(a[i][j][0], product_real), imag)
 
     for i in others:
         if i < k:

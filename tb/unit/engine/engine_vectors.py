@@ -79,9 +79,9 @@ def trial_record(trial):
 
 # Records in which a sweep product lands less than 2^16 below the 28-bit
 # clamp and changes the power words, found by a search over trial_record. A
-# wrong clamp limit in a sweep multiplier shows only in such records. In 4551
-# the model also holds an imaginary part of 2^27, the conjugate of a clamped
-# b, in the upper triangle.
+# wrong clamp limit in a sweep multiplier shows only in such records. In 4551,
+# as in cut trial 0, an imaginary part of b clamps to -2^27 and its conjugate,
+# 2^27, is held until a later pivot (Elbert-RIM Specification, section 8.7).
 WINDOW_TRIALS = [4551, 6868]
 
 
