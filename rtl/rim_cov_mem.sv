@@ -27,7 +27,9 @@ module rim_cov_mem (
 );
 
   // Assertions are disabled through their own net, because lint takes rst_n
-  // in a disable clause as a synchronous use of an asynchronous reset.
+  // in a disable clause as a synchronous use of an asynchronous reset. They
+  // hold from the first reset on: before it sweep_done is unknown, and after
+  // it sweep_done is never unknown.
   logic in_reset;
 
   assign in_reset = ~rst_n;
@@ -165,24 +167,24 @@ module rim_cov_mem (
 
     // The read register holds the macro output of the read one edge before.
     bank0_read_one_cycle: assert property (
-      @(posedge clk) disable iff (in_reset)
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
       $past(g_slice[k].u_bank0.u_macro.A_MEN && g_slice[k].u_bank0.u_macro.A_REN, 2) |-> read_q == $past(g_slice[k].u_bank0.u_macro.A_DOUT)
     );
 
     bank1_read_one_cycle: assert property (
-      @(posedge clk) disable iff (in_reset)
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
       $past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_REN, 2) |-> read_q == $past(g_slice[k].u_bank1.u_macro.A_DOUT)
     );
 
     // Row 1 is read one edge after row 0 of the same record.
     record_stagger: assert property (
-      @(posedge clk) disable iff (in_reset)
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
       $past(g_slice[k].u_bank0.u_macro.A_MEN && g_slice[k].u_bank0.u_macro.A_REN) |-> (g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_REN) && g_slice[k].u_bank1.u_macro.A_ADDR == $past(g_slice[k].u_bank0.u_macro.A_ADDR)
     );
 
     // Row 0 of a record read from bank 0 at edge e is written by edge e+5.
     record_row0_written: assert property (
-      @(posedge clk) disable iff (in_reset)
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
       $past(g_slice[k].u_bank0.u_macro.A_MEN && g_slice[k].u_bank0.u_macro.A_REN, 5) |->
           ($past(g_slice[k].u_bank0.u_macro.A_MEN && g_slice[k].u_bank0.u_macro.A_WEN, 4) && $past(g_slice[k].u_bank0.u_macro.A_ADDR, 4) == $past(g_slice[k].u_bank0.u_macro.A_ADDR, 5))
        || ($past(g_slice[k].u_bank0.u_macro.A_MEN && g_slice[k].u_bank0.u_macro.A_WEN, 3) && $past(g_slice[k].u_bank0.u_macro.A_ADDR, 3) == $past(g_slice[k].u_bank0.u_macro.A_ADDR, 5))
@@ -193,7 +195,7 @@ module rim_cov_mem (
 
     // Row 1 likewise, so the record is complete in the seventh cycle of its slot.
     record_row1_written: assert property (
-      @(posedge clk) disable iff (in_reset)
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
       $past(g_slice[k].u_bank0.u_macro.A_MEN && g_slice[k].u_bank0.u_macro.A_REN, 5) |->
           ($past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_WEN, 4) && $past(g_slice[k].u_bank1.u_macro.A_ADDR, 4) == $past(g_slice[k].u_bank0.u_macro.A_ADDR, 5))
        || ($past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_WEN, 3) && $past(g_slice[k].u_bank1.u_macro.A_ADDR, 3) == $past(g_slice[k].u_bank0.u_macro.A_ADDR, 5))
@@ -208,12 +210,12 @@ module rim_cov_mem (
   // ---------------------------------------------------------------------------
 
   ports_exclusive: assert property (
-    @(posedge clk) disable iff (in_reset)
+    @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
     !(use_acc && use_drain)
   );
 
   no_request_in_sweep: assert property (
-    @(posedge clk) disable iff (in_reset)
+    @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
     sweeping |-> !(use_acc || use_drain)
   );
 

@@ -89,14 +89,17 @@ module rim_demod_mem (
   // Port rules
   // ---------------------------------------------------------------------------
 
+  // The rules hold from the first reset on. Before it sweep_done is unknown,
+  // and after it sweep_done is never unknown, so the extra term only masks
+  // the start of a four-state run.
   /* verilator lint_off SYNCASYNCNET */
   no_access_in_sweep: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $isunknown(sweep_done))
     sweeping |-> !(read || write)
   );
 
   no_read_with_write: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || $isunknown(sweep_done))
     !(read && write)
   );
   /* verilator lint_on SYNCASYNCNET */
