@@ -138,3 +138,59 @@ gate-negative: gate-scan gate-latency
 	    --top gate_latency_tb > $(GATE)/bad/data.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/data.log --status $$status \
 	    --fail "prof_tdata and prof_tuser known while valid"
+
+# ---------------------------------------------------------------------------
+# Top-level bench in four states
+# ---------------------------------------------------------------------------
+FOUR     := build/four_state
+FOUR_SIM := $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+            --timescale 1ns/1ps -f tb/gate/kit.f
+
+.PHONY: bench-four-state bench-four-state-negative
+
+$(FOUR)/bench.f: design.json
+	@mkdir -p $(FOUR)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
+
+$(FOUR)/runs.txt: design.json
+	@mkdir -p $(FOUR)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); period = d['clocks'][0]['period_ns']; \
+	    print('\n'.join(f'{run} +period_ns={period}' for run in d['bench']['plusargs']))" > $@
+
+# Every run must exit 0 and end in BENCH PASS
+bench-four-state: $(FOUR)/bench.f $(FOUR)/runs.txt
+	@count=0; failed=0; \
+	while read -r run; do \
+	    count=$$((count + 1)); status=0; log=$(FOUR)/run_$$count.log; \
+	    $(FOUR_SIM) -f $(FOUR)/bench.f --top rim_tb $$run > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	        echo "PASS $$run"; \
+	    else \
+	        echo "FAIL $$run: exit $$status"; grep -E "ERROR|Scope|BENCH FAIL" $$log | head -6; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(FOUR)/runs.txt; \
+	echo "$$((count - failed)) passed, $$failed failed"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# Each store rule broken after reset in a copy of the RTL: a write with every
+# read of the demodulator store, and every accumulator request also taken as
+# a drain request. The run must exit non-zero on that assertion.
+define four_state_bad
+	@mkdir -p $(FOUR)/bad
+	sed -e 's/^$(3)$$/$(4)/' $(2) > $(FOUR)/bad/$(notdir $(2))
+	@if cmp -s $(2) $(FOUR)/bad/$(notdir $(2)); then echo "FAIL $(1): $(2) unchanged"; exit 1; fi
+	sed -e 's|^$(2)$$|$(FOUR)/bad/$(notdir $(2))|' $(FOUR)/bench.f > $(FOUR)/bad/$(1).f
+	@status=0; log=$(FOUR)/bad/$(1).log; \
+	$(FOUR_SIM) -f $(FOUR)/bad/$(1).f --top rim_tb +test=workload +period_ns=8 > $$log 2>&1 || status=$$?; \
+	first=$$(grep -m1 -A1 "ERROR" $$log | grep -o "Time: [0-9]*.*"); \
+	if [ $$status -ne 0 ] && grep -q "Scope: $(5)$$" $$log; then \
+	    echo "PASS $(1): exit $$status, $(5) fails, first at $$first"; \
+	else \
+	    echo "FAIL $(1): exit $$status, $(5) not reported"; exit 1; \
+	fi
+endef
+
+bench-four-state-negative: $(FOUR)/bench.f
+	$(call four_state_bad,demod,rtl/rim_demod.sv,  assign mem_write = stage_valid\[5\];,  assign mem_write = stage_valid[5] | s_valid;,rim_tb.dut.u_demod_mem.no_read_with_write)
+	$(call four_state_bad,cov,rtl/rim_cov_mem.sv,  assign use_drain = |drain_bank;,  assign use_drain = |drain_bank | |acc_bank;,rim_tb.dut.u_cov_mem.ports_exclusive)
