@@ -146,7 +146,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit signoff-ci synth place early check-floorplan finish gds check-slack measure maps power-sources gate equivalence
+ci: unit bench-four-state bench-four-state-negative signoff-ci synth place early check-floorplan finish gds check-slack measure maps power-sources gate equivalence
 
 # ---------------------------------------------------------------------------
 # Sign-off
