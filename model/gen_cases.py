@@ -456,17 +456,26 @@ def near_limit_echo(seed):
     return value
 
 
+# Seeds of near_limit_echo() with such a product on the third sweep
+# multiplier, which forms the imaginary parts and the first diagonal of each
+# pivot. They were found by trying seeds 0 to 59,999 against a copy of the
+# model that knows the RTL's multiplier schedule.
+LANE_B_SEEDS = [30809]
+
+
 def case_singular():
     # One noiseless echo per gate and LOADING 0 leave the matrix of rank one,
     # so the pivots after the first are near zero. Carrier 0 is the weakest in
     # gates 0..5, so the first pivot's row exceeds one and its products with
     # the next pivot's reciprocal run into the Q9.18 limits. Gates 6..21 have
-    # products just below the limit.
-    config = config_of(6 + len(NEAR_LIMIT_SEEDS), 2, scan_start=0x0000, scan_step=0x0400,
-                       loading=0x0000)
+    # products just below the limit, and the last gates repeat each of
+    # LANE_B_SEEDS twice so that every engine takes one.
+    config = config_of(6 + len(NEAR_LIMIT_SEEDS) + 2 * len(LANE_B_SEEDS), 2, scan_start=0x0000,
+                       scan_step=0x0400, loading=0x0000)
     rng = random.Random(1010)
     echoes = [(rng.uniform(1.0, 46.0) * 0x0400, rng.uniform(3000.0, 30000.0)) for _ in range(6)]
     near = [near_limit_echo(seed) for seed in NEAR_LIMIT_SEEDS]
+    near += [near_limit_echo(seed) for seed in LANE_B_SEEDS for _ in range(2)]
     phases = {}
 
     def value(gate, carrier, interval, pulse):
