@@ -64,6 +64,10 @@ module rim_prof_check (
           fail($sformatf("payload changed while stalled (gate %0d beat %0d)", held_user, beat));
       end
 
+      // a packet moves as 12 consecutive beats while prof_tready is high
+      if (beat != 0 && prof_tready && !prof_tvalid)
+        fail($sformatf("idle cycle at beat %0d of gate %0d with prof_tready high", beat, packet_gate));
+
       // packet framing and gate order
       if (prof_tvalid && prof_tready) begin
         if ($isunknown(prof_tdata) || $isunknown(prof_tuser))
