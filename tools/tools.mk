@@ -194,3 +194,47 @@ endef
 bench-four-state-negative: $(FOUR)/bench.f
 	$(call four_state_bad,demod,rtl/rim_demod.sv,  assign mem_write = stage_valid\[5\];,  assign mem_write = stage_valid[5] | s_valid;,rim_tb.dut.u_demod_mem.no_read_with_write)
 	$(call four_state_bad,cov,rtl/rim_cov_mem.sv,  assign use_drain = |drain_bank;,  assign use_drain = |drain_bank | |acc_bank;,rim_tb.dut.u_cov_mem.ports_exclusive)
+
+# ---------------------------------------------------------------------------
+# Equivalence of mutant survivors
+# ---------------------------------------------------------------------------
+# Each mutant of tests/mutants/edits.tsv is synthesized from a copy of the
+# RTL and proved against the reference of the unmutated RTL in functional
+# mode: after a reset of the specification's 50 cycles by default, or from
+# any power-up with MUTANT_JOB=tools/eqcheck_mutant_replace.yaml. The broken
+# copy named bad must be refused (exit 1). Only exit 0 counts as a proof.
+MUTANTS       := build/mutants
+MUTANT_PROOFS ?= 2 16 101 104 107
+MUTANT_JOB    ?= tools/eqcheck_mutant.yaml
+MUTANT_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(MUTANTS)/ref
+	$(SYNTHESIS) ref --top rim_top -G NUM_ENGINES=$(NUM_ENGINES) \
+	    --lib $(MUTANT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(MUTANT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    --findings $(MUTANTS)/ref/findings.txt -o $(MUTANTS)/ref/ref.v \
+	    $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+	@for mutant in $(MUTANT_PROOFS) bad; do \
+	    folder=$(MUTANTS)/$$mutant; \
+	    rm -rf $$folder && mkdir -p $$folder/proof/in || exit 1; \
+	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder || exit 1; \
+	    echo "mutant $$mutant: synthesis"; \
+	    $(SYNTHESIS) tools/synth.tcl $$folder/proof/in $(NUM_ENGINES) $(THREADS) $$(cat $$folder/files.txt) \
+	        > $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
+	    cp $(MUTANTS)/ref/ref.v $(MUTANTS)/ref/ref.v.boxes $$folder/proof/in/ || exit 1; \
+	    sed -e 's|@LIB@|$(MUTANT_LIB)|g' -e 's|@THREADS@|$(THREADS)|' $(MUTANT_JOB) > $$folder/proof/job.yaml; \
+	    echo "mutant $$mutant: proof"; \
+	    status=0; (cd $$(realpath $$folder/proof) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+	    echo "mutant $$mutant: exit $$status, $$(grep -m1 -o 'Verdict: [A-Z ]*' $$folder/proof/eqcheck.log)" \
+	        > $$folder/proof/verdict.txt; \
+	    cat $$folder/proof/verdict.txt; \
+	done
+	@failed=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	    grep -q "exit 0, Verdict: EQUIVALENT" $(MUTANTS)/$$mutant/proof/verdict.txt || failed=$$((failed + 1)); \
+	done; \
+	grep -q "exit 1," $(MUTANTS)/bad/proof/verdict.txt || failed=$$((failed + 1)); \
+	echo "$$(( $(words $(MUTANT_PROOFS)) + 1 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
