@@ -200,12 +200,13 @@ bench-four-state-negative: $(FOUR)/bench.f
 # ---------------------------------------------------------------------------
 # Each mutant of tests/mutants/edits.tsv is synthesized from a copy of the
 # RTL and proved against the reference of the unmutated RTL in functional
-# mode: after a reset of the specification's 50 cycles by default, or from
-# any power-up with MUTANT_JOB=tools/eqcheck_mutant_replace.yaml. The broken
-# copy named bad must be refused (exit 1). Only exit 0 counts as a proof.
+# mode: from any power-up by default, or after a reset of the
+# specification's 50 cycles with MUTANT_JOB=tools/eqcheck_mutant.yaml. The
+# broken copy named bad must be refused (exit 1). Only exit 0 counts as a
+# proof.
 MUTANTS       := build/mutants
 MUTANT_PROOFS ?= 2 16 101 104 107
-MUTANT_JOB    ?= tools/eqcheck_mutant.yaml
+MUTANT_JOB    ?= tools/eqcheck_mutant_replace.yaml
 MUTANT_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 .PHONY: mutant-proofs
@@ -228,7 +229,7 @@ mutant-proofs:
 	    sed -e 's|@LIB@|$(MUTANT_LIB)|g' -e 's|@THREADS@|$(THREADS)|' $(MUTANT_JOB) > $$folder/proof/job.yaml; \
 	    echo "mutant $$mutant: proof"; \
 	    status=0; (cd $$(realpath $$folder/proof) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
-	    echo "mutant $$mutant: exit $$status, $$(grep -m1 -o 'Verdict: [A-Z ]*' $$folder/proof/eqcheck.log)" \
+	    echo "mutant $$mutant: exit $$status, $$(grep -m1 -o 'Verdict: [A-Z -]*' $$folder/proof/eqcheck.log)" \
 	        > $$folder/proof/verdict.txt; \
 	    cat $$folder/proof/verdict.txt; \
 	done
