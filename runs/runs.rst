@@ -57,6 +57,9 @@ own, by fan-out wires and ideal clocks.
 .. _r14_two_engines.rst: r14_two_engines.rst
 .. _r16_frozen_layout.rst: r16_frozen_layout.rst
 
-The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6).
+The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6),
+and the tests and proofs for the survivors of R18 in
+`r19_mutant_survivors.rst`_ (run R19).
 
 .. _r05_mutants.rst: r05_mutants.rst
+.. _r19_mutant_survivors.rst: r19_mutant_survivors.rst
