@@ -138,3 +138,104 @@ gate-negative: gate-scan gate-latency
 	    --top gate_latency_tb > $(GATE)/bad/data.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/data.log --status $$status \
 	    --fail "prof_tdata and prof_tuser known while valid"
+
+# ---------------------------------------------------------------------------
+# Top-level bench in four states
+# ---------------------------------------------------------------------------
+FOUR     := build/four_state
+FOUR_SIM := $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+            --timescale 1ns/1ps -f tb/gate/kit.f
+
+.PHONY: bench-four-state bench-four-state-negative
+
+$(FOUR)/bench.f: design.json
+	@mkdir -p $(FOUR)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
+
+$(FOUR)/runs.txt: design.json
+	@mkdir -p $(FOUR)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); period = d['clocks'][0]['period_ns']; \
+	    print('\n'.join(f'{run} +period_ns={period}' for run in d['bench']['plusargs']))" > $@
+
+# Every run must exit 0 and end in BENCH PASS
+bench-four-state: $(FOUR)/bench.f $(FOUR)/runs.txt
+	@count=0; failed=0; \
+	while read -r run; do \
+	    count=$$((count + 1)); status=0; log=$(FOUR)/run_$$count.log; \
+	    $(FOUR_SIM) -f $(FOUR)/bench.f --top rim_tb $$run > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	        echo "PASS $$run"; \
+	    else \
+	        echo "FAIL $$run: exit $$status"; grep -E "ERROR|Scope|BENCH FAIL" $$log | head -6; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(FOUR)/runs.txt; \
+	echo "$$((count - failed)) passed, $$failed failed"; \
+	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+
+# Each store rule broken after reset in a copy of the RTL: a write with every
+# read of the demodulator store, and every accumulator request also taken as
+# a drain request. The run must exit non-zero on that assertion.
+define four_state_bad
+	@mkdir -p $(FOUR)/bad
+	sed -e 's/^$(3)$$/$(4)/' $(2) > $(FOUR)/bad/$(notdir $(2))
+	@if cmp -s $(2) $(FOUR)/bad/$(notdir $(2)); then echo "FAIL $(1): $(2) unchanged"; exit 1; fi
+	sed -e 's|^$(2)$$|$(FOUR)/bad/$(notdir $(2))|' $(FOUR)/bench.f > $(FOUR)/bad/$(1).f
+	@status=0; log=$(FOUR)/bad/$(1).log; \
+	$(FOUR_SIM) -f $(FOUR)/bad/$(1).f --top rim_tb +test=workload +period_ns=8 > $$log 2>&1 || status=$$?; \
+	first=$$(grep -m1 -A1 "ERROR" $$log | grep -o "Time: [0-9]*.*"); \
+	if [ $$status -ne 0 ] && grep -q "Scope: $(5)$$" $$log; then \
+	    echo "PASS $(1): exit $$status, $(5) fails, first at $$first"; \
+	else \
+	    echo "FAIL $(1): exit $$status, $(5) not reported"; exit 1; \
+	fi
+endef
+
+bench-four-state-negative: $(FOUR)/bench.f
+	$(call four_state_bad,demod,rtl/rim_demod.sv,  assign mem_write = stage_valid\[5\];,  assign mem_write = stage_valid[5] | s_valid;,rim_tb.dut.u_demod_mem.no_read_with_write)
+	$(call four_state_bad,cov,rtl/rim_cov_mem.sv,  assign use_drain = |drain_bank;,  assign use_drain = |drain_bank | |acc_bank;,rim_tb.dut.u_cov_mem.ports_exclusive)
+
+# ---------------------------------------------------------------------------
+# Equivalence of mutant survivors
+# ---------------------------------------------------------------------------
+# Each mutant of tests/mutants/edits.tsv is synthesized from a copy of the
+# RTL and proved against the reference of the unmutated RTL in functional
+# mode: from any power-up by default, or after a reset of the
+# specification's 50 cycles with MUTANT_JOB=tools/eqcheck_mutant.yaml. The
+# broken copy named bad must be refused (exit 1). Only exit 0 counts as a
+# proof.
+MUTANTS       := build/mutants
+MUTANT_PROOFS ?= 2 16 101 104 107
+MUTANT_JOB    ?= tools/eqcheck_mutant_replace.yaml
+MUTANT_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@mkdir -p $(MUTANTS)/ref
+	$(SYNTHESIS) ref --top rim_top -G NUM_ENGINES=$(NUM_ENGINES) \
+	    --lib $(MUTANT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(MUTANT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    --findings $(MUTANTS)/ref/findings.txt -o $(MUTANTS)/ref/ref.v \
+	    $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+	@for mutant in $(MUTANT_PROOFS) bad; do \
+	    folder=$(MUTANTS)/$$mutant; \
+	    rm -rf $$folder && mkdir -p $$folder/proof/in || exit 1; \
+	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder || exit 1; \
+	    echo "mutant $$mutant: synthesis"; \
+	    $(SYNTHESIS) tools/synth.tcl $$folder/proof/in $(NUM_ENGINES) $(THREADS) $$(cat $$folder/files.txt) \
+	        > $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
+	    cp $(MUTANTS)/ref/ref.v $(MUTANTS)/ref/ref.v.boxes $$folder/proof/in/ || exit 1; \
+	    sed -e 's|@LIB@|$(MUTANT_LIB)|g' -e 's|@THREADS@|$(THREADS)|' $(MUTANT_JOB) > $$folder/proof/job.yaml; \
+	    echo "mutant $$mutant: proof"; \
+	    status=0; (cd $$(realpath $$folder/proof) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+	    echo "mutant $$mutant: exit $$status, $$(grep -m1 -o 'Verdict: [A-Z -]*' $$folder/proof/eqcheck.log)" \
+	        > $$folder/proof/verdict.txt; \
+	    cat $$folder/proof/verdict.txt; \
+	done
+	@failed=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	    grep -q "exit 0, Verdict: EQUIVALENT" $(MUTANTS)/$$mutant/proof/verdict.txt || failed=$$((failed + 1)); \
+	done; \
+	grep -q "exit 1," $(MUTANTS)/bad/proof/verdict.txt || failed=$$((failed + 1)); \
+	echo "$$(( $(words $(MUTANT_PROOFS)) + 1 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
