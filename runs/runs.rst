@@ -21,30 +21,30 @@ RC. From R12 on the flow extracts as sign-off does.
 
 The runs are listed below in order.
 
-===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
-Run  Stage reached                 Engines  Cells     WNS (ns)   TNS (ns)  Hold      Overflow  DRC   Area (mm2)    Record
-===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
-R1   synthesis                     3        271,077   +0.33 est  --        --        --        --    4.683         `r01_first_synthesis.rst`_
-R2   placement, 3,460 x 2,160 um   3        271,077   -0.923     -42.27    -0.523    --        --    5.158         `r02_first_placement.rst`_
-R3   synthesis                     1/2/3    see R3    --         --        --        --        --    2.522         `r03_engine_count.rst`_
-R4   placement, 2,820 x 1,760 um   1        97,300    -1.184     -13.51    -0.488    --        --    2.708         `r04_channel_blockage.rst`_
-R5   placement, 2,820 x 1,760 um   1        97,300    +0.022     0.000     -0.621    --        --    2.708         `r04_channel_blockage.rst`_
-R7   global route, no blockage     1        97,300    +0.236     0.000     +0.099    5,153     --    --            `r07_first_route.rst`_
-R8   detailed route, finish        1        97,300    +0.017     0.000     +0.131    0         0     2.733         `r07_first_route.rst`_
-R9   sign-off of R8                1        97,300    -0.331 so  -3.40     +0.114    0         0     2.733         `r09_first_signoff.rst`_
-R10  finish, sign-off timing       1        97,300    -0.107 so  -0.495    +0.123    0         0     --            `r09_first_signoff.rst`_
-R11  finish, 2,370 x 1,760 um      1        97,300    -0.094 so  --        +0.121 so 349       0     2.713         `r11_frozen_outline.rst`_
-R12  finish, scaled extraction     1        97,300    met so     0.000     --        846       0     2.755         `r11_frozen_outline.rst`_
-R13  finish, smaller reserves      1        97,300    -0.175     -0.242    +0.138    208       0     2.754         `r11_frozen_outline.rst`_
-R14  synthesis, smaller engine     1/2/3    143,888   +0.30 est  --        --        --        --    3.094         `r14_two_engines.rst`_
-R15  finish, 2,960 x 1,760 um      2        143,888   +0.088     0.000     +0.037    113       0     3.375         `r14_two_engines.rst`_
-R16  make ci, 2,900 x 1,760 um     2        143,888   +0.136     0.000     +0.030    117       0     3.381         `r16_frozen_layout.rst`_
-R17  sign-off of R16, stopped      2        143,888   met so     0.000     met so    --        0     --            `r16_frozen_layout.rst`_
-R18  port ECO, whole sign-off      2        143,888   met so     0.000     met so    --        0     3.381         `r16_frozen_layout.rst`_
-R19  placement, three engines     3        197,418   -2.750     --        --        --        --    4.031         `r19_three_engines.rst`_
-R19  global route, engine bands    3        180,373   +0.231 cts 0.000     +0.100    45,776 gr --    3.864         `r19_three_engines.rst`_
-R19  global route, even density    3        181,389   -0.329 cts -0.375    +0.100    35,001 gr --    3.862         `r19_three_engines.rst`_
-===  ============================  =======  ========  =========  ========  ========  ========  ====  ============  ===========================
+===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
+Run  Stage reached                Engines  Cells    WNS (ns)    TNS (ns)  Hold       Overflow   DRC  Area (mm2)  Record
+===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
+R1   synthesis                    3        271,077  +0.33 est   --        --         --         --   4.683       `r01_first_synthesis.rst`_
+R2   placement, 3,460 x 2,160 um  3        271,077  -0.923      -42.27    -0.523     --         --   5.158       `r02_first_placement.rst`_
+R3   synthesis                    1/2/3    see R3   --          --        --         --         --   2.522       `r03_engine_count.rst`_
+R4   placement, 2,820 x 1,760 um  1        97,300   -1.184      -13.51    -0.488     --         --   2.708       `r04_channel_blockage.rst`_
+R5   placement, 2,820 x 1,760 um  1        97,300   +0.022      0.000     -0.621     --         --   2.708       `r04_channel_blockage.rst`_
+R7   global route, no blockage    1        97,300   +0.236      0.000     +0.099     5,153      --   --          `r07_first_route.rst`_
+R8   detailed route, finish       1        97,300   +0.017      0.000     +0.131     0          0    2.733       `r07_first_route.rst`_
+R9   sign-off of R8               1        97,300   -0.331 so   -3.40     +0.114     0          0    2.733       `r09_first_signoff.rst`_
+R10  finish, sign-off timing      1        97,300   -0.107 so   -0.495    +0.123     0          0    --          `r09_first_signoff.rst`_
+R11  finish, 2,370 x 1,760 um     1        97,300   -0.094 so   --        +0.121 so  349        0    2.713       `r11_frozen_outline.rst`_
+R12  finish, scaled extraction    1        97,300   met so      0.000     --         846        0    2.755       `r11_frozen_outline.rst`_
+R13  finish, smaller reserves     1        97,300   -0.175      -0.242    +0.138     208        0    2.754       `r11_frozen_outline.rst`_
+R14  synthesis, smaller engine    1/2/3    143,888  +0.30 est   --        --         --         --   3.094       `r14_two_engines.rst`_
+R15  finish, 2,960 x 1,760 um     2        143,888  +0.088      0.000     +0.037     113        0    3.375       `r14_two_engines.rst`_
+R16  make ci, 2,900 x 1,760 um    2        143,888  +0.136      0.000     +0.030     117        0    3.381       `r16_frozen_layout.rst`_
+R17  sign-off of R16, stopped     2        143,888  met so      0.000     met so     --         0    --          `r16_frozen_layout.rst`_
+R18  port ECO, whole sign-off     2        143,888  met so      0.000     met so     --         0    3.381       `r16_frozen_layout.rst`_
+R19  placement, three engines     3        197,418  -2.750      --        --         --         --   4.031       `r19_three_engines.rst`_
+R19  global route, engine bands   3        180,373  +0.231 cts  0.000     +0.100     45,776 gr  --   3.864       `r19_three_engines.rst`_
+R19  global route, even density   3        181,389  -0.329 cts  -0.375    +0.100     35,001 gr  --   3.862       `r19_three_engines.rst`_
+===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
 synthesized area for synthesis runs. The three R19 attempts give slack after
