@@ -89,20 +89,32 @@ bad    ``prof_tvalid`` reset high            power-up                NOT-EQUIVAL
        early
 16     engine 1 reset released one cycle     power-up, reset, unset  INCONCLUSIVE (exit 2) at the 780 s budget
        early
-101    every engine's start holdoff          none                    not run
-       reloaded
-104    reciprocal mantissa loaded every      none                    not run
+101    every engine's start holdoff          power-up                NOT-EQUIVALENT (exit 1), first difference on
+       reloaded                                                      the covariance store's address
+104    reciprocal mantissa loaded every      power-up                INCONCLUSIVE (exit 2) at the budget
        cycle
-107    status word reloaded while its        none                    not run
-       request is high
+107    status word reloaded while its        power-up                NOT-EQUIVALENT (exit 1), first difference on
+       request is high                                               ``ring_out_data[1]``
 =====  ====================================  ======================  ==============================================
 
 The inconclusive runs but the last one on 16 ended with the same diagnosis:
 no relation between the registers was found, and 56 registers of the
 reference found no partner in the mutant's netlist. The last run on 16 only
-reported that its budget ran out. Synthesis of a mutant took about one minute. No
-survivor was proved, so 2, 16, 101, 104 and 107 remain equivalent by
-argument only (runs R16). A proof on the whole block does not finish within
+reported that its budget ran out. Synthesis of a mutant took about one minute.
+
+The jobs on 101, 104 and 107 ran later on main, on two threads, as
+``make mutant-proofs MUTANT_PROOFS="101 104 107"``, and the broken copy was
+refused again. Mutant 101 makes engine 1 wait out its start holdoff after
+every start of engine 0, so its gate leaves the store up to three cycles
+later. The proof shows that this reaches the store's pins, so 101 is not
+equivalent. It moves only the time of a load, which neither the bench nor
+the specification's timing of the drain holds, so no test catches it yet.
+Mutant 107 lets the ring side take the status word again while the request is
+high. The checker found a difference on the ring output, but it runs the two
+clocks without the handshake's ordering (``control_rule: off``), so whether
+that difference can arise under the handshake is not settled. No survivor was
+proved, so 2, 16 and 104 remain equivalent by argument only (runs R16), and
+101 and 107 are open survivors. A proof on the whole block does not finish within
 15 minutes on one or two threads. A proof of each mutant on its own module
 with the block's constraints on its inputs, or a larger budget and more
 threads, is still to be tried.
