@@ -105,7 +105,7 @@ reported that its budget ran out. Synthesis of a mutant took about one minute.
 The jobs on 101, 104 and 107 ran later on main, on two threads, as
 ``make mutant-proofs MUTANT_PROOFS="101 104 107"``, and the broken copy was
 refused again. Mutant 101 makes engine 1 wait out its start holdoff after
-every start of engine 0, so its gate leaves the store up to three cycles
+every start of engine 0, so its gate leaves the store up to four cycles
 later. The proof shows that this reaches the store's pins, so 101 is not
 equivalent. It moves only the time of a load, which neither the bench nor
 the specification's timing of the drain holds, so no test catches it yet.
