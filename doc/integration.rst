@@ -9,12 +9,13 @@ Elbert-RIM Integration Notes
 at 2,900 x 1,760 um (5,104,000 um2), with the core 10 um inside the outline.
 Signals are routed on Metal1 to Metal5, and the block's supply pins are
 TopMetal1 straps. TopMetal2 over the whole block is left to the chip. The
-block is not yet signed off.
+block is not signed off: the whole sign-off run R20 on this layout ended
+OPEN on the profile goal alone.
 
 The generated tables in these notes are written by ``make hand-off-tables``
 from the hand-off views of one layout and name the run that made it. The
-tables now in place are from run R18, the layout of R16 with its port ECO.
-They must be regenerated from the final run before release.
+tables now in place are from run R20, on the final layout (run R16 with the
+port ECO of R18).
 
 2 Hand-off views
 ================
@@ -166,7 +167,7 @@ models the wrapper reads port slack up to 5% of the path inside the block
 apart from the block's own timing, which puts 5% on-chip variation on every
 path. The models read setup and output hold more optimistically and input
 hold more pessimistically. The views check allows 5% of the period less the
-budget, and 30 ps more. The largest difference on run R18 is 150 ps, on
+budget, and 30 ps more. The largest difference on the final layout is 150 ps, on
 ``scan_out[4]`` at the slow corner, against its allowance of 270 ps. Timing
 of mode shift at the chip level uses the netlist, the parasitics and
 ``rim_top.shift.sdc``.
