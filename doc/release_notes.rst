@@ -13,7 +13,7 @@ Elbert-RIM Release Notes, 1.0
 
 Release 1.0 of ``rim_top`` is to be the frozen block: the RTL of commit
 ``12c641e`` with two gate engines, the store assertions armed from the first
-reset, and the layout of runs R16 and R18 in the frozen outline of 2,900 x
+reset and a drain assertion added, and the layout of runs R16 and R18 in the frozen outline of 2,900 x
 1,760 um. It will hand over the items below.
 
 ==============================  =================================================
@@ -56,8 +56,9 @@ profile cycles (goal)       12,524 cycles against 8,300 with two engines.       
                             overflowed it by 45,776 and 35,001 tracks.
 mutant survivors            109 moves the next packet one cycle earlier, which  R19, R20b
                             the interface leaves open. 101 is not equivalent
-                            by a proof but only delays a load, and 107 gave a
-                            difference that may not arise under the
+                            by a proof and is caught only by a drain
+                            assertion, which the mutant netlist lacks. 107
+                            gave a difference that may not arise under the
                             handshake. 2, 16 and 104 are argued equivalent,
                             with inconclusive proofs.
 ==========================  ==================================================  ==========

@@ -936,6 +936,7 @@ The goals item of run R18 (profile cycles 12,524 against 8,300) was the
 reason for engine changes after freeze. They were bit-exact and cut the gate
 period to 91 cycles and the engine by about 5,300 cells, but three engines
 still did not fit the outline (runs R19, section 13). They were therefore not
-adopted, and the frozen RTL stands. The only later change to the RTL files is
-to the store assertions, which hold from the first reset on, and it
-leaves the synthesized logic as it was.
+adopted, and the frozen RTL stands. The only later changes to the RTL files
+are assertions: the store assertions hold from the first reset on, and the
+drain asserts that a start holds off only the engine that takes the gate.
+They leave the synthesized logic as it was.

@@ -261,4 +261,14 @@ module rim_drain #(
     profile_done |-> (state == OUTPUT)
   );
 
+  // A start holds off only the engine that takes the gate. Any other engine
+  // keeps counting down, so it is served as soon as the store is free.
+  for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_holdoff_rule
+    holdoff_own_engine: assert property (
+      @(posedge clk) disable iff (in_reset || $isunknown(state))
+      (start && next_engine != ENGINE_BITS'(n)) |=>
+          holdoff[n] == (($past(holdoff[n]) == 3'd0) ? 3'd0 : $past(holdoff[n]) - 3'd1)
+    );
+  end
+
 endmodule

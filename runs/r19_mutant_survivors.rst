@@ -107,14 +107,23 @@ The jobs on 101, 104 and 107 ran later on main, on two threads, as
 refused again. Mutant 101 makes engine 1 wait out its start holdoff after
 every start of engine 0, so its gate leaves the store up to four cycles
 later. The proof shows that this reaches the store's pins, so 101 is not
-equivalent. It moves only the time of a load, which neither the bench nor
-the specification's timing of the drain holds, so no test catches it yet.
+equivalent. It moves only the time of a load, which the bench's checks do
+not see. The drain now asserts that a start holds off only the engine that
+takes the gate (``holdoff_own_engine``), the specification's rule that a
+gate goes to its engine as soon as that engine is ready. With mutant 101
+written into a copy of the RTL, the workload run in the four-state simulator
+fails on that assertion (``g_holdoff_rule[1].holdoff_own_engine`` at
+41,617 ns), and without it all twelve runs pass. Sign-off's mutant run
+simulates a mutated netlist, which carries no assertions, so it still counts
+101 as a survivor (run R20c, ``--only design,bench,mutants``: 28 of 30 and 16
+of 20, the same survivors as R20b).
 Mutant 107 lets the ring side take the status word again while the request is
 high. The checker found a difference on the ring output, but it runs the two
 clocks without the handshake's ordering (``control_rule: off``), so whether
 that difference can arise under the handshake is not settled. No survivor was
-proved, so 2, 16 and 104 remain equivalent by argument only (runs R16), and
-101 and 107 are open survivors. A proof on the whole block does not finish within
+proved, so 2, 16 and 104 remain equivalent by argument only (runs R16), 101
+is caught by an assertion that sign-off's mutant run cannot see, and 107 is
+an open survivor. A proof on the whole block does not finish within
 15 minutes on one or two threads. A proof of each mutant on its own module
 with the block's constraints on its inputs, or a larger budget and more
 threads, is still to be tried.
