@@ -109,7 +109,11 @@ goals            error: the die area is measured by the layout checks, which
                  this selection left out, and the profile goal is open
 ===============  ===========================================================
 
-The goal die_area_um2 passed in R20 on the same layout. The record kept its
+The goal die_area_um2 passed in R20 on the same layout. A last assertion in
+the drain (``holdoff_own_engine``, record R19 Mutant survivors) was added
+after R20b; runs R20c (``--only design,bench,mutants``) and R20d (``--only
+lock,design,bench,coverage,equiv``) passed on it, and synthesis of the final
+RTL gives a netlist byte for byte equal to the one of the layout. The record kept its
 figures: runs/signoff.csv did not change in either run, because the layout
 and the bench's figures are those of R18.
 
