@@ -62,13 +62,13 @@ threads. The jobs tried are listed below.
 Job                     Claim
 ======================  =================================================================
 reset                   both designs alike after 50 ``clk`` cycles of both resets, the
-                        specification's minimum (``tools/eqcheck_mutant.yaml``)
+                        specification's minimum (reset job file in tools/)
 power-up                every power-up of the mutant acts as one of the unmutated RTL,
                         as in the proof of the flow's netlist
-                        (``tools/eqcheck_mutant_replace.yaml``, the default)
+                        (power-up job file in tools/, the default)
 power-up, reset         the power-up job with the 50-cycle reset added to the job file
-power-up, reset, unset  the same with ``unset_registers: chosen_after_reset``, as the
-                        checker proposed
+power-up, reset, unset  the same, with registers that the reset leaves unset chosen after
+                        it, as the checker proposed
 ======================  =================================================================
 
 Only exit 0 is a proof. The results are listed below.
@@ -77,23 +77,23 @@ Only exit 0 is a proof. The results are listed below.
 No.    Mutant                                Job                     Result
 =====  ====================================  ======================  ==============================================
 bad    ``prof_tvalid`` reset high            reset                   no answer after 300 s, stopped
-bad    ``prof_tvalid`` reset high            power-up                NOT-EQUIVALENT (exit 1) on ``prof_tvalid``,
+bad    ``prof_tvalid`` reset high            power-up                not equivalent (exit 1) on ``prof_tvalid``,
                                                                      in about 6 minutes
-2      negative pair-term clamp never fires  power-up, reset         INCONCLUSIVE (exit 2) at the 900 s budget
-2      negative pair-term clamp never fires  power-up, reset, unset  INCONCLUSIVE (exit 2) at the 780 s budget
-16     engine 1 reset released one cycle     reset                   INCONCLUSIVE (exit 2) at 1,144 s
+2      negative pair-term clamp never fires  power-up, reset         no verdict (exit 2) at the 900 s budget
+2      negative pair-term clamp never fires  power-up, reset, unset  no verdict (exit 2) at the 780 s budget
+16     engine 1 reset released one cycle     reset                   no verdict (exit 2) at 1,144 s
        early
-16     engine 1 reset released one cycle     power-up                INCONCLUSIVE (exit 2) at the 900 s budget;
+16     engine 1 reset released one cycle     power-up                no verdict (exit 2) at the 900 s budget;
        early                                                         the checker asks for the reset to be named
-16     engine 1 reset released one cycle     power-up, reset         INCONCLUSIVE (exit 2) at the 900 s budget
+16     engine 1 reset released one cycle     power-up, reset         no verdict (exit 2) at the 900 s budget
        early
-16     engine 1 reset released one cycle     power-up, reset, unset  INCONCLUSIVE (exit 2) at the 780 s budget
+16     engine 1 reset released one cycle     power-up, reset, unset  no verdict (exit 2) at the 780 s budget
        early
-101    every engine's start holdoff          power-up                NOT-EQUIVALENT (exit 1), first difference on
+101    every engine's start holdoff          power-up                not equivalent (exit 1), first difference on
        reloaded                                                      the covariance store's address
-104    reciprocal mantissa loaded every      power-up                INCONCLUSIVE (exit 2) at the budget
+104    reciprocal mantissa loaded every      power-up                no verdict (exit 2) at the budget
        cycle
-107    status word reloaded while its        power-up                NOT-EQUIVALENT (exit 1), first difference on
+107    status word reloaded while its        power-up                not equivalent (exit 1), first difference on
        request is high                                               ``ring_out_data[1]``
 =====  ====================================  ======================  ==============================================
 
@@ -119,7 +119,7 @@ simulates a mutated netlist, which carries no assertions, so it still counts
 of 20, the same survivors as R20b).
 Mutant 107 lets the ring side take the status word again while the request is
 high. The checker found a difference on the ring output, but it runs the two
-clocks without the handshake's ordering (``control_rule: off``), so whether
+clocks without the handshake's ordering, so whether
 that difference can arise under the handshake is not settled. No survivor was
 proved, so 2, 16 and 104 remain equivalent by argument only (runs R16), 101
 is caught by an assertion that sign-off's mutant run cannot see, and 107 is

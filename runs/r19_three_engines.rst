@@ -63,12 +63,14 @@ cells during global placement only. The bands ran at 87% to 95% against 62%
 for the rest of the block. Timing met after the tree, but global routing
 overflowed::
 
-    Metal2  43.11%  7 /  6 / 10506
+    Metal2  43.11%  0 /  6 / 10506
     Metal3  58.18%  7 /  0 / 19263
     Metal4  61.92%  0 /  3 /  9435
     Metal5  43.79%  3 /  0 /  6572
-    [WARNING GRT-9012] 21% of the die asks for more than detailed routing can
-    fill, up to 157% near (1828.8, 878.4) um.
+
+The router put 21% of the die above what detailed routing can fill, up to
+157% near (1828.8, 878.4) um, in the west part of the middle band at
+mid-height, near the drain.
 
 Attempt 3 added the remaining sweep steps and placed the bands' west edge
 from the cell areas, so that the engines get the block's mean density (bands
@@ -79,8 +81,9 @@ fell but did not clear, and timing after the tree missed by 0.33 ns::
     Metal3  59.69%  6 /  0 / 15350
     Metal4  62.34%  0 /  2 /  7361
     Metal5  42.45%  2 /  0 /  5220
-    [WARNING GRT-9012] 20% of the die asks for more than detailed routing can
-    fill, up to 145% near (1886.4, 720.0) um.
+
+This time 20% of the die stood above capacity, up to 145% near (1886.4,
+720.0) um.
 
 Its placement is shown below, each engine in its own colour.
 
