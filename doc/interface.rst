@@ -130,9 +130,12 @@ The stream follows AXI4-Stream. A beat moves in a cycle in which
 high, it stays high and the beat stays unchanged until that beat moves. Beats
 can move in consecutive cycles. Packets never interleave, and a packet is sent
 as 12 beats with ``prof_tvalid`` high throughout unless ``prof_tready`` holds
-them. With ``prof_tready`` held high, 256 gates and three engines, the last beat
-is specified to move within 8,300 cycles of the cycle in which dwell_end is
-high.
+them. When neither of the last two beats of a packet is held, ``prof_tvalid``
+stays low for at least two cycles after the last beat. A consumer that keeps
+``prof_tready`` high therefore has two free cycles to close each packet, while
+after a held beat the next packet can follow at once. With ``prof_tready`` held
+high, 256 gates and three engines, the last beat is specified to move within
+8,300 cycles of the cycle in which dwell_end is high.
 
 When ``prof_tready`` is low, the block holds the beat and stops the engines and
 the drain as their buffers fill. No data are lost, and the profile ends later.

@@ -29,6 +29,9 @@ module rim_prof_check (
   logic [7:0]  packet_gate;
   bit          gate_seen;
   logic [7:0]  last_gate;
+  bit          moved_at_once;
+  bit          previous_at_once;
+  int          idle_due;
 
   task automatic fail(input string message);
     $display("BENCH FAIL: %s (%t)", message, $realtime);
@@ -49,6 +52,7 @@ module rim_prof_check (
       held_valid = 1'b0;
       beat       = 0;
       gate_seen  = 1'b0;
+      idle_due   = 0;
     end else if (core_armed) begin
       in_reset = 1'b0;
       if ($isunknown(prof_tvalid))
@@ -68,8 +72,17 @@ module rim_prof_check (
       if (beat != 0 && prof_tready && !prof_tvalid)
         fail($sformatf("idle cycle at beat %0d of gate %0d with prof_tready high", beat, packet_gate));
 
+      // two idle cycles after a packet whose last two beats were not held
+      if (idle_due != 0) begin
+        if (prof_tvalid)
+          fail($sformatf("gate %0d follows gate %0d too early (idle cycles: %0d of 2)",
+                         prof_tuser, last_gate, 2 - idle_due));
+        idle_due = idle_due - 1;
+      end
+
       // packet framing and gate order
       if (prof_tvalid && prof_tready) begin
+        moved_at_once = !held_valid;
         if ($isunknown(prof_tdata) || $isunknown(prof_tuser))
           fail("unknown bits in a beat");
         if (beat == 0) begin
@@ -85,9 +98,12 @@ module rim_prof_check (
           beat      = 0;
           gate_seen = 1'b1;
           last_gate = packet_gate;
+          if (previous_at_once && moved_at_once)
+            idle_due = 2;
         end else begin
           beat = beat + 1;
         end
+        previous_at_once = moved_at_once;
       end
 
       held_valid = prof_tvalid && !prof_tready;
