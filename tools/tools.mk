@@ -239,3 +239,64 @@ mutant-proofs:
 	done; \
 	grep -q "exit 1," $(MUTANTS)/bad/proof/verdict.txt || failed=$$((failed + 1)); \
 	echo "$$(( $(words $(MUTANT_PROOFS)) + 1 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Mutants killed by the top-level bench
+# ---------------------------------------------------------------------------
+# Each listed mutant of tests/mutants/edits.tsv is written into a copy of the
+# RTL and given the bench run that kills it, named as sign-off names its runs.
+# A kill is a BENCH FAIL line or a failed assertion, never a build error or a
+# crash, and the unmutated RTL must pass the same runs. The row named none
+# changes nothing observable, so bench-kills-negative expects it to survive.
+KILLS         := build/bench_kills
+BENCH_KILLS   ?= 101 109
+KILL_RUN_101  := test=workload
+KILL_RUN_109  := test=small
+KILL_RUN_none := test=small
+KILL_PERIOD   := +period_ns=8
+KILL_TABLE    := $(foreach mutant,$(BENCH_KILLS),$(mutant):$(KILL_RUN_$(mutant)))
+
+.PHONY: bench-kills bench-kills-negative
+
+bench-kills: $(FOUR)/bench.f
+	@rm -rf $(KILLS) && mkdir -p $(KILLS)/rtl
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" \
+	    > $(KILLS)/bench_files.txt
+	@failed=0; \
+	for run in $(sort $(foreach mutant,$(BENCH_KILLS),$(KILL_RUN_$(mutant)))); do \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; log=$(KILLS)/rtl/$$run.log; status=0; \
+	    $(FOUR_SIM) -f $(FOUR)/bench.f --top rim_tb $$plusargs $(KILL_PERIOD) > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	        echo "PASS rtl $$run: BENCH PASS"; \
+	    else \
+	        echo "FAIL rtl $$run: exit $$status, $$(grep -m1 -E 'BENCH FAIL|ERROR' $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	for entry in $(KILL_TABLE); do \
+	    mutant=$${entry%%:*}; run=$${entry#*:}; folder=$(KILLS)/$$mutant; \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; log=$$folder/$$run.log; status=0; \
+	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder || exit 1; \
+	    cat $$folder/files.txt $(KILLS)/bench_files.txt > $$folder/bench.f; \
+	    $(FOUR_SIM) -f $$folder/bench.f --top rim_tb $$plusargs $(KILL_PERIOD) > $$log 2>&1 || status=$$?; \
+	    check=$$(grep -m1 "^BENCH FAIL" $$log); \
+	    if [ -z "$$check" ] && [ $$status -ne 0 ] && grep -q "ProcAssertFail" $$log; then \
+	        check="assertion $$(grep -m1 -A1 ProcAssertFail $$log | grep -o 'Scope: .*' | cut -c8-)"; \
+	        check="$$check at $$(grep -m1 -A1 ProcAssertFail $$log | grep -o 'Time: [0-9]*' | cut -c7-) ps"; \
+	    fi; \
+	    if [ -n "$$check" ]; then \
+	        echo "KILLED $$mutant $$run: $$check"; \
+	    else \
+	        echo "SURVIVED $$mutant $$run: exit $$status, $$(tail -1 $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$(( $(words $(BENCH_KILLS)) + $(words $(sort $(foreach mutant,$(BENCH_KILLS),$(KILL_RUN_$(mutant))))) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+bench-kills-negative:
+	@status=0; $(MAKE) --no-print-directory bench-kills BENCH_KILLS=none KILLS=build/bench_kills_negative \
+	    > build/bench_kills_negative.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^SURVIVED none" build/bench_kills_negative.log; then \
+	    echo "PASS none: $$(grep -m1 '^SURVIVED none' build/bench_kills_negative.log)"; \
+	else \
+	    echo "FAIL none: exit $$status, not reported as surviving"; exit 1; \
+	fi
