@@ -167,6 +167,28 @@ unit:
 	$(UNIT)/ring/obj/tb +seed=1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 
 # ---------------------------------------------------------------------------
+# Profile gap rule
+# ---------------------------------------------------------------------------
+# The output merge on its own, with every input free, must keep the two idle
+# cycles of the interface rule, and the copy with survivor 109 must break it.
+GAP := build/prof_gap
+
+.PHONY: prof-gap
+
+prof-gap:
+	@rm -rf $(GAP) && mkdir -p $(GAP)
+	$(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv 109 $(GAP)/109
+	TMPDIR=/tmp sby -f -d $(GAP)/rtl tests/formal/prof_gap.sby rtl > $(GAP)/rtl.log 2>&1 \
+	    || (tail -5 $(GAP)/rtl.log; exit 1)
+	grep "DONE (PASS" $(GAP)/rtl.log
+	@status=0; TMPDIR=/tmp sby -f -d $(GAP)/mutant tests/formal/prof_gap.sby mutant > $(GAP)/mutant.log 2>&1 || status=$$?; \
+	if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $(GAP)/mutant.log; then \
+	    echo "PASS 109: $$(grep -m1 -o 'failed assertion.*' $(GAP)/mutant.log)"; \
+	else \
+	    echo "FAIL 109: exit $$status, no counterexample"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 early: $(FLOW_BUILD)/2_place.def
