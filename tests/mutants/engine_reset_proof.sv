@@ -1,0 +1,98 @@
+// ============================================================================
+// engine_reset_proof.sv
+// One engine with its reset, load and clock gate
+// ============================================================================
+
+// Engine n as rim_top drives it in functional mode. The drain's load enable
+// for the engine (drain_load, also eng_wake) is a register of u_drain cleared
+// by u_drain's own reset, which is released by rim_reset_sync u_rst_drain
+// from core_rst_n. That register is kept here with a free input, so the
+// proof covers every load the drain can make.
+module engine_reset_proof (
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         load_next,
+  input  logic [319:0] drain_data,
+  input  logic         drain_row,
+  input  logic [7:0]   drain_gate,
+  input  logic [15:0]  cfg_scan_start,
+  input  logic [15:0]  cfg_scan_step,
+  input  logic [15:0]  cfg_loading,
+  output logic         load_ready,
+  output logic         busy,
+  output logic         pkt_ready,
+  output logic [7:0]   pkt_gate,
+  output logic         pkt_valid,
+  output logic [63:0]  pkt_data,
+  output logic         pkt_last,
+  input  logic         pkt_take
+);
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  logic rst_drain_n;
+  logic rst_engine_n;
+
+  rim_reset_sync u_rst_drain (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (1'b0),
+    .rst_out_n (rst_drain_n)
+  );
+
+  rim_reset_sync u_rst_engine (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (1'b0),
+    .rst_out_n (rst_engine_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Load enable and clock gate
+  // ---------------------------------------------------------------------------
+
+  logic drain_load;
+  logic engine_clk;
+
+  always_ff @(posedge clk or negedge rst_drain_n) begin
+    if (!rst_drain_n) begin
+      drain_load <= 1'b0;
+    end else begin
+      drain_load <= load_next;
+    end
+  end
+
+  rim_clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (drain_load | busy),
+    .test_enable (1'b0),
+    .clk_out     (engine_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Engine
+  // ---------------------------------------------------------------------------
+
+  rim_engine u_engine (
+    .clk            (engine_clk),
+    .rst_n          (rst_engine_n),
+    .drain_data     (drain_data),
+    .drain_row      (drain_row),
+    .drain_gate     (drain_gate),
+    .drain_load     (drain_load),
+    .cfg_scan_start (cfg_scan_start),
+    .cfg_scan_step  (cfg_scan_step),
+    .cfg_loading    (cfg_loading),
+    .load_ready     (load_ready),
+    .busy           (busy),
+    .pkt_ready      (pkt_ready),
+    .pkt_gate       (pkt_gate),
+    .pkt_valid      (pkt_valid),
+    .pkt_data       (pkt_data),
+    .pkt_last       (pkt_last),
+    .pkt_take       (pkt_take)
+  );
+
+endmodule
