@@ -239,3 +239,83 @@ mutant-proofs:
 	done; \
 	grep -q "exit 1," $(MUTANTS)/bad/proof/verdict.txt || failed=$$((failed + 1)); \
 	echo "$$(( $(words $(MUTANT_PROOFS)) + 1 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Unit proofs of mutant survivors 16 and 107
+# ---------------------------------------------------------------------------
+# Each survivor is proved on the unit that holds it, inside a wrapper of
+# tests/mutants that drives the unit's resets and loads as rim_top does, with
+# the job file tools/eqcheck_TOP.yaml. A job is TOP:MUTANT, with the mutant
+# from tests/mutants/unit_edits.tsv. The reference is the unmutated wrapper.
+# A mutant passes on exit 0 alone, and each bad row must be refused (exit 1).
+UNIT_PROOFS      := build/unit_proofs
+UNIT_PROOF_JOBS  ?= cfg_cross_proof:107 cfg_cross_proof:bad107 engine_reset_proof:16 engine_reset_proof:bad16
+UNIT_BUDGET      ?= 2400
+UNIT_DESIGN      := tests/mutants/unit_proofs.json
+UNIT_LIBS        := --lib $(MUTANT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    --lib $(MUTANT_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: unit-proofs-reset
+
+unit-proofs-reset:
+	@for job in $(UNIT_PROOF_JOBS); do \
+	    top=$${job%%:*}; mutant=$${job##*:}; folder=$(UNIT_PROOFS)/$$top/$$mutant; \
+	    rm -rf $$folder && mkdir -p $$folder/proof/in || exit 1; \
+	    $(SYNTHESIS) ref --top $$top $(UNIT_LIBS) --findings $$folder/proof/in/findings.txt \
+	        -o $$folder/proof/in/ref.v \
+	        $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(UNIT_DESIGN)'))['files']))") \
+	        > $$folder/ref.log 2>&1 || { tail -20 $$folder/ref.log; exit 1; }; \
+	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$mutant $$folder || exit 1; \
+	    echo "$$top $$mutant: synthesis"; \
+	    $(SYNTHESIS) tools/synth_proof_unit.tcl $$folder/proof/in $$top $(THREADS) $$(cat $$folder/files.txt) \
+	        > $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
+	    sed -e 's|@LIB@|$(MUTANT_LIB)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(UNIT_BUDGET)|' \
+	        tools/eqcheck_$$top.yaml > $$folder/proof/job.yaml; \
+	    echo "$$top $$mutant: proof"; \
+	    start=$$(date +%s); status=0; \
+	    (cd $$(realpath $$folder/proof) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+	    echo "$$top $$mutant: exit $$status, $$(grep -m1 -o 'Verdict: [A-Z -]*' $$folder/proof/eqcheck.log)," \
+	        "$$(( $$(date +%s) - start )) s" > $$folder/proof/verdict.txt; \
+	    cat $$folder/proof/verdict.txt; \
+	done
+	@failed=0; \
+	for job in $(UNIT_PROOF_JOBS); do \
+	    top=$${job%%:*}; mutant=$${job##*:}; verdict=$(UNIT_PROOFS)/$$top/$$mutant/proof/verdict.txt; \
+	    case $$mutant in \
+	        bad*) grep -q "exit 1, Verdict: NOT-EQUIVALENT" $$verdict || failed=$$((failed + 1)) ;; \
+	        *) grep -q "exit 0, Verdict: EQUIVALENT" $$verdict || failed=$$((failed + 1)) ;; \
+	    esac; \
+	done; \
+	echo "$$(( $(words $(UNIT_PROOF_JOBS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The checker found no relation for 107 and ran out of budget on 16 (runs
+# R21), so a property check on a miter stands in for those two steps. Each
+# mutant task must pass and each bad task must fail.
+UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
+
+.PHONY: unit-proofs-formal
+
+unit-proofs-formal:
+	@rm -rf build/status_miter build/engine_miter
+	@mkdir -p build/status_miter/mutant build/status_miter/bad build/engine_miter/mutant build/engine_miter/bad
+	$(PYTHON) scripts/status_miter.py rtl/rim_cfg_cross.sv build/status_miter/mutant/rim_cfg_cross.sv
+	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107 build/status_miter/copy
+	$(PYTHON) scripts/status_miter.py build/status_miter/copy/rtl/rim_cfg_cross.sv build/status_miter/bad/rim_cfg_cross.sv
+	$(PYTHON) scripts/engine_miter.py tests/mutants/engine_reset_proof.sv build/engine_miter/mutant/engine_reset_proof.sv
+	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad16gate build/engine_miter/copy
+	$(PYTHON) scripts/engine_miter.py build/engine_miter/copy/rtl/engine_reset_proof.sv build/engine_miter/bad/engine_reset_proof.sv
+	@failed=0; \
+	for run in status_miter:cfg_cross_status engine_miter:engine_reset; do \
+	    folder=build/$${run%%:*}; file=tests/mutants/$${run##*:}.sby; \
+	    for task in mutant bad; do \
+	        start=$$(date +%s); \
+	        $(UNIT_FORMAL_SBY) -d $$folder/run_$$task $$file $$task > $$folder/$$task.log 2>&1; \
+	        result=$$(grep -o "returned [A-Z]*" $$folder/$$task.log | tail -1); \
+	        echo "$$file $$task: $${result:-no result}, $$(( $$(date +%s) - start )) s"; \
+	        case $$task in \
+	            mutant) [ "$$result" = "returned PASS" ] || failed=$$((failed + 1)) ;; \
+	            bad) [ "$$result" = "returned FAIL" ] || failed=$$((failed + 1)) ;; \
+	        esac; \
+	    done; \
+	done; \
+	echo "$$((4 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
