@@ -248,7 +248,9 @@ mutant-proofs:
 # the job file tools/eqcheck_TOP.yaml. A job is TOP:MUTANT, with the mutant
 # from tests/mutants/unit_edits.tsv. The reference is the unmutated wrapper.
 # A mutant passes on exit 0 alone, and each bad row must be refused (exit 1).
-UNIT_PROOFS      := build/unit_proofs
+# With UNIT_SELF=1 the reference is the mutated wrapper itself, which proves
+# each mutant's netlist against its own RTL (UNIT_PROOF_JOBS="TOP:16 ..").
+UNIT_PROOFS      := build/unit_proofs$(if $(UNIT_SELF),_self)
 UNIT_PROOF_JOBS  ?= cfg_cross_proof:107 cfg_cross_proof:bad107 engine_reset_proof:16 engine_reset_proof:bad16
 UNIT_BUDGET      ?= 2400
 UNIT_DESIGN      := tests/mutants/unit_proofs.json
@@ -261,11 +263,11 @@ unit-proofs-reset:
 	@for job in $(UNIT_PROOF_JOBS); do \
 	    top=$${job%%:*}; mutant=$${job##*:}; folder=$(UNIT_PROOFS)/$$top/$$mutant; \
 	    rm -rf $$folder && mkdir -p $$folder/proof/in || exit 1; \
+	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$mutant $$folder || exit 1; \
 	    $(SYNTHESIS) ref --top $$top $(UNIT_LIBS) --findings $$folder/proof/in/findings.txt \
 	        -o $$folder/proof/in/ref.v \
-	        $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(UNIT_DESIGN)'))['files']))") \
+	        $(if $(UNIT_SELF),$$(cat $$folder/files.txt),$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(UNIT_DESIGN)'))['files']))")) \
 	        > $$folder/ref.log 2>&1 || { tail -20 $$folder/ref.log; exit 1; }; \
-	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$mutant $$folder || exit 1; \
 	    echo "$$top $$mutant: synthesis"; \
 	    $(SYNTHESIS) tools/synth_proof_unit.tcl $$folder/proof/in $$top $(THREADS) $$(cat $$folder/files.txt) \
 	        > $$folder/synth.log 2>&1 || { tail -20 $$folder/synth.log; exit 1; }; \
