@@ -83,7 +83,21 @@ bad16  ``engine_reset`` bad    the same with the enable widened by        FAIL a
 gate                           ``load_next``
 =====  ======================  =========================================  ==============================  ========
 
-The last target ends in ``4 passed, 0 failed``. On the failing bad16gate run
+Both ``make unit-proofs-formal`` runs of the table come from one call, which
+ended in ``4 passed, 0 failed``. Each mutant's netlist was also proved
+against its own mutated RTL with ``make unit-proofs-reset UNIT_SELF=1
+THREADS=1``, which ended in ``2 passed, 0 failed``.
+
+=====  ==========================================  ==============  ======
+No.    Job                                         Result          Time
+=====  ==========================================  ==============  ======
+107    netlist of the mutant wrapper against its   equal (exit 0)  1 s
+       RTL, from reset
+16     netlist of the mutant wrapper against its   equal (exit 0)  81 s
+       RTL, from reset
+=====  ==========================================  ==============  ======
+
+ On the failing bad16gate run
 ``sby`` stopped with an internal error while it wrote the trace, after the
 engine had returned FAIL, so that run has no waveform.
 
@@ -102,9 +116,11 @@ wrapper.
 
 Proved: under every legal reset sequence and any ratio of the two clocks, the
 mutant's ``status_ack`` and ``status_word`` equal the unit's at every step,
-so 107 changes no output of the block. Not covered: the synchronizers are
-taken at register level, without metastability, as in the checker's
-two-clock jobs, and the proof is on the RTL, not on the mutated netlist.
+so 107 changes no output of the block. The synchronizers are taken at
+register level, without metastability, as in the checker's two-clock jobs.
+The miter is of the RTL. The mutated netlist is equal to the mutated RTL of
+the wrapper (section 2, the run of ``make unit-proofs-reset UNIT_SELF=1``),
+so the netlist that sign-off mutates behaves as the RTL that was proved.
 
 The difference needs a reset shorter than the specification's. The same
 miter without the reset stretch fails at step 40: the core reset pin is
@@ -157,9 +173,8 @@ reported in section 2 when it ends.
 5 Open
 ======
 
-* Neither survivor has an equivalence proof that ends in exit 0. 107 is
-  proved by the property check in full, and 16 by the property check
-  together with the argument of section 4.
-* The mutated netlists were not proved against the mutated RTL.
+* Neither survivor has an equivalence proof of mutant against unmutated
+  design that ends in exit 0. 107 is proved by the property check in full,
+  and 16 by the property check together with the argument of section 4.
 * Sign-off's mutant run was not repeated, so both still count as survivors
   there.
