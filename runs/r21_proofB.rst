@@ -22,84 +22,51 @@ Both wrappers are in ``tests/mutants`` and are shared by the reference and
 the mutant. The mutants and the broken copies are written into copies of the
 RTL and of the wrappers from ``tests/mutants/unit_edits.tsv``.
 
-=======================  =====================================================
-Wrapper                  Contents
-=======================  =====================================================
-``cfg_cross_proof``      ``rim_cfg_cross`` with ``u_rst_core``, ``u_rst_cfg``
-                         and ``u_rst_ring`` as in rim_top, scan off. Each reset
-                         pin is stretched until both clocks have ticked 50
-                         ``clk`` and 8 ``ring_clk`` cycles after it, the
-                         specification's minimum reset of 400 ns. Both pins
-                         are free after the first reset, so every legal reset
-                         of either domain, alone or overlapping, at any time,
-                         is covered. All data inputs are free.
-``engine_reset_proof``   ``rim_engine`` behind its ``rim_clock_gate`` (enable
-                         ``drain_load | busy``, test enable 0), its reset from
-                         ``u_rst_engine`` and the drain's load register
-                         ``drain_load`` cleared by ``u_rst_drain``, both fed by
-                         ``core_rst_n``. The load register's next value and all
-                         data inputs are free, so every load the drain can make
-                         is covered.
-=======================  =====================================================
+===========================  ===========================  ==========================================  ==============================  ========
+No.        Job                          Claim                                       Result                          Time
+=========  ===========================  ==========================================  ==============================  ========
+107        equivalence, wrapper         mutant wrapper equal to the unmutated one   no answer (exit 2), no          188 s
+                                        from reset, budget 300 s                    relation found
+107        equivalence, wrapper         the same, budget 2,400 s                    no answer (exit 2), the search  192 s
+                                                                                    ended with no relation and no
+                                                                                    trace
+107        equivalence, wrapper         the same, registers without reset free      no answer (exit 2)              193 s
+                                        after the reset
+bad107     equivalence, wrapper         ``status_load`` without                     refused (exit 1) on             4 s
+                                        ``!status_ack_core``                        ``status_word[0]``
+107        ``cfg_cross_status`` mutant  both status captures agree at every step    PASS                            9 s
+                                        (miter of the RTL)
+bad107     ``cfg_cross_status`` bad     the same on the copy bad107                 FAIL at step 177                11 s
+16         equivalence, wrapper         mutant wrapper equal to the unmutated one   no answer (exit 2), budget      592 s
+                                        from reset, budget 600 s                    used up, no relation found
+16         equivalence, wrapper         the same, budget 2,400 s                    no answer (exit 2), the search  1,762 s
+                                                                                    for a relation used its share,
+                                                                                    no relation found
+bad16      equivalence, wrapper         engine reset tied off                       refused (exit 1) on ``busy``    127 s
+16         ``engine_reset`` mutant      gated engine clock low while only the       PASS                            40 s
+                                        mutant's reset is released
+bad16gate  ``engine_reset`` bad         the same with the enable widened by         FAIL at step 3                  38 s
+                                        ``load_next``
+=========  ===========================  ==========================================  ==============================  ========
 
-The equivalence jobs (``make unit-proofs-reset``) synthesize each copy with
-the block's synthesis settings and the wrapper as top, and prove it against
-the reference of the unmutated wrapper from a reset, with both clocks free
-and the reset inputs free after the first reset. Only exit 0 counts as a
-proof. Where the checker gave no answer, a property check with ``sby``
-(engine ``abc pdr``) on a miter of the RTL stands in for that step alone
-(``make unit-proofs-formal``).
-
-2 Results
-=========
-
-The runs below were made on branch proofB with two to three threads a job.
-The wrapper of 107 synthesizes to 1,142 cells (348 registers) and that of 16
-to 51,272 cells (3,488 registers).
-
-=====  ======================  =========================================  ==============================  ========
-No.    Job                     Claim                                      Result                          Time
-=====  ======================  =========================================  ==============================  ========
-107    equivalence, wrapper    mutant wrapper equal to the unmutated one  no answer (exit 2), budget      188 s
-                               from reset                                 300 s, no relation found
-107    equivalence, wrapper    the same, budget 2,400 s                   no answer (exit 2), the search  192 s
-                                                                          ended with no relation and no
-                                                                          trace
-107    equivalence, wrapper    the same, registers without reset free     no answer (exit 2)              193 s
-                               after the reset
-bad107 equivalence, wrapper    ``status_load`` without                    refused (exit 1) on             4 s
-                               ``!status_ack_core``                       ``status_word[0]``
-107    ``cfg_cross_status``    both status captures agree at every step   PASS                            9 s
-       mutant                  (miter of the RTL)
-bad107 ``cfg_cross_status``    the same on the copy bad107                FAIL at step 177                11 s
-       bad
-16     equivalence, wrapper    mutant wrapper equal to the unmutated one  no answer (exit 2), budget      592 s
-                               from reset, budget 600 s                   used up, no relation found
-16     equivalence, wrapper    the same, budget 2,400 s                   see section 4                   
-bad16  equivalence, wrapper    engine reset tied off                      refused (exit 1) on ``busy``    127 s
-16     ``engine_reset``        gated engine clock low while only the      PASS                            40 s
-       mutant                  mutant's reset is released
-bad16  ``engine_reset`` bad    the same with the enable widened by        FAIL at step 3                  38 s
-gate                           ``load_next``
-=====  ======================  =========================================  ==============================  ========
+On the failing bad16gate run ``sby`` stopped with an internal error while it
+wrote the trace, after the engine had returned FAIL, so that run has no
+waveform.
 
 Both ``make unit-proofs-formal`` runs of the table come from one call, which
 ended in ``4 passed, 0 failed``. Each mutant's netlist was also proved
 against its own mutated RTL with ``make unit-proofs-reset UNIT_SELF=1
-THREADS=1``, which ended in ``2 passed, 0 failed``.
+THREADS=1``, which ended in ``2 passed, 0 failed``. The results are listed
+below.
 
-=====  ==========================================  ==============  ======
-No.    Job                                         Result          Time
-=====  ==========================================  ==============  ======
-107    netlist of the mutant wrapper against its   equal (exit 0)  1 s
-       RTL, from reset
-16     netlist of the mutant wrapper against its   equal (exit 0)  81 s
-       RTL, from reset
-=====  ==========================================  ==============  ======
-
- On the failing bad16gate run
-``sby`` stopped with an internal error while it wrote the trace, after the
-engine had returned FAIL, so that run has no waveform.
+=========  ==========================================  ==============  ======
+No.        Job                                         Result          Time
+=========  ==========================================  ==============  ======
+107        netlist of the mutant wrapper against its   equal (exit 0)  1 s
+           RTL, from reset
+16         netlist of the mutant wrapper against its   equal (exit 0)  81 s
+           RTL, from reset
+=========  ==========================================  ==============  ======
 
 3 Mutant 107
 ============
@@ -165,10 +132,9 @@ its reset was not needed. By the RTL, ``drain_load`` cannot rise before the
 fourth edge after ``rst_drain_n`` is released (``start``, ``step_read0``,
 ``beat_valid[0]``, ``beat_valid[1]``), and ``start`` needs the state DRAIN,
 but this was not proved. The equivalence job on the same wrapper gave no
-answer at 600 s. It reported registers of the reference without a partner in
-the mutant's netlist, among them the synchronizer's first stage, which the
-mutant no longer reads. The run with a budget of 2,400 s on three threads is
-reported in section 2 when it ends.
+answer at 600 s, nor at 2,400 s on three threads, where the search for a
+relation ended at 1,762 s. Both runs left 28 registers of the reference with
+no partner in the mutant's netlist.
 
 5 Open
 ======
