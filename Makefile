@@ -189,6 +189,41 @@ prof-gap:
 	fi
 
 # ---------------------------------------------------------------------------
+# Property checks of mutant survivors 16 and 107
+# ---------------------------------------------------------------------------
+# The unit equivalence jobs found no relation for 107 and ran out of budget
+# on 16 (runs R21), so a property check on a miter stands in for those two
+# steps. Each mutant task must pass and each bad task must fail.
+UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
+
+.PHONY: unit-proofs-formal
+
+unit-proofs-formal:
+	@rm -rf build/status_miter build/engine_miter
+	@mkdir -p build/status_miter/mutant build/status_miter/bad build/engine_miter/mutant build/engine_miter/bad
+	$(PYTHON) scripts/status_miter.py rtl/rim_cfg_cross.sv build/status_miter/mutant/rim_cfg_cross.sv
+	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107 build/status_miter/copy
+	$(PYTHON) scripts/status_miter.py build/status_miter/copy/rtl/rim_cfg_cross.sv build/status_miter/bad/rim_cfg_cross.sv
+	$(PYTHON) scripts/engine_miter.py tests/mutants/engine_reset_proof.sv build/engine_miter/mutant/engine_reset_proof.sv
+	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad16gate build/engine_miter/copy
+	$(PYTHON) scripts/engine_miter.py build/engine_miter/copy/rtl/engine_reset_proof.sv build/engine_miter/bad/engine_reset_proof.sv
+	@failed=0; \
+	for run in status_miter:cfg_cross_status engine_miter:engine_reset; do \
+	    folder=build/$${run%%:*}; file=tests/mutants/$${run##*:}.sby; \
+	    for task in mutant bad; do \
+	        start=$$(date +%s); \
+	        $(UNIT_FORMAL_SBY) -d $$folder/run_$$task $$file $$task > $$folder/$$task.log 2>&1; \
+	        result=$$(grep -o "returned [A-Z]*" $$folder/$$task.log | tail -1); \
+	        echo "$$file $$task: $${result:-no result}, $$(( $$(date +%s) - start )) s"; \
+	        case $$task in \
+	            mutant) [ "$$result" = "returned PASS" ] || failed=$$((failed + 1)) ;; \
+	            bad) [ "$$result" = "returned FAIL" ] || failed=$$((failed + 1)) ;; \
+	        esac; \
+	    done; \
+	done; \
+	echo "$$((4 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 early: $(FLOW_BUILD)/2_place.def
