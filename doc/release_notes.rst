@@ -11,10 +11,12 @@ Elbert-RIM Release Notes, 1.0
 1 Contents
 ==========
 
-Release 1.0 of ``rim_top`` is to be the frozen block: the RTL of commit
-``12c641e`` with two gate engines, the store assertions armed from the first
-reset and a drain assertion added, and the layout of runs R16 and R18 in the frozen outline of 2,900 x
-1,760 um. It will hand over the items below.
+Release 1.0 of ``rim_top`` (tag ``v1.0``) is the frozen block: the RTL of
+commit ``12c641e`` with two gate engines, the store assertions armed from the
+first reset and a drain assertion added, and the layout of runs R16 and R18
+in the frozen outline of 2,900 x 1,760 um. The bench holds the profile
+port's idle-cycle rule of the interface specification, section 5, since run
+R21p. The release hands over the items below.
 
 ==============================  =================================================
 Item                            Where
@@ -38,7 +40,10 @@ both power windows (0.037% and 0.039% at most) and the block's three faults.
 The only open item is the profile goal, so the block is not signed off. The
 checks that read the bench and the text of the RTL were run again on the
 final commit as run R20b, because the bench and the store assertions changed
-after R20 started. The runs are recorded in run record R20.
+after R20 started, and the bench and mutant checks again as R21p after the
+profile checker gained the idle-cycle rule (bench 16 of 16, mutants 28 of 30
+and 17 of 20 in control logic). The runs are recorded in run records R20
+and R21.
 
 3 Listed misses
 ===============
@@ -54,13 +59,13 @@ profile cycles (goal)       12,524 cycles against 8,300 with two engines.       
                             cells where three would need about 0.45 mm2 each,
                             and the attempts that reached global routing
                             overflowed it by 45,776 and 35,001 tracks.
-mutant survivors            109 moves the next packet one cycle earlier, which  R19, R20b
-                            the interface leaves open. 101 is not equivalent
-                            by a proof and is caught only by a drain
-                            assertion, which the mutant netlist lacks. 107
-                            gave a difference that may not arise under the
-                            handshake. 2, 16 and 104 are argued equivalent,
-                            with inconclusive proofs.
+mutant survivors            Sign-off's mutant run leaves five alive. 16 is      R19, R21
+                            proved in part and argued for the rest, and 2 and
+                            104 are argued equivalent, their equivalence
+                            proofs ending with no verdict. 107 is proved by a
+                            property check under every legal reset, and 101
+                            is killed in RTL simulation by a drain assertion
+                            that the mutant netlist does not carry.
 ==========================  ==================================================  ==========
 
 4 Known weaknesses
@@ -75,8 +80,17 @@ covered by a failing check.
 * The store assertions are switched off while the sweep-done flag is unknown.
   It is reset and never unknown after reset, but a fault that made it unknown
   later would switch them off in the four-state runs.
-* Mutant survivor 109 shows that no test holds the idle cycle between
-  packets, because the interface does not require it.
+* The profile port's idle-cycle rule was written into the interface after
+  the behaviour was seen in the RTL, to catch mutant 109. It covers only
+  packet ends whose last two beats are not held.
+* The proofs of survivors 16 and 107 are property checks by an open checker
+  on the unit that holds each mutant, because the equivalence checker found
+  no relation between the registers there. The synchronizers are taken at
+  register level, without metastability. Part of the case for 16 is an
+  argument from the RTL, not a proof.
+* Survivor 101 delays engine 1's load by up to four cycles. It changed no
+  packet's start cycle in 162 bench and stall runs, which is argued, not
+  proved, to hold for every input.
 * The timing models differ from flat timing by up to about 5% of the path
   inside the block: setup and output hold read more optimistic through the
   model, input hold more pessimistic. The views check allows for this with a
@@ -98,6 +112,8 @@ covered by a failing check.
 5 Release run
 =============
 
-The release run (``signoff run --release``) has not been made, and the
-release is not tagged. A release run allows nothing open, and the profile
-goal is open, so it cannot pass on this design.
+The release run (``signoff run --release``) is made once on the tagged
+commit. A release run allows nothing open, and the profile goal is open, so
+it cannot end in SIGNOFF PASS on this design. Release 1.0 is therefore not
+signed off. A first release run (R21, on commit ``10d7a24``) was lost with its
+machine before its verdict.
