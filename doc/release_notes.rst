@@ -27,7 +27,7 @@ abstract, timing models, SDC    ``views/``, compared with a rebuild by sign-off
 GDS, netlist, SPEF              rebuilt by ``make views`` from committed files
 memory plan                     Elbert-RIM Memory Plan
 integration notes               Elbert-RIM Integration Notes
-sign-off record                 ``runs/signoff.csv``, the excerpt of run R20
+sign-off record                 ``runs/signoff.csv``, the excerpts of runs R20, R22
 ==============================  =================================================
 
 2 Sign-off
@@ -106,14 +106,25 @@ covered by a failing check.
   not a violation.
 * DRC density is not checked by sign-off, and the block carries no metal
   fill. The chip's fill must meet the kit's density rules over the block.
+* The release run checks 590 DRC rules and leaves out the kit's extra rules,
+  which R20 ran on the same GDS with no marker.
+* Sign-off's comparison of the routed netlist with the RTL leaves 1,638 of
+  37,462 compare points to random simulation (R22). The project's own
+  equivalence job proves the routed netlist equal to the RTL with ``scan_en``
+  at 0, but with the reference free to power up in any state.
 * Hold at the SRAM data inputs holds by a small margin at the fast corner
   (+0.016 ns, R20).
 
 5 Release run
 =============
 
-The release run (``signoff run --release``) is made once on the tagged
-commit. A release run allows nothing open, and the profile goal is open, so
-it cannot end in SIGNOFF PASS on this design. Release 1.0 is therefore not
-signed off. A first release run (R21, on commit ``10d7a24``) was lost with its
-machine before its verdict.
+The release run R22 (``signoff run --release``) was made once on the tagged
+commit ``f0ed51b``, on a build that ``make ci`` had made from the committed
+files on a new machine. It ended SIGNOFF FAIL: 31 checks passed and goals
+failed on bench_profile_cycles (12,524 cycles against 8,300), because a
+release run allows nothing open. Release 1.0 is therefore not signed off.
+The run's figures equal those of R20, and the record check found all 20
+within 2% of the sign-off record. The GDS of that build is 211,870,284 bytes
+with SHA-256 ``186799f6cada326e67012e859765b1f08663c1e7fd2be3464785e5bfeb363a79``.
+A first release run (R21, on commit ``10d7a24``) was lost with its machine
+before its verdict.

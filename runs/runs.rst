@@ -45,6 +45,7 @@ R19  placement, three engines     3        197,418  -2.750      --        --    
 R19  global route, engine bands   3        180,373  +0.231 cts  0.000     +0.100     45,776 gr  --   3.864       `r19_three_engines.rst`_
 R19  global route, even density   3        181,389  -0.329 cts  -0.375    +0.100     35,001 gr  --   3.862       `r19_three_engines.rst`_
 R20  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r20_signoff.rst`_
+R22  release run of v1.0          2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r22_release.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -66,6 +67,7 @@ own, by fan-out wires and ideal clocks.
 .. _r16_frozen_layout.rst: r16_frozen_layout.rst
 .. _r19_three_engines.rst: r19_three_engines.rst
 .. _r20_signoff.rst: r20_signoff.rst
+.. _r22_release.rst: r22_release.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
