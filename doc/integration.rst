@@ -10,12 +10,14 @@ at 2,900 x 1,760 um (5,104,000 um2), with the core 10 um inside the outline.
 Signals are routed on Metal1 to Metal5, and the block's supply pins are
 TopMetal1 straps. TopMetal2 over the whole block is left to the chip. The
 block is not signed off: the whole sign-off run R20 on this layout ended
-OPEN on the profile goal alone.
+OPEN on the profile goal alone, and the release run R22 on release 1.0 ended
+FAIL on the same goal.
 
 The generated tables in these notes are written by ``make hand-off-tables``
 from the hand-off views of one layout and name the run that made it. The
-tables now in place are from run R20, on the final layout (run R16 with the
-port ECO of R18).
+tables now in place are from run R22, the release run on the final layout
+(run R16 with the port ECO of R18), rebuilt from the committed files. They
+equal the tables of run R20 in every row.
 
 2 Hand-off views
 ================
