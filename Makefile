@@ -189,39 +189,44 @@ prof-gap:
 	fi
 
 # ---------------------------------------------------------------------------
-# Property checks of mutant survivors 16 and 107
+# Property checks of mutant survivors 16, 104 and 107
 # ---------------------------------------------------------------------------
-# The unit equivalence jobs found no relation for 107 and ran out of budget
-# on 16 (runs R21), so a property check on a miter stands in for those two
-# steps. Each mutant task must pass and each bad task must fail.
+# The unit equivalence jobs gave no answer on these survivors (runs R21 and
+# R22), so a property check on a miter stands in for those steps. A run is
+# SCRIPT:SBY:SOURCE:BAD. scripts/SCRIPT.py writes the miter from SOURCE for
+# task mutant and from the broken copy BAD of tests/mutants/unit_edits.tsv
+# for task bad. A mutant task passes on sby's PASS alone. A bad task must
+# fail in its engine, which counts even where sby ends in ERROR afterwards,
+# as it does while writing the trace of engine_reset.
 UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
+UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
+                   engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
+                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104
 
 .PHONY: unit-proofs-formal
 
 unit-proofs-formal:
-	@rm -rf build/status_miter build/engine_miter
-	@mkdir -p build/status_miter/mutant build/status_miter/bad build/engine_miter/mutant build/engine_miter/bad
-	$(PYTHON) scripts/status_miter.py rtl/rim_cfg_cross.sv build/status_miter/mutant/rim_cfg_cross.sv
-	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107 build/status_miter/copy
-	$(PYTHON) scripts/status_miter.py build/status_miter/copy/rtl/rim_cfg_cross.sv build/status_miter/bad/rim_cfg_cross.sv
-	$(PYTHON) scripts/engine_miter.py tests/mutants/engine_reset_proof.sv build/engine_miter/mutant/engine_reset_proof.sv
-	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad16gate build/engine_miter/copy
-	$(PYTHON) scripts/engine_miter.py build/engine_miter/copy/rtl/engine_reset_proof.sv build/engine_miter/bad/engine_reset_proof.sv
-	@failed=0; \
-	for run in status_miter:cfg_cross_status engine_miter:engine_reset; do \
-	    folder=build/$${run%%:*}; file=tests/mutants/$${run##*:}.sby; \
+	@failed=0; total=0; \
+	for run in $(UNIT_MITERS); do \
+	    set -- $$(echo $$run | tr ':' ' '); \
+	    folder=build/$$1; file=tests/mutants/$$2.sby; source=$$3; name=$$(basename $$3); \
+	    rm -rf $$folder && mkdir -p $$folder/mutant $$folder/bad || exit 1; \
+	    $(PYTHON) scripts/$$1.py $$source $$folder/mutant/$$name || exit 1; \
+	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$4 $$folder/copy || exit 1; \
+	    $(PYTHON) scripts/$$1.py $$folder/copy/rtl/$$name $$folder/bad/$$name || exit 1; \
 	    for task in mutant bad; do \
-	        start=$$(date +%s); \
+	        start=$$(date +%s); total=$$((total + 1)); \
 	        $(UNIT_FORMAL_SBY) -d $$folder/run_$$task $$file $$task > $$folder/$$task.log 2>&1; \
-	        result=$$(grep -o "returned [A-Z]*" $$folder/$$task.log | tail -1); \
-	        echo "$$file $$task: $${result:-no result}, $$(( $$(date +%s) - start )) s"; \
+	        result=$$(grep -o "DONE ([A-Z]*" $$folder/$$task.log | tail -1 | cut -d'(' -f2); \
+	        engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $$folder/$$task.log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
+	        echo "$$file $$task: $${result:-no result} (engine $${engine:-no status}), $$(( $$(date +%s) - start )) s"; \
 	        case $$task in \
-	            mutant) [ "$$result" = "returned PASS" ] || failed=$$((failed + 1)) ;; \
-	            bad) [ "$$result" = "returned FAIL" ] || failed=$$((failed + 1)) ;; \
+	            mutant) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
+	            bad) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
 	        esac; \
 	    done; \
 	done; \
-	echo "$$((4 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
 # Checks
