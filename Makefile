@@ -189,7 +189,7 @@ prof-gap:
 	fi
 
 # ---------------------------------------------------------------------------
-# Property checks of mutant survivors 16, 104 and 107
+# Property checks of mutant survivors 2, 16, 104 and 107
 # ---------------------------------------------------------------------------
 # The unit equivalence jobs gave no answer on these survivors (runs R21 and
 # R22), so a property check on a miter stands in for those steps. A run is
@@ -201,7 +201,8 @@ prof-gap:
 UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
 UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
                    engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
-                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104
+                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104 \
+                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad2
 
 .PHONY: unit-proofs-formal
 
