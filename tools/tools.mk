@@ -301,7 +301,7 @@ bench-kills-negative:
 	    echo "FAIL none: exit $$status, not reported as surviving"; exit 1; \
 	fi
 
-# Unit proofs of mutant survivors 16, 104 and 107
+# Unit proofs of mutant survivors 2, 16, 104 and 107
 # ---------------------------------------------------------------------------
 # Each survivor is proved on the unit that holds it, inside a wrapper of
 # tests/mutants that drives the unit's resets and loads as rim_top does, with
@@ -312,7 +312,7 @@ bench-kills-negative:
 # each mutant's netlist against its own RTL (UNIT_PROOF_JOBS="TOP:16 ..").
 UNIT_PROOFS      := build/unit_proofs$(if $(UNIT_SELF),_self)
 UNIT_PROOF_JOBS  ?= cfg_cross_proof:107 cfg_cross_proof:bad107 engine_reset_proof:16 engine_reset_proof:bad16 \
-                    sweep_proof:104 sweep_proof:bad104
+                    sweep_proof:104 sweep_proof:bad104 cov_acc_proof:2 cov_acc_proof:bad2 cov_acc_proof:bad2write
 UNIT_BUDGET      ?= 2400
 UNIT_DESIGN      := tests/mutants/unit_proofs.json
 UNIT_LIBS        := --lib $(MUTANT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
