@@ -10,9 +10,9 @@ that condition set comes with a diagonal flag of row 0 in the same update.
 The row 1 add comes one cycle after the row 0 add, so its claim is on the
 row 0 diagonal flags of the cycle before. The squarers are cut in the proof,
 and the premise that no lane sum exceeds 2^49 - 1 before it is cut to 50
-bits is assumed. A copy whose clamp or add does not
-read as expected stops the script. The slot rule of the accumulator is
-kept, as an immediate assertion."""
+bits is assumed. The slot rule of the accumulator is kept, as an immediate
+assertion. A copy whose clamp, slot rule or add does not read as expected
+stops the script."""
 
 import argparse
 import sys
