@@ -51,6 +51,8 @@ No.        Job                          Claim                                   
 =========  ===========================  ==========================================  ==============================  ========
 104        equivalence, wrapper         mutant wrapper equal to the unmutated one   no answer (exit 2), budget      1,101 s
                                         from reset                                  used up, no relation found
+104        equivalence, wrapper         the same, registers without reset chosen    no answer (exit 2), budget      1,090 s
+                                        after the reset                             used up, no relation found
 bad104     equivalence, wrapper         the same on the copy bad104                 refused (exit 1) on             24 s
                                                                                     ``sum_zero[10]``
 104        ``sweep_pivot`` mutant       every value read from the mutant's pivot    PASS (k-induction, depth 4)     6 s
@@ -77,9 +79,10 @@ bad2       ``cov_acc_clamp`` bad        the same on the copy bad2               
 
 The equivalence job of bad2 did not refuse the copy, so that job shows only
 that the checker cannot reach the difference in its budget. It stays listed
-as a miss, and bad2write is the copy that the job refuses. The run of
-``cov_acc_clamp`` with the squarers in place and the run by k-induction were
-made by hand and are not in a make target. The table's property checks of
+as a miss, and bad2write is the copy that the job refuses. The job of 104
+with registers chosen after the reset, which the checker proposed, the run
+of ``cov_acc_clamp`` with the squarers in place and the run by k-induction
+were made by hand and are not in a make target. The table's property checks of
 the make target come from one call of ``make unit-proofs-formal``, which
 ended in ``8 passed, 0 failed`` after 270 s.
 
@@ -99,8 +102,9 @@ No.        Job                                         Result          Time
 2 Mutant 104
 ============
 
-The checker found no relation between the registers and used up its budget.
-It left 28 registers of the reference without a partner, which are the 23
+The checker found no relation between the registers and used up its budget,
+also with the registers that no reset sets chosen after the reset. It left 28
+registers of the reference without a partner, which are the 23
 bits of ``pivot_mantissa`` and the 5 bits of ``pivot_k``. The property check
 stands in for this step.
 
