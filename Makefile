@@ -192,7 +192,7 @@ prof-gap:
 # Property checks of mutant survivors 2, 16, 104 and 107
 # ---------------------------------------------------------------------------
 # The unit equivalence jobs gave no answer on these survivors (runs R21 and
-# R22), so a property check on a miter stands in for those steps. A run is
+# R23), so a property check on a miter stands in for those steps. A run is
 # SCRIPT:SBY:SOURCE:BAD. scripts/SCRIPT.py writes the miter from SOURCE for
 # task mutant and from the broken copy BAD of tests/mutants/unit_edits.tsv
 # for task bad. A mutant task passes on sby's PASS alone. A bad task must

@@ -77,7 +77,8 @@ own, by fan-out wires and ideal clocks.
 The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6),
 the tests and proofs for the survivors of R18 in `r19_mutant_survivors.rst`_
 (run R19), and the port tests, bench kills and unit proofs of run R21 (with
-the mutant run R21p) in `r21_port_mutants.rst`_ and `r21_proofB.rst`_. The
+the mutant run R21p) in `r21_port_mutants.rst`_ and `r21_proofB.rst`_, and the unit proofs of
+survivors 2 and 104 in `r23_unit_proofs.rst`_ (run R23). The
 first release run, begun on commit ``10d7a24`` as R21, was lost with its
 machine before its verdict and has no record.
 
@@ -85,3 +86,4 @@ machine before its verdict and has no record.
 .. _r19_mutant_survivors.rst: r19_mutant_survivors.rst
 .. _r21_port_mutants.rst: r21_port_mutants.rst
 .. _r21_proofB.rst: r21_proofB.rst
+.. _r23_unit_proofs.rst: r23_unit_proofs.rst

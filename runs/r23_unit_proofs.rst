@@ -1,11 +1,11 @@
 ..
    ============================================================================
-   r22_unit_proofs.rst
+   r23_unit_proofs.rst
    Unit proofs of mutant survivors 2 and 104
    ============================================================================
 
 =============================================
-R22 Unit proofs of mutant survivors 2 and 104
+R23 Unit proofs of mutant survivors 2 and 104
 =============================================
 
 Survivor 104 loads ``pivot_mantissa`` and ``pivot_k`` of the sweep in engine
