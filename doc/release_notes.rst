@@ -128,3 +128,16 @@ within 2% of the sign-off record. The GDS of that build is 211,870,284 bytes
 with SHA-256 ``186799f6cada326e67012e859765b1f08663c1e7fd2be3464785e5bfeb363a79``.
 A first release run (R21, on commit ``10d7a24``) was lost with its machine
 before its verdict.
+
+6 After 1.0
+===========
+
+The commits after the tag change no design file, constraint or layout
+script. They add property checks of mutant survivors 104 and 2 to ``make
+ci`` and record them in run R23. 104 is proved on the sweep, with the
+drain's load rule argued. 2 is proved only on a narrower claim with the
+squarers cut, and three points stay argued: that no lane sum exceeds 2^49 - 1
+before it is cut, the range of the squares, and that a configuration take
+cannot fall between the two saturation pulses that the mutant can merge. The
+equivalence job of 2 gave no answer on its broken copy bad2 either, so it
+shows only that the checker cannot reach that difference in its budget.
