@@ -196,8 +196,7 @@ prof-gap:
 # SCRIPT:SBY:SOURCE:BAD. scripts/SCRIPT.py writes the miter from SOURCE for
 # task mutant and from the broken copy BAD of tests/mutants/unit_edits.tsv
 # for task bad. A mutant task passes on sby's PASS alone. A bad task must
-# fail in its engine, which counts even where sby ends in ERROR afterwards,
-# as it does while writing the trace of engine_reset.
+# fail in its engine, which counts even where sby ends in ERROR afterwards.
 UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
 UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
                    engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
@@ -226,6 +225,56 @@ unit-proofs-formal:
 	            bad) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
 	        esac; \
 	    done; \
+	done; \
+	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Reset release of mutant 16
+# ---------------------------------------------------------------------------
+# Each broken copy of the engine_reset checks runs as task broken and must
+# fail on the assertion named after it. reset_structure.py must pass on the
+# RTL and fail on each of its broken copies with the text named after it
+# (a + stands for a space). A copy that edits the synchronizer is written by
+# engine_miter.py from the table itself.
+RESET16_BROKEN    := bad16drain:no_early_edge bad16never:release_order \
+                     bad16raw:release_window bad16shift:shift_raw_pin
+RESET16_STRUCTURE := bad16busy:asynchronous+clear bad16latch:not+a+flip-flop \
+                     bad16edge:rising+edge bad16wake:enable+of bad16gate:enable+of \
+                     bad16fanout:feeds bad16source:does+not+pass+core_rst_n \
+                     bad16drainreset:expected+reset bad16drain:expected+reset \
+                     bad16loadreset:cleared+to+0
+RESET16_SBY       := timeout 600 sby -f -j 1
+
+.PHONY: unit-proofs-16
+
+unit-proofs-16:
+	@failed=0; total=0; rm -rf build/reset16 && mkdir -p build/reset16/broken || exit 1; \
+	for entry in $(RESET16_BROKEN); do \
+	    copy=$${entry%%:*}; check=$${entry##*:}; folder=build/reset16/$$copy; \
+	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
+	    source=tests/mutants/engine_reset_proof.sv; rows=16; \
+	    [ -f $$folder/rtl/engine_reset_proof.sv ] && source=$$folder/rtl/engine_reset_proof.sv; \
+	    [ -f $$folder/rtl/rim_reset_sync.sv ] && rows=$$copy; \
+	    $(PYTHON) scripts/engine_miter.py $$source build/reset16/broken/engine_reset_proof.sv --mutant $$rows || exit 1; \
+	    start=$$(date +%s); total=$$((total + 1)); \
+	    $(RESET16_SBY) -d $$folder/run tests/mutants/engine_reset.sby broken > $$folder/broken.log 2>&1; \
+	    failures=$$(grep -o "failed assertion engine_reset_proof\.[a-z_]*" $$folder/broken.log | sed 's/.*\.//' | sort -u | paste -sd ' '); \
+	    echo "engine_reset $$copy: $$(grep -o 'DONE ([A-Z]*' $$folder/broken.log | cut -d'(' -f2) on $${failures:-nothing}, $$(( $$(date +%s) - start )) s"; \
+	    grep -q "DONE (FAIL" $$folder/broken.log && echo " $$failures " | grep -q " $$check " || failed=$$((failed + 1)); \
+	done; \
+	start=$$(date +%s); total=$$((total + 1)); \
+	if $(PYTHON) scripts/reset_structure.py build/reset16/structure > build/reset16/structure.log 2>&1; then \
+	    echo "reset_structure RTL: $$(tail -1 build/reset16/structure.log | cut -d' ' -f2-), $$(( $$(date +%s) - start )) s"; \
+	else \
+	    cat build/reset16/structure.log; failed=$$((failed + 1)); \
+	fi; \
+	for entry in $(RESET16_STRUCTURE); do \
+	    copy=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '+' ' '); folder=build/reset16/structure_$$copy; \
+	    $(PYTHON) scripts/mutant_copy.py --design tests/mutants/reset_structure.json tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
+	    total=$$((total + 1)); status=0; \
+	    $(PYTHON) scripts/reset_structure.py $$folder/structure --files $$folder/files.txt > $$folder/structure.log 2>&1 || status=$$?; \
+	    echo "reset_structure $$copy: exit $$status, $$(tail -1 $$folder/structure.log | cut -d' ' -f2-)"; \
+	    [ $$status -eq 1 ] && grep -q -- "$$text" $$folder/structure.log || failed=$$((failed + 1)); \
 	done; \
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -277,7 +326,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal unit-proofs-16 signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
