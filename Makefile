@@ -242,7 +242,7 @@ RESET16_STRUCTURE := bad16busy:asynchronous+clear bad16latch:not+a+flip-flop \
                      bad16edge:rising+edge bad16wake:enable+of bad16gate:enable+of \
                      bad16fanout:feeds bad16source:does+not+pass+core_rst_n \
                      bad16drainreset:expected+reset bad16drain:expected+reset \
-                     bad16loadreset:cleared+to+0
+                     bad16loadreset:cleared+to+0 bad16swap:is+not+bit
 RESET16_SBY       := timeout 600 sby -f -j 1
 
 .PHONY: unit-proofs-16

@@ -244,7 +244,8 @@ def check_neighbourhood(net, subject, engines, names, scan_mode, scan_en, errors
             if terms != sorted([str(load), str(busy)]):
                 errors.append(f"{subject}: enable of {gate} is not the load enable OR busy of {engine}")
 
-        flop_of(net, load, names["load"], clk, drain_reset, subject, errors)
+        if flop_of(net, load, names["load"], clk, drain_reset, subject, errors) and net.driver[load][2] != n:
+            errors.append(f"{subject}: load enable of {engine} is not bit {n} of {names['load']}")
 
         mux, first, second = sync_output(net, reset, names["engine_sync"].format(n), clk, source,
                                          scan_mode, subject, errors)
