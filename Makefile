@@ -271,9 +271,9 @@ unit-proofs-16:
 	for entry in $(RESET16_STRUCTURE); do \
 	    copy=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '+' ' '); folder=build/reset16/structure_$$copy; \
 	    $(PYTHON) scripts/mutant_copy.py --design tests/mutants/reset_structure.json tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
-	    total=$$((total + 1)); status=0; \
+	    start=$$(date +%s); total=$$((total + 1)); status=0; \
 	    $(PYTHON) scripts/reset_structure.py $$folder/structure --files $$folder/files.txt > $$folder/structure.log 2>&1 || status=$$?; \
-	    echo "reset_structure $$copy: exit $$status, $$(tail -1 $$folder/structure.log | cut -d' ' -f2-)"; \
+	    echo "reset_structure $$copy: exit $$status, $$(tail -1 $$folder/structure.log | cut -d' ' -f2-), $$(( $$(date +%s) - start )) s"; \
 	    [ $$status -eq 1 ] && grep -q -- "$$text" $$folder/structure.log || failed=$$((failed + 1)); \
 	done; \
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
