@@ -350,3 +350,34 @@ unit-proofs-reset:
 	    esac; \
 	done; \
 	echo "$$(( $(words $(UNIT_PROOF_JOBS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Gating cell model of the formal runs against the kit's model
+# ---------------------------------------------------------------------------
+# Every sequence of five steps of clock, enable and test enable runs through
+# both models in the simulator, and their traces must match. A copy whose
+# latch opens while the clock is high must differ.
+GATE_CELL     := build/gate_cell
+GATE_CELL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: gate-cell-compare
+
+gate-cell-compare:
+	@rm -rf $(GATE_CELL) && mkdir -p $(GATE_CELL)
+	@sed 's/if (!CLK) begin/if (CLK) begin/' tests/mutants/gate_cell_model.sv > $(GATE_CELL)/bad_model.sv
+	@cmp -s tests/mutants/gate_cell_model.sv $(GATE_CELL)/bad_model.sv && { echo "gate-cell-compare: bad copy not written"; exit 1; } || true
+	@$(SIMULATOR) sim $(GATE_CELL_KIT)/sg13g2_udp.v $(GATE_CELL_KIT)/sg13g2_stdcell.v tests/mutants/gate_cell_compare_tb.sv \
+	    --top gate_cell_compare_tb > $(GATE_CELL)/kit.log 2>&1
+	@$(SIMULATOR) sim tests/mutants/gate_cell_model.sv tests/mutants/gate_cell_compare_tb.sv \
+	    --top gate_cell_compare_tb > $(GATE_CELL)/model.log 2>&1
+	@$(SIMULATOR) sim $(GATE_CELL)/bad_model.sv tests/mutants/gate_cell_compare_tb.sv \
+	    --top gate_cell_compare_tb > $(GATE_CELL)/bad.log 2>&1
+	@for run in kit model bad; do \
+	    grep -q "^STEPS 163840$$" $(GATE_CELL)/$$run.log || { echo "gate-cell-compare: $$run did not finish"; exit 1; }; \
+	    ! grep -q "UNKNOWN" $(GATE_CELL)/$$run.log || { echo "gate-cell-compare: $$run drives an unknown clock"; exit 1; }; \
+	    grep "^TRACE" $(GATE_CELL)/$$run.log > $(GATE_CELL)/$$run.trace; \
+	done
+	@cmp -s $(GATE_CELL)/kit.trace $(GATE_CELL)/model.trace || { echo "FAIL model differs from the kit's cell"; exit 1; }
+	@echo "PASS model equals the kit's cell on $$(wc -l < $(GATE_CELL)/kit.trace) trace words"
+	@! cmp -s $(GATE_CELL)/kit.trace $(GATE_CELL)/bad.trace || { echo "FAIL bad copy not told apart"; exit 1; }
+	@echo "PASS bad copy differs"
