@@ -326,7 +326,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal unit-proofs-16 signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal unit-proofs-16 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
