@@ -8,13 +8,18 @@ that carries the condition of the negative pair-term clamp, which mutant 2
 removes, to the record add, and assertions that a term read by the add with
 that condition set comes with a diagonal flag of row 0 in the same update.
 The row 1 add comes one cycle after the row 0 add, so its claim is on the
-row 0 diagonal flags of the cycle before. The squarers are cut in the proof,
-and the premise that no lane sum exceeds 2^49 - 1 before it is cut to 50
-bits is assumed. The slot rule of the accumulator is kept, as an immediate
-assertion. A copy whose clamp, slot rule or add does not read as expected
-stops the script."""
+row 0 diagonal flags of the cycle before. A further assertion holds every
+lane sum below 2^49 before it is cut to 50 bits. The slot rule of the
+accumulator is kept, as an immediate assertion.
+
+Beside it goes a copy of rim_cov_mult whose square is constrained against
+the operand register of the cycle before by the ranges that the exhaustive
+run of tests/mutants/cov_mult_range.sv checks, so that the proof can cut the
+square. A copy whose clamp, slot rule, add or square does not read as
+expected stops the script."""
 
 import argparse
+import os
 import sys
 
 CLAMP = "      end else if (sum_high[lane][32] && !(&sum_high[lane][31:23])) begin\n"
@@ -44,6 +49,46 @@ ADDEND = """\
       end else begin
         addend[j] = delay_term[lane_of(j)][stage_of(j)];
       end
+"""
+
+SQUARE = """\
+  always_ff @(posedge clk) begin
+    square <= operand_wide * operand_wide;
+  end
+"""
+
+# Each range holds for every value of operand_q in the exhaustive run. The
+# first cycle is left free, because the square register has no reset and
+# holds no square of a known operand yet.
+RANGE = """\
+  // ---------------------------------------------------------------------------
+  // Square range
+  // ---------------------------------------------------------------------------
+  logic signed [24:0] operand_before;
+  logic               square_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    operand_before <= operand_q;
+    square_loaded  <= 1'b1;
+  end
+
+  localparam logic [48:0]        SQUARE_MOST      = 49'd1 << 48;
+  localparam logic [48:0]        NEAR_MOST        = SQUARE_MOST - (49'd1 << 17);
+  localparam logic [48:0]        COMPONENT_SQUARE = 49'd1 << 46;
+  localparam logic signed [24:0] OPERAND_MIN      = {1'b1, 24'd0};
+  localparam logic signed [24:0] COMPONENT        = 25'sd8388608;
+
+  always_comb begin
+    if (square_loaded) begin
+      square_most: assume (square <= SQUARE_MOST);
+      square_near_most: assume (square < NEAR_MOST || operand_before == OPERAND_MIN);
+      square_component_most: assume (operand_before < -COMPONENT || operand_before > COMPONENT
+                                     || square <= COMPONENT_SQUARE);
+      square_component_least: assume ((operand_before != -COMPONENT && operand_before != COMPONENT)
+                                      || square >= COMPONENT_SQUARE);
+    end
+  end
+
 """
 
 CHECKS = """\
@@ -109,7 +154,7 @@ CHECKS = """\
     end
   end
 
-  // Premise: no lane sum runs over 2^49 - 1 before it is cut to 50 bits.
+  // Lane sums in range while a z is summed
   logic [51:0] lane_exact [LANES];
 
   always_comb begin
@@ -117,9 +162,11 @@ CHECKS = """\
       lane_exact[lane] = 52'(square[lane][0]) + 52'(square[lane][1]) + 52'(rounding[lane])
                        - 52'(held_m[lane]) - 52'(held_n[lane]);
     end
-    lane_0_in_range: assume ($signed(lane_exact[0]) < 52'sh2000000000000);
-    lane_1_in_range: assume ($signed(lane_exact[1]) < 52'sh2000000000000);
-    lane_2_in_range: assume ($signed(lane_exact[2]) < 52'sh2000000000000);
+    if (rst_n && (|phase[9:2])) begin
+      lane_0_in_range: assert ($signed(lane_exact[0]) < 52'sh2000000000000);
+      lane_1_in_range: assert ($signed(lane_exact[1]) < 52'sh2000000000000);
+      lane_2_in_range: assert ($signed(lane_exact[2]) < 52'sh2000000000000);
+    end
   end
 
   always_comb begin
@@ -136,6 +183,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("out")
+    parser.add_argument("--squarer", default="rtl/rim_cov_mult.sv")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -150,6 +198,14 @@ def main():
         return 1
     with open(args.out, "w") as handle:
         handle.write(text[:end] + CHECKS + text[end:])
+
+    squarer = open(args.squarer).read()
+    end = squarer.rfind("endmodule")
+    if squarer.count(SQUARE) != 1 or end < 0:
+        print(f"cov_acc_miter: {args.squarer} lacks, or repeats, the square register")
+        return 1
+    with open(os.path.join(os.path.dirname(args.out), "rim_cov_mult.sv"), "w") as handle:
+        handle.write(squarer[:end] + RANGE + squarer[end:])
     return 0
 
 
