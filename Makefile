@@ -202,9 +202,18 @@ UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
 UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
                    engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
                    sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104 \
-                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad2
+                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad2 \
+                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad2sticky
 
-.PHONY: unit-proofs-formal
+# The lane sum ranges that cov_acc_clamp assumes take about 8 minutes to
+# prove, so that run has a target of its own outside ci. It writes into the
+# folder of cov_acc_clamp, so the two targets must not run at once.
+UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad2held
+
+.PHONY: unit-proofs-formal unit-proofs-range
+
+unit-proofs-range:
+	@$(MAKE) --no-print-directory unit-proofs-formal UNIT_MITERS=$(UNIT_RANGE)
 
 unit-proofs-formal:
 	@failed=0; total=0; \
@@ -277,7 +286,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
