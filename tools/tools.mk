@@ -350,3 +350,74 @@ unit-proofs-reset:
 	    esac; \
 	done; \
 	echo "$$(( $(words $(UNIT_PROOF_JOBS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Range of the covariance square
+# ---------------------------------------------------------------------------
+# The accumulator proofs hold each cut square to ranges of its operand that
+# this run checks over all 2^25 values of the squarer's operand register.
+# The broken copy bad2square of tests/mutants/unit_edits.tsv must fail it.
+SQUARE      := build/cov_mult_range
+SQUARE_SIM  := $(SIMULATOR) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps
+SQUARE_PASS := 33554432 operands, 5 passed, 0 failed
+
+.PHONY: cov-mult-range
+
+cov-mult-range:
+	@rm -rf $(SQUARE) && mkdir -p $(SQUARE)
+	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad2square $(SQUARE)/bad
+	$(SQUARE_SIM) rtl/rim_cov_mult.sv tests/mutants/cov_mult_range.sv --top cov_mult_range \
+	    > $(SQUARE)/rtl.log 2>&1 || { tail -20 $(SQUARE)/rtl.log; exit 1; }
+	@grep -qx "$(SQUARE_PASS)" $(SQUARE)/rtl.log || { echo "FAIL rtl:"; cat $(SQUARE)/rtl.log; exit 1; }
+	@echo "PASS rtl: $(SQUARE_PASS)"
+	$(SQUARE_SIM) $(SQUARE)/bad/rtl/rim_cov_mult.sv tests/mutants/cov_mult_range.sv --top cov_mult_range \
+	    > $(SQUARE)/bad.log 2>&1 || { tail -20 $(SQUARE)/bad.log; exit 1; }
+	@grep -qE "^33554432 operands, [0-9]+ passed, [1-9][0-9]* failed$$" $(SQUARE)/bad.log \
+	    || { echo "FAIL bad2square: not refused"; cat $(SQUARE)/bad.log; exit 1; }
+	@echo "PASS bad2square: $$(grep -c '^FAIL' $(SQUARE)/bad.log) ranges fail"
+
+# ---------------------------------------------------------------------------
+# Profile beat cycles of mutants
+# ---------------------------------------------------------------------------
+# The top bench checks what the profile port sends, not in which cycle. Each
+# run records every beat handed over with its clk cycle (prof_beats.sv bound
+# into the bench), on the RTL and on a copy with each mutant of BEATS_KILLS
+# from tests/mutants/edits.tsv. A mutant is killed when its record differs
+# from the RTL's. The row none changes nothing, so its record must equal the
+# RTL's, and the RTL run must end in BENCH PASS with at least one beat.
+BEATS       := build/bench_beats
+BEATS_KILLS ?= 2
+BEATS_RUN   := +test=saturate +period_ns=8
+
+.PHONY: bench-beats
+
+bench-beats: $(FOUR)/bench.f
+	@rm -rf $(BEATS) && mkdir -p $(BEATS)/rtl
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" \
+	    > $(BEATS)/bench_files.txt
+	@status=0; $(FOUR_SIM) -f $(FOUR)/bench.f tests/mutants/prof_beats.sv --top rim_tb $(BEATS_RUN) \
+	    +beats=$(BEATS)/rtl/beats.txt > $(BEATS)/rtl/run.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(BEATS)/rtl/run.log)" = "BENCH PASS" ] && [ -s $(BEATS)/rtl/beats.txt ]; then \
+	    echo "PASS rtl: BENCH PASS, $$(wc -l < $(BEATS)/rtl/beats.txt) beats"; \
+	else \
+	    echo "FAIL rtl: exit $$status, $$(tail -1 $(BEATS)/rtl/run.log)"; exit 1; \
+	fi
+	@failed=0; \
+	for mutant in $(BEATS_KILLS) none; do \
+	    folder=$(BEATS)/$$mutant; status=0; \
+	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder || exit 1; \
+	    cat $$folder/files.txt $(BEATS)/bench_files.txt > $$folder/bench.f; \
+	    $(FOUR_SIM) -f $$folder/bench.f tests/mutants/prof_beats.sv --top rim_tb $(BEATS_RUN) \
+	        +beats=$$folder/beats.txt > $$folder/run.log 2>&1 || status=$$?; \
+	    if [ ! -s $$folder/beats.txt ]; then \
+	        echo "FAIL $$mutant: exit $$status, no beats"; failed=$$((failed + 1)); \
+	    elif cmp -s $(BEATS)/rtl/beats.txt $$folder/beats.txt; then \
+	        if [ $$mutant = none ]; then echo "PASS none: same beats in the same cycles"; \
+	        else echo "SURVIVED $$mutant: same beats in the same cycles"; failed=$$((failed + 1)); fi; \
+	    else \
+	        first=$$(diff $(BEATS)/rtl/beats.txt $$folder/beats.txt | grep -m1 '^[<>]'); \
+	        if [ $$mutant = none ]; then echo "FAIL none: differs, $$first"; failed=$$((failed + 1)); \
+	        else echo "KILLED $$mutant: exit $$status, $$(tail -1 $$folder/run.log), first difference $$first"; fi; \
+	    fi; \
+	done; \
+	echo "$$(( $(words $(BEATS_KILLS)) + 2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
