@@ -382,9 +382,10 @@ cov-mult-range:
 # The top bench checks what the profile port sends, not in which cycle. Each
 # run records every beat handed over with its clk cycle (prof_beats.sv bound
 # into the bench), on the RTL and on a copy with each mutant of BEATS_KILLS
-# from tests/mutants/edits.tsv. A mutant is killed when its record differs
-# from the RTL's. The row none changes nothing, so its record must equal the
-# RTL's, and the RTL run must end in BENCH PASS with at least one beat.
+# from tests/mutants/edits.tsv. Every run must end in BENCH PASS with at
+# least one beat, so a crash or a bench failure never counts here. A mutant
+# is killed when its record differs from the RTL's. The row none changes
+# nothing, so its record must equal the RTL's.
 BEATS       := build/bench_beats
 BEATS_KILLS ?= 2
 BEATS_RUN   := +test=saturate +period_ns=8
@@ -409,15 +410,16 @@ bench-beats: $(FOUR)/bench.f
 	    cat $$folder/files.txt $(BEATS)/bench_files.txt > $$folder/bench.f; \
 	    $(FOUR_SIM) -f $$folder/bench.f tests/mutants/prof_beats.sv --top rim_tb $(BEATS_RUN) \
 	        +beats=$$folder/beats.txt > $$folder/run.log 2>&1 || status=$$?; \
-	    if [ ! -s $$folder/beats.txt ]; then \
-	        echo "FAIL $$mutant: exit $$status, no beats"; failed=$$((failed + 1)); \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$folder/run.log)" != "BENCH PASS" ] || [ ! -s $$folder/beats.txt ]; then \
+	        echo "FAIL $$mutant: exit $$status, $$(tail -1 $$folder/run.log), the run did not end in BENCH PASS"; \
+	        failed=$$((failed + 1)); \
 	    elif cmp -s $(BEATS)/rtl/beats.txt $$folder/beats.txt; then \
 	        if [ $$mutant = none ]; then echo "PASS none: same beats in the same cycles"; \
 	        else echo "SURVIVED $$mutant: same beats in the same cycles"; failed=$$((failed + 1)); fi; \
 	    else \
 	        first=$$(diff $(BEATS)/rtl/beats.txt $$folder/beats.txt | grep -m1 '^[<>]'); \
 	        if [ $$mutant = none ]; then echo "FAIL none: differs, $$first"; failed=$$((failed + 1)); \
-	        else echo "KILLED $$mutant: exit $$status, $$(tail -1 $$folder/run.log), first difference $$first"; fi; \
+	        else echo "KILLED $$mutant: BENCH PASS, first difference $$first"; fi; \
 	    fi; \
 	done; \
 	echo "$$(( $(words $(BEATS_KILLS)) + 2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
