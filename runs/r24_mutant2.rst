@@ -61,7 +61,10 @@ clamp claims proved together in one PDR run took 850 s, and the clamp claims
 with the squares held to their ranges instead of free took 514 s, so the make
 targets split them. ``make bench-beats BEATS_KILLS=107`` ended in ``SURVIVED
 107: same beats in the same cycles`` and exit 2, which shows that the beat
-comparison fails on a mutant that does not touch the profile port.
+comparison fails on a mutant that does not touch the profile port. ``make
+bench-beats BEATS_KILLS=bad``, on the row whose ``prof_tvalid`` stays high,
+reported ``FAIL bad`` because its run ends in BENCH FAIL, so a failing or
+crashed run is never counted as a kill.
 
 The broken copies of this run are listed below. All are rows of
 ``tests/mutants/unit_edits.tsv``.
