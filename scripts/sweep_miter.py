@@ -10,7 +10,11 @@ assertions that each value leaving those copies equals the one the sweep
 takes. Everything else is shared, so a failing assertion is a difference
 between the mutant and the sweep as written. The script stops if the pivot
 registers, or a signal formed from them, are read anywhere but in the copied
-pieces, or if a piece does not read as expected."""
+pieces, or if a piece does not read as expected.
+
+With --top the copy is for rim_top, where the drain and the engine clock gate
+are in place: the reset start is left to the wrapper, the beat invariants
+become the load rule of the drain, and covers of the reads are added."""
 
 import argparse
 import re
@@ -119,6 +123,55 @@ CHECKS = """\
 """
 
 
+# Changes to the checks for the copy in rim_top
+START = """\
+  // The run starts in the engine reset.
+  logic run_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    run_started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!run_started) begin
+      start_in_reset: assume (!rst_n);
+    end
+  end
+
+"""
+
+BEATS = """\
+  // Sequencer invariants. Both beats come from the wrapper, the second on
+  // the edge after the first.
+  always_comb begin
+    ready_idle: assert (load_ready == (state == STATE_IDLE));
+    first_beat_idle: assert (!(drain_load && !drain_row) || state == STATE_IDLE);
+    second_beat_load: assert (!(drain_load && drain_row) || state == STATE_LOAD);
+"""
+
+RULE = """\
+  // Load rule of the drain, checked on its own and assumed for the reads
+  always_comb begin
+    rule_first_beat: assert (!(drain_load && !drain_row) || state == STATE_IDLE);
+    rule_second_beat: assert (!(drain_load && drain_row) || state == STATE_LOAD);
+    rule_beat_follows: assert (state != STATE_LOAD || (drain_load && drain_row));
+  end
+
+  // Sequencer invariants
+  always_comb begin
+    ready_idle: assert (load_ready == (state == STATE_IDLE));
+"""
+
+COVERS = """\
+  always_comb begin
+    reach_mantissa: cover (next_on && step == 4'd9);
+    reach_k: cover (pivot_on && step == 4'd0);
+  end
+
+"""
+
+
+
 def strip_comments(text):
     return re.sub(r"//[^\n]*", "", text)
 
@@ -145,7 +198,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("out")
+    parser.add_argument("--top", action="store_true")
     args = parser.parse_args()
+
+    checks = CHECKS
+    if args.top:
+        if checks.count(START) != 1 or checks.count(BEATS) != 1:
+            print("sweep_miter: the checks lack the reset start or the beat invariants")
+            return 1
+        checks = checks.replace(START, "").replace(BEATS, RULE) + COVERS
 
     text = open(args.source).read()
     for piece in (LOAD, SEED, RECIPROCAL_LOAD):
@@ -184,7 +245,7 @@ def main():
         print(f"sweep_miter: {args.source} has no endmodule")
         return 1
     with open(args.out, "w") as handle:
-        handle.write(text[:end] + twin + CHECKS + text[end:])
+        handle.write(text[:end] + twin + checks + text[end:])
     return 0
 
 
