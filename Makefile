@@ -230,6 +230,39 @@ unit-proofs-formal:
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
+# Mutant 104 in the block
+# ---------------------------------------------------------------------------
+# The sweep copy of mutant 104 runs in engine 1 of rim_top with the drain and
+# the engine clock gate in place. Tasks rule, mutant and cover must pass, and
+# bad (copy bad104) and baddrain (copy bad104drain) must fail in their engine.
+SWEEP_TOP       := build/sweep_top
+SWEEP_TOP_TASKS := rule mutant cover bad baddrain
+
+.PHONY: unit-proofs-top
+
+unit-proofs-top:
+	@rm -rf $(SWEEP_TOP) && mkdir -p $(SWEEP_TOP)/mutant $(SWEEP_TOP)/bad $(SWEEP_TOP)/baddrain
+	@$(PYTHON) scripts/sweep_miter.py --top rtl/rim_sweep.sv $(SWEEP_TOP)/mutant/rim_sweep.sv
+	@$(PYTHON) scripts/top_cut.py rtl/rim_drain.sv $(SWEEP_TOP)/mutant
+	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad104 $(SWEEP_TOP)/copy104
+	@$(PYTHON) scripts/sweep_miter.py --top $(SWEEP_TOP)/copy104/rtl/rim_sweep.sv $(SWEEP_TOP)/bad/rim_sweep.sv
+	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad104drain $(SWEEP_TOP)/copydrain
+	@$(PYTHON) scripts/top_cut.py $(SWEEP_TOP)/copydrain/rtl/rim_drain.sv $(SWEEP_TOP)/baddrain
+	@failed=0; \
+	for task in $(SWEEP_TOP_TASKS); do \
+	    start=$$(date +%s); \
+	    $(UNIT_FORMAL_SBY) -d $(SWEEP_TOP)/run_$$task tests/mutants/sweep_top.sby $$task > $(SWEEP_TOP)/$$task.log 2>&1; \
+	    result=$$(grep -o "DONE ([A-Z]*" $(SWEEP_TOP)/$$task.log | tail -1 | cut -d'(' -f2); \
+	    engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $(SWEEP_TOP)/$$task.log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
+	    echo "sweep_top $$task: $${result:-no result} (engine $${engine:-no status}), $$(( $$(date +%s) - start )) s"; \
+	    case $$task in \
+	        bad*) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
+	        *) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
+	    esac; \
+	done; \
+	echo "$$(( $(words $(SWEEP_TOP_TASKS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 early: $(FLOW_BUILD)/2_place.def
@@ -277,7 +310,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative prof-gap unit-proofs-formal unit-proofs-top signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
