@@ -14,7 +14,10 @@ pieces, or if a piece does not read as expected.
 
 With --top the copy is for rim_top, where the drain and the engine clock gate
 are in place: the reset start is left to the wrapper, the beat invariants
-become the load rule of the drain, and covers of the reads are added."""
+become the load rule of the drain, and covers of the reads are added. The
+mutant then also has its own seed and reciprocal_q, which start from their
+own power-up values, and the read of reciprocal_q in the slot update is
+checked under the condition the source gives it."""
 
 import argparse
 import re
@@ -170,6 +173,34 @@ COVERS = """\
 
 """
 
+# Registers without reset that the copy in rim_top does not share. They load
+# under the conditions of LOAD and RECIPROCAL_LOAD.
+HELD = ["seed", "reciprocal_q"]
+
+HELD_LOAD = """\
+  always_ff @(posedge clk) begin
+    if (next_on && step == 4'd9) begin
+      mutant_seed <= mutant_seed_value;
+    end
+    if (pivot_on && step == 4'd0) begin
+      mutant_reciprocal_q <= mutant_reciprocal;
+    end
+  end
+"""
+
+SLOT_USE = re.compile(r"^    if \(([^\n]*)\) begin\n      slot_next\[\d+\] = -reciprocal_q;\n", re.M)
+
+HELD_CHECKS = """\
+  // The mutant's seed and reciprocal_q equal the sweep's wherever read.
+  always_comb begin
+    read_slot: assert (!({condition}) || mutant_reciprocal_q == reciprocal_q);
+    seed_held: assert (!(next_on && step >= 4'd10 && step <= 4'd12) || mutant_seed == seed);
+    reciprocal_held: assert (!((pivot_on && step >= 4'd1) || (sweep_active && round >= 3'd2 && step == 4'd0))
+                             || mutant_reciprocal_q == reciprocal_q);
+  end
+
+"""
+
 
 
 def strip_comments(text):
@@ -180,8 +211,8 @@ def count(name, text):
     return len(re.findall(rf"\b{name}\b", strip_comments(text)))
 
 
-def rename(text):
-    for name in RENAMED:
+def rename(text, names=RENAMED):
+    for name in names:
         text = re.sub(rf"\b{name}\b", "mutant_" + name, text)
     return text.replace("mutant_u_seed", "u_mutant_seed")
 
@@ -221,8 +252,10 @@ def main():
             return 1
         blocks.append(block)
 
+    held = HELD if args.top else []
+    names = RENAMED + held
     declarations = []
-    for name in RENAMED[:-1]:
+    for name in RENAMED[:-1] + held:
         found = re.findall(rf"^  logic[^;\n]*\b{name}\b[^;\n]*;\n", text, re.M)
         if len(found) != 1:
             print(f"sweep_miter: {args.source} has no single declaration of {name}")
@@ -236,9 +269,22 @@ def main():
             print(f"sweep_miter: {name} is read outside the copied logic of {args.source}")
             return 1
 
+    if args.top:
+        uses = SLOT_USE.findall(text)
+        if len(uses) != 1:
+            print(f"sweep_miter: {args.source} has no single slot update from reciprocal_q")
+            return 1
+        used = covered + SLOT_USE.search(text).group(0)
+        for name in HELD:
+            if count(name, text) != count(name, used):
+                print(f"sweep_miter: {name} is read outside the expected logic of {args.source}")
+                return 1
+        checks += HELD_CHECKS.format(condition=uses[0])
+
     twin = ("  // Copies of the logic that reads the pivot registers\n"
-            + rename("".join(declarations)) + "\n"
-            + rename(SEED) + "\n" + "\n".join(rename(block) for block in blocks) + "\n")
+            + rename("".join(declarations), names) + "\n"
+            + rename(SEED, names) + "\n" + "\n".join(rename(block, names) for block in blocks) + "\n"
+            + (HELD_LOAD + "\n" if args.top else ""))
 
     end = text.rfind("endmodule")
     if end < 0:
