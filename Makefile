@@ -234,9 +234,10 @@ unit-proofs-formal:
 # ---------------------------------------------------------------------------
 # The sweep copy of mutant 104 runs in engine 1 of rim_top with the drain and
 # the engine clock gate in place. Tasks rule, mutant and cover must pass, and
-# bad (copy bad104) and baddrain (copy bad104drain) must fail in their engine.
+# bad and badslot (copy bad104) and baddrain (copy bad104drain) must fail in
+# their engine.
 SWEEP_TOP       := build/sweep_top
-SWEEP_TOP_TASKS := rule mutant cover bad baddrain
+SWEEP_TOP_TASKS := rule mutant cover bad badslot baddrain
 
 .PHONY: unit-proofs-top
 
