@@ -33,7 +33,11 @@ cell is the model in ``tests/mutants/gate_cell_model.sv``, as in the
 The sources are written by two scripts. ``scripts/sweep_miter.py --top``
 writes the sweep copy of R23 with a second pair of pivot registers. It drops
 R23's reset start, which the top now holds, and turns R23's two beat
-invariants into the load rule below. ``scripts/top_cut.py`` writes the drain
+invariants into the load rule below. The copy also gives the mutant its own
+``seed`` and ``reciprocal_q``, loaded under the sweep's conditions from the
+mutant's values, and the script stops if either is read outside the loads,
+the multiplier operands and the one slot update that takes ``-reciprocal_q``.
+``scripts/top_cut.py`` writes the drain
 without its two concurrent assertions, which the formal reader does not take,
 and copies the module header of each unit that is cut, so that the unit keeps
 its ports and has no body. Its outputs are then free in every step. Engine
@@ -87,7 +91,12 @@ read_k                  the mutant's ``pivot_k`` equals the sweep's in every ste
                         pivot round (R23)
 read_seed,              the seed and the reciprocal formed from the mutant's registers
 read_reciprocal         equal the sweep's wherever they are loaded (R23)
-read_operands           the operands of all three multipliers are equal in every step (R23)
+read_operands           the operands of all three multipliers are equal in every step (R23),
+                        now with the mutant's own ``seed`` and ``reciprocal_q``
+read_slot               the mutant's ``reciprocal_q`` equals the sweep's wherever the slot
+                        update reads it, under the condition taken from the source
+seed_held,              the mutant's ``seed`` and ``reciprocal_q`` equal the sweep's from
+reciprocal_held         their load to their last read
 pivot_held and others   R23's invariants of the pivot registers and the sequencer
 ======================  ===================================================================
 
@@ -97,21 +106,22 @@ thread each. The results are listed below.
 ===========  ========  ========================================  ===============================  =====
 No.          Task      Claim                                     Result                           Time
 ===========  ========  ========================================  ===============================  =====
-104          rule      the load rule in the block                PASS (PDR)                       82 s
-104          mutant    the reads and invariants, rule assumed    PASS (k-induction, depth 8)      7 s
-104          cover     both reads reached with the rule assumed  PASS, ``reach_mantissa`` at      10 s
+104          rule      the load rule in the block                PASS (PDR)                       95 s
+104          mutant    the reads and invariants, rule assumed    PASS (k-induction, depth 8)      10 s
+104          cover     both reads reached with the rule assumed  PASS, ``reach_mantissa`` at      13 s
                                                                  step 39, ``reach_k`` at step 51
-bad104       bad       the reads alone on the copy bad104        FAIL at step 51 on ``read_k``,   112 s
-                                                                 ``read_reciprocal`` and
-                                                                 ``read_operands``
-bad104drain  baddrain  the rule alone on the drain copy          FAIL at step 37 on               7 s
+bad104       bad       R23's reads alone on the copy bad104      FAIL at step 51 on ``read_k``    197 s
+bad104       badslot   ``read_slot`` alone on the copy bad104    FAIL at step 41                  44 s
+bad104drain  baddrain  the rule alone on the drain copy          FAIL at step 37 on               10 s
                                                                  ``rule_first_beat``
 ===========  ========  ========================================  ===============================  =====
 
 Steps are those of the multiclock model, two to a ``clk`` cycle at the
-earliest. The target ended in ``5 passed, 0 failed`` after 219 s. An
-earlier call on the same sources, beside a hand run on one further core,
-took 295 s.
+earliest. The target ended in ``6 passed, 0 failed`` after 371 s, while the
+other helpers' jobs shared the machine. Task bad took 112 s in an earlier
+call without task badslot. bad104 writes slot 0 from ``reciprocal_q`` in
+step 10 of round 0, before any load of that gate, so ``read_slot`` fails on
+the two power-up values.
 
 The broken copies are listed below. bad104 is R23's copy. bad104drain is a
 row of ``tests/mutants/unit_edits.tsv``.
@@ -143,13 +153,16 @@ R23 left three points argued from the RTL. Each is settled as follows.
 * Gated clock. Engine 1 runs on its own clock gate, fed from the ungated
   ``clk`` with the enable of rim_top. The free part of ``busy`` covers the
   scan and the packet buffer, and ``scan_en`` is free.
-* ``seed`` and ``reciprocal_q``. These and every other register of the sweep
-  without a reset are shared by the two designs, and they start from one
-  power-up state, which is free. The claim is stated for that case: for every
-  power-up state of rim_top and every pin sequence from the chip reset, the
-  mutant started from the same power-up state, with its own pivot registers
-  at any value, reads the same values as the block. It was not proved that
-  ``seed`` and ``reciprocal_q`` are written before they are read.
+* ``seed`` and ``reciprocal_q``. The mutant now has its own copies, which
+  start from their own power-up values, and ``read_slot``, ``read_operands``,
+  ``seed_held`` and ``reciprocal_held`` prove that they equal the sweep's
+  wherever they are read. Their power-up values therefore never reach a read.
+  The other registers of the sweep without a reset (slots, ``u``, ``b``, the
+  multiplier stages and the gate attributes) are still shared. The claim is
+  stated for that case: for every power-up state of rim_top and every pin
+  sequence from the chip reset, the mutant started from the same power-up
+  state, with its own pivot registers, ``seed`` and ``reciprocal_q`` at any
+  value, reads the same values as the block.
 
 The mutant's logic outside the copies is the sweep's, and the script stops if
 a pivot register or a value formed from it is read outside the copied pieces
@@ -174,6 +187,10 @@ drain copy whose assertion ends in ``) ;``      ``top_cut.py`` stops: an asserti
                                                 end as expected
 rim_top copy with ``g_engine`` renamed          sby ends in ERROR on the selection of
                                                 engine 0, which holds 0 cells
+sweep copy that adds ``seed`` into slot 11      ``sweep_miter.py --top`` stops: ``seed``
+                                                is read outside the expected logic
+sweep copy with a second slot update from       ``sweep_miter.py --top`` stops: no single
+``-reciprocal_q``                               slot update from ``reciprocal_q``
 free wires set after the first optimisation     covers of a hand run unreached, the
                                                 drain stays in ``RESET_WAIT`` (section 1)
 ==============================================  ==========================================
@@ -182,10 +199,10 @@ free wires set after the first optimisation     covers of a hand run unreached, 
 ==============
 
 ``make unit-proofs-top`` writes the sources into ``build/sweep_top``, runs
-the tasks rule, mutant, cover, bad and baddrain, and prints the count. Tasks
-rule, mutant and cover pass on sby's PASS, and the two bad tasks pass when
-their engine returns FAIL. The target takes about 4 minutes on one thread and
-is part of ``make ci``. ``make unit-proofs-formal`` is unchanged. R23's
+the tasks rule, mutant, cover, bad, badslot and baddrain, and prints the
+count. Tasks rule, mutant and cover pass on sby's PASS, and the three bad
+tasks pass when their engine returns FAIL. The target takes 3 to 6 minutes on
+one thread, depending on the load of the machine, and is part of ``make ci``. ``make unit-proofs-formal`` is unchanged. R23's
 ``sweep_pivot`` miter is written byte for byte as before, and the target
 ended in ``8 passed, 0 failed`` after 273 s on these sources.
 
@@ -198,9 +215,9 @@ ended in ``8 passed, 0 failed`` after 273 s on these sources.
   take.
 * The multiclock model is at register level with zero delays and no
   metastability in the synchronizers.
-* The claim holds for one power-up state of both designs. That ``seed`` and
-  ``reciprocal_q`` are written before they are read in every gate was not
-  proved.
+* The claim holds for one power-up state of both designs, apart from the
+  mutant's pivot registers, ``seed`` and ``reciprocal_q``. The other
+  registers of the sweep without a reset are shared.
 * The step from equal reads to equal outputs rests on the construction of
   the miter and its containment check in ``scripts/sweep_miter.py``. No
   equivalence check of the mutated block against the block ended in exit 0,
