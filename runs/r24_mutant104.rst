@@ -117,8 +117,8 @@ bad104drain  baddrain  the rule alone on the drain copy          FAIL at step 37
 ===========  ========  ========================================  ===============================  =====
 
 Steps are those of the multiclock model, two to a ``clk`` cycle at the
-earliest. The target ended in ``6 passed, 0 failed`` after 371 s, while the
-other helpers' jobs shared the machine. Task bad took 112 s in an earlier
+earliest. The target ended in ``6 passed, 0 failed`` after 371 s, while other
+jobs shared the machine. Task bad took 112 s in an earlier
 call without task badslot. bad104 writes slot 0 from ``reciprocal_q`` in
 step 10 of round 0, before any load of that gate, so ``read_slot`` fails on
 the two power-up values.
@@ -135,11 +135,12 @@ bad104drain  the drain starts a gate on an engine without ``load_ready``, so onl
              the holdoff of 6 cycles spaces the gates of one engine
 ===========  =====================================================================
 
-A run by hand with PDR on all claims at once, none assumed, proved 15 of 19
-and gave no answer on ``pivot_held``, ``read_k``, ``read_operands`` and
-``read_reciprocal`` when its time-out stopped it at 1,500 s. That is why the
-reads are proved by k-induction under the rule. The run is not in a make
-target.
+A run by hand with PDR on all claims of the first version of the copy (with
+R23's beat invariants and shared ``seed`` and ``reciprocal_q``), none
+assumed, proved 15 of 19 and gave no answer on ``pivot_held``, ``read_k``,
+``read_operands`` and ``read_reciprocal`` when its time-out stopped it at
+1,500 s. That is why the reads are proved by k-induction under the rule. The
+run is not in a make target.
 
 3 Points of R23
 ===============
