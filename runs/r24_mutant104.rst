@@ -219,10 +219,14 @@ target, because the simulator's command would belong in the tools folder.
 ``make unit-proofs-top`` writes the sources into ``build/sweep_top``, runs
 the tasks rule, mutant, cover, bad, badslot and baddrain, and prints the
 count. Tasks rule, mutant and cover pass on sby's PASS, and the three bad
-tasks pass when their engine returns FAIL. The target takes 3 to 6 minutes on
-one thread, depending on the load of the machine, and is part of ``make ci``. ``make unit-proofs-formal`` is unchanged. R23's
-``sweep_pivot`` miter is written byte for byte as before, and the target
-ended in ``8 passed, 0 failed`` after 273 s on these sources.
+tasks pass when their engine returns FAIL. The target took 161 s to 419 s
+on one thread, depending on the load of the machine, and is part of ``make
+ci``. The last call, on the committed sources, ended in ``6 passed, 0
+failed`` after 419 s, with task rule at 171 s and task bad at 195 s.
+
+``make unit-proofs-formal`` is unchanged. R23's ``sweep_pivot`` miter is
+written byte for byte as before, and the target ended in ``8 passed, 0
+failed`` after 273 s on these sources.
 
 6 Open
 ======
