@@ -10,7 +10,14 @@ assertions that each value leaving those copies equals the one the sweep
 takes. Everything else is shared, so a failing assertion is a difference
 between the mutant and the sweep as written. The script stops if the pivot
 registers, or a signal formed from them, are read anywhere but in the copied
-pieces, or if a piece does not read as expected."""
+pieces, or if a piece does not read as expected.
+
+With --top the copy is for rim_top, where the drain and the engine clock gate
+are in place: the reset start is left to the wrapper, the beat invariants
+become the load rule of the drain, and covers of the reads are added. The
+mutant then also has its own seed and reciprocal_q, which start from their
+own power-up values, and the read of reciprocal_q in the slot update is
+checked under the condition the source gives it."""
 
 import argparse
 import re
@@ -119,6 +126,83 @@ CHECKS = """\
 """
 
 
+# Changes to the checks for the copy in rim_top
+START = """\
+  // The run starts in the engine reset.
+  logic run_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    run_started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!run_started) begin
+      start_in_reset: assume (!rst_n);
+    end
+  end
+
+"""
+
+BEATS = """\
+  // Sequencer invariants. Both beats come from the wrapper, the second on
+  // the edge after the first.
+  always_comb begin
+    ready_idle: assert (load_ready == (state == STATE_IDLE));
+    first_beat_idle: assert (!(drain_load && !drain_row) || state == STATE_IDLE);
+    second_beat_load: assert (!(drain_load && drain_row) || state == STATE_LOAD);
+"""
+
+RULE = """\
+  // Load rule of the drain, checked on its own and assumed for the reads
+  always_comb begin
+    rule_first_beat: assert (!(drain_load && !drain_row) || state == STATE_IDLE);
+    rule_second_beat: assert (!(drain_load && drain_row) || state == STATE_LOAD);
+    rule_beat_follows: assert (state != STATE_LOAD || (drain_load && drain_row));
+  end
+
+  // Sequencer invariants
+  always_comb begin
+    ready_idle: assert (load_ready == (state == STATE_IDLE));
+"""
+
+COVERS = """\
+  always_comb begin
+    reach_mantissa: cover (next_on && step == 4'd9);
+    reach_k: cover (pivot_on && step == 4'd0);
+  end
+
+"""
+
+# Registers without reset that the copy in rim_top does not share. They load
+# under the conditions of LOAD and RECIPROCAL_LOAD.
+HELD = ["seed", "reciprocal_q"]
+
+HELD_LOAD = """\
+  always_ff @(posedge clk) begin
+    if (next_on && step == 4'd9) begin
+      mutant_seed <= mutant_seed_value;
+    end
+    if (pivot_on && step == 4'd0) begin
+      mutant_reciprocal_q <= mutant_reciprocal;
+    end
+  end
+"""
+
+SLOT_USE = re.compile(r"^    if \(([^\n]*)\) begin\n      slot_next\[\d+\] = -reciprocal_q;\n", re.M)
+
+HELD_CHECKS = """\
+  // The mutant's seed and reciprocal_q equal the sweep's wherever read.
+  always_comb begin
+    read_slot: assert (!({condition}) || mutant_reciprocal_q == reciprocal_q);
+    seed_held: assert (!(next_on && step >= 4'd10 && step <= 4'd12) || mutant_seed == seed);
+    reciprocal_held: assert (!((pivot_on && step >= 4'd1) || (sweep_active && round >= 3'd2 && step == 4'd0))
+                             || mutant_reciprocal_q == reciprocal_q);
+  end
+
+"""
+
+
+
 def strip_comments(text):
     return re.sub(r"//[^\n]*", "", text)
 
@@ -127,8 +211,8 @@ def count(name, text):
     return len(re.findall(rf"\b{name}\b", strip_comments(text)))
 
 
-def rename(text):
-    for name in RENAMED:
+def rename(text, names=RENAMED):
+    for name in names:
         text = re.sub(rf"\b{name}\b", "mutant_" + name, text)
     return text.replace("mutant_u_seed", "u_mutant_seed")
 
@@ -145,7 +229,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("out")
+    parser.add_argument("--top", action="store_true")
     args = parser.parse_args()
+
+    checks = CHECKS
+    if args.top:
+        if checks.count(START) != 1 or checks.count(BEATS) != 1:
+            print("sweep_miter: the checks lack the reset start or the beat invariants")
+            return 1
+        checks = checks.replace(START, "").replace(BEATS, RULE) + COVERS
 
     text = open(args.source).read()
     for piece in (LOAD, SEED, RECIPROCAL_LOAD):
@@ -160,8 +252,10 @@ def main():
             return 1
         blocks.append(block)
 
+    held = HELD if args.top else []
+    names = RENAMED + held
     declarations = []
-    for name in RENAMED[:-1]:
+    for name in RENAMED[:-1] + held:
         found = re.findall(rf"^  logic[^;\n]*\b{name}\b[^;\n]*;\n", text, re.M)
         if len(found) != 1:
             print(f"sweep_miter: {args.source} has no single declaration of {name}")
@@ -175,16 +269,29 @@ def main():
             print(f"sweep_miter: {name} is read outside the copied logic of {args.source}")
             return 1
 
+    if args.top:
+        uses = SLOT_USE.findall(text)
+        if len(uses) != 1:
+            print(f"sweep_miter: {args.source} has no single slot update from reciprocal_q")
+            return 1
+        used = covered + SLOT_USE.search(text).group(0)
+        for name in HELD:
+            if count(name, text) != count(name, used):
+                print(f"sweep_miter: {name} is read outside the expected logic of {args.source}")
+                return 1
+        checks += HELD_CHECKS.format(condition=uses[0])
+
     twin = ("  // Copies of the logic that reads the pivot registers\n"
-            + rename("".join(declarations)) + "\n"
-            + rename(SEED) + "\n" + "\n".join(rename(block) for block in blocks) + "\n")
+            + rename("".join(declarations), names) + "\n"
+            + rename(SEED, names) + "\n" + "\n".join(rename(block, names) for block in blocks) + "\n"
+            + (HELD_LOAD + "\n" if args.top else ""))
 
     end = text.rfind("endmodule")
     if end < 0:
         print(f"sweep_miter: {args.source} has no endmodule")
         return 1
     with open(args.out, "w") as handle:
-        handle.write(text[:end] + twin + CHECKS + text[end:])
+        handle.write(text[:end] + twin + checks + text[end:])
     return 0
 
 
