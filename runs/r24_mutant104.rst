@@ -196,22 +196,12 @@ free wires set after the first optimisation     covers of a hand run unreached, 
                                                 drain stays in ``RESET_WAIT`` (section 1)
 ==============================================  ==========================================
 
-The gate cell model was compared with the kit's cell by the bench
-``tests/mutants/gate_cell_check.sv`` in the simulator, with the model read
-under the name ``gate_cell_model``. The bench applies every sequence of four
-input vectors from both latch states, so every transition of the cell's one
-bit of state is seen. The results are listed below.
-
-==================================================  ====================================
-Model                                               Result
-==================================================  ====================================
-``gate_cell_model.sv``                              40,960 checks, 0 mismatches
-the same with the latch open while ``CLK`` is high  40,960 checks, 7,104 mismatches,
-                                                    the bench stops with an error
-==================================================  ====================================
-
-Both runs were made by hand with the kit's cell library and are not in a make
-target, because the simulator's command would belong in the tools folder.
+The gate cell model was compared with the kit's cell in the simulator by a
+bench that applies every sequence of four input vectors from both latch
+states (40,960 checks, 0 mismatches, and 7,104 on a copy whose latch opens
+while ``CLK`` is high). That bench was run by hand and is not kept. The same
+comparison now runs in ``make gate-cell-compare``, over every sequence of
+five steps, and is part of ``make ci``.
 
 5 Make targets
 ==============
@@ -231,10 +221,11 @@ failed`` after 273 s on these sources.
 6 Open
 ======
 
-* The gate cell is taken from ``tests/mutants/gate_cell_model.sv``. It was
-  compared with the kit's cell only by the bench of section 4, at zero delay
-  and by hand. No formal comparison was made, because the kit's model holds a
-  user-defined primitive, which the formal reader does not take.
+* The gate cell is taken from ``tests/mutants/gate_cell_model.sv``. It is
+  compared with the kit's cell in simulation at zero delay only (``make
+  gate-cell-compare``). No formal comparison was made, because the kit's
+  model holds a user-defined primitive, which the formal reader does not
+  take.
 * The multiclock model is at register level with zero delays and no
   metastability in the synchronizers.
 * The claim holds for one power-up state of both designs, apart from the

@@ -221,10 +221,12 @@ longer applies.
   R24, and the property checks and structure checks stand in for it.
 * The step of section 5 rests on RTL semantics and is not machine-checked. A
   two-copy miter of the engine in ``sby`` was not tried.
-* The behaviour of the gate cell is taken from ``gate_cell_model.sv``. The
-  kit's Verilog model of ``sg13g2_slgcp_1`` was read in this run and has the
-  same function (a latch open while CLK is low on GATE OR SCE, ANDed with
-  CLK), but the two were not compared by simulation or proof.
+* The behaviour of the gate cell is taken from ``gate_cell_model.sv``. After
+  this run, ``make gate-cell-compare`` ran the model and the kit's Verilog
+  model of ``sg13g2_slgcp_1`` through every sequence of five steps of clock,
+  enable and test enable in the simulator at zero delay, with equal traces
+  (2,561 trace words of 64 steps), and a copy whose latch opens while CLK is
+  high differs. No formal comparison was made.
 * The proof holds in mode func throughout and in mode shift throughout. A
   change of the mode pins without a reset of the core is not covered, nor is
   the shift of the scan chains, which are stitched into the netlist and are
