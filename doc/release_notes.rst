@@ -133,11 +133,41 @@ before its verdict.
 ===========
 
 The commits after the tag change no design file, constraint or layout
-script. They add property checks of mutant survivors 104 and 2 to ``make
-ci`` and record them in run R23. 104 is proved on the sweep, with the
-drain's load rule argued. 2 is proved only on a narrower claim with the
-squarers cut, and three points stay argued: that no lane sum exceeds 2^49 - 1
-before it is cut, the range of the squares, and that a configuration take
-cannot fall between the two saturation pulses that the mutant can merge. The
-equivalence job of 2 gave no answer on its broken copy bad2 either, so it
-shows only that the checker cannot reach that difference in its budget.
+script. They settle the five mutants that sign-off's mutant run leaves alive
+and add their checks to ``make ci`` (runs R23 and R24), so the mutant row of
+section 3 is closed and signoff/pending holds the profile goal alone.
+
+The mutants are settled as listed below.
+
+======  ================================================  ==================================
+Mutant  Result                                            Check
+======  ================================================  ==================================
+2       not equivalent: the packets of two flagged        ``make bench-beats``, run R24
+        gates of ``+test=saturate`` leave two cycles
+        late with the same beats, because the scan's
+        shift phase depends on the held values
+16      equivalent, by property checks on engine 1's      ``make unit-proofs-16``, runs
+        reset and clock gate and structure checks of      R21 and R24
+        the engine and of rim_top on the RTL
+101     not equivalent, killed by the drain assertion     ``make bench-kills``, run R21
+        ``holdoff_own_engine`` in RTL simulation
+104     equivalent, by property checks in rim_top with    ``make unit-proofs-top``, run R24
+        the real drain and engine 1 on its gated clock
+107     equivalent under every legal reset, by a          ``make unit-proofs-formal``,
+        property check on the crossing unit               run R21
+======  ================================================  ==================================
+
+The equivalence checker gave no verdict on any of them, so the property
+checks stand in for it. Run R23 had argued that 2 leaves every packet in the
+same cycle. That argument was wrong, and the accumulator claims of R23 are
+now proved with the range of the squares checked over every operand value.
+Sign-off still counts the five as survivors within its bars, because its
+mutant netlist carries no assertion and the top bench checks what the
+profile port sends but not in which cycle, which the interface specification
+does not fix.
+
+The following stay unchecked by a tool. The last step of 16, that an engine
+which sees no clock edge keeps its reset state, rests on flip-flop semantics.
+The gating cell model of the property checks is compared with the kit's cell
+in simulation only (``make gate-cell-compare``). The step from equal reads to
+equal outputs of 104 rests on how its miter is built, which a script guards.

@@ -78,7 +78,10 @@ The mutation runs of the bench are recorded in `r05_mutants.rst`_ (run R6),
 the tests and proofs for the survivors of R18 in `r19_mutant_survivors.rst`_
 (run R19), and the port tests, bench kills and unit proofs of run R21 (with
 the mutant run R21p) in `r21_port_mutants.rst`_ and `r21_proofB.rst`_, and the unit proofs of
-survivors 2 and 104 in `r23_unit_proofs.rst`_ (run R23). The
+survivors 2 and 104 in `r23_unit_proofs.rst`_ (run R23). Run R24 completes
+the proofs of 16 and 104 in `r24_mutant16.rst`_ and `r24_mutant104.rst`_,
+and finds that 2 is not equivalent and kills it by the beat comparison in
+`r24_mutant2.rst`_. The
 first release run, begun on commit ``10d7a24`` as R21, was lost with its
 machine before its verdict and has no record.
 
@@ -87,3 +90,6 @@ machine before its verdict and has no record.
 .. _r21_port_mutants.rst: r21_port_mutants.rst
 .. _r21_proofB.rst: r21_proofB.rst
 .. _r23_unit_proofs.rst: r23_unit_proofs.rst
+.. _r24_mutant16.rst: r24_mutant16.rst
+.. _r24_mutant104.rst: r24_mutant104.rst
+.. _r24_mutant2.rst: r24_mutant2.rst
