@@ -46,6 +46,8 @@ R19  global route, engine bands   3        180,373  +0.231 cts  0.000     +0.100
 R19  global route, even density   3        181,389  -0.329 cts  -0.375    +0.100     35,001 gr  --   3.862       `r19_three_engines.rst`_
 R20  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r20_signoff.rst`_
 R22  release run of v1.0          2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r22_release.rst`_
+R25  whole sign-off, loaded      2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
+R26  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -68,6 +70,7 @@ own, by fan-out wires and ideal clocks.
 .. _r19_three_engines.rst: r19_three_engines.rst
 .. _r20_signoff.rst: r20_signoff.rst
 .. _r22_release.rst: r22_release.rst
+.. _r26_signoff.rst: r26_signoff.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
