@@ -183,8 +183,8 @@ thread for each task, not on the 6 threads of CI.
 7 Open
 ======
 
-* Mutant 2 is not equivalent to the RTL, so the equivalence proof that the
-  issue asks for cannot exist. It is killed only by the beat comparison
+* Mutant 2 is not equivalent to the RTL, so no equivalence proof of it can
+  exist. It is killed only by the beat comparison
   against the RTL. The top bench itself still passes on it, and sign-off's
   mutant run, which was not repeated, still counts it as a survivor.
 * The wrappers take the z spacing (at most one z in 8 cycles) from the
