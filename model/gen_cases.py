@@ -430,7 +430,7 @@ def case_clamps():
 # different powers. They were found by trying seeds 0 to 20,199.
 NEAR_LIMIT_SEEDS = [481, 2722, 3009, 4915, 6029, 6594, 6770, 7675, 7881, 12791, 12965,
                     14006, 15694, 16165, 17401, 18452]
-NEAR_LIMIT = (1 << 27) - (1 << 16)
+NEAR_LIMIT = (1 << (model.WORD - 1)) - (1 << (model.WORD - 12))
 
 
 def near_limit_echo(seed):
@@ -673,10 +673,10 @@ def count_sweep_limits(records, config):
     plain = model.mul
 
     def counting(x, y):
-        raw = (x * y + 131072) >> 18
-        if raw > (1 << 27) - 1:
+        raw = (x * y + (1 << (model.FRACTION - 1))) >> model.FRACTION
+        if raw > (1 << (model.WORD - 1)) - 1:
             hits[0] += 1
-        elif raw < -(1 << 27):
+        elif raw < -(1 << (model.WORD - 1)):
             hits[1] += 1
         return plain(x, y)
 
@@ -695,7 +695,7 @@ def near_limit_gates(records, config):
 
     def early(x, y):
         value = plain(x, y)
-        return (1 << 27) - 1 if value > NEAR_LIMIT - 1 else value
+        return (1 << (model.WORD - 1)) - 1 if value > NEAR_LIMIT - 1 else value
 
     gates = []
     for gate, (row0, row1) in enumerate(records):
@@ -718,8 +718,10 @@ def check_case(name, config, dwells, results):
     if name == "sum_clamp":
         check_sum_clamp(config, dwells[0])
     if name == "singular":
-        assert min(count_sweep_limits(results[0][0], config)) > 0
-        assert near_limit_gates(results[0][0], config) == list(range(6, config["gate_count"]))
+        # LOADING 0 acts as the smallest effective value
+        assert config["loading"] < model.LOADING_MIN
+        raised = dict(config, loading=model.LOADING_MIN)
+        assert model.Block(**raised).run_dwell(dwells[0])[1] == results[0][1]
     if name == "stale":
         # the partial sums of d0 would change d1
         block = model.Block(**config)

@@ -51,6 +51,17 @@ def to_signed(value, width):
 
 
 # ---------------------------------------------------------------------------
+# Engine formats
+# ---------------------------------------------------------------------------
+WORD = 20            # engine matrix, Q7.13
+FRACTION = 13
+LOADING_MIN = 2048   # smaller LOADING values act as this one
+TRACE_BITS = 20      # trace bits kept for the loading product
+SCAN_BITS = 16       # diagonal-sum mantissas in the scan
+STEP_ANGLE = 201     # 2*pi / 2^16 rad in units of 2^-21, per phase LSB
+
+
+# ---------------------------------------------------------------------------
 # Sine and cosine table
 # ---------------------------------------------------------------------------
 
@@ -219,36 +230,35 @@ def unpack_record(row0, row1):
 # Reciprocal
 # ---------------------------------------------------------------------------
 
-# Section 8.5 gives the table twice and the two forms differ by a factor of
-# two. The seed must approximate 2^45/m, so round(2^30 / (128 + i + 0.5)) is
-# taken, which is floor(2^31 / (257 + 2i) + 0.5).
-RECIP_TABLE = [((1 << 32) + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
+# Seeds approximate 2^29/m at the middle of each of the 128 mantissa
+# intervals: round(2^22 / (128 + i + 0.5)) = floor(2^23 / (257 + 2i) + 0.5).
+RECIP_TABLE = [((1 << 24) + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
 
 
 def recip(x):
-    """Normalised reciprocal: y ~ 2^45 / m, m = x scaled into [2^22, 2^23)."""
+    """Normalised reciprocal: y ~ 2^29 / m, m = x scaled into [2^14, 2^15)."""
     if x < 1:
         raise ValueError("recip needs x >= 1")
     k = x.bit_length() - 1
-    m = shift(x, 22 - k)
-    seed = RECIP_TABLE[(m >> 15) & 127]
-    t = ((1 << 46) - m * seed) >> 22
-    y = (seed * t) >> 23
+    m = shift(x, 14 - k)
+    seed = RECIP_TABLE[(m >> 7) & 127]
+    t = ((1 << 30) - m * seed) >> 14
+    y = (seed * t) >> 15
 
-    # Truncation leaves y just under 2^22 for the top 32 mantissas
-    if y < 1 << 22:
-        y = 1 << 22
+    # Truncation leaves y just under 2^14 for the top mantissas
+    if y < 1 << 14:
+        y = 1 << 14
     return y, k
 
 
 def recipq(d):
-    """Q9.18 reciprocal of a Q9.18 pivot."""
+    """Q7.13 reciprocal of a Q7.13 pivot."""
     if d <= 0:
         d = 1
     y, k = recip(d)
-    n = 13 - k
+    n = 11 - k
     if n >= 0:
-        return sat(28, y << n)
+        return sat(WORD, y << n)
     return y >> -n
 
 
@@ -256,22 +266,30 @@ def recipq(d):
 # Engine: loading and normalisation
 # ---------------------------------------------------------------------------
 
+def loading_product(trace, loading):
+    """Diagonal loading from the trace cut to 20 bits and the effective LOADING."""
+    loading = max(loading & 0xFFFF, LOADING_MIN)
+    cut = max(0, trace.bit_length() - TRACE_BITS)
+    delta = ((trace >> cut) * loading) >> (16 - cut)
+    return max(delta, 1)
+
+
 def engine_prepare(terms, loading):
-    """Loaded, normalised Q9.18 matrix (upper triangle) and its exponent e."""
+    """Loaded, normalised Q7.13 matrix (upper triangle) and its exponent e."""
     trace = sum(terms[0:5])
-    delta = (trace * (loading & 0xFFFF)) >> 16
-    if delta < 1:
-        delta = 1
+    delta = loading_product(trace, loading)
     diagonal = [terms[k] + delta for k in range(5)]
     largest = max(max(diagonal), 1)
-    e = 22 - (largest.bit_length() - 1)
+    top = largest.bit_length() - 1
+    e = 22 - top
+    amount = FRACTION - 1 - top
 
     a = [[None] * 5 for _ in range(5)]
     for k in range(5):
-        a[k][k] = sat(28, shift(diagonal[k], e - 5))
+        a[k][k] = sat(WORD, shift(diagonal[k], amount))
     for p, (m, n) in enumerate(PAIRS):
-        real = sat(28, shift(terms[5 + 2 * p], e - 5))
-        imag = sat(28, shift(terms[6 + 2 * p], e - 5))
+        real = sat(WORD, shift(terms[5 + 2 * p], amount))
+        imag = sat(WORD, shift(terms[6 + 2 * p], amount))
         a[m][n] = (real, imag)
     return a, e
 
@@ -281,11 +299,11 @@ def engine_prepare(terms, loading):
 # ---------------------------------------------------------------------------
 
 def mul(x, y):
-    return sat(28, (x * y + 131072) >> 18)
+    return sat(WORD, (x * y + (1 << (FRACTION - 1))) >> FRACTION)
 
 
 def sub(x, y):
-    return sat(28, x - y)
+    return sat(WORD, x - y)
 
 
 def _column(a, i, k):
@@ -312,13 +330,13 @@ def sweep_pivot(a, k):
             if j < i:
                 continue
             if i == j:
-                product = sat(28, mul(b[i][0], u[i][0]) + mul(b[i][1], u[i][1]))
+                product = sat(WORD, mul(b[i][0], u[i][0]) + mul(b[i][1], u[i][1]))
                 result[i][i] = sub(a[i][i], product)
             else:
-                product_real = sat(28, mul(b[i][0], u[j][0]) + mul(b[i][1], u[j][1]))
-                product_imag = sat(28, mul(b[i][1], u[j][0]) - mul(b[i][0], u[j][1]))
+                product_real = sat(WORD, mul(b[i][0], u[j][0]) + mul(b[i][1], u[j][1]))
+                product_imag = sat(WORD, mul(b[i][1], u[j][0]) - mul(b[i][0], u[j][1]))
                 # Held as its conjugate from pivot i to pivot j, so the
-                # imaginary part clamps to -2^27 + 1 .. 2^27.
+                # imaginary part clamps to -2^19 + 1 .. 2^19.
                 if i < k < j:
                     imag = -sub(product_imag, a[i][j][1])
                 else:
@@ -335,7 +353,7 @@ def sweep_pivot(a, k):
 
 
 def sweep(a):
-    """Five pivots in order; the result is -A^-1 in Q9.18."""
+    """Five pivots in order; the result is -A^-1 in Q7.13."""
     for k in range(5):
         a = sweep_pivot(a, k)
     return a
@@ -359,32 +377,41 @@ HEIGHTS = 48
 
 
 def scan_scale(s0, sd):
-    """Diagonal sums cut to 18-bit mantissas with a shared shift g."""
+    """Diagonal sums cut to 16-bit mantissas with a shared shift g."""
     values = [s0] + [part for pair in sd for part in pair]
     longest = max((v if v >= 0 else ~v).bit_length() for v in values)
-    g = max(0, longest - 17)
+    g = max(0, longest - (SCAN_BITS - 1))
     s0_cut = s0 >> g
     sd_cut = [(re >> g, im >> g) for re, im in sd]
     return s0_cut, sd_cut, g
 
 
+def scan_sincos(phase):
+    """Q12 cosine and sine of a 16-bit phase, the table interpolated to 16 bits."""
+    c, s = sincos(phase)
+    step = (phase & 63) * STEP_ANGLE
+    cosine = ((c << 21) - s * step + (1 << 22)) >> 23
+    sine = ((s << 21) + c * step + (1 << 22)) >> 23
+    return cosine, sine
+
+
 def scan_power(s0, sd, e, theta, g=0):
-    """Power word at one scan phase, from 18-bit sums with shift g."""
+    """Power word at one scan phase, from 16-bit sums with shift g."""
     total = 0
     for d in range(1, 5):
-        c, s = sincos((d * theta) & 0xFFFF)
+        c, s = scan_sincos((d * theta) & 0xFFFF)
         total += sd[d - 1][0] * c - sd[d - 1][1] * s
-    denominator = ((s0 << 14) + 2 * total) >> 14
+    denominator = ((s0 << 12) + 2 * total) >> 12
     if denominator < 1:
         denominator = 1
 
     y, k = recip(denominator)
-    exponent = 40 - e - k - g
+    exponent = 35 - e - k - g
     if exponent < 0:
         return 0
     if exponent > 31:
         return 0xFFFF
-    return (exponent << 11) | ((y >> 11) & 0x7FF)
+    return (exponent << 11) | ((y >> 3) & 0x7FF)
 
 
 def scan_powers(s0, sd, e, scan_start, scan_step):
