@@ -58,6 +58,8 @@ FRACTION = 13
 LOADING_MIN = 2048   # smaller LOADING values act as this one
 TRACE_BITS = 20      # trace bits kept for the loading product
 SCAN_BITS = 16       # diagonal-sum mantissas in the scan
+COS_BITS = 12        # scan cosine and sine, Q12
+RECIP_BITS = 15      # reciprocal mantissa y in [2^14, 2^15)
 STEP_ANGLE = 201     # 2*pi / 2^16 rad in units of 2^-21, per phase LSB
 
 
@@ -232,22 +234,27 @@ def unpack_record(row0, row1):
 
 # Seeds approximate 2^29/m at the middle of each of the 128 mantissa
 # intervals: round(2^22 / (128 + i + 0.5)) = floor(2^23 / (257 + 2i) + 0.5).
-RECIP_TABLE = [((1 << 24) + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
+def recip_table(bits):
+    return [((1 << (bits + 9)) + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
+
+
+RECIP_TABLE = recip_table(RECIP_BITS)
 
 
 def recip(x):
     """Normalised reciprocal: y ~ 2^29 / m, m = x scaled into [2^14, 2^15)."""
     if x < 1:
         raise ValueError("recip needs x >= 1")
+    bits = RECIP_BITS
     k = x.bit_length() - 1
-    m = shift(x, 14 - k)
-    seed = RECIP_TABLE[(m >> 7) & 127]
-    t = ((1 << 30) - m * seed) >> 14
-    y = (seed * t) >> 15
+    m = shift(x, bits - 1 - k)
+    seed = RECIP_TABLE[(m >> (bits - 8)) & 127]
+    t = ((1 << (2 * bits)) - m * seed) >> (bits - 1)
+    y = (seed * t) >> bits
 
     # Truncation leaves y just under 2^14 for the top mantissas
-    if y < 1 << 14:
-        y = 1 << 14
+    if y < 1 << (bits - 1):
+        y = 1 << (bits - 1)
     return y, k
 
 
@@ -256,7 +263,7 @@ def recipq(d):
     if d <= 0:
         d = 1
     y, k = recip(d)
-    n = 11 - k
+    n = 2 * FRACTION - RECIP_BITS - k
     if n >= 0:
         return sat(WORD, y << n)
     return y >> -n
@@ -390,8 +397,9 @@ def scan_sincos(phase):
     """Q12 cosine and sine of a 16-bit phase, the table interpolated to 16 bits."""
     c, s = sincos(phase)
     step = (phase & 63) * STEP_ANGLE
-    cosine = ((c << 21) - s * step + (1 << 22)) >> 23
-    sine = ((s << 21) + c * step + (1 << 22)) >> 23
+    cut = 21 + 14 - COS_BITS
+    cosine = ((c << 21) - s * step + (1 << (cut - 1))) >> cut
+    sine = ((s << 21) + c * step + (1 << (cut - 1))) >> cut
     return cosine, sine
 
 
@@ -401,17 +409,17 @@ def scan_power(s0, sd, e, theta, g=0):
     for d in range(1, 5):
         c, s = scan_sincos((d * theta) & 0xFFFF)
         total += sd[d - 1][0] * c - sd[d - 1][1] * s
-    denominator = ((s0 << 12) + 2 * total) >> 12
+    denominator = ((s0 << COS_BITS) + 2 * total) >> COS_BITS
     if denominator < 1:
         denominator = 1
 
     y, k = recip(denominator)
-    exponent = 35 - e - k - g
+    exponent = 22 + FRACTION - e - k - g
     if exponent < 0:
         return 0
     if exponent > 31:
         return 0xFFFF
-    return (exponent << 11) | ((y >> 3) & 0x7FF)
+    return (exponent << 11) | ((y >> (RECIP_BITS - 12)) & 0x7FF)
 
 
 def scan_powers(s0, sd, e, scan_start, scan_step):
