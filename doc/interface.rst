@@ -194,8 +194,10 @@ COH_LEN        Reads back the 7 bits written. The effective length is the value,
                or 64 for 0 and for values over 64.
 PHASE0 to 4,   Read back as written.
 SCAN_START,
-SCAN_STEP,
-LOADING
+SCAN_STEP
+LOADING        Reads back the 16 bits written. The effective loading is the
+               value, or 2048 for values below 2048, the smallest loading at
+               which the powers meet their accuracy requirement.
 ID             Read only, 0x5249.
 ============== ====================================================================
 

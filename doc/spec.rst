@@ -67,7 +67,8 @@ Address  Name           Access Reset    Fields
 0x0C     PHASE4         RW     0        [15:0] phase offset of carrier 4
 0x10     SCAN_START     RW     0        [15:0] scan phase of height 0
 0x11     SCAN_STEP      RW     0x0400   [15:0] scan phase step per height
-0x12     LOADING        RW     0x1000   [15:0] relative diagonal loading
+0x12     LOADING        RW     0x1000   [15:0] relative diagonal loading, values
+                                        below 2048 act as 2048
 0x1F     ID             R      0x5249   block identifier
 ======== ============== ====== ======== ===========================================
 
@@ -457,14 +458,20 @@ coherent sum             24      signed, sample LSB             saturating add
 covariance term          24      signed, 2^16 x sample LSB^2    +32768 then >> 16, saturate, flag
 record term R_t          24      signed                         saturating add, flag
 trace, A_kk              27      unsigned                       exact
-engine matrix a, W       28      signed Q9.18                   shift, floor, saturate
-reciprocal y             24      unsigned, about 2^45 / m       floor
-pivot reciprocal r       28      signed Q9.18                   floor, saturate
-diagonal sums S0, S_d    32      signed Q9.18                   exact
-denominator D            37      signed Q18                     floor, at least 1
+loading delta            27      unsigned                       20-bit trace, floor, at least 1
+engine matrix a, W       20      signed Q7.13                   shift, floor, saturate
+reciprocal y             15      unsigned, about 2^29 / m       floor, at least 2^14
+pivot reciprocal r       20      signed Q7.13                   floor, saturate
+diagonal sums S0, S_d    23      signed Q7.13                   exact
+scan sums                16      signed, shared shift g         floor
+scan cosine, sine        14      signed Q12 (4096 = 1.0)        interpolated, half up
+denominator D            21      signed                         floor, at least 1
 power word               16      5-bit exponent, 11-bit         truncated mantissa, clamped
                                  mantissa
 ======================== ======= ============================== ===================================
+
+The engine's formats are the narrowest that keep the powers within half of
+their accuracy bound (section 8.11).
 
 8.1 Cosine and sine
 -------------------
@@ -526,18 +533,29 @@ The engine builds the Hermitian matrix A from the record::
     R_kk = term k                                        k = 0 .. 4
     R_mn = (term 5+2p) + j (term 6+2p)                   m < n, pair p
     trace = R_00 + R_11 + R_22 + R_33 + R_44
-    delta = (trace * LOADING) >> 16;  if delta < 1: delta = 1
+    L     = max(LOADING, 2048)
+    c     = max(0, bit_length(trace) - 20)
+    delta = ((trace >> c) * L) >> (16 - c);  if delta < 1: delta = 1
     A_kk  = R_kk + delta                                 27 bits
     A_mn  = R_mn
     M  = max_k A_kk                                      M >= 1
     kM = bit_length(M) - 1
     e  = 22 - kM                                         -4 .. 22
-    a  = sat(28, shift(x, e - 5))                        for every real component x of A
+    a  = sat(20, shift(x, 12 - kM))                      for every real component x of A
 
 Here ``shift(x, n)`` is ``x << n`` for n >= 0 and ``x >> -n`` for n < 0. The
 components are the diagonal and the real and imaginary parts of the upper
-triangle. The result is in Q9.18, 28-bit signed with real value a / 2^18, and
-the largest diagonal lies in [0.5, 1).
+triangle. The result is in Q7.13, 20-bit signed with real value a / 2^13, and
+the largest diagonal lies in [0.5, 1). The trace is cut to 20 bits so that
+the loading product fits a sweep multiplier. The cut changes delta by less than
+one part in 2^19, far below the matrix's 13 fraction bits.
+
+The loaded matrix has no eigenvalue below delta, and delta is at least L / 2^17
+of the largest normalised diagonal, so every entry of the inverse stays below
+2^17 / L = 64 in Q7.13 for L = 2048. A smaller LOADING would need more integer
+bits than the word holds, so values below 2048 act as 2048 (interface
+specification, section on registers). The register reads back the value
+written.
 
 8.5 Reciprocal core
 -------------------
@@ -545,28 +563,29 @@ the largest diagonal lies in [0.5, 1).
 ``recip(x)`` for an integer x >= 1 returns (y, k)::
 
     k  = bit_length(x) - 1
-    m  = x << (22 - k)   if k <= 22,   x >> (k - 22)   otherwise     m in [2^22, 2^23)
-    i  = (m >> 15) & 127
-    T[i] = floor(2^31 / (257 + 2*i) + 0.5)                           i = 0 .. 127
+    m  = shift(x, 14 - k)                                            m in [2^14, 2^15)
+    i  = (m >> 7) & 127
+    T[i] = floor(2^23 / (257 + 2*i) + 0.5)                           i = 0 .. 127
     y0 = T[i]
-    t  = (2^46 - m*y0) >> 22
-    y  = (y0 * t) >> 23
-    if y < 2^22: y = 2^22
+    t  = (2^30 - m*y0) >> 14
+    y  = (y0 * t) >> 15
+    if y < 2^14: y = 2^14
 
-T[i] is round(2^30 / (128 + i + 0.5)), so y0 and y approximate 2^45 / m, and
-y lies in [2^22, 2^23). The clamp is needed because truncation leaves y a few
-units below 2^22 for m of 2^23 - 32 or more, which would otherwise give a
-power word one octave high.
+T[i] is round(2^22 / (128 + i + 0.5)), so y0 and y approximate 2^29 / m, and
+y lies in [2^14, 2^15). One Newton step from the 8-bit seed leaves a relative
+error below 2^-14. The clamp is needed because truncation leaves y a unit or
+two below 2^14 for the largest mantissas, which would otherwise give a power
+word one octave high. The sweep and the scan use the same core.
 
 8.6 Pivot reciprocal
 --------------------
 
-For a Q9.18 pivot d::
+For a Q7.13 pivot d::
 
     if d <= 0: d = 1
     (y, k) = recip(d)
-    n = 13 - k
-    r = sat(28, y << n)   if n >= 0,   y >> -n   otherwise
+    n = 11 - k
+    r = sat(20, y << n)   if n >= 0,   y >> -n   otherwise
 
 8.7 Sweep
 ---------
@@ -574,8 +593,8 @@ For a Q9.18 pivot d::
 The matrix is held as its upper triangle, a[i][i] real and a[i][j] complex for
 i < j. The products and differences are::
 
-    mul(x, y) = sat(28, (x*y + 131072) >> 18)
-    sub(x, y) = sat(28, x - y)
+    mul(x, y) = sat(20, (x*y + 4096) >> 13)
+    sub(x, y) = sat(20, x - y)
 
 Pivots k = 0, 1, 2, 3, 4 are swept in order. For every i other than k, u_i is
 a[i][k] if i < k and conj(a[k][i]) if i > k. All u_i and b_i of a pivot are
@@ -585,9 +604,9 @@ taken from the values before that pivot's updates::
     r = recipq(d)
     b_i = (mul(Re u_i, r), mul(Im u_i, r))                              i != k
     for i <= j, both != k:
-      i == j:  a[i][i]    = sub(a[i][i],    sat(28, mul(Re b_i, Re u_i) + mul(Im b_i, Im u_i)))
-      i <  j:  Re a[i][j] = sub(Re a[i][j], sat(28, mul(Re b_i, Re u_j) + mul(Im b_i, Im u_j)))
-               p          = sat(28, mul(Im b_i, Re u_j) - mul(Re b_i, Im u_j))
+      i == j:  a[i][i]    = sub(a[i][i],    sat(20, mul(Re b_i, Re u_i) + mul(Im b_i, Im u_i)))
+      i <  j:  Re a[i][j] = sub(Re a[i][j], sat(20, mul(Re b_i, Re u_j) + mul(Im b_i, Im u_j)))
+               p          = sat(20, mul(Im b_i, Re u_j) - mul(Re b_i, Im u_j))
                Im a[i][j] = -sub(p, Im a[i][j])     if i < k < j
                Im a[i][j] = sub(Im a[i][j], p)      otherwise
     a[i][k] = b_i         for i < k
@@ -596,17 +615,19 @@ taken from the values before that pivot's updates::
 
 An entry a[i][j] with i < j is held as its conjugate from pivot i, which
 writes it as conj(b_j), until pivot j, which replaces it with b_i. Its
-imaginary part then lies in -2^27 + 1 to 2^27, and every update between the
+imaginary part then lies in -2^19 + 1 to 2^19, and every update between the
 two pivots clamps the conjugate, as the case i < k < j above shows. An
-imaginary part of b_j clamped to -2^27 is therefore held as exactly 2^27, and
+imaginary part of b_j clamped to -2^19 is therefore held as exactly 2^19, and
 u of the same entry at a later pivot takes that value unchanged.
 
-After the fifth pivot the matrix W equals -A^-1 in Q9.18.
+After the fifth pivot the matrix W equals -A^-1 in Q7.13. The clamps guard
+the word against records far from positive semidefinite, such as a flagged
+record, whose powers are replaced anyway.
 
 8.8 Diagonal sums
 -----------------
 
-The sums are 32-bit signed::
+The sums are 23-bit signed::
 
     S0  = -(W[0][0] + W[1][1] + W[2][2] + W[3][3] + W[4][4])
     S_d = -(W[0][d] + W[1][d+1] + ... + W[4-d][4])                   d = 1 .. 4, complex
@@ -614,26 +635,37 @@ The sums are 32-bit signed::
 8.9 Scan and power word
 -----------------------
 
-The nine diagonal-sum values are first cut to 18-bit mantissas with one
-shared shift g, so that the eight scan products are 18 x 16 bits::
+The nine diagonal-sum values are first cut to 16-bit mantissas with one
+shared shift g, so that the eight scan products are 16 x 14 bits::
 
     L = max over v in {S0, Re S_1, Im S_1, ..., Re S_4, Im S_4} of
         bit_length(v)  if v >= 0,   bit_length(~v)  otherwise
-    g = max(0, L - 17)
+    g = max(0, L - 15)
     v = v >> g                                                    for all nine
 
+The scan cosine and sine are the table of section 8.1 interpolated to the full
+16-bit phase and rounded to Q12. The table's 10-bit index alone would move the
+steering phase by up to 1/1024 of a turn, which near a sharp Capon peak costs
+far more than the accuracy bound::
+
+    (c0, s0) = sincos(phi)                                        section 8.1, Q14
+    f  = phi & 63
+    q  = 201 * f                                                  2*pi*f / 2^16 in units of 2^-21 rad
+    cs(phi) = ((c0 << 21) - s0*q + 2^22) >> 23                    Q12
+    sn(phi) = ((s0 << 21) + c0*q + 2^22) >> 23                    Q12
+
 For heights h = 0 to 47, with carrier index m as the steering phase
-exp(j m theta), and S0 and S_d now the 18-bit values::
+exp(j m theta), and S0 and S_d now the 16-bit values::
 
     theta = (SCAN_START + h * SCAN_STEP) mod 2^16
-    (c_d, s_d) = sincos((d * theta) mod 2^16)                        d = 1 .. 4
+    c_d = cs((d * theta) mod 2^16),  s_d = sn((d * theta) mod 2^16)  d = 1 .. 4
     T = sum over d = 1 .. 4 of (Re S_d * c_d - Im S_d * s_d)
-    D = ((S0 << 14) + 2*T) >> 14;  if D < 1: D = 1
+    D = ((S0 << 12) + 2*T) >> 12;  if D < 1: D = 1
     (y, k) = recip(D)
-    E = 40 - e - k - g
+    E = 35 - e - k - g
     power = 0                                  if E < 0
             0xFFFF                             if E > 31
-            (E << 11) | ((y >> 11) & 0x7FF)    otherwise
+            (E << 11) | ((y >> 3) & 0x7FF)     otherwise
 
 D is the Capon denominator of the normalised matrix, and power approximates
 1 / D scaled back by e. A gate whose record has either flag set gives 0xFFFF at
@@ -651,6 +683,43 @@ term. The top five bits are the exponent E and the low eleven the mantissa f::
 0x0000 means below one LSB. 0xFFFF means overflow or a saturated gate, and is
 never read as the largest finite value. Gate g's packet has 12 beats, beat b
 holds heights 4b to 4b+3, and height 4b+i lies in bits 16i+15 to 16i.
+
+8.11 Accuracy
+-------------
+
+The profile is used as power in dB, where the radar's power products are
+resolved to 0.1 dB. An arithmetic error below that step does not change what
+is read from the profile. The 11-bit mantissa resolves 0.0021 dB, so its
+truncation (at most 0.0042 dB) takes under a twentieth of such a step. The
+requirement is therefore set at 0.1 dB, and the formats of the table above are
+chosen so that the measured worst case stays below half of it.
+
+The reference power at height h is::
+
+    P_h = 1 / (v^H (R + delta I)^-1 v),   v_m = exp(j m theta_h),   m = 0 .. 4
+    theta_h = 2 pi ((SCAN_START + h * SCAN_STEP) mod 2^16) / 2^16
+
+evaluated in double precision, with R the record's 25 terms and delta the
+loading of section 8.4. The requirement is listed below.
+
+=============================== ===============================================
+Item                            Requirement
+=============================== ===============================================
+error of a power word           |10 log10(value / P_h)| at most 0.1 dB
+LOADING                         every value (values below 2048 act as 2048)
+records                         unflagged, loaded matrix with no eigenvalue
+                                below delta / 2
+heights                         P_h in [1, 2^32); beyond, the word is 0x0000
+                                or 0xFFFF, and a limit word counts its
+                                distance to that limit
+=============================== ===============================================
+
+The eigenvalue condition excludes only records so small that the rounding of
+their terms has moved an eigenvalue of R by half the loading. The relative
+error of D grows with the loaded matrix's condition number, which the loading
+bounds to about 1 + 2^16 / L, so the worst cases lie at the smallest effective
+loading. ``model/accuracy.py`` measures the model against this requirement
+over random records and the bench cases (runs R28).
 
 9 Memory plan
 =============
