@@ -458,7 +458,7 @@ coherent sum             24      signed, sample LSB             saturating add
 covariance term          24      signed, 2^16 x sample LSB^2    +32768 then >> 16, saturate, flag
 record term R_t          24      signed                         saturating add, flag
 trace, A_kk              27      unsigned                       exact
-loading delta            27      unsigned                       20-bit trace, floor, at least 1
+loading delta            27      unsigned                       20-bit trace, ceiling, at least 1
 engine matrix a, W       20      signed Q7.13                   shift, floor, saturate
 reciprocal y             15      unsigned, about 2^29 / m       floor, at least 2^14
 pivot reciprocal r       20      signed Q7.13                   floor, saturate
@@ -470,7 +470,7 @@ power word               16      5-bit exponent, 11-bit         truncated mantis
                                  mantissa
 ======================== ======= ============================== ===================================
 
-The engine's formats are the narrowest that keep the powers within half of
+The engine's formats are the narrowest that keep the powers within 60% of
 their accuracy bound (section 8.11).
 
 8.1 Cosine and sine
@@ -535,7 +535,7 @@ The engine builds the Hermitian matrix A from the record::
     trace = R_00 + R_11 + R_22 + R_33 + R_44
     L     = max(LOADING, 2048)
     c     = max(0, bit_length(trace) - 20)
-    delta = ((trace >> c) * L) >> (16 - c);  if delta < 1: delta = 1
+    delta = ((trace >> c) * L + 2^(16-c) - 1) >> (16 - c);  if delta < 1: delta = 1
     A_kk  = R_kk + delta                                 27 bits
     A_mn  = R_mn
     M  = max_k A_kk                                      M >= 1
@@ -548,7 +548,10 @@ components are the diagonal and the real and imaginary parts of the upper
 triangle. The result is in Q7.13, 20-bit signed with real value a / 2^13, and
 the largest diagonal lies in [0.5, 1). The trace is cut to 20 bits so that
 the loading product fits a sweep multiplier. The cut changes delta by less than
-one part in 2^19, far below the matrix's 13 fraction bits.
+one part in 2^19, far below the matrix's 13 fraction bits. The product is
+rounded up, so that delta is never below trace * L / 2^16 and the loaded
+matrix's condition number stays below 1 + 2^16 / L for the smallest records
+too.
 
 The loaded matrix has no eigenvalue below delta, and delta is at least L / 2^17
 of the largest normalised diagonal, so every entry of the inverse stays below
@@ -691,8 +694,9 @@ The profile is used as power in dB, where the radar's power products are
 resolved to 0.1 dB. An arithmetic error below that step does not change what
 is read from the profile. The 11-bit mantissa resolves 0.0021 dB, so its
 truncation (at most 0.0042 dB) takes under a twentieth of such a step. The
-requirement is therefore set at 0.1 dB, and the formats of the table above are
-chosen so that the measured worst case stays below half of it.
+requirement is therefore set at 0.1 dB. The formats of the table above are the
+narrowest whose measured worst error stays at or below 0.06 dB, which leaves
+40% of the bound as margin for records that the measurement did not draw.
 
 The reference power at height h is::
 

@@ -274,10 +274,15 @@ def recipq(d):
 # ---------------------------------------------------------------------------
 
 def loading_product(trace, loading):
-    """Diagonal loading from the trace cut to 20 bits and the effective LOADING."""
+    """Diagonal loading from the trace cut to 20 bits and the effective LOADING.
+
+    Rounded up, so that delta is never below trace * L / 2^16 and the loaded
+    matrix's condition number stays below 1 + 2^16 / L for the smallest
+    records too.
+    """
     loading = max(loading & 0xFFFF, LOADING_MIN)
     cut = max(0, trace.bit_length() - TRACE_BITS)
-    delta = ((trace >> cut) * loading) >> (16 - cut)
+    delta = ((trace >> cut) * loading + (1 << (16 - cut)) - 1) >> (16 - cut)
     return max(delta, 1)
 
 
