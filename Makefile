@@ -167,6 +167,18 @@ unit:
 	$(UNIT)/ring/obj/tb +seed=1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 
 # ---------------------------------------------------------------------------
+# Power word accuracy
+# ---------------------------------------------------------------------------
+# The model against double-precision Capon, 0.1 dB at every height. Run R28
+# used 8,000 records a loading; CI draws fewer.
+ACCURACY_RECORDS ?= 2000
+
+.PHONY: accuracy
+
+accuracy:
+	$(PYTHON) model/accuracy.py --jobs 4 --records $(ACCURACY_RECORDS)
+
+# ---------------------------------------------------------------------------
 # Profile gap rule
 # ---------------------------------------------------------------------------
 # The output merge on its own, with every input free, must keep the two idle
@@ -369,7 +381,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-16 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-16 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
