@@ -454,3 +454,21 @@ bench-beats: $(FOUR)/bench.f
 	    fi; \
 	done; \
 	echo "$$(( $(words $(BEATS_KILLS)) + 2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Area by unit
+# ---------------------------------------------------------------------------
+# Module borders kept and optimised across; the figures of runs R19 and R29.
+BREAKDOWN := build/breakdown
+
+.PHONY: breakdown
+
+breakdown:
+	@mkdir -p $(BREAKDOWN)
+	$(SYNTHESIS) tools/synth_breakdown.tcl $(BREAKDOWN) $(NUM_ENGINES) $(THREADS) $(RTL) > $(BREAKDOWN)/synth.log 2>&1 \
+	    || (tail -20 $(BREAKDOWN)/synth.log; exit 1)
+	@grep -E "FLOW-040" $(BREAKDOWN)/synth.log
+	$(PYTHON) scripts/area_breakdown.py $(BREAKDOWN)/rim_top.v --depth 3 \
+	    --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    | tee $(BREAKDOWN)/breakdown.txt
