@@ -196,8 +196,8 @@ PHASE0 to 4,   Read back as written.
 SCAN_START,
 SCAN_STEP
 LOADING        Reads back the 16 bits written. The effective loading is the
-               value, or 2048 for values below 2048, the smallest loading at
-               which the powers meet their accuracy requirement.
+               value, or 4096 for values below 4096, the smallest loading at
+               which the engine's 20-bit matrix holds the inverse.
 ID             Read only, 0x5249.
 ============== ====================================================================
 

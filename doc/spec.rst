@@ -68,7 +68,7 @@ Address  Name           Access Reset    Fields
 0x10     SCAN_START     RW     0        [15:0] scan phase of height 0
 0x11     SCAN_STEP      RW     0x0400   [15:0] scan phase step per height
 0x12     LOADING        RW     0x1000   [15:0] relative diagonal loading, values
-                                        below 2048 act as 2048
+                                        below 4096 act as 4096
 0x1F     ID             R      0x5249   block identifier
 ======== ============== ====== ======== ===========================================
 
@@ -460,17 +460,17 @@ record term R_t          24      signed                         saturating add, 
 trace, A_kk              27      unsigned                       exact
 loading delta            27      unsigned                       20-bit trace, ceiling, at least 1
 engine matrix a, W       20      signed Q7.13                   shift, floor, saturate
-reciprocal y             15      unsigned, about 2^29 / m       floor, at least 2^14
+reciprocal y             12      unsigned, about 2^23 / m       floor
 pivot reciprocal r       20      signed Q7.13                   floor, saturate
 diagonal sums S0, S_d    23      signed Q7.13                   exact
 scan sums                16      signed, shared shift g         floor
-scan cosine, sine        14      signed Q12 (4096 = 1.0)        interpolated, half up
+scan cosine, sine        12      signed Q10 (1024 = 1.0)        interpolated, half up
 denominator D            21      signed                         floor, at least 1
 power word               16      5-bit exponent, 11-bit         truncated mantissa, clamped
                                  mantissa
 ======================== ======= ============================== ===================================
 
-The engine's formats are the narrowest that keep the powers within 60% of
+The engine's formats are the narrowest that keep the powers within half of
 their accuracy bound (section 8.11).
 
 8.1 Cosine and sine
@@ -533,9 +533,9 @@ The engine builds the Hermitian matrix A from the record::
     R_kk = term k                                        k = 0 .. 4
     R_mn = (term 5+2p) + j (term 6+2p)                   m < n, pair p
     trace = R_00 + R_11 + R_22 + R_33 + R_44
-    L     = max(LOADING, 2048)
+    Lf    = max(LOADING, 4096)
     c     = max(0, bit_length(trace) - 20)
-    delta = ((trace >> c) * L + 2^(16-c) - 1) >> (16 - c);  if delta < 1: delta = 1
+    delta = ((trace >> c) * Lf + 2^(16-c) - 1) >> (16 - c);  if delta < 1: delta = 1
     A_kk  = R_kk + delta                                 27 bits
     A_mn  = R_mn
     M  = max_k A_kk                                      M >= 1
@@ -546,19 +546,23 @@ The engine builds the Hermitian matrix A from the record::
 Here ``shift(x, n)`` is ``x << n`` for n >= 0 and ``x >> -n`` for n < 0. The
 components are the diagonal and the real and imaginary parts of the upper
 triangle. The result is in Q7.13, 20-bit signed with real value a / 2^13, and
-the largest diagonal lies in [0.5, 1). The trace is cut to 20 bits so that
-the loading product fits a sweep multiplier. The cut changes delta by less than
-one part in 2^19, far below the matrix's 13 fraction bits. The product is
-rounded up, so that delta is never below trace * L / 2^16 and the loaded
-matrix's condition number stays below 1 + 2^16 / L for the smallest records
-too.
+the largest diagonal lies in [0.5, 1). Here ``bit_length(0)`` is 0. The trace
+is cut to 20 bits so that the loading product fits the 21 x 20-bit operands of
+a sweep multiplier as an unsigned 20 x 16-bit product. The cut changes delta by
+less than one part in 2^19, far below the matrix's 13 fraction bits. The
+product is rounded up, so that delta is never below trace * Lf / 2^16 and the
+loaded matrix's condition number stays below 1 + 2^16 / Lf for the smallest
+records too.
 
-The loaded matrix has no eigenvalue below delta, and delta is at least L / 2^17
-of the largest normalised diagonal, so every entry of the inverse stays below
-2^17 / L = 64 in Q7.13 for L = 2048. A smaller LOADING would need more integer
-bits than the word holds, so values below 2048 act as 2048 (interface
-specification, section on registers). The register reads back the value
-written.
+The largest diagonal M is at most trace + delta, so delta is at least
+M * Lf / (2^16 + Lf), and after normalisation M lies in [0.5, 1). A loaded
+matrix with no eigenvalue below delta therefore has an inverse whose entries
+are at most 2 (2^16 + Lf) / Lf = 34 in Q7.13 for Lf = 4096, about half the
+word's range of 64. Records whose loaded matrix has an eigenvalue between
+delta / 2 and delta (term rounding of very small records) keep that half as
+margin. At LOADING 2048 the bound is 66 and one-carrier records clamp, so
+values below 4096 act as 4096 (interface specification, section on
+registers). The register reads back the value written.
 
 8.5 Reciprocal core
 -------------------
@@ -566,19 +570,17 @@ written.
 ``recip(x)`` for an integer x >= 1 returns (y, k)::
 
     k  = bit_length(x) - 1
-    m  = shift(x, 14 - k)                                            m in [2^14, 2^15)
-    i  = (m >> 7) & 127
-    T[i] = floor(2^23 / (257 + 2*i) + 0.5)                           i = 0 .. 127
+    m  = shift(x, 11 - k)                                            m in [2^11, 2^12)
+    i  = (m >> 4) & 127
+    T[i] = floor(2^20 / (257 + 2*i) + 0.5)                           i = 0 .. 127
     y0 = T[i]
-    t  = (2^30 - m*y0) >> 14
-    y  = (y0 * t) >> 15
-    if y < 2^14: y = 2^14
+    t  = (2^24 - m*y0) >> 11
+    y  = (y0 * t) >> 12
 
-T[i] is round(2^22 / (128 + i + 0.5)), so y0 and y approximate 2^29 / m, and
-y lies in [2^14, 2^15). One Newton step from the 8-bit seed leaves a relative
-error below 2^-14. The clamp is needed because truncation leaves y a unit or
-two below 2^14 for the largest mantissas, which would otherwise give a power
-word one octave high. The sweep and the scan use the same core.
+T[i] is round(2^19 / (128 + i + 0.5)), so y0 and y approximate 2^23 / m. For
+every one of the 2^11 mantissas, y lies in [2^11, 2^12), t in 13 bits and
+m * y0 below 2^24, and the relative error of y is below 2^-10.4. The sweep and
+the scan use the same core.
 
 8.6 Pivot reciprocal
 --------------------
@@ -587,7 +589,7 @@ For a Q7.13 pivot d::
 
     if d <= 0: d = 1
     (y, k) = recip(d)
-    n = 11 - k
+    n = 14 - k
     r = sat(20, y << n)   if n >= 0,   y >> -n   otherwise
 
 8.7 Sweep
@@ -618,8 +620,9 @@ taken from the values before that pivot's updates::
 
 An entry a[i][j] with i < j is held as its conjugate from pivot i, which
 writes it as conj(b_j), until pivot j, which replaces it with b_i. Its
-imaginary part then lies in -2^19 + 1 to 2^19, and every update between the
-two pivots clamps the conjugate, as the case i < k < j above shows. An
+imaginary part then lies in -2^19 + 1 to 2^19, is held negated so that it
+fits the 20-bit word, and every update between the two pivots clamps the
+conjugate, as the case i < k < j above shows. An
 imaginary part of b_j clamped to -2^19 is therefore held as exactly 2^19, and
 u of the same entry at a later pivot takes that value unchanged.
 
@@ -639,23 +642,23 @@ The sums are 23-bit signed::
 -----------------------
 
 The nine diagonal-sum values are first cut to 16-bit mantissas with one
-shared shift g, so that the eight scan products are 16 x 14 bits::
+shared shift g, so that the eight scan products are 16 x 12 bits::
 
-    L = max over v in {S0, Re S_1, Im S_1, ..., Re S_4, Im S_4} of
+    B = max over v in {S0, Re S_1, Im S_1, ..., Re S_4, Im S_4} of
         bit_length(v)  if v >= 0,   bit_length(~v)  otherwise
-    g = max(0, L - 15)
+    g = max(0, B - 15)
     v = v >> g                                                    for all nine
 
 The scan cosine and sine are the table of section 8.1 interpolated to the full
-16-bit phase and rounded to Q12. The table's 10-bit index alone would move the
+16-bit phase and rounded to Q10. The table's 10-bit index alone would move the
 steering phase by up to 1/1024 of a turn, which near a sharp Capon peak costs
 far more than the accuracy bound::
 
     (c0, s0) = sincos(phi)                                        section 8.1, Q14
     f  = phi & 63
     q  = 201 * f                                                  2*pi*f / 2^16 in units of 2^-21 rad
-    cs(phi) = ((c0 << 21) - s0*q + 2^22) >> 23                    Q12
-    sn(phi) = ((s0 << 21) + c0*q + 2^22) >> 23                    Q12
+    cs(phi) = ((c0 << 21) - s0*q + 2^24) >> 25                    Q10
+    sn(phi) = ((s0 << 21) + c0*q + 2^24) >> 25                    Q10
 
 For heights h = 0 to 47, with carrier index m as the steering phase
 exp(j m theta), and S0 and S_d now the 16-bit values::
@@ -663,12 +666,12 @@ exp(j m theta), and S0 and S_d now the 16-bit values::
     theta = (SCAN_START + h * SCAN_STEP) mod 2^16
     c_d = cs((d * theta) mod 2^16),  s_d = sn((d * theta) mod 2^16)  d = 1 .. 4
     T = sum over d = 1 .. 4 of (Re S_d * c_d - Im S_d * s_d)
-    D = ((S0 << 12) + 2*T) >> 12;  if D < 1: D = 1
+    D = ((S0 << 10) + 2*T) >> 10;  if D < 1: D = 1
     (y, k) = recip(D)
     E = 35 - e - k - g
     power = 0                                  if E < 0
             0xFFFF                             if E > 31
-            (E << 11) | ((y >> 3) & 0x7FF)     otherwise
+            (E << 11) | (y & 0x7FF)            otherwise
 
 D is the Capon denominator of the normalised matrix, and power approximates
 1 / D scaled back by e. A gate whose record has either flag set gives 0xFFFF at
@@ -684,7 +687,9 @@ term. The top five bits are the exponent E and the low eleven the mantissa f::
     value = (1 + f / 2048) * 2^E
 
 0x0000 means below one LSB. 0xFFFF means overflow or a saturated gate, and is
-never read as the largest finite value. Gate g's packet has 12 beats, beat b
+never read as the largest finite value. The two codes also cover the values
+that would be written as E = 0 with f = 0 (1 to 1 + 1/2048) and as E = 31
+with f = 0x7FF, which are read as their limits. Gate g's packet has 12 beats, beat b
 holds heights 4b to 4b+3, and height 4b+i lies in bits 16i+15 to 16i.
 
 8.11 Accuracy
@@ -710,20 +715,24 @@ loading of section 8.4. The requirement is listed below.
 Item                            Requirement
 =============================== ===============================================
 error of a power word           |10 log10(value / P_h)| at most 0.1 dB
-LOADING                         every value (values below 2048 act as 2048)
+LOADING                         every value (values below 4096 act as 4096)
 records                         unflagged, loaded matrix with no eigenvalue
                                 below delta / 2
 heights                         P_h in [1, 2^32); beyond, the word is 0x0000
                                 or 0xFFFF, and a limit word counts its
-                                distance to that limit
+                                distance to that limit in dB
 =============================== ===============================================
 
 The eigenvalue condition excludes only records so small that the rounding of
 their terms has moved an eigenvalue of R by half the loading. The relative
 error of D grows with the loaded matrix's condition number, which the loading
-bounds to about 1 + 2^16 / L, so the worst cases lie at the smallest effective
+bounds to about 1 + 2^16 / Lf, so the worst cases lie at the smallest effective
 loading. ``model/accuracy.py`` measures the model against this requirement
-over random records and the bench cases (runs R28).
+over random records, directed worst cases (one carrier alone at every trace, a
+record at the edge of the domain, and a record at the condition limit) and the
+bench cases (runs R28). A record outside the domain gets the words that the
+formulas give, which need not approach its Capon power. The loading floor bounds the Capon nulls to about
+10 log10(1 + 2^16 / 4096) = 12.3 dB below the largest power of a gate.
 
 9 Memory plan
 =============

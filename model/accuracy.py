@@ -192,6 +192,48 @@ def case_errors(folder, formats):
     return rows
 
 
+# ---------------------------------------------------------------------------
+# Directed records
+# ---------------------------------------------------------------------------
+# Worst cases that random records seldom draw: one carrier alone, whose
+# loaded matrix has four eigenvalues at the loading and the largest inverse
+# for its normalisation, at every trace up to 4096 and 64 traces an octave
+# above; a record with an eigenvalue near half the loading; and a record
+# whose condition number is what the smallest loading allows.
+
+EDGE_RECORD = [0] * 25
+EDGE_RECORD[0], EDGE_RECORD[2], EDGE_RECORD[13] = 1016017, 25925, 25925
+CONDITION_RECORD = [251064, 24996, 13505, 48093, 16902, 26517, 74649, -34708, 46753, -97631, -50423, 20240,
+                    -61918, 10235, 15258, -25304, 23703, -16272, -12558, 4107, 25152, -14329, 4791, 4565, 28143]
+
+
+def directed_records():
+    traces = list(range(1, 4097))
+    traces += sorted({int(4096 * 2 ** (n / 64)) for n in range(1, 64 * 11)} - set(traces))
+    records = [("one carrier", [t] + [0] * 24, 0, 0x0400) for t in traces if t < 1 << 23]
+    records.append(("eigenvalue near delta/2", EDGE_RECORD, 0, 0x0400))
+    for start in range(0, 65536, 997):
+        records.append(("condition limit", CONDITION_RECORD, start, 0x0020))
+    return records
+
+
+def directed_job(arguments):
+    folder, formats, loading, part, parts = arguments
+    global model
+    model = load_model(folder, formats)
+    found = {}
+    for index, (name, terms, scan_start, scan_step) in enumerate(directed_records()):
+        if index % parts != part:
+            continue
+        errors = record_errors(terms, loading, scan_start, scan_step)
+        entry = found.setdefault(name, [[], 0])
+        if errors is None:
+            entry[1] += 1
+        else:
+            entry[0] += errors
+    return found
+
+
 def summary(errors):
     values = numpy.abs(numpy.array(errors)) if errors else numpy.zeros(1)
     return (len(errors), float(values.max()), float(numpy.percentile(values, 99.9)),
@@ -227,6 +269,21 @@ def main():
         count, largest, p999, p99, median = summary(errors)
         worst = max(worst, largest)
         print("LOADING %-14d %8d %8d %9.4f %9.4f %9.4f %9.4f" % (loading, count, outside, largest, p999, p99, median))
+
+    directed = [(folder, formats, loading, part, arguments.jobs) for loading in loadings for part in range(arguments.jobs)]
+    with Pool(arguments.jobs) as pool:
+        found = pool.map(directed_job, directed)
+    for index, loading in enumerate(loadings):
+        merged = {}
+        for part in range(arguments.jobs):
+            for name, (errors, outside) in found[index * arguments.jobs + part].items():
+                entry = merged.setdefault(name, [[], 0])
+                entry[0] += errors
+                entry[1] += outside
+        for name, (errors, outside) in merged.items():
+            count, largest, p999, p99, median = summary(errors)
+            worst = max(worst, largest)
+            print("%-23s %7d %8d %8d %9.4f %9.4f %9.4f %9.4f" % (name, loading, count, outside, largest, p999, p99, median))
 
     for name, errors, outside, flagged in case_errors(folder, formats):
         count, largest, p999, p99, median = summary(errors)

@@ -15,10 +15,10 @@ def sine_values():
     return [math.floor(16384 * math.sin(2 * math.pi * k / 1024) + 0.5) for k in range(257)]
 
 
-# Seed of 2^29 / m for m in [2^14, 2^15), taken at the middle of each
-# interval: round(2^22 / (128 + i + 0.5)), done in integers.
+# Seed of 2^23 / m for m in [2^11, 2^12), taken at the middle of each
+# interval: round(2^19 / (128 + i + 0.5)), done in integers.
 def reciprocal_values():
-    return [(2 ** 24 + 257 + 2 * i) // (2 * (257 + 2 * i)) for i in range(128)]
+    return [(2 ** 21 + 257 + 2 * i) // (2 * (257 + 2 * i)) for i in range(128)]
 
 
 def case_module(name, title, index_width, outputs, note=""):
@@ -115,7 +115,7 @@ def main():
     sine = octant_module(table)
     recip = case_module(
         "rim_recip_table", "Reciprocal seed table, 128 entries", 7,
-        [("value", 15, reciprocal_values())])
+        [("value", 12, reciprocal_values())])
     (folder / "rim_sin_table.sv").write_text(sine)
     (folder / "rim_recip_table.sv").write_text(recip)
 
