@@ -26,9 +26,9 @@ module rim_engine (
   logic               sweep_active;
   logic               result_valid;
   logic               result_take;
-  logic signed [30:0] sum_zero;
-  logic signed [30:0] sum_real [4];
-  logic signed [30:0] sum_imag [4];
+  logic signed [22:0] sum_zero;
+  logic signed [22:0] sum_real [4];
+  logic signed [22:0] sum_imag [4];
   logic signed [5:0]  exponent;
   logic               flagged;
   logic [7:0]         gate;

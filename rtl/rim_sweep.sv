@@ -20,9 +20,9 @@ module rim_sweep (
   output logic               load_ready,
   output logic               active,
   output logic               result_valid,
-  output logic signed [30:0] sum_zero,
-  output logic signed [30:0] sum_real [4],
-  output logic signed [30:0] sum_imag [4],
+  output logic signed [22:0] sum_zero,
+  output logic signed [22:0] sum_real [4],
+  output logic signed [22:0] sum_imag [4],
   output logic signed [5:0]  exponent,
   output logic               flagged,
   output logic [7:0]         gate
@@ -138,10 +138,27 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Slots, u, b and pivot registers carry no reset: each is written before it
   // is read in every gate.
-  logic signed [27:0] slot [SLOTS];
-  logic signed [27:0] slot_next [SLOTS];
+  logic signed [19:0] slot [SLOTS];
+  logic signed [19:0] slot_next [SLOTS];
   logic               flag_first;
   logic               flag_second;
+
+  // Upper bits of the record terms (23:20) and of the loaded diagonal
+  // (27:20). They are read only until a slot is normalised, and from then on
+  // the slot holds its Q7.13 value alone.
+  logic signed [7:0]  diagonal_high [5];
+  logic signed [7:0]  diagonal_high_next [5];
+  logic signed [3:0]  pair_high [SLOTS - 5];
+  logic signed [27:0] loaded [SLOTS];
+
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      loaded[index] = $signed({diagonal_high[index], slot[index]});
+    end
+    for (int index = 5; index < SLOTS; index++) begin
+      loaded[index] = 28'($signed({pair_high[index - 5], slot[index]}));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (drain_load && !drain_row) begin
@@ -158,14 +175,14 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Shared multipliers
   // ---------------------------------------------------------------------------
-  logic signed [28:0] mult_a [3];
-  logic signed [27:0] mult_b [3];
+  logic signed [20:0] mult_a [3];
+  logic signed [19:0] mult_b [3];
   logic               mult_raw;
-  logic signed [27:0] mult_round [3];
-  logic signed [47:0] mult_raw_out;
+  logic signed [19:0] mult_round [3];
+  logic        [35:0] mult_raw_out;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [47:0] raw_unused [1:2];
+  logic        [35:0] raw_unused [1:2];
   /* verilator lint_on UNUSEDSIGNAL */
 
   rim_sweep_mult u_mult_0 (
@@ -191,14 +208,36 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Loading and normalisation
   // ---------------------------------------------------------------------------
-  logic signed [28:0] trace;
-  logic signed [31:0] delta_product;
-  logic signed [31:0] delta;
+  // The product takes the trace cut to its top 20 bits and LOADING raised to
+  // at least 2048. A trace of zero or less enters as zero, because delta is 1
+  // for every such trace whatever the cut.
+  logic signed [26:0] trace;
+  logic [2:0]         trace_cut;
+  logic [19:0]        trace_kept;
+  logic [15:0]        loading;
+  logic [2:0]         loading_cut;
+  logic [35:0]        delta_product;
+  logic [25:0]        delta;
 
   always_comb begin
-    trace = 29'(slot[0]) + 29'(slot[1]) + 29'(slot[2]) + 29'(slot[3]) + 29'(slot[4]);
-    delta_product = mult_raw_out[47:16];
-    delta = (delta_product < 32'sd1) ? 32'sd1 : delta_product;
+    trace = 27'(loaded[0]) + 27'(loaded[1]) + 27'(loaded[2]) + 27'(loaded[3]) + 27'(loaded[4]);
+    trace_cut = 3'd0;
+    for (int bit_index = 20; bit_index < 26; bit_index++) begin
+      if (trace[bit_index]) begin
+        trace_cut = 3'(bit_index - 19);
+      end
+    end
+    trace_kept = (trace > 27'sd0) ? 20'(trace >> trace_cut) : 20'd0;
+    loading    = (cfg_loading < 16'd2048) ? 16'd2048 : cfg_loading;
+
+    delta_product = mult_raw_out >> (5'd16 - 5'(loading_cut));
+    delta = (delta_product == 36'd0) ? 26'd1 : delta_product[25:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_load && drain_row) begin
+      loading_cut <= trace_cut;
+    end
   end
 
   // Bit length of the largest positive diagonal, from the OR of all of them
@@ -209,8 +248,8 @@ module rim_sweep (
   always_comb begin
     diagonal_or = 27'd0;
     for (int index = 0; index < 5; index++) begin
-      if (slot[index] > 28'sd0) begin
-        diagonal_or = diagonal_or | slot[index][26:0];
+      if (loaded[index] > 28'sd0) begin
+        diagonal_or = diagonal_or | loaded[index][26:0];
       end
     end
     largest_bit = 5'd0;
@@ -228,34 +267,34 @@ module rim_sweep (
     end
   end
 
-  // Two shifters, two slots a cycle: x * 2^(e-5), clamped
+  // Two shifters, two slots a cycle: x * 2^(12 - top), clamped
   logic signed [27:0] shift_in [2];
-  logic signed [27:0] shift_out [2];
+  logic signed [19:0] shift_out [2];
   logic [3:0]         shift_cycle;
 
   assign shift_cycle = 4'(prep_step - SHIFT_START);
 
   always_comb begin
     for (int unit = 0; unit < 2; unit++) begin
-      // The low nine bits fall below the result LSB
+      // The low 14 bits fall below the result LSB
       /* verilator lint_off UNUSEDSIGNAL */
       logic signed [53:0] widened;
       /* verilator lint_on UNUSEDSIGNAL */
-      logic signed [44:0] scaled;
+      logic signed [39:0] scaled;
       shift_in[unit] = 28'sd0;
       for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
         if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
-          shift_in[unit] = slot[SHIFT_ORDER[2 * cycle + unit] % SLOTS];
+          shift_in[unit] = loaded[SHIFT_ORDER[2 * cycle + unit] % SLOTS];
         end
       end
       widened = 54'(shift_in[unit]) <<< shift_left;
-      scaled  = widened[53:9];
-      if (scaled > 45'sd134217727) begin
-        shift_out[unit] = 28'sh7FFFFFF;
-      end else if (scaled < -45'sd134217728) begin
-        shift_out[unit] = -28'sh8000000;
+      scaled  = widened[53:14];
+      if (scaled > 40'sd524287) begin
+        shift_out[unit] = 20'sh7FFFF;
+      end else if (scaled < -40'sd524288) begin
+        shift_out[unit] = -20'sh80000;
       end else begin
-        shift_out[unit] = scaled[27:0];
+        shift_out[unit] = scaled[19:0];
       end
     end
   end
@@ -263,31 +302,31 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Pivot reciprocal
   // ---------------------------------------------------------------------------
-  logic signed [27:0] pivot_value;
+  logic signed [19:0] pivot_value;
   logic [4:0]         pivot_top;
-  logic [22:0]        pivot_mantissa_next;
-  logic [22:0]        pivot_mantissa;
+  logic [14:0]        pivot_mantissa_next;
+  logic [14:0]        pivot_mantissa;
   logic [4:0]         pivot_k;
-  logic [22:0]        seed_value;
-  logic [22:0]        seed;
-  logic [23:0]        pivot_y;
-  logic [24:0]        correction;
-  logic [49:0]        reciprocal_wide;
-  logic signed [27:0] reciprocal;
-  logic signed [27:0] reciprocal_q;
+  logic [14:0]        seed_value;
+  logic [14:0]        seed;
+  logic [14:0]        pivot_y;
+  logic [16:0]        correction;
+  logic [32:0]        reciprocal_wide;
+  logic signed [19:0] reciprocal;
+  logic signed [19:0] reciprocal_q;
 
   always_comb begin
-    pivot_value = (slot[0] < 28'sd1) ? 28'sd1 : slot[0];
+    pivot_value = (slot[0] < 20'sd1) ? 20'sd1 : slot[0];
     pivot_top = 5'd0;
-    for (int bit_index = 0; bit_index < 27; bit_index++) begin
+    for (int bit_index = 0; bit_index < 19; bit_index++) begin
       if (pivot_value[bit_index]) begin
         pivot_top = 5'(bit_index);
       end
     end
-    if (pivot_top <= 5'd22) begin
-      pivot_mantissa_next = 23'(pivot_value << (5'd22 - pivot_top));
+    if (pivot_top <= 5'd14) begin
+      pivot_mantissa_next = 15'(pivot_value << (5'd14 - pivot_top));
     end else begin
-      pivot_mantissa_next = 23'(pivot_value >>> (pivot_top - 5'd22));
+      pivot_mantissa_next = 15'(pivot_value >>> (pivot_top - 5'd14));
     end
   end
 
@@ -302,39 +341,39 @@ module rim_sweep (
   end
 
   rim_recip_table u_seed (
-    .index (pivot_mantissa[21:15]),
+    .index (pivot_mantissa[13:7]),
     .value (seed_value)
   );
 
-  // Newton term from m*y0; then r = y << (13 - k) clamped, or y >> (k - 13).
-  // Truncation leaves y just under 2^22 for the top 32 mantissas, so y is
-  // raised to 2^22 there.
+  // Newton term from m*y0; then r = y << (11 - k) clamped, or y >> (k - 11).
+  // The seeds keep y within 2^14 .. 2^15 - 1 for every mantissa, so the
+  // model's raise of y to 2^14 never acts and is left out.
   always_comb begin
-    correction      = 25'h1000000 - 25'(mult_raw_out[46:22]) - 25'(|mult_raw_out[21:0]);
-    pivot_y         = (mult_raw_out[46:45] == 2'b00) ? 24'h400000 : mult_raw_out[46:23];
-    reciprocal_wide = (50'(pivot_y) << (5'd26 - pivot_k)) >> 13;
-    if (reciprocal_wide > 50'd134217727) begin
-      reciprocal = 28'sh7FFFFFF;
+    correction      = 17'h10000 - 17'(mult_raw_out[29:14]) - 17'(|mult_raw_out[13:0]);
+    pivot_y         = mult_raw_out[29:15];
+    reciprocal_wide = (33'(pivot_y) << (5'd18 - pivot_k)) >> 7;
+    if (reciprocal_wide > 33'd524287) begin
+      reciprocal = 20'sh7FFFF;
     end else begin
-      reciprocal = $signed(reciprocal_wide[27:0]);
+      reciprocal = $signed(reciprocal_wide[19:0]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Column of the pivot and its scaled copy
   // ---------------------------------------------------------------------------
-  // u = conj(row 0); the negated imaginary part needs a 29th bit for -2^27.
-  logic signed [27:0] u_real [4];
-  logic signed [28:0] u_imag [4];
-  logic signed [27:0] b_real [4];
-  logic signed [27:0] b_imag [4];
+  // u = conj(row 0); the negated imaginary part needs a 21st bit for -2^19.
+  logic signed [19:0] u_real [4];
+  logic signed [20:0] u_imag [4];
+  logic signed [19:0] b_real [4];
+  logic signed [19:0] b_imag [4];
 
   always_ff @(posedge clk) begin
     if (pivot_on && step == 4'd0) begin
       reciprocal_q <= reciprocal;
       for (int column = 0; column < 4; column++) begin
         u_real[column] <= slot[row_real(column + 1)];
-        u_imag[column] <= -29'(slot[row_real(column + 1) + 1]);
+        u_imag[column] <= -21'(slot[row_real(column + 1) + 1]);
       end
     end
     for (int column = 0; column < 4; column++) begin
@@ -574,16 +613,16 @@ module rim_sweep (
   // Operands
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
-      mult_a[unit] = 29'sd0;
-      mult_b[unit] = 28'sd0;
+      mult_a[unit] = 21'sd0;
+      mult_b[unit] = 20'sd0;
     end
     mult_raw = 1'b0;
 
     // The loading product starts with the second beat; the diagonal came
     // with the first
     if (drain_load && drain_row) begin
-      mult_a[0] = trace;
-      mult_b[0] = $signed({12'd0, cfg_loading});
+      mult_a[0] = $signed({1'b0, trace_kept});
+      mult_b[0] = $signed({4'd0, loading});
       mult_raw  = 1'b1;
     end
 
@@ -602,13 +641,13 @@ module rim_sweep (
     if (pivot_on) begin
       case (step)
         4'd0: begin
-          mult_a[0] = 29'(slot[row_real(1)]);
-          mult_a[1] = -29'(slot[row_real(1) + 1]);
+          mult_a[0] = 21'(slot[row_real(1)]);
+          mult_a[1] = -21'(slot[row_real(1) + 1]);
           mult_b[0] = reciprocal;
           mult_b[1] = reciprocal;
         end
         4'd1, 4'd2, 4'd3: begin
-          mult_a[0] = 29'(u_real[step[1:0]]);
+          mult_a[0] = 21'(u_real[step[1:0]]);
           mult_a[1] = u_imag[step[1:0]];
           mult_b[0] = reciprocal_q;
           mult_b[1] = reciprocal_q;
@@ -620,7 +659,7 @@ module rim_sweep (
 
     // (2,2) is issued as b2 comes out of the multipliers
     if (a_issue) begin
-      mult_a[0] = 29'(u_real[a_u_index]);
+      mult_a[0] = 21'(u_real[a_u_index]);
       mult_a[1] = u_imag[a_u_index];
       if (step == 4'd4) begin
         mult_b[0] = mult_round[0];
@@ -634,12 +673,12 @@ module rim_sweep (
     // First product: Re u * Im b, or Im u * Im b for (1,1) with b1 as it
     // comes out of multiplier 1. Second product: Im u * Re b, or Re u * Re b.
     if (b_both) begin
-      mult_a[1] = 29'(u_real[b_u_index]);
+      mult_a[1] = 21'(u_real[b_u_index]);
       mult_b[1] = b_imag[b_b_index];
     end
     if (b_issue) begin
       if (b_second == b_diagonal) begin
-        mult_a[2] = 29'(u_real[b_u_index]);
+        mult_a[2] = 21'(u_real[b_u_index]);
       end else begin
         mult_a[2] = u_imag[b_u_index];
       end
@@ -677,20 +716,20 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // An update of (i,j) reads slot (i,j) and writes slot (i-1,j-1). Lane A
   // gives diagonals and real parts, lane B (1,1) and imaginary parts.
-  function automatic logic signed [27:0] sat28(input logic signed [29:0] value);
-    if (value > 30'sd134217727) begin
-      return 28'sh7FFFFFF;
+  function automatic logic signed [19:0] sat20(input logic signed [21:0] value);
+    if (value > 22'sd524287) begin
+      return 20'sh7FFFF;
     end
-    if (value < -30'sd134217728) begin
-      return -28'sh8000000;
+    if (value < -22'sd524288) begin
+      return -20'sh80000;
     end
-    return value[27:0];
+    return value[19:0];
   endfunction
 
   // Lane B's first product, one cycle old, or from multiplier 1 for (1,4)
   // and (2,4)
-  logic signed [27:0] first_product;
-  logic signed [27:0] lane_b_first;
+  logic signed [19:0] first_product;
+  logic signed [19:0] lane_b_first;
 
   always_ff @(posedge clk) begin
     first_product <= mult_round[2];
@@ -705,12 +744,12 @@ module rim_sweep (
   logic [4:0]         lane_a_target;
   logic [4:0]         lane_b_source;
   logic [4:0]         lane_b_target;
-  logic signed [27:0] lane_a_read;
-  logic signed [27:0] lane_b_read;
-  logic signed [27:0] lane_a_sum;
-  logic signed [27:0] lane_b_sum;
-  logic signed [27:0] lane_a_result;
-  logic signed [27:0] lane_b_result;
+  logic signed [19:0] lane_a_read;
+  logic signed [19:0] lane_b_read;
+  logic signed [19:0] lane_a_sum;
+  logic signed [19:0] lane_b_sum;
+  logic signed [19:0] lane_a_result;
+  logic signed [19:0] lane_b_result;
 
   always_comb begin
     lane_a_on     = 1'b1;
@@ -795,8 +834,8 @@ module rim_sweep (
       end
     endcase
 
-    lane_a_read = 28'sd0;
-    lane_b_read = 28'sd0;
+    lane_a_read = 20'sd0;
+    lane_b_read = 20'sd0;
     for (int index = 0; index < SLOTS; index++) begin
       if (lane_a_source == 5'(index)) begin
         lane_a_read = slot[index];
@@ -806,17 +845,17 @@ module rim_sweep (
       end
     end
 
-    lane_a_sum = sat28(30'(mult_round[0]) + 30'(mult_round[1]));
+    lane_a_sum = sat20(22'(mult_round[0]) + 22'(mult_round[1]));
     if (tag_b_pipe[2] == TAG_D1) begin
-      lane_b_sum = sat28(30'(lane_b_first) + 30'(mult_round[2]));
+      lane_b_sum = sat20(22'(lane_b_first) + 22'(mult_round[2]));
     end else begin
-      lane_b_sum = sat28(30'(lane_b_first) - 30'(mult_round[2]));
+      lane_b_sum = sat20(22'(lane_b_first) - 22'(mult_round[2]));
     end
-    lane_a_result = sat28(30'(lane_a_read) - 30'(lane_a_sum));
+    lane_a_result = sat20(22'(lane_a_read) - 22'(lane_a_sum));
     if (add_b_pipe[2]) begin
-      lane_b_result = sat28(30'(lane_b_read) + 30'(lane_b_sum));
+      lane_b_result = sat20(22'(lane_b_read) + 22'(lane_b_sum));
     end else begin
-      lane_b_result = sat28(30'(lane_b_read) - 30'(lane_b_sum));
+      lane_b_result = sat20(22'(lane_b_read) - 22'(lane_b_sum));
     end
   end
 
@@ -824,23 +863,29 @@ module rim_sweep (
     for (int index = 0; index < SLOTS; index++) begin
       slot_next[index] = slot[index];
     end
+    for (int index = 0; index < 5; index++) begin
+      diagonal_high_next[index] = diagonal_high[index];
+    end
 
     // Record beats
     if (drain_load && !drain_row) begin
       for (int index = 0; index < 13; index++) begin
-        slot_next[index] = 28'(signed'(drain_data[24 * index +: 24]));
+        slot_next[index] = drain_data[24 * index +: 20];
+      end
+      for (int index = 0; index < 5; index++) begin
+        diagonal_high_next[index] = 8'(signed'(drain_data[24 * index + 20 +: 4]));
       end
     end
     if (drain_load && drain_row) begin
       for (int index = 0; index < 12; index++) begin
-        slot_next[13 + index] = 28'(signed'(drain_data[24 * index +: 24]));
+        slot_next[13 + index] = drain_data[24 * index +: 20];
       end
     end
 
     // Diagonal loading and normalisation
     if (prep_active && prep_step == 5'd2) begin
       for (int index = 0; index < 5; index++) begin
-        slot_next[index] = 28'(slot[index] + delta);
+        {diagonal_high_next[index], slot_next[index]} = loaded[index] + $signed({2'b00, delta});
       end
     end
     if (prep_active && prep_step >= SHIFT_START) begin
@@ -882,21 +927,34 @@ module rim_sweep (
     for (int index = 0; index < SLOTS; index++) begin
       slot[index] <= slot_next[index];
     end
+    for (int index = 0; index < 5; index++) begin
+      diagonal_high[index] <= diagonal_high_next[index];
+    end
+    if (drain_load && !drain_row) begin
+      for (int index = 5; index < 13; index++) begin
+        pair_high[index - 5] <= drain_data[24 * index + 20 +: 4];
+      end
+    end
+    if (drain_load && drain_row) begin
+      for (int index = 0; index < 12; index++) begin
+        pair_high[index + 8] <= drain_data[24 * index + 20 +: 4];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Diagonal sums of -W
   // ---------------------------------------------------------------------------
   always_comb begin
-    sum_zero    = -(31'(slot[0]) + 31'(slot[1]) + 31'(slot[2]) + 31'(slot[3]) + 31'(slot[4]));
-    sum_real[0] = -(31'(slot[5]) + 31'(slot[13]) + 31'(slot[19]) + 31'(slot[23]));
-    sum_imag[0] = -(31'(slot[6]) + 31'(slot[14]) + 31'(slot[20]) + 31'(slot[24]));
-    sum_real[1] = -(31'(slot[7]) + 31'(slot[15]) + 31'(slot[21]));
-    sum_imag[1] = -(31'(slot[8]) + 31'(slot[16]) + 31'(slot[22]));
-    sum_real[2] = -(31'(slot[9]) + 31'(slot[17]));
-    sum_imag[2] = -(31'(slot[10]) + 31'(slot[18]));
-    sum_real[3] = -31'(slot[11]);
-    sum_imag[3] = -31'(slot[12]);
+    sum_zero    = -(23'(slot[0]) + 23'(slot[1]) + 23'(slot[2]) + 23'(slot[3]) + 23'(slot[4]));
+    sum_real[0] = -(23'(slot[5]) + 23'(slot[13]) + 23'(slot[19]) + 23'(slot[23]));
+    sum_imag[0] = -(23'(slot[6]) + 23'(slot[14]) + 23'(slot[20]) + 23'(slot[24]));
+    sum_real[1] = -(23'(slot[7]) + 23'(slot[15]) + 23'(slot[21]));
+    sum_imag[1] = -(23'(slot[8]) + 23'(slot[16]) + 23'(slot[22]));
+    sum_real[2] = -(23'(slot[9]) + 23'(slot[17]));
+    sum_imag[2] = -(23'(slot[10]) + 23'(slot[18]));
+    sum_real[3] = -23'(slot[11]);
+    sum_imag[3] = -23'(slot[12]);
   end
 
 endmodule

@@ -1,32 +1,32 @@
 // ============================================================================
 // rim_sweep_mult.sv
-// Sweep multiplier with Q9.18 rounding and raw mode
+// Sweep multiplier with Q7.13 rounding and raw mode
 // ============================================================================
 
 // Operands are registered here. In rounding mode the result is
-// sat(28, (a*b + 2^17) >> 18); in raw mode the low 48 product bits are kept
+// sat(20, (a*b + 2^12) >> 13); in raw mode the low 36 product bits are kept
 // for the reciprocal and the loading product.
 module rim_sweep_mult (
   input  logic               clk,
-  input  logic signed [28:0] a,
-  input  logic signed [27:0] b,
+  input  logic signed [20:0] a,
+  input  logic signed [19:0] b,
   input  logic               raw,
-  output logic signed [27:0] result_round,
-  output logic signed [47:0] result_raw
+  output logic signed [19:0] result_round,
+  output logic        [35:0] result_raw
 );
 
-  logic signed [28:0] a_q;
-  logic signed [27:0] b_q;
+  logic signed [20:0] a_q;
+  logic signed [19:0] b_q;
   logic               raw_q;
   logic               raw_part;
 
   // ---------------------------------------------------------------------------
   // Operand and partial product stages
   // ---------------------------------------------------------------------------
-  logic signed [14:0] b_low;
-  logic signed [13:0] b_high;
-  logic signed [43:0] part_low;
-  logic signed [42:0] part_high;
+  logic signed [10:0] b_low;
+  logic signed [9:0]  b_high;
+  logic signed [31:0] part_low;
+  logic signed [30:0] part_high;
 
   always_ff @(posedge clk) begin
     a_q   <= a;
@@ -34,8 +34,8 @@ module rim_sweep_mult (
     raw_q <= raw;
   end
 
-  assign b_low  = $signed({1'b0, b_q[13:0]});
-  assign b_high = b_q[27:14];
+  assign b_low  = $signed({1'b0, b_q[9:0]});
+  assign b_high = b_q[19:10];
 
   always_ff @(posedge clk) begin
     part_low  <= a_q * b_low;
@@ -46,27 +46,27 @@ module rim_sweep_mult (
   // ---------------------------------------------------------------------------
   // Sum, rounding and saturation
   // ---------------------------------------------------------------------------
-  logic signed [57:0] sum;
-  logic signed [39:0] shifted;
-  logic signed [27:0] saturated;
+  logic signed [40:0] sum;
+  logic signed [27:0] shifted;
+  logic signed [19:0] saturated;
 
   always_comb begin
-    sum = 58'(part_low)
-        + (58'(part_high) <<< 14)
-        + (raw_part ? 58'sd0 : 58'sd131072);
-    shifted = sum[57:18];
-    if (shifted > 40'sd134217727) begin
-      saturated = 28'sh7FFFFFF;
-    end else if (shifted < -40'sd134217728) begin
-      saturated = -28'sh8000000;
+    sum = 41'(part_low)
+        + (41'(part_high) <<< 10)
+        + (raw_part ? 41'sd0 : 41'sd4096);
+    shifted = sum[40:13];
+    if (shifted > 28'sd524287) begin
+      saturated = 20'sh7FFFF;
+    end else if (shifted < -28'sd524288) begin
+      saturated = -20'sh80000;
     end else begin
-      saturated = shifted[27:0];
+      saturated = shifted[19:0];
     end
   end
 
   always_ff @(posedge clk) begin
     result_round <= saturated;
-    result_raw   <= sum[47:0];
+    result_raw   <= sum[35:0];
   end
 
 endmodule
