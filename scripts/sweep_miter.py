@@ -37,7 +37,7 @@ LOAD = """\
 
 SEED = """\
   rim_recip_table u_seed (
-    .index (pivot_mantissa[21:15]),
+    .index (pivot_mantissa[13:7]),
     .value (seed_value)
   );
 """

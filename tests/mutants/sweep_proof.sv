@@ -19,9 +19,9 @@ module sweep_proof (
   output logic               load_ready,
   output logic               active,
   output logic               result_valid,
-  output logic signed [30:0] sum_zero,
-  output logic signed [30:0] sum_real [4],
-  output logic signed [30:0] sum_imag [4],
+  output logic signed [22:0] sum_zero,
+  output logic signed [22:0] sum_real [4],
+  output logic signed [22:0] sum_imag [4],
   output logic signed [5:0]  exponent,
   output logic               flagged,
   output logic [7:0]         gate
