@@ -77,12 +77,16 @@ def trial_record(trial):
     return direct_record(diagonal, (1 << off_bits) - 1, rng), loading
 
 
-# Records in which a sweep product lands less than 2^16 below the 28-bit
-# clamp and changes the power words, found by a search over trial_record. A
-# wrong clamp limit in a sweep multiplier shows only in such records. In 4551,
-# as in cut trial 0, an imaginary part of b clamps to -2^27 and its conjugate,
-# 2^27, is held until a later pivot (Elbert-RIM Specification, section 8.7).
-WINDOW_TRIALS = [4551, 6868]
+# Records in which no sweep product clamps but one lands less than 2^8 from
+# either 20-bit limit, and a limit moved by 2^8 changes the diagonal sums,
+# found by a search over trial_record. A wrong clamp limit in a sweep
+# multiplier shows only in such records, or in ones that clamp.
+WINDOW_TRIALS = [9861, 12302]
+
+# In 4551, as in cut trial 0, an imaginary part of b clamps to -2^19 and its
+# conjugate, 2^19, is held until a later pivot (Elbert-RIM Specification,
+# section 8.7).
+CONJUGATE_TRIALS = [4551]
 
 
 def trial_dwells(rng, trials):
@@ -94,16 +98,97 @@ def trial_dwells(rng, trials):
             for loading, records in sorted(groups.items())]
 
 
-# Pivots whose mantissa lies in the top 32 (2^23 - 32 and up), where the
-# reciprocal is raised to 2^22: with no loading, delta = 1 and a diagonal
-# of 2^23 - 2 becomes the pivot 2^18 - 1 after normalisation.
-def clamp_records(rng):
-    top = FULL_SCALE - 1
-    return [
-        direct_record([top, 1 << 22, 1 << 21, 3 << 20, 1 << 20], 1 << 12, rng),
-        direct_record([top, top, top, top, top], 0, rng),
-        direct_record([1 << 20, top, 5, top, 1 << 22], 1 << 10, rng),
-    ]
+# Records with no pair terms whose pivots are the normalised diagonal, set
+# at both ends of the seed table and on both sides of the reciprocal's clamp
+# (pivots below 2^7). Each loaded diagonal is placed in the middle of the
+# range that normalises to its pivot, and the loading is found by iteration.
+PIVOTS = [
+    (22, [(1 << 13) - 1, 1 << 12, (1 << 12) - 1, 1 << 7, (1 << 7) - 1]),
+    (12, [(1 << 13) - 1, 1 << 11, (1 << 9) - 1, 1 << 8, 1]),
+    (17, [1 << 12, (1 << 13) - 1, 3 << 6, (1 << 6) + 1, (1 << 7) - 1]),
+]
+
+
+def pivot_record(top, pivots, loading):
+    scale = top - (model.FRACTION - 1)
+    delta = 0
+    for _ in range(20):
+        diagonal = [(pivot << scale) + ((1 << scale) >> 1) - delta for pivot in pivots]
+        delta = model.loading_product(sum(diagonal), loading)
+    terms = diagonal + [0] * (2 * len(model.PAIRS))
+    a, _ = model.engine_prepare(terms, loading)
+    assert [a[k][k] for k in range(5)] == pivots
+    return model.pack_record(terms, False, False)
+
+
+def clamp_records(loading):
+    return [pivot_record(top, pivots, loading) for top, pivots in PIVOTS]
+
+
+# ---------------------------------------------------------------------------
+# Sweep corners
+# ---------------------------------------------------------------------------
+# Traces on both sides of each cut to 20 bits, up to the largest one
+TRACES = [1, 5, (1 << 20) - 1, 1 << 20, (1 << 21) - 1, 1 << 21, (1 << 22) + 3,
+          (1 << 23) - 1, 1 << 24, (1 << 25) - 1, 1 << 25, 5 * FULL_SCALE]
+
+# LOADING below, at and above its floor of 2048
+LOADINGS = [0x0001, 0x07FF, 0x0800, 0x0801, 0x8000]
+
+
+def trace_record(trace, rng):
+    cuts = sorted(rng.randint(0, trace) for _ in range(4))
+    diagonal = [high - low for low, high in zip([0] + cuts, cuts + [trace])]
+    while max(diagonal) > FULL_SCALE:
+        top = diagonal.index(max(diagonal))
+        low = diagonal.index(min(diagonal))
+        move = min(diagonal[top] - FULL_SCALE, FULL_SCALE - diagonal[low])
+        diagonal[top] -= move
+        diagonal[low] += move
+    return direct_record(diagonal, min(diagonal) // 8, rng)
+
+
+def low_rank_record(rng):
+    terms, _ = snapshot_record(rng, rng.randint(1, 3), int(2 ** rng.uniform(7, 17)))
+    return model.pack_record(terms, False, False)
+
+
+def extreme_records():
+    low = -(1 << 23)
+    pairs = len(model.PAIRS) * 2
+    alternate = [FULL_SCALE if index % 3 else low for index in range(pairs)]
+    return [model.pack_record(terms, False, False) for terms in [
+        [FULL_SCALE] * 25,
+        [low] * 25,
+        [FULL_SCALE] * 5 + [low] * pairs,
+        [low] * 5 + [FULL_SCALE] * pairs,
+        [0] * 5 + [FULL_SCALE] * pairs,
+        [1] * 5 + alternate,
+        [0, 0, 0, 0, FULL_SCALE] + [0] * pairs,
+        [1] + [0] * 24,
+    ]]
+
+
+# Pair terms 2^7 to 2^23 times the diagonal, so normalisation and the sweep
+# clamp
+def distant_record(rng):
+    diag_bits = rng.randint(0, 15)
+    off_bits = rng.randint(diag_bits + 7, 23)
+    diagonal = [rng.randint(-(1 << diag_bits), 1 << diag_bits) for _ in range(5)]
+    return direct_record(diagonal, (1 << off_bits) - 1, rng)
+
+
+def sweep_dwells(rng):
+    dwells = []
+    for loading in LOADINGS:
+        records = [trace_record(trace, rng) for trace in TRACES]
+        records += [low_rank_record(rng) for _ in range(2)]
+        dwells.append((rng.getrandbits(16), rng.getrandbits(16), loading, 0, records))
+    for loading in [0x0000, 0xFFFF]:
+        dwells.append((rng.getrandbits(16), rng.getrandbits(16), loading, 0, extreme_records()))
+    dwells.append((rng.getrandbits(16), rng.getrandbits(16), 0x0800, 0,
+                   [distant_record(rng) for _ in range(10)]))
+    return dwells
 
 
 # ---------------------------------------------------------------------------
@@ -119,10 +204,11 @@ def build(seed):
          + [model.pack_record([0] * 25, False, False)]),
         (rng.getrandbits(16), 0x0000, rng.getrandbits(16), 0, [random_record(rng) for _ in range(5)]),
         (rng.getrandbits(16), rng.getrandbits(16), 0x1000, 1, [random_record(rng) for _ in range(8)]),
-        (rng.getrandbits(16), rng.getrandbits(16), 0x0000, 0, clamp_records(rng)),
+        (rng.getrandbits(16), rng.getrandbits(16), 0x0000, 0, clamp_records(0x0000)),
     ]
     dwells += trial_dwells(rng, CUT_TRIALS)
-    dwells += trial_dwells(rng, WINDOW_TRIALS)
+    dwells += trial_dwells(rng, WINDOW_TRIALS + CONJUGATE_TRIALS)
+    dwells += sweep_dwells(rng)
     return dwells
 
 
@@ -147,6 +233,19 @@ def recip_lines(rng):
     return lines
 
 
+# Diagonal sums, exponent and flag that the sweep hands to the scan, one
+# 32-bit field each: s0, Re s1..s4, Im s1..s4, e, flag
+def sweep_line(row0, row1, loading):
+    terms, flag0, flag1 = model.unpack_record(row0, row1)
+    a, e = model.engine_prepare(terms, loading)
+    s0, sd = model.diag_sums(model.sweep(a))
+    fields = [s0] + [real for real, _ in sd] + [imag for _, imag in sd] + [e, int(flag0 or flag1)]
+    line = 0
+    for number, value in enumerate(fields):
+        line |= model.to_unsigned(value, 32) << (32 * number)
+    return f"{line:088x}"
+
+
 def main():
     folder = pathlib.Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
@@ -155,6 +254,7 @@ def main():
     gate_lines = []
     record_lines = []
     expected_lines = []
+    sweep_lines = []
     gate = 0
     for index, (scan_start, scan_step, loading, stall, records) in enumerate(build(seed)):
         dwell_lines.append(f"{stall:04x}{loading:04x}{scan_step:04x}{scan_start:04x}")
@@ -167,11 +267,13 @@ def main():
             gate_lines.append(f"{index:02x}{gate & 0xFF:02x}")
             record_lines.append(f"{(row1 << 320) | row0:0160x}")
             expected_lines.append(f"{packet:0192x}")
+            sweep_lines.append(sweep_line(row0, row1, loading))
             gate += 1
     (folder / "dwells.hex").write_text("\n".join(dwell_lines) + "\n")
     (folder / "gates.hex").write_text("\n".join(gate_lines) + "\n")
     (folder / "records.hex").write_text("\n".join(record_lines) + "\n")
     (folder / "expected.hex").write_text("\n".join(expected_lines) + "\n")
+    (folder / "sweep.hex").write_text("\n".join(sweep_lines) + "\n")
     (folder / "counts.hex").write_text(f"{len(dwell_lines):04x}\n{gate:04x}\n")
     reciprocals = recip_lines(random.Random(seed))
     (folder / "recip.hex").write_text("\n".join(reciprocals) + "\n")

@@ -20,6 +20,7 @@ module tb_rim_engine;
   logic [15:0]  gates [MAX_GATES];
   logic [639:0] records [MAX_GATES];
   logic [767:0] expected [MAX_GATES];
+  logic [351:0] sweep_expected [MAX_GATES];
   int           dwell_count;
   int           gate_count;
 
@@ -161,6 +162,43 @@ module tb_rim_engine;
   end
 
   // ---------------------------------------------------------------------------
+  // Sweep results at the hand-over to the scan
+  // ---------------------------------------------------------------------------
+  // Each gate's diagonal sums, exponent and flag are compared with the model
+  // as the scan takes them, so the sweep is checked apart from the scan.
+  int sweep_taken = 0;
+  int sweep_passed = 0;
+  int sweep_failed = 0;
+  int sweep_shown = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && u_engine.u_sweep.result_valid && u_engine.u_sweep.result_take) begin
+      logic [351:0] got;
+      got[31:0] = 32'(u_engine.u_sweep.sum_zero);
+      for (int index = 0; index < 4; index++) begin
+        got[32 * (1 + index) +: 32] = 32'(u_engine.u_sweep.sum_real[index]);
+        got[32 * (5 + index) +: 32] = 32'(u_engine.u_sweep.sum_imag[index]);
+      end
+      got[319:288] = 32'(u_engine.u_sweep.exponent);
+      got[351:320] = 32'(u_engine.u_sweep.flagged);
+      if (sweep_taken >= gate_count) begin
+        $display("sweep result %0d beyond the %0d gates sent", sweep_taken, gate_count);
+        sweep_failed++;
+      end else if (got !== sweep_expected[sweep_taken]) begin
+        sweep_failed++;
+        if (sweep_shown < SHOW_ERRORS) begin
+          $display("gate %0d sweep: got  %h", sweep_taken, got);
+          $display("gate %0d sweep: want %h", sweep_taken, sweep_expected[sweep_taken]);
+          sweep_shown++;
+        end
+      end else begin
+        sweep_passed++;
+      end
+      sweep_taken++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Driver
   // ---------------------------------------------------------------------------
   task automatic send_gate(input int index);
@@ -201,6 +239,7 @@ module tb_rim_engine;
     $readmemh({folder, "/gates.hex"}, gates);
     $readmemh({folder, "/records.hex"}, records);
     $readmemh({folder, "/expected.hex"}, expected);
+    $readmemh({folder, "/sweep.hex"}, sweep_expected);
     dwell_count = int'(counts[0]);
     gate_count  = int'(counts[1]);
     if (gate_count == 0 || gate_count > MAX_GATES || dwell_count > MAX_DWELLS) begin
@@ -241,6 +280,7 @@ module tb_rim_engine;
         @(negedge clk);
         if (cycle > TIMEOUT * 4) begin
           $display("timeout waiting for packets, %0d of %0d received", received, next);
+          $display("sweep: %0d passed, %0d failed", sweep_passed, gate_count - sweep_passed);
           $display("%0d passed, %0d failed", passed, failed + gate_count - received);
           $fatal(1);
         end
@@ -266,6 +306,10 @@ module tb_rim_engine;
 
     if (busy) begin
       $display("busy still high when idle");
+      failed++;
+    end
+    $display("sweep: %0d passed, %0d failed", sweep_passed, gate_count - sweep_passed);
+    if (sweep_failed != 0 || sweep_passed != gate_count) begin
       failed++;
     end
     $display("%0d passed, %0d failed", passed, failed);
