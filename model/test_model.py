@@ -58,12 +58,12 @@ def matrix_of_terms(terms):
 
 
 def full_matrix(a):
-    """Upper-triangle Q9.18 structure as a full complex matrix of reals."""
+    """Upper-triangle Q7.13 structure as a full complex matrix of reals."""
     matrix = [[0j] * 5 for _ in range(5)]
     for i in range(5):
-        matrix[i][i] = complex(a[i][i] / 2**18, 0)
+        matrix[i][i] = complex(a[i][i] / 2**model.FRACTION, 0)
         for j in range(i + 1, 5):
-            matrix[i][j] = complex(a[i][j][0], a[i][j][1]) / 2**18
+            matrix[i][j] = complex(a[i][j][0], a[i][j][1]) / 2**model.FRACTION
             matrix[j][i] = matrix[i][j].conjugate()
     return matrix
 
@@ -223,32 +223,37 @@ def test_record_pack_round_trip():
 # Reciprocal
 # ---------------------------------------------------------------------------
 
+RECIP_BOUND = 2.0 ** -13
+
+
 @functools.lru_cache(maxsize=1)
 def recip_survey():
-    """Worst relative error and the mantissas whose y falls below 2^22."""
+    """Worst relative error and the mantissas whose y leaves 2^14 .. 2^15 - 1."""
     worst = 0.0
-    low = []
-    for m in range(1 << 22, 1 << 23):
+    outside = []
+    for m in range(1 << 14, 1 << 15):
         y, k = model.recip(m)
-        assert k == 22
-        error = abs(y * m - (1 << 45)) / (1 << 45)
+        assert k == 14
+        error = abs(y * m - (1 << 29)) / (1 << 29)
         worst = max(worst, error)
-        if y < 1 << 22 or y > 1 << 23:
-            low.append((m, y))
-    return worst, low
+        if y < 1 << 14 or y >= 1 << 15:
+            outside.append((m, y))
+    return worst, outside
 
 
 def test_recip_table():
-    assert model.RECIP_TABLE[0] == 8355968
-    assert model.RECIP_TABLE[127] == 4202512
+    assert model.RECIP_TABLE[0] == 32640
+    assert model.RECIP_TABLE[127] == 16416
+    assert len(model.RECIP_TABLE) == 128
     for i, value in enumerate(model.RECIP_TABLE):
-        assert abs(value - 2**30 / (128 + i + 0.5)) <= 0.5
+        assert value < 1 << 15
+        assert abs(value - 2**22 / (128 + i + 0.5)) <= 0.5
 
 
 def test_recip_relative_error():
     worst, _ = recip_survey()
-    assert worst < 2.0 ** -14
-    assert worst < 2.0e-5
+    assert worst < RECIP_BOUND
+    assert worst < 1.0e-4
 
 
 def test_recip_scales_with_exponent():
@@ -257,29 +262,31 @@ def test_recip_scales_with_exponent():
         x = rng.randint(1, (1 << 40))
         y, k = model.recip(x)
         assert k == x.bit_length() - 1
-        assert abs(y * x / 2.0 ** (23 + k) - 1) < 2.0 ** -14
+        assert abs(y * x / 2.0 ** (15 + k) - 1) < RECIP_BOUND
 
 
+# The sweep takes y as 15 bits and leaves out the raise to 2^14.
 def test_recip_output_range():
-    _, low = recip_survey()
-    assert low == []
+    _, outside = recip_survey()
+    assert outside == []
 
 
 def test_power_word_near_mantissa_top():
-    m = (1 << 23) - 1
+    m = (1 << 15) - 1
     powers = model.scan_powers(m, [(0, 0)] * 4, 0, 0, 0)
-    expected = 2.0 ** 41 / m
+    expected = 2.0 ** 36 / m
     assert abs(power_value(powers[0]) / expected - 1) < 0.01
 
 
 def test_recipq():
-    for d in [1, 2, 3, 1 << 17, (1 << 18) - 1, 1 << 18, 300000, (1 << 27) - 1]:
+    largest = (1 << (model.WORD - 1)) - 1
+    for d in [1, 2, 3, 127, 129, 1 << 12, (1 << 13) - 1, 1 << 13, 300000, largest]:
         r = model.recipq(d)
-        expected = 2.0 ** 36 / d
-        if expected >= (1 << 27):
-            assert r == (1 << 27) - 1
+        expected = 2.0 ** (2 * model.FRACTION) / d
+        if expected >= largest:
+            assert r == largest
         else:
-            assert abs(r - expected) <= expected * 2.0 ** -14 + 1
+            assert abs(r - expected) <= expected * RECIP_BOUND + 1
     assert model.recipq(0) == model.recipq(1)
     assert model.recipq(-5) == model.recipq(1)
 
@@ -288,19 +295,19 @@ def test_recipq():
 # Sweep
 # ---------------------------------------------------------------------------
 
-SWEEP_BOUND = 1.0e-4
+SWEEP_BOUND = 2.0e-3
 
 
 def test_sweep_pivot_diagonal():
     a = [[None] * 5 for _ in range(5)]
     for i in range(5):
-        a[i][i] = (1 << 17) * (i + 1)
+        a[i][i] = (1 << 12) * (i + 1)
         for j in range(i + 1, 5):
             a[i][j] = (0, 0)
     swept = model.sweep_pivot(a, 2)
-    assert swept[2][2] == -model.recipq(3 << 17)
+    assert swept[2][2] == -model.recipq(3 << 12)
     assert all(swept[i][i] == a[i][i] for i in range(5) if i != 2)
-    assert a[2][2] == 3 << 17
+    assert a[2][2] == 3 << 12
 
 
 def test_sweep_against_float_inverse():
@@ -322,22 +329,25 @@ def test_engine_prepare_normalises():
     for _ in range(200):
         terms = terms_of(random_hermitian(rng, peak=10 ** rng.uniform(0, 6.9)))
         a, e = model.engine_prepare(terms, 0x1000)
-        assert -4 <= e <= 22
-        assert (1 << 17) <= max(a[k][k] for k in range(5)) < (1 << 18)
+        assert -3 <= e <= 22
+        assert (1 << 12) <= max(a[k][k] for k in range(5)) < (1 << 13)
 
 
 # ---------------------------------------------------------------------------
 # Whole engine against a floating-point Capon power
 # ---------------------------------------------------------------------------
 
-# The power word truncates to 11 fraction bits, about 0.05 %.
-CAPON_BOUND = 0.005
+# Measures the power words against a floating-point Capon power of the same
+# loaded matrix, whose steering vector takes the sine table's phases in steps
+# of 1/1024 turn. The scan interpolates to the full phase, so the figure holds
+# that phase step as well as the engine's rounding.
+CAPON_BOUND = 0.01
 
 
 def capon_power(terms, loading, theta):
     """1 / (a^H (R + delta I)^-1 a) with the steering phases of the sine table."""
     matrix = matrix_of_terms(terms)
-    delta = max(1, (sum(terms[0:5]) * loading) >> 16)
+    delta = model.loading_product(sum(terms[0:5]), loading)
     for k in range(5):
         matrix[k][k] += delta
     inverse = invert(matrix)
