@@ -209,13 +209,14 @@ module rim_sweep (
   // Loading and normalisation
   // ---------------------------------------------------------------------------
   // The product takes the trace cut to its top 20 bits and LOADING raised to
-  // at least 2048. A trace of zero or less enters as zero, because delta is 1
-  // for every such trace whatever the cut.
+  // at least 4096, and is rounded up. A trace of zero or less enters as zero,
+  // because delta is 1 for every such trace whatever the cut.
   logic signed [26:0] trace;
   logic [2:0]         trace_cut;
   logic [19:0]        trace_kept;
   logic [15:0]        loading;
   logic [2:0]         loading_cut;
+  logic [35:0]        delta_round;
   logic [35:0]        delta_product;
   logic [25:0]        delta;
 
@@ -228,9 +229,10 @@ module rim_sweep (
       end
     end
     trace_kept = (trace > 27'sd0) ? 20'(trace >> trace_cut) : 20'd0;
-    loading    = (cfg_loading < 16'd2048) ? 16'd2048 : cfg_loading;
+    loading    = (cfg_loading < 16'd4096) ? 16'd4096 : cfg_loading;
 
-    delta_product = mult_raw_out >> (5'd16 - 5'(loading_cut));
+    delta_round   = (36'd1 << (5'd16 - 5'(loading_cut))) - 36'd1;
+    delta_product = (mult_raw_out + delta_round) >> (5'd16 - 5'(loading_cut));
     delta = (delta_product == 36'd0) ? 26'd1 : delta_product[25:0];
   end
 
@@ -304,13 +306,13 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   logic signed [19:0] pivot_value;
   logic [4:0]         pivot_top;
-  logic [14:0]        pivot_mantissa_next;
-  logic [14:0]        pivot_mantissa;
+  logic [11:0]        pivot_mantissa_next;
+  logic [11:0]        pivot_mantissa;
   logic [4:0]         pivot_k;
-  logic [14:0]        seed_value;
-  logic [14:0]        seed;
-  logic [14:0]        pivot_y;
-  logic [16:0]        correction;
+  logic [11:0]        seed_value;
+  logic [11:0]        seed;
+  logic [11:0]        pivot_y;
+  logic [13:0]        correction;
   logic [32:0]        reciprocal_wide;
   logic signed [19:0] reciprocal;
   logic signed [19:0] reciprocal_q;
@@ -323,10 +325,10 @@ module rim_sweep (
         pivot_top = 5'(bit_index);
       end
     end
-    if (pivot_top <= 5'd14) begin
-      pivot_mantissa_next = 15'(pivot_value << (5'd14 - pivot_top));
+    if (pivot_top <= 5'd11) begin
+      pivot_mantissa_next = 12'(pivot_value << (5'd11 - pivot_top));
     end else begin
-      pivot_mantissa_next = 15'(pivot_value >>> (pivot_top - 5'd14));
+      pivot_mantissa_next = 12'(pivot_value >>> (pivot_top - 5'd11));
     end
   end
 
@@ -341,17 +343,17 @@ module rim_sweep (
   end
 
   rim_recip_table u_seed (
-    .index (pivot_mantissa[13:7]),
+    .index (pivot_mantissa[10:4]),
     .value (seed_value)
   );
 
-  // Newton term from m*y0; then r = y << (11 - k) clamped, or y >> (k - 11).
-  // The seeds keep y within 2^14 .. 2^15 - 1 for every mantissa, so the
-  // model's raise of y to 2^14 never acts and is left out.
+  // Newton term t = (2^24 - m*y0) >> 11 from m*y0, y = (y0*t) >> 12, then
+  // r = y << (14 - k) clamped, or y >> (k - 14). y stays within 2^11 ..
+  // 2^12 - 1 for every mantissa.
   always_comb begin
-    correction      = 17'h10000 - 17'(mult_raw_out[29:14]) - 17'(|mult_raw_out[13:0]);
-    pivot_y         = mult_raw_out[29:15];
-    reciprocal_wide = (33'(pivot_y) << (5'd18 - pivot_k)) >> 7;
+    correction      = 14'h2000 - 14'(mult_raw_out[23:11]) - 14'(|mult_raw_out[10:0]);
+    pivot_y         = mult_raw_out[23:12];
+    reciprocal_wide = (33'(pivot_y) << (5'd18 - pivot_k)) >> 4;
     if (reciprocal_wide > 33'd524287) begin
       reciprocal = 20'sh7FFFF;
     end else begin
@@ -627,13 +629,13 @@ module rim_sweep (
     end
 
     if (next_on && step == 4'd9) begin
-      mult_a[0] = $signed({6'd0, pivot_mantissa});
-      mult_b[0] = $signed({5'd0, seed_value});
+      mult_a[0] = $signed({9'd0, pivot_mantissa});
+      mult_b[0] = $signed({8'd0, seed_value});
       mult_raw  = 1'b1;
     end
     if (next_on && step == 4'd12) begin
-      mult_a[0] = $signed({6'd0, seed});
-      mult_b[0] = $signed({3'd0, correction});
+      mult_a[0] = $signed({9'd0, seed});
+      mult_b[0] = $signed({6'd0, correction});
       mult_raw  = 1'b1;
     end
 
