@@ -127,15 +127,20 @@ def build(seed):
 
 
 # ---------------------------------------------------------------------------
-# Scan reciprocal: denominators whose mantissa lies in the top 32, small and
-# non-positive values, and random ones
+# Scan reciprocal: every denominator below 2^16, every mantissa at each
+# larger bit length with random low bits, and non-positive values
 # ---------------------------------------------------------------------------
+DENOMINATOR_BITS = 21
+
+
 def recip_inputs(rng):
-    values = [-(1 << 22), -1, 0, 1, 2, 3, (1 << 22) - 1]
-    for top in range(17, 22):
-        values += [(1 << (top + 1)) - 1 - j for j in range(1 << (top - 17))]
-    values += [rng.randint(1, (1 << 22) - 1) for _ in range(2000)]
-    values += [rng.randint(1, (1 << 12)) for _ in range(200)]
+    values = [-(1 << (DENOMINATOR_BITS - 1)), -(1 << 15), -2]
+    values += list(range(-1, 1 << 16))
+    for top in range(16, DENOMINATOR_BITS - 1):
+        low_bits = top - 14
+        for mantissa in range(1 << 14, 1 << 15):
+            values.append((mantissa << low_bits) | rng.getrandbits(low_bits))
+    values.append((1 << (DENOMINATOR_BITS - 1)) - 1)
     return values
 
 
@@ -143,7 +148,7 @@ def recip_lines(rng):
     lines = []
     for x in recip_inputs(rng):
         y, k = model.recip(max(x, 1))
-        lines.append(f"{x & 0x7FFFFF:06x}{y:06x}{k:02x}")
+        lines.append(f"{x & ((1 << DENOMINATOR_BITS) - 1):06x}{y:04x}{k:02x}")
     return lines
 
 
@@ -175,7 +180,7 @@ def main():
     (folder / "counts.hex").write_text(f"{len(dwell_lines):04x}\n{gate:04x}\n")
     reciprocals = recip_lines(random.Random(seed))
     (folder / "recip.hex").write_text("\n".join(reciprocals) + "\n")
-    (folder / "recip_count.hex").write_text(f"{len(reciprocals):04x}\n")
+    (folder / "recip_count.hex").write_text(f"{len(reciprocals):08x}\n")
 
 
 if __name__ == "__main__":

@@ -7,25 +7,25 @@
 
 module tb_rim_recip;
 
-  localparam int MAX_VALUES  = 4096;
-  localparam int LATENCY     = 6;
+  localparam int MAX_VALUES  = 1 << 18;
+  localparam int LATENCY     = 3;
   localparam int SHOW_ERRORS = 8;
 
   string       folder;
-  logic [15:0] count [1];
-  logic [55:0] vectors [MAX_VALUES];
+  logic [31:0] count [1];
+  logic [47:0] vectors [MAX_VALUES];
   int          total;
 
   logic clk = 1'b0;
 
   always #4 clk = ~clk;
 
-  logic signed [22:0] x;
-  logic [22:0]        y;
+  logic signed [20:0] x;
+  logic [14:0]        y;
   logic [4:0]         k;
 
   rim_recip #(
-    .X_WIDTH (23)
+    .X_WIDTH (21)
   ) u_recip (
     .clk (clk),
     .x   (x),
@@ -54,20 +54,20 @@ module tb_rim_recip;
     for (int cycle = 0; cycle < total + LATENCY; cycle++) begin
       @(negedge clk);
       if (cycle >= LATENCY) begin
-        logic [55:0] want;
+        logic [47:0] want;
         want = vectors[cycle - LATENCY];
-        if (y !== want[30:8] || k !== want[4:0]) begin
+        if (y !== want[22:8] || k !== want[4:0]) begin
           failed++;
           if (failed <= SHOW_ERRORS) begin
-            $display("x %h: got y %h k %0d, want y %h k %0d", want[55:32], y, k,
-                     want[30:8], want[4:0]);
+            $display("x %h: got y %h k %0d, want y %h k %0d", want[44:24], y, k,
+                     want[22:8], want[4:0]);
           end
         end else begin
           passed++;
         end
       end
       if (cycle < total) begin
-        x = vectors[cycle][54:32];
+        x = vectors[cycle][44:24];
       end
     end
 
