@@ -1,0 +1,141 @@
+// ============================================================================
+// rim_scan_phase.sv
+// Shared scan heights, cosines and sines
+// ============================================================================
+
+module rim_scan_phase (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [15:0]        cfg_scan_start,
+  input  logic [15:0]        cfg_scan_step,
+  output logic               phase_valid,
+  output logic [5:0]         phase_height,
+  output logic signed [13:0] phase_cosine [4],
+  output logic signed [13:0] phase_sine [4]
+);
+
+  localparam int HEIGHTS    = 48;
+  localparam int STEP_ANGLE = 201;
+
+  // ---------------------------------------------------------------------------
+  // Height round
+  // ---------------------------------------------------------------------------
+  // The round restarts at height 0 whenever the configuration differs from
+  // the copy it runs on. Entries already in the pipeline are then marked
+  // invalid, so no engine starts a scan on a phase of the old configuration.
+  logic [15:0] start_copy;
+  logic [15:0] step_copy;
+  logic        changed;
+  logic [5:0]  height;
+  logic [15:0] theta;
+  logic [15:0] theta_three;
+
+  assign changed = (cfg_scan_start != start_copy) || (cfg_scan_step != step_copy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_copy  <= 16'd0;
+      step_copy   <= 16'd0;
+      height      <= 6'd0;
+      theta       <= 16'd0;
+      theta_three <= 16'd0;
+    end else if (changed) begin
+      start_copy  <= cfg_scan_start;
+      step_copy   <= cfg_scan_step;
+      height      <= 6'd0;
+      theta       <= cfg_scan_start;
+      theta_three <= cfg_scan_start + {cfg_scan_start[14:0], 1'b0};
+    end else if (height == 6'(HEIGHTS - 1)) begin
+      height      <= 6'd0;
+      theta       <= start_copy;
+      theta_three <= start_copy + {start_copy[14:0], 1'b0};
+    end else begin
+      height      <= height + 6'd1;
+      theta       <= theta + step_copy;
+      theta_three <= theta_three + step_copy + {step_copy[14:0], 1'b0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Table cosines and sines of d * theta
+  // ---------------------------------------------------------------------------
+  // 3 theta has its own accumulator, because an adder in front of the table
+  // would not fit the cycle.
+  logic [15:0]        phase [4];
+  logic signed [15:0] table_cosine [4];
+  logic signed [15:0] table_sine [4];
+  logic [5:0]         fraction [4];
+  logic [5:0]         height_table;
+  logic               valid_table;
+
+  assign phase[0] = theta;
+  assign phase[1] = {theta[14:0], 1'b0};
+  assign phase[2] = theta_three;
+  assign phase[3] = {theta[13:0], 2'b00};
+
+  for (genvar multiple = 0; multiple < 4; multiple++) begin : g_sincos
+    rim_sincos u_sincos (
+      .clk     (clk),
+      .phase   (phase[multiple]),
+      .cos_out (table_cosine[multiple]),
+      .sin_out (table_sine[multiple])
+    );
+
+    always_ff @(posedge clk) begin
+      fraction[multiple] <= phase[multiple][5:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_table <= 1'b0;
+      phase_valid <= 1'b0;
+    end else begin
+      valid_table <= !changed;
+      phase_valid <= valid_table && !changed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    height_table <= height;
+    phase_height <= height_table;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Interpolation to the full phase, Q12
+  // ---------------------------------------------------------------------------
+  // cosine = ((c << 21) - s*step + 2^22) >> 23, sine = ((s << 21) + c*step + 2^22) >> 23,
+  // step = (phase & 63) * 201. The product by the fraction comes first, then
+  // the constant, which builds smaller than a product by step.
+  logic signed [6:0]  fraction_signed [4];
+  logic signed [21:0] sine_part [4];
+  logic signed [21:0] cosine_part [4];
+  logic signed [29:0] sine_step [4];
+  logic signed [29:0] cosine_step [4];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [37:0] cosine_sum [4];
+  logic signed [37:0] sine_sum [4];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int multiple = 0; multiple < 4; multiple++) begin
+      fraction_signed[multiple] = $signed({1'b0, fraction[multiple]});
+      sine_part[multiple]   = table_sine[multiple] * fraction_signed[multiple];
+      cosine_part[multiple] = table_cosine[multiple] * fraction_signed[multiple];
+      sine_step[multiple]   = 30'(sine_part[multiple]) * 30'(STEP_ANGLE);
+      cosine_step[multiple] = 30'(cosine_part[multiple]) * 30'(STEP_ANGLE);
+      cosine_sum[multiple]  = (38'(table_cosine[multiple]) <<< 21) - 38'(sine_step[multiple])
+                            + 38'sd4194304;
+      sine_sum[multiple]    = (38'(table_sine[multiple]) <<< 21) + 38'(cosine_step[multiple])
+                            + 38'sd4194304;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int multiple = 0; multiple < 4; multiple++) begin
+      phase_cosine[multiple] <= cosine_sum[multiple][36:23];
+      phase_sine[multiple]   <= sine_sum[multiple][36:23];
+    end
+  end
+
+endmodule
