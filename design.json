@@ -9,7 +9,6 @@
     "rtl/rim_sincos.sv",
     "rtl/rim_recip_table.sv",
     "rtl/rim_recip.sv",
-    "rtl/rim_mult.sv",
     "rtl/rim_cov_mult.sv",
     "rtl/rim_sweep_mult.sv",
     "rtl/rim_ring_node.sv",
@@ -20,6 +19,7 @@
     "rtl/rim_cov_mem.sv",
     "rtl/rim_cov_acc.sv",
     "rtl/rim_sweep.sv",
+    "rtl/rim_scan_phase.sv",
     "rtl/rim_scan.sv",
     "rtl/rim_packet_buffer.sv",
     "rtl/rim_engine.sv",

@@ -4,37 +4,41 @@
 // ============================================================================
 
 module rim_engine (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic [319:0] drain_data,
-  input  logic         drain_row,
-  input  logic [7:0]   drain_gate,
-  input  logic         drain_load,
-  input  logic [15:0]  cfg_scan_start,
-  input  logic [15:0]  cfg_scan_step,
-  input  logic [15:0]  cfg_loading,
-  output logic         load_ready,
-  output logic         busy,
-  output logic         pkt_ready,
-  output logic [7:0]   pkt_gate,
-  output logic         pkt_valid,
-  output logic [63:0]  pkt_data,
-  output logic         pkt_last,
-  input  logic         pkt_take
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic [319:0]       drain_data,
+  input  logic               drain_row,
+  input  logic [7:0]         drain_gate,
+  input  logic               drain_load,
+  input  logic [15:0]        cfg_loading,
+  input  logic               phase_valid,
+  input  logic [5:0]         phase_height,
+  input  logic signed [13:0] phase_cosine [4],
+  input  logic signed [13:0] phase_sine [4],
+  output logic               load_ready,
+  output logic               busy,
+  output logic               pkt_ready,
+  output logic [7:0]         pkt_gate,
+  output logic               pkt_valid,
+  output logic [63:0]        pkt_data,
+  output logic               pkt_last,
+  input  logic               pkt_take
 );
 
   logic               sweep_active;
   logic               result_valid;
   logic               result_take;
-  logic signed [30:0] sum_zero;
-  logic signed [30:0] sum_real [4];
-  logic signed [30:0] sum_imag [4];
+  logic signed [22:0] sum_zero;
+  logic signed [22:0] sum_real [4];
+  logic signed [22:0] sum_imag [4];
   logic signed [5:0]  exponent;
   logic               flagged;
   logic [7:0]         gate;
   logic [7:0]         scan_gate;
   logic               scan_active;
   logic               power_valid;
+  logic [5:0]         power_height;
   logic [15:0]        power;
   logic               buffer_empty;
 
@@ -75,34 +79,40 @@ module rim_engine (
   // Scan and packet
   // ---------------------------------------------------------------------------
   rim_scan u_scan (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (result_take),
-    .sum_zero       (sum_zero),
-    .sum_real       (sum_real),
-    .sum_imag       (sum_imag),
-    .exponent       (exponent),
-    .flagged        (flagged),
-    .cfg_scan_start (cfg_scan_start),
-    .cfg_scan_step  (cfg_scan_step),
-    .active         (scan_active),
-    .power_valid    (power_valid),
-    .power          (power)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .start        (result_take),
+    .sum_zero     (sum_zero),
+    .sum_real     (sum_real),
+    .sum_imag     (sum_imag),
+    .exponent     (exponent),
+    .flagged      (flagged),
+    .phase_valid  (phase_valid),
+    .phase_height (phase_height),
+    .phase_cosine (phase_cosine),
+    .phase_sine   (phase_sine),
+    .active       (scan_active),
+    .power_valid  (power_valid),
+    .power_height (power_height),
+    .power        (power)
   );
 
   rim_packet_buffer u_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .power_valid (power_valid),
-    .power       (power),
-    .gate_in     (scan_gate),
-    .pkt_take    (pkt_take),
-    .empty       (buffer_empty),
-    .pkt_ready   (pkt_ready),
-    .pkt_gate    (pkt_gate),
-    .pkt_valid   (pkt_valid),
-    .pkt_data    (pkt_data),
-    .pkt_last    (pkt_last)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .power_valid  (power_valid),
+    .power_height (power_height),
+    .power        (power),
+    .gate_in      (scan_gate),
+    .pkt_take     (pkt_take),
+    .empty        (buffer_empty),
+    .pkt_ready    (pkt_ready),
+    .pkt_gate     (pkt_gate),
+    .pkt_valid    (pkt_valid),
+    .pkt_data     (pkt_data),
+    .pkt_last     (pkt_last)
   );
 
   // Clock enable term: a gate in the sweep, the scan or the buffer

@@ -3,14 +3,15 @@
 // One-packet buffer of twelve profile beats
 // ============================================================================
 
-// Heights 4b+i of every beat b sit in lane i, a twelve-stage shift register
-// of powers. A power enters its lane when it arrives, so a lane moves one
-// place per four powers; the oldest beat sits in the last stage of all four
-// lanes. Filling and sending never overlap, so both use the same shift.
+// Each power is written at the place of its height, so a scan may start at
+// any height. Beat b holds heights 4b to 4b+3. Filling and sending never
+// overlap.
 module rim_packet_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        power_valid,
+  input  logic [5:0]  power_height,
   input  logic [15:0] power,
   input  logic [7:0]  gate_in,
   input  logic        pkt_take,
@@ -22,16 +23,14 @@ module rim_packet_buffer (
   output logic        pkt_last
 );
 
-  localparam int BEATS = 12;
+  localparam int HEIGHTS = 48;
+  localparam int BEATS   = 12;
 
-  logic [1:0]  lane;
-  logic [3:0]  count;
-  logic        full;
-  logic        push;
-  logic        take;
-  logic [15:0] stage [4][BEATS];
+  logic [5:0] count;
+  logic [3:0] beat;
+  logic       full;
+  logic       take;
 
-  assign push = power_valid && (lane == 2'd3);
   assign take = full && pkt_take;
 
   // ---------------------------------------------------------------------------
@@ -39,48 +38,72 @@ module rim_packet_buffer (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane     <= 2'd0;
-      count    <= 4'd0;
+      count    <= 6'd0;
+      beat     <= 4'd0;
       full     <= 1'b0;
       pkt_gate <= 8'd0;
     end else begin
       if (power_valid) begin
-        lane <= lane + 2'd1;
-      end
-      if (push) begin
-        count <= count + 4'd1;
-        if (count == 4'(BEATS - 1)) begin
+        if (count == 6'(HEIGHTS - 1)) begin
+          count    <= 6'd0;
           full     <= 1'b1;
           pkt_gate <= gate_in;
+        end else begin
+          count <= count + 6'd1;
         end
-      end else if (take) begin
-        count <= count - 4'd1;
-        if (count == 4'd1) begin
+      end
+      if (take) begin
+        if (beat == 4'(BEATS - 1)) begin
+          beat <= 4'd0;
           full <= 1'b0;
+        end else begin
+          beat <= beat + 4'd1;
         end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Beat storage
+  // Word storage
   // ---------------------------------------------------------------------------
-  // Data flops carry no reset; pkt_data is qualified by pkt_valid.
-  always_ff @(posedge clk) begin
-    for (int position = 0; position < 4; position++) begin
-      if ((power_valid && lane == 2'(position)) || take) begin
-        stage[position][0] <= power;
-        for (int index = 1; index < BEATS; index++) begin
-          stage[position][index] <= stage[position][index - 1];
-        end
+  // Every word has its own clock gate, opened only for its write, so the data
+  // flops need no hold multiplexer. They carry no reset; pkt_data is
+  // qualified by pkt_valid.
+  logic [15:0] word [HEIGHTS];
+
+  for (genvar height = 0; height < HEIGHTS; height++) begin : g_word
+    logic        word_clk;
+    logic [15:0] value;
+
+    rim_clock_gate u_clock_gate (
+      .clk_in      (clk),
+      .enable      (power_valid && power_height == 6'(height)),
+      .test_enable (test_enable),
+      .clk_out     (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= power;
+    end
+
+    assign word[height] = value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat select
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    pkt_data = '0;
+    for (int index = 0; index < BEATS; index++) begin
+      if (beat == 4'(index)) begin
+        pkt_data = {word[4 * index + 3], word[4 * index + 2], word[4 * index + 1], word[4 * index]};
       end
     end
   end
 
-  assign empty     = !full && (count == 4'd0);
+  assign empty     = !full && (count == 6'd0);
   assign pkt_ready = full;
   assign pkt_valid = full;
-  assign pkt_data  = {stage[3][BEATS - 1], stage[2][BEATS - 1], stage[1][BEATS - 1], stage[0][BEATS - 1]};
-  assign pkt_last  = full && (count == 4'd1);
+  assign pkt_last  = full && (beat == 4'(BEATS - 1));
 
 endmodule

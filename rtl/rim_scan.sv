@@ -6,26 +6,48 @@
 module rim_scan (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               start,
-  input  logic signed [30:0] sum_zero,
-  input  logic signed [30:0] sum_real [4],
-  input  logic signed [30:0] sum_imag [4],
+  input  logic signed [22:0] sum_zero,
+  input  logic signed [22:0] sum_real [4],
+  input  logic signed [22:0] sum_imag [4],
   input  logic signed [5:0]  exponent,
   input  logic               flagged,
-  input  logic [15:0]        cfg_scan_start,
-  input  logic [15:0]        cfg_scan_step,
+  input  logic               phase_valid,
+  input  logic [5:0]         phase_height,
+  input  logic signed [13:0] phase_cosine [4],
+  input  logic signed [13:0] phase_sine [4],
   output logic               active,
   output logic               power_valid,
+  output logic [5:0]         power_height,
   output logic [15:0]        power
 );
 
   localparam int HEIGHTS = 48;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 5;
   localparam int VALUES  = 9;
+
+  // ---------------------------------------------------------------------------
+  // Shared phases, registered at the engine
+  // ---------------------------------------------------------------------------
+  logic               valid_local;
+  logic [5:0]         height_local;
+  logic signed [13:0] cosine [4];
+  logic signed [13:0] sine [4];
+
+  always_ff @(posedge clk) begin
+    valid_local  <= phase_valid;
+    height_local <= phase_height;
+    cosine       <= phase_cosine;
+    sine         <= phase_sine;
+  end
 
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
+  // The scan takes the heights as they come, from whichever is next, so it
+  // never waits for the round. Only a phase of an old configuration holds
+  // the first issue back.
   typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_MEASURE,
@@ -34,40 +56,44 @@ module rim_scan (
   } phase_t;
 
   phase_t             scan_phase;
-  logic [3:0]         shift_left;
+  logic [2:0]         shift_left;
   logic [5:0]         issue_count;
   logic [5:0]         output_count;
   logic [LATENCY-1:0] valid_pipe;
-  logic [3:0]         shift_measured;
+  logic [2:0]         shift_measured;
   logic               issuing;
+  logic               first_issue;
 
-  assign issuing = (scan_phase == PHASE_ISSUE);
+  assign issuing     = (scan_phase == PHASE_ISSUE) && (valid_local || issue_count != 6'd0);
+  assign first_issue = issuing && (issue_count == 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_phase   <= PHASE_IDLE;
-      shift_left   <= 4'd0;
+      shift_left   <= 3'd0;
       issue_count  <= 6'd0;
       output_count <= 6'd0;
+      power_height <= 6'd0;
       active       <= 1'b0;
       valid_pipe   <= '0;
-      power_valid  <= 1'b0;
     end else begin
       case (scan_phase)
         PHASE_MEASURE: begin
           shift_left <= shift_measured;
-          scan_phase <= (shift_measured == 4'd0) ? PHASE_ISSUE : PHASE_SHIFT;
+          scan_phase <= (shift_measured == 3'd0) ? PHASE_ISSUE : PHASE_SHIFT;
         end
         PHASE_SHIFT: begin
-          shift_left <= (shift_left >= 4'd4) ? shift_left - 4'd4 : shift_left - 4'd1;
-          if (shift_left == 4'd1 || shift_left == 4'd4) begin
+          shift_left <= (shift_left >= 3'd4) ? shift_left - 3'd4 : shift_left - 3'd1;
+          if (shift_left == 3'd1 || shift_left == 3'd4) begin
             scan_phase <= PHASE_ISSUE;
           end
         end
         PHASE_ISSUE: begin
-          issue_count <= issue_count + 6'd1;
-          if (issue_count == 6'(HEIGHTS - 1)) begin
-            scan_phase <= PHASE_IDLE;
+          if (issuing) begin
+            issue_count <= issue_count + 6'd1;
+            if (issue_count == 6'(HEIGHTS - 1)) begin
+              scan_phase <= PHASE_IDLE;
+            end
           end
         end
         default: begin
@@ -80,8 +106,14 @@ module rim_scan (
         active       <= 1'b1;
       end
 
-      valid_pipe  <= {valid_pipe[LATENCY-2:0], issuing};
-      power_valid <= valid_pipe[LATENCY-1];
+      // Words leave in height order from the first issued height
+      if (first_issue) begin
+        power_height <= height_local;
+      end else if (power_valid) begin
+        power_height <= (power_height == 6'(HEIGHTS - 1)) ? 6'd0 : power_height + 6'd1;
+      end
+
+      valid_pipe <= {valid_pipe[LATENCY-2:0], issuing};
       if (power_valid) begin
         output_count <= output_count + 6'd1;
         if (output_count == 6'(HEIGHTS - 1)) begin
@@ -91,17 +123,28 @@ module rim_scan (
     end
   end
 
+  assign power_valid = valid_pipe[LATENCY-1];
+
   // ---------------------------------------------------------------------------
-  // Gate values and the shared cut to 18-bit mantissas
+  // Gate values and the shared cut to 16-bit mantissas
   // ---------------------------------------------------------------------------
   // The values are held for the whole scan and cut in place, by four or one
-  // places a cycle, before the first height is issued.
-  logic signed [30:0] hold [VALUES];
+  // places a cycle, before the first height is issued. Their registers are
+  // clocked only to load and to shift.
+  logic signed [22:0] hold [VALUES];
   logic signed [5:0]  hold_exponent;
   logic               hold_flagged;
   logic signed [7:0]  base_exponent;
+  logic               hold_clk;
 
-  always_ff @(posedge clk) begin
+  rim_clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (start || scan_phase == PHASE_SHIFT),
+    .test_enable (test_enable),
+    .clk_out     (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (start) begin
       hold[0] <= sum_zero;
       for (int index = 0; index < 4; index++) begin
@@ -110,92 +153,64 @@ module rim_scan (
       end
       hold_exponent <= exponent;
       hold_flagged  <= flagged;
-    end else if (scan_phase == PHASE_SHIFT) begin
+    end else begin
       for (int index = 0; index < VALUES; index++) begin
-        hold[index] <= (shift_left >= 4'd4) ? hold[index] >>> 4 : hold[index] >>> 1;
+        hold[index] <= (shift_left >= 3'd4) ? hold[index] >>> 4 : hold[index] >>> 1;
       end
     end
   end
 
-  // g = max(0, L - 17), L the longest bit length of v or ~v
-  logic [29:0] magnitude_or;
+  // g = max(0, L - 15), L the longest bit length of v or ~v
+  logic [21:0] magnitude_or;
   logic [4:0]  longest;
 
   always_comb begin
-    magnitude_or = 30'd0;
+    magnitude_or = 22'd0;
     for (int index = 0; index < VALUES; index++) begin
-      magnitude_or = magnitude_or | (hold[index][29:0] ^ {30{hold[index][30]}});
+      magnitude_or = magnitude_or | (hold[index][21:0] ^ {22{hold[index][22]}});
     end
     longest = 5'd0;
-    for (int bit_index = 0; bit_index < 30; bit_index++) begin
+    for (int bit_index = 0; bit_index < 22; bit_index++) begin
       if (magnitude_or[bit_index]) begin
         longest = 5'(bit_index + 1);
       end
     end
-    shift_measured = (longest > 5'd17) ? 4'(longest - 5'd17) : 4'd0;
+    shift_measured = (longest > 5'd15) ? 3'(longest - 5'd15) : 3'd0;
   end
 
   always_ff @(posedge clk) begin
     if (scan_phase == PHASE_MEASURE) begin
-      base_exponent <= 8'sd40 - 8'(hold_exponent) - $signed({4'd0, shift_measured});
+      base_exponent <= 8'sd35 - 8'(hold_exponent) - $signed({5'd0, shift_measured});
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Phases
-  // ---------------------------------------------------------------------------
-  // theta and 3 theta advance as two accumulators; 2 theta and 4 theta are
-  // shifts of theta.
-  logic [15:0] theta;
-  logic [15:0] theta_three;
-  logic [15:0] phase [4];
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      theta       <= cfg_scan_start;
-      theta_three <= cfg_scan_start + {cfg_scan_start[14:0], 1'b0};
-    end else if (issuing) begin
-      theta       <= theta + cfg_scan_step;
-      theta_three <= theta_three + cfg_scan_step + {cfg_scan_step[14:0], 1'b0};
-    end
-  end
-
-  assign phase[0] = theta;
-  assign phase[1] = {theta[14:0], 1'b0};
-  assign phase[2] = theta_three;
-  assign phase[3] = {theta[13:0], 2'b00};
-
-  logic signed [15:0] cosine [4];
-  logic signed [15:0] sine [4];
-
-  for (genvar multiple = 0; multiple < 4; multiple++) begin : g_sincos
-    rim_sincos u_sincos (
-      .clk     (clk),
-      .phase   (phase[multiple]),
-      .cos_out (cosine[multiple]),
-      .sin_out (sine[multiple])
-    );
   end
 
   // ---------------------------------------------------------------------------
   // Denominator
   // ---------------------------------------------------------------------------
-  // D = ((S0 << 14) + 2T) >> 14, taken as (S0 * 2^13 + T) >> 13. With 18-bit
-  // values |T| < 2^34, so D fits 23 bits. The sum is split over two stages.
-  logic signed [36:0] partial_next [2];
-  logic signed [36:0] partial [2];
+  // D = ((S0 << 12) + 2T) >> 12, taken as (S0 * 2^11 + T) >> 11. With 16-bit
+  // values and Q12 phases |T| <= 2^30, so D fits 21 bits. The sum is split
+  // over two stages.
+  logic signed [15:0] mantissa [VALUES];
+  logic signed [29:0] real_product [4];
+  logic signed [29:0] imag_product [4];
+  logic signed [31:0] partial_next [2];
+  logic signed [31:0] partial [2];
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [37:0] numerator;
+  logic signed [32:0] numerator;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [22:0] denominator;
+  logic signed [20:0] denominator;
 
   always_comb begin
-    partial_next[0] = 37'(hold[0][17:0]) <<< 13;
-    partial_next[1] = 37'sd0;
+    for (int index = 0; index < VALUES; index++) begin
+      mantissa[index] = hold[index][15:0];
+    end
+    partial_next[0] = 32'(mantissa[0]) <<< 11;
+    partial_next[1] = 32'sd0;
     for (int multiple = 0; multiple < 4; multiple++) begin
+      real_product[multiple] = mantissa[1 + 2 * multiple] * cosine[multiple];
+      imag_product[multiple] = mantissa[2 + 2 * multiple] * sine[multiple];
       partial_next[multiple / 2] = partial_next[multiple / 2]
-                                 + 37'(signed'(hold[1 + 2 * multiple][17:0]) * cosine[multiple])
-                                 - 37'(signed'(hold[2 + 2 * multiple][17:0]) * sine[multiple]);
+                                 + 32'(real_product[multiple]) - 32'(imag_product[multiple]);
     end
   end
 
@@ -204,45 +219,55 @@ module rim_scan (
     partial[1] <= partial_next[1];
   end
 
-  assign numerator = 38'(partial[0]) + 38'(partial[1]);
+  assign numerator = 33'(partial[0]) + 33'(partial[1]);
 
   always_ff @(posedge clk) begin
-    denominator <= numerator[35:13];
+    denominator <= numerator[31:11];
   end
 
   // ---------------------------------------------------------------------------
   // Reciprocal and power word
   // ---------------------------------------------------------------------------
-  // y lies in [2^22, 2^23); bit 22 is implied and bits 10:0 are dropped
+  // y lies in [2^14, 2^15); bit 14 is implied and bits 2:0 are dropped
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [22:0] mantissa;
+  logic [14:0] reciprocal;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]  top_bit;
 
   rim_recip #(
-    .X_WIDTH (23)
+    .X_WIDTH (21)
   ) u_recip (
     .clk (clk),
     .x   (denominator),
-    .y   (mantissa),
+    .y   (reciprocal),
     .k   (top_bit)
   );
 
   logic signed [7:0] power_exponent;
-  logic [15:0]       power_next;
 
   always_comb begin
     power_exponent = base_exponent - $signed({3'd0, top_bit});
     if (hold_flagged || power_exponent > 8'sd31) begin
-      power_next = 16'hFFFF;
+      power = 16'hFFFF;
     end else if (power_exponent < 8'sd0) begin
-      power_next = 16'h0000;
+      power = 16'h0000;
     end else begin
-      power_next = {power_exponent[4:0], mantissa[21:11]};
+      power = {power_exponent[4:0], reciprocal[13:3]};
     end
   end
 
-  // The packet buffer registers the word, so it leaves here unregistered
-  assign power = power_next;
+  // ---------------------------------------------------------------------------
+  // Phase rule
+  // ---------------------------------------------------------------------------
+  // The configuration never changes during a scan, so every issued height
+  // carries a phase of the configuration the scan started on.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  phase_held_in_scan: assert property (
+    @(posedge clk) disable iff (in_reset)
+    (scan_phase == PHASE_ISSUE && issue_count != 6'd0) |-> valid_local
+  );
 
 endmodule

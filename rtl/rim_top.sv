@@ -64,6 +64,7 @@ module rim_top #(
   logic                   rst_cov_n;
   logic                   rst_drain_n;
   logic                   rst_prof_n;
+  logic                   rst_phase_n;
   logic [NUM_ENGINES-1:0] rst_engine_n;
 
   rim_reset_sync u_rst_cfg (
@@ -106,6 +107,13 @@ module rim_top #(
     .rst_in_n  (core_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_prof_n)
+  );
+
+  rim_reset_sync u_rst_phase (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_phase_n)
   );
 
   for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_engine_reset
@@ -376,6 +384,26 @@ module rim_top #(
   );
 
   // ---------------------------------------------------------------------------
+  // Scan phases shared by the engines
+  // ---------------------------------------------------------------------------
+
+  logic               phase_valid;
+  logic [5:0]         phase_height;
+  logic signed [13:0] phase_cosine [4];
+  logic signed [13:0] phase_sine [4];
+
+  rim_scan_phase u_scan_phase (
+    .clk            (clk),
+    .rst_n          (rst_phase_n),
+    .cfg_scan_start (cfg_scan_start),
+    .cfg_scan_step  (cfg_scan_step),
+    .phase_valid    (phase_valid),
+    .phase_height   (phase_height),
+    .phase_cosine   (phase_cosine),
+    .phase_sine     (phase_sine)
+  );
+
+  // ---------------------------------------------------------------------------
   // Gate engines
   // ---------------------------------------------------------------------------
 
@@ -400,23 +428,26 @@ module rim_top #(
     );
 
     rim_engine u_engine (
-      .clk            (engine_clk),
-      .rst_n          (rst_engine_n[n]),
-      .drain_data     (drain_data),
-      .drain_row      (drain_row),
-      .drain_gate     (drain_gate),
-      .drain_load     (drain_load[n]),
-      .cfg_scan_start (cfg_scan_start),
-      .cfg_scan_step  (cfg_scan_step),
-      .cfg_loading    (cfg_loading),
-      .load_ready     (load_ready[n]),
-      .busy           (engine_busy[n]),
-      .pkt_ready      (pkt_ready[n]),
-      .pkt_gate       (pkt_gate[8*n +: 8]),
-      .pkt_valid      (pkt_valid[n]),
-      .pkt_data       (pkt_data[64*n +: 64]),
-      .pkt_last       (pkt_last[n]),
-      .pkt_take       (pkt_take[n])
+      .clk          (engine_clk),
+      .rst_n        (rst_engine_n[n]),
+      .test_enable  (scan_en),
+      .drain_data   (drain_data),
+      .drain_row    (drain_row),
+      .drain_gate   (drain_gate),
+      .drain_load   (drain_load[n]),
+      .cfg_loading  (cfg_loading),
+      .phase_valid  (phase_valid),
+      .phase_height (phase_height),
+      .phase_cosine (phase_cosine),
+      .phase_sine   (phase_sine),
+      .load_ready   (load_ready[n]),
+      .busy         (engine_busy[n]),
+      .pkt_ready    (pkt_ready[n]),
+      .pkt_gate     (pkt_gate[8*n +: 8]),
+      .pkt_valid    (pkt_valid[n]),
+      .pkt_data     (pkt_data[64*n +: 64]),
+      .pkt_last     (pkt_last[n]),
+      .pkt_take     (pkt_take[n])
     );
   end
 

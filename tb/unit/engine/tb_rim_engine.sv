@@ -43,44 +43,62 @@ module tb_rim_engine;
   assign engine_clk = clk & enable_latched;
 
   // ---------------------------------------------------------------------------
-  // Engine
+  // Shared scan phases and engine
   // ---------------------------------------------------------------------------
-  logic [319:0] drain_data;
-  logic         drain_row;
-  logic [7:0]   drain_gate;
-  logic         drain_load;
-  logic [15:0]  cfg_scan_start;
-  logic [15:0]  cfg_scan_step;
-  logic [15:0]  cfg_loading;
-  logic         load_ready;
-  logic         busy;
-  logic         pkt_ready;
-  logic [7:0]   pkt_gate;
-  logic         pkt_valid;
-  logic [63:0]  pkt_data;
-  logic         pkt_last;
-  logic         pkt_take;
+  logic               phase_valid;
+  logic [5:0]         phase_height;
+  logic signed [13:0] phase_cosine [4];
+  logic signed [13:0] phase_sine [4];
+  logic [319:0]       drain_data;
+  logic               drain_row;
+  logic [7:0]         drain_gate;
+  logic               drain_load;
+  logic [15:0]        cfg_scan_start;
+  logic [15:0]        cfg_scan_step;
+  logic [15:0]        cfg_loading;
+  logic               load_ready;
+  logic               busy;
+  logic               pkt_ready;
+  logic [7:0]         pkt_gate;
+  logic               pkt_valid;
+  logic [63:0]        pkt_data;
+  logic               pkt_last;
+  logic               pkt_take;
 
   assign gate_enable = drain_load | busy;
 
-  rim_engine u_engine (
-    .clk            (engine_clk),
+  rim_scan_phase u_scan_phase (
+    .clk            (clk),
     .rst_n          (rst_n),
-    .drain_data     (drain_data),
-    .drain_row      (drain_row),
-    .drain_gate     (drain_gate),
-    .drain_load     (drain_load),
     .cfg_scan_start (cfg_scan_start),
     .cfg_scan_step  (cfg_scan_step),
-    .cfg_loading    (cfg_loading),
-    .load_ready     (load_ready),
-    .busy           (busy),
-    .pkt_ready      (pkt_ready),
-    .pkt_gate       (pkt_gate),
-    .pkt_valid      (pkt_valid),
-    .pkt_data       (pkt_data),
-    .pkt_last       (pkt_last),
-    .pkt_take       (pkt_take)
+    .phase_valid    (phase_valid),
+    .phase_height   (phase_height),
+    .phase_cosine   (phase_cosine),
+    .phase_sine     (phase_sine)
+  );
+
+  rim_engine u_engine (
+    .clk          (engine_clk),
+    .rst_n        (rst_n),
+    .test_enable  (1'b0),
+    .drain_data   (drain_data),
+    .drain_row    (drain_row),
+    .drain_gate   (drain_gate),
+    .drain_load   (drain_load),
+    .cfg_loading  (cfg_loading),
+    .phase_valid  (phase_valid),
+    .phase_height (phase_height),
+    .phase_cosine (phase_cosine),
+    .phase_sine   (phase_sine),
+    .load_ready   (load_ready),
+    .busy         (busy),
+    .pkt_ready    (pkt_ready),
+    .pkt_gate     (pkt_gate),
+    .pkt_valid    (pkt_valid),
+    .pkt_data     (pkt_data),
+    .pkt_last     (pkt_last),
+    .pkt_take     (pkt_take)
   );
 
   // ---------------------------------------------------------------------------
