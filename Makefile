@@ -151,8 +151,9 @@ UNIT_SIM := verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-SPECIFYIGN
 ENGINE_SEEDS := 1 2 3 4 5 6 7 8 9 10
 
 unit:
-	@mkdir -p $(UNIT)/engine $(UNIT)/cov $(UNIT)/ring
-	$(UNIT_SIM) --top-module tb_rim_engine -f tb/unit/engine/files.f --Mdir $(UNIT)/engine/obj -o tb > $(UNIT)/engine/build.log
+	@mkdir -p $(UNIT)/engine $(UNIT)/cov $(UNIT)/ring $(UNIT)/scan
+	$(UNIT_SIM) --top-module tb_rim_engine -f tb/unit/engine/files.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v \
+	    --Mdir $(UNIT)/engine/obj -o tb > $(UNIT)/engine/build.log
 	for seed in $(ENGINE_SEEDS); do \
 	    $(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT)/engine/vectors_$$seed $$seed || exit 1; \
 	    $(UNIT)/engine/obj/tb +vectors=$(UNIT)/engine/vectors_$$seed > $(UNIT)/engine/run_$$seed.log; \
@@ -160,11 +161,36 @@ unit:
 	done
 	$(UNIT_SIM) --top-module tb_rim_recip -f tb/unit/engine/recip_files.f --Mdir $(UNIT)/engine/recip -o tb > $(UNIT)/engine/recip.log
 	$(UNIT)/engine/recip/tb +vectors=$(UNIT)/engine/vectors_1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+	$(PYTHON) tb/unit/scan/scan_vectors.py $(UNIT)/scan/vectors 1
+	$(UNIT_SIM) --assert --top-module tb_rim_scan -f tb/unit/scan/files.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v \
+	    --Mdir $(UNIT)/scan/obj -o tb > $(UNIT)/scan/build.log
+	$(UNIT)/scan/obj/tb +vectors=$(UNIT)/scan/vectors | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	DEMOD_BUILD=$(CURDIR)/$(UNIT)/demod bash tb/unit/demod/run.sh 1 | tail -1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	$(UNIT_SIM) --assert --top-module tb -f tb/unit/cov/cov.f --Mdir $(UNIT)/cov/obj -o tb > $(UNIT)/cov/build.log
 	$(UNIT)/cov/obj/tb +verilator+seed+3 +verilator+quiet | grep -E "^[1-9][0-9]* passed, 0 failed$$"
 	$(UNIT_SIM) --top-module ring_tb -f tb/unit/ring/ring_tb.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v --Mdir $(UNIT)/ring/obj -o tb > $(UNIT)/ring/build.log
 	$(UNIT)/ring/obj/tb +seed=1 | grep -E "^[1-9][0-9]* passed, 0 failed$$"
+
+# The scan side bench on a copy of the shared phase unit whose interpolation
+# adds s*step to the cosine instead of subtracting it must fail.
+SCAN_BAD := $(UNIT)/scan/bad
+
+.PHONY: unit-scan-negative
+
+unit-scan-negative:
+	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	sed -e "s/- 38'(sine_step\[multiple\])/+ 38'(sine_step[multiple])/" rtl/rim_scan_phase.sv > $(SCAN_BAD)/rim_scan_phase.sv
+	! cmp -s rtl/rim_scan_phase.sv $(SCAN_BAD)/rim_scan_phase.sv
+	sed -e 's|^rtl/rim_scan_phase.sv$$|$(SCAN_BAD)/rim_scan_phase.sv|' tb/unit/scan/files.f > $(SCAN_BAD)/files.f
+	$(PYTHON) tb/unit/scan/scan_vectors.py $(SCAN_BAD)/vectors 1
+	$(UNIT_SIM) --assert --top-module tb_rim_scan -f $(SCAN_BAD)/files.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v \
+	    --Mdir $(SCAN_BAD)/obj -o tb > $(SCAN_BAD)/build.log
+	@status=0; $(SCAN_BAD)/obj/tb +vectors=$(SCAN_BAD)/vectors > $(SCAN_BAD)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $(SCAN_BAD)/run.log; then \
+	    echo "PASS damaged interpolation: $$(grep -E '^[0-9]+ passed' $(SCAN_BAD)/run.log)"; \
+	else \
+	    echo "FAIL damaged interpolation: exit $$status, no failed scan"; exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Profile gap rule

@@ -1,0 +1,379 @@
+// ============================================================================
+// tb_rim_scan.sv
+// Scan side testbench: shared phases, three scans and buffers
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_rim_scan;
+
+  localparam int ENGINES     = 3;
+  localparam int HEIGHTS     = 48;
+  localparam int BEATS       = 12;
+  localparam int MAX_CONFIGS = 64;
+  localparam int MAX_CASES   = 1024;
+  localparam int TIMEOUT     = 2000;
+  localparam int SHOW_ERRORS = 8;
+
+  string folder;
+
+  logic [15:0]   counts [2];
+  logic [31:0]   configs [MAX_CONFIGS];
+  logic [127:0]  phases [MAX_CONFIGS * HEIGHTS];
+  logic [1031:0] cases [MAX_CASES];
+  int            config_count;
+  int            case_count;
+
+  // ---------------------------------------------------------------------------
+  // Clock, reset and configuration
+  // ---------------------------------------------------------------------------
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [15:0] cfg_scan_start;
+  logic [15:0] cfg_scan_step;
+  int          config_now = -1;
+  int          config_unit = -1;
+
+  always #4 clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // Shared phases
+  // ---------------------------------------------------------------------------
+  logic               phase_valid;
+  logic [5:0]         phase_height;
+  logic signed [13:0] phase_cosine [4];
+  logic signed [13:0] phase_sine [4];
+
+  rim_scan_phase u_scan_phase (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_scan_start (cfg_scan_start),
+    .cfg_scan_step  (cfg_scan_step),
+    .phase_valid    (phase_valid),
+    .phase_height   (phase_height),
+    .phase_cosine   (phase_cosine),
+    .phase_sine     (phase_sine)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Engines: scan and packet buffer on a gated clock each
+  // ---------------------------------------------------------------------------
+  logic               start [ENGINES];
+  logic signed [22:0] sum_zero [ENGINES];
+  logic signed [22:0] sum_real [ENGINES][4];
+  logic signed [22:0] sum_imag [ENGINES][4];
+  logic signed [5:0]  exponent [ENGINES];
+  logic               flagged [ENGINES];
+  logic [7:0]         gate_in [ENGINES];
+  logic               active [ENGINES];
+  logic               power_valid [ENGINES];
+  logic [5:0]         power_height [ENGINES];
+  logic [15:0]        power [ENGINES];
+  logic               empty [ENGINES];
+  logic               pkt_ready [ENGINES];
+  logic [7:0]         pkt_gate [ENGINES];
+  logic               pkt_valid [ENGINES];
+  logic [63:0]        pkt_data [ENGINES];
+  logic               pkt_last [ENGINES];
+  logic               pkt_take [ENGINES];
+  logic               issue_wait [ENGINES];
+
+  for (genvar n = 0; n < ENGINES; n++) begin : g_engine
+    logic engine_clk;
+
+    rim_clock_gate u_clock_gate (
+      .clk_in      (clk),
+      .enable      (start[n] || active[n] || !empty[n]),
+      .test_enable (1'b0),
+      .clk_out     (engine_clk)
+    );
+
+    rim_scan u_scan (
+      .clk          (engine_clk),
+      .rst_n        (rst_n),
+      .test_enable  (1'b0),
+      .start        (start[n]),
+      .sum_zero     (sum_zero[n]),
+      .sum_real     (sum_real[n]),
+      .sum_imag     (sum_imag[n]),
+      .exponent     (exponent[n]),
+      .flagged      (flagged[n]),
+      .phase_valid  (phase_valid),
+      .phase_height (phase_height),
+      .phase_cosine (phase_cosine),
+      .phase_sine   (phase_sine),
+      .active       (active[n]),
+      .power_valid  (power_valid[n]),
+      .power_height (power_height[n]),
+      .power        (power[n])
+    );
+
+    rim_packet_buffer u_buffer (
+      .clk          (engine_clk),
+      .rst_n        (rst_n),
+      .test_enable  (1'b0),
+      .power_valid  (power_valid[n]),
+      .power_height (power_height[n]),
+      .power        (power[n]),
+      .gate_in      (gate_in[n]),
+      .pkt_take     (pkt_take[n]),
+      .empty        (empty[n]),
+      .pkt_ready    (pkt_ready[n]),
+      .pkt_gate     (pkt_gate[n]),
+      .pkt_valid    (pkt_valid[n]),
+      .pkt_data     (pkt_data[n]),
+      .pkt_last     (pkt_last[n])
+    );
+
+    assign issue_wait[n] = (u_scan.scan_phase == 2'd3) && !u_scan.issuing;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // Everything is driven and sampled on the falling edge, clear of the gated
+  // clocks' rising edges.
+  int  passed = 0;
+  int  failed = 0;
+  int  errors_shown = 0;
+  int  phase_checks = 0;
+  int  phase_errors = 0;
+  int  wait_cycles = 0;
+  int  current [ENGINES];
+  int  words [ENGINES];
+  int  beat_number [ENGINES];
+  bit  scan_bad [ENGINES];
+  bit  written [ENGINES][HEIGHTS];
+  bit  start_seen [HEIGHTS];
+  int  finished = 0;
+
+  function automatic void report(input string text);
+    if (errors_shown < SHOW_ERRORS) begin
+      $display("%s", text);
+      errors_shown++;
+    end
+  endfunction
+
+  // Shared phases against the model wherever the unit marks them valid. The
+  // unit sees a new configuration at the rising edge after it is driven.
+  always @(posedge clk) begin
+    config_unit <= config_now;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && phase_valid && config_unit >= 0) begin
+      logic [127:0] want;
+      want = phases[config_unit * HEIGHTS + int'(phase_height)];
+      phase_checks++;
+      for (int multiple = 0; multiple < 4; multiple++) begin
+        if (phase_cosine[multiple] !== want[32 * multiple +: 14]
+            || phase_sine[multiple] !== want[32 * multiple + 16 +: 14]) begin
+          phase_errors++;
+          report($sformatf("config %0d height %0d multiple %0d: got %0d %0d, want %0d %0d",
+                           config_unit, phase_height, multiple + 1, phase_cosine[multiple],
+                           phase_sine[multiple], $signed(want[32 * multiple +: 14]),
+                           $signed(want[32 * multiple + 16 +: 14])));
+        end
+      end
+    end
+    for (int n = 0; n < ENGINES; n++) begin
+      if (issue_wait[n]) begin
+        wait_cycles++;
+      end
+    end
+  end
+
+  // Power words at the buffer input, then the beats at the packet port
+  always @(negedge clk) begin
+    for (int n = 0; n < ENGINES; n++) begin
+      if (rst_n && power_valid[n]) begin
+        logic [15:0] want;
+        want = cases[current[n]][16 * int'(power_height[n]) +: 16];
+        if (words[n] == 0) begin
+          start_seen[power_height[n]] = 1'b1;
+        end
+        if (power[n] !== want || written[n][power_height[n]]) begin
+          scan_bad[n] = 1'b1;
+          report($sformatf("scan %0d engine %0d height %0d: got %h, want %h%s", current[n], n,
+                           power_height[n], power[n], want,
+                           written[n][power_height[n]] ? " (written twice)" : ""));
+        end
+        written[n][power_height[n]] = 1'b1;
+        words[n]++;
+      end
+
+      pkt_take[n] = 1'($urandom_range(0, 3) != 0);
+      if (rst_n && pkt_valid[n] && pkt_take[n]) begin
+        logic [63:0] want;
+        want = cases[current[n]][64 * beat_number[n] +: 64];
+        if (pkt_data[n] !== want || pkt_gate[n] !== 8'(current[n])
+            || pkt_last[n] !== (beat_number[n] == BEATS - 1) || words[n] != HEIGHTS) begin
+          scan_bad[n] = 1'b1;
+          report($sformatf("scan %0d engine %0d beat %0d: got %h gate %0d last %b, want %h gate %0d",
+                           current[n], n, beat_number[n], pkt_data[n], pkt_gate[n], pkt_last[n],
+                           want, 8'(current[n])));
+        end
+        if (beat_number[n] == BEATS - 1) begin
+          if (scan_bad[n]) begin
+            failed++;
+          end else begin
+            passed++;
+          end
+          finished++;
+          beat_number[n] = 0;
+        end else begin
+          beat_number[n]++;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Driver
+  // ---------------------------------------------------------------------------
+  task automatic load(input int n, input int index);
+    logic [1031:0] line;
+    line = cases[index];
+    current[n]     = index;
+    words[n]       = 0;
+    scan_bad[n]    = 1'b0;
+    beat_number[n] = 0;
+    for (int height = 0; height < HEIGHTS; height++) begin
+      written[n][height] = 1'b0;
+    end
+    start[n]    <= 1'b1;
+    gate_in[n]  <= 8'(index);
+    sum_zero[n] <= line[768 +: 23];
+    for (int multiple = 0; multiple < 4; multiple++) begin
+      sum_real[n][multiple] <= line[768 + 24 * (1 + 2 * multiple) +: 23];
+      sum_imag[n][multiple] <= line[768 + 24 * (2 + 2 * multiple) +: 23];
+    end
+    exponent[n] <= line[984 +: 6];
+    flagged[n]  <= line[992];
+  endtask
+
+  // The values are taken at the start edge alone, so they change right after
+  task automatic scramble(input int n);
+    start[n]    <= 1'b0;
+    sum_zero[n] <= 23'($urandom());
+    for (int multiple = 0; multiple < 4; multiple++) begin
+      sum_real[n][multiple] <= 23'($urandom());
+      sum_imag[n][multiple] <= 23'($urandom());
+    end
+    exponent[n] <= 6'($urandom());
+    flagged[n]  <= 1'($urandom());
+  endtask
+
+  task automatic wait_idle(input int n, input int index);
+    int waited;
+    waited = 0;
+    while (active[n] || !empty[n]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > TIMEOUT) begin
+        $display("timeout before scan %0d on engine %0d", index, n);
+        $display("%0d passed, %0d failed", passed, failed + case_count - finished);
+        $fatal(1);
+      end
+    end
+  endtask
+
+  task automatic run_engine(input int n, input int first, input int last);
+    for (int index = first; index <= last; index++) begin
+      if (int'(cases[index][1016 +: 8]) == n) begin
+        wait_idle(n, index);
+        if (cases[index][1015]) begin
+          while (!phase_valid || phase_height != cases[index][1000 +: 6]) begin
+            @(negedge clk);
+          end
+        end else begin
+          repeat (int'(cases[index][1000 +: 16])) @(negedge clk);
+        end
+        load(n, index);
+        @(negedge clk);
+        scramble(n);
+      end
+    end
+    wait_idle(n, last + 1);
+  endtask
+
+  initial begin
+    int first;
+    int last;
+    if (!$value$plusargs("vectors=%s", folder)) begin
+      folder = "build/unit/scan/vectors";
+    end
+    $readmemh({folder, "/counts.hex"}, counts);
+    $readmemh({folder, "/configs.hex"}, configs);
+    $readmemh({folder, "/phases.hex"}, phases);
+    $readmemh({folder, "/cases.hex"}, cases);
+    config_count = int'(counts[0]);
+    case_count   = int'(counts[1]);
+    if (case_count == 0 || case_count > MAX_CASES || config_count > MAX_CONFIGS) begin
+      $display("bad vector counts %0d %0d", config_count, case_count);
+      $display("0 passed, 1 failed");
+      $fatal(1);
+    end
+
+    for (int n = 0; n < ENGINES; n++) begin
+      scramble(n);
+      pkt_take[n] = 1'b0;
+    end
+    cfg_scan_start = 16'hA5A5;
+    cfg_scan_step  = 16'h5A5A;
+    #1 rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (60) @(negedge clk);
+
+    // One group of scans per configuration. The first scan of a group starts
+    // on engine 0 in the cycle in which the configuration changes.
+    first = 0;
+    while (first < case_count) begin
+      config_now = int'(cases[first][1024 +: 8]);
+      last = first;
+      while (last + 1 < case_count && int'(cases[last + 1][1024 +: 8]) == config_now) begin
+        last++;
+      end
+      cfg_scan_start <= configs[config_now][15:0];
+      cfg_scan_step  <= configs[config_now][31:16];
+      load(0, first);
+      @(negedge clk);
+      scramble(0);
+      fork
+        run_engine(0, first + 1, last);
+        run_engine(1, first + 1, last);
+        run_engine(2, first + 1, last);
+      join
+      first = last + 1;
+    end
+
+    begin
+      int heights_seen;
+      heights_seen = 0;
+      for (int height = 0; height < HEIGHTS; height++) begin
+        heights_seen += int'(start_seen[height]);
+      end
+      $display("phases: %0d checked, %0d wrong", phase_checks, phase_errors);
+      $display("start heights: %0d of %0d, first issues held back %0d cycles",
+               heights_seen, HEIGHTS, wait_cycles);
+      if (phase_errors != 0 || phase_checks == 0) begin
+        failed++;
+      end
+      if (heights_seen != HEIGHTS) begin
+        $display("not every start height was reached");
+        failed++;
+      end
+      if (wait_cycles == 0) begin
+        $display("no first issue waited for new phases");
+        failed++;
+      end
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed != case_count) begin
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
