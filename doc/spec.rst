@@ -291,6 +291,7 @@ demodulator store                ``u_demod_mem``       clk         four SRAM wra
 covariance accumulator           ``u_cov_acc``         clk         outer product, scaling, two-row update          16,000
 covariance store                 ``u_cov_mem``         clk         ten SRAM wrappers, bank select, reset sweep     2,500
 drain sequencer                  ``u_drain``           clk         dwell states, drain, gate hand-out              800
+scan phase unit                  ``u_scan_phase``      clk         scan heights, cosines and sines for all engines 10,000
 gate engine (per copy)           ``g_engine[n]``       gated clk   load, inversion, diagonal sums, scan, packet    27,000
                                  ``.u_engine``                     buffer
 engine clock gate (per copy)     ``g_engine[n]``       clk         clock gate of one engine
@@ -302,6 +303,19 @@ With three engines the planned size is 29,000 cells for the common units and 81,
 the engines, 110,000 in all. SRAMs, clock gates, synchronizers and reset
 synchronizers are used only through the wrappers ``rim_sram_256x64``,
 ``rim_clock_gate``, ``rim_sync`` and ``rim_reset_sync``.
+
+The scan phase unit is the one source of scan phases for every engine. It
+runs the heights h = 0 to 47 round and round, forms theta_h = SCAN_START +
+h * SCAN_STEP (mod 2^16) by accumulation, and sends all engines, every cycle,
+the height h with the Q12 cosines and sines of d * theta_h for d = 1 to 4
+(section 8.9). The unit runs on its own copy of ``cfg_scan_start`` and
+``cfg_scan_step``. When the shadow registers differ from the copy, it restarts
+at height 0 and marks the two heights still in its pipeline invalid, which a
+scan then waits out before its first height. A commit lands only while no
+engine scans (section 3.2), so in practice no scan waits. The unit belongs in
+the east logic between the engines, which are stacked north to south. Its
+outputs are registered in the unit and again at every engine (119 bits of
+valid flag, height and phases), so the wire to any engine has a whole cycle.
 
 6 Data flow and cycle budget
 ============================
@@ -394,7 +408,7 @@ diagonal sums into their registers         4
 gate period (load to next load)            at most 93
 scan, 48 heights at one a cycle            48             next gate's load and
                                                           sweep
-scan pipeline to the last power word       at most 24
+scan pipeline to the last power word       at most 10
 packet burst to the profile port           12
 ========================================== ============== =====================
 
@@ -402,6 +416,19 @@ Each engine collects the 12 beats of a gate in a one-packet buffer and sends
 them as one burst, because AXI4-Stream packets cannot interleave on one port.
 The profile output grants the engine that holds the next gate in order. Three
 engines produce 36 beats per 93 cycles, so the port is loaded below one half.
+
+A scan takes the phases of the scan phase unit (section 5) as they come. It
+starts at whichever height the unit presents next and issues 48 consecutive
+heights, wrapping from 47 to 0, so it never waits for the round. The pipeline
+row above counts the cut of the diagonal sums (1 to 5 cycles) and the 5 stages
+from an issued height to its power word. The packet buffer writes every power
+word at the place of its height, so the packet is complete after 48 words
+whatever the first height, and the burst reads it beat by beat in height order.
+Besides the engine clock gate of section 4.4, each of the 48 words of the
+buffer has a ``rim_clock_gate`` of its own, enabled only in the cycle of its
+write, and the scan's held diagonal sums have one that is enabled to load and
+to shift them. Their data flops therefore need no hold multiplexers. The test
+enable of these gates is ``scan_en``.
 
 7 Profile throughput
 ====================
