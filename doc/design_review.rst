@@ -190,7 +190,92 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - test=config (two commits in one dwell, the second one's registers in
        force for the next dwell).
 
-3 Status
+3 Engine arithmetic of release 1.1
+==================================
+
+The engine arithmetic of release 1.1 (specification, section 8) got the same
+review before its RTL was merged. One reviewer with only the requirements, the
+specification and the interface specification worked the formulas in exact
+integer arithmetic against a double-precision reference, through the LOADING
+limits, singular and one-carrier records, a flagged gate, the largest and
+smallest records, the exponent limits and every width. The findings and their
+fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - At LOADING 2048 a record of one carrier alone (z0 = (258142, 0)) has
+       inverse entries of 66, which the Q7.13 word clamps at 64, and its
+       power is 0.13 dB off. The inverse bound 2^17 / L ignored that the
+       largest diagonal lies in [0.5, 1) after normalisation. A record at
+       the domain's edge (eigenvalue 0.51 delta) was 0.86 dB off.
+     - high
+     - LOADING below 4096 acts as 4096, which bounds the inverse to 34 for
+       records with no eigenvalue below the loading. The bound is derived
+       in section 8.4, and the interface specification gives the effective
+       loading.
+     - ``make accuracy``: one carrier alone at every trace, the edge record
+       and the condition-limit record at every LOADING (runs R28); engine
+       unit bench vectors at LOADING 0, 2047, 4095 and 4096.
+   * - A2
+     - A record at the condition limit of LOADING 2048 (condition number 33)
+       gave 0.077 dB, above the claimed half of the bound. Random records
+       had not drawn it.
+     - medium
+     - The floor of 4096 halves the condition number. The formats were
+       chosen again on random and directed records together, and the worst
+       is 0.043 dB (runs R28).
+     - ``make accuracy`` (condition-limit record at 66 scan starts).
+   * - A3
+     - An imaginary part held as exactly 2^19 does not fit the 20-bit word of
+       the format table, so two implementations could differ.
+     - medium
+     - Section 8.7 states that such a part is held negated, which fits.
+     - Engine unit bench, records far from positive semidefinite, where the
+       sweep-level check compares every diagonal sum.
+   * - A4
+     - The 15-bit reciprocal's error bound (2^-14) was wrong, and its clamp
+       never acted.
+     - low
+     - The reciprocal is now 12 bits without a clamp. Section 8.5 gives its
+       ranges and error, checked for every mantissa.
+     - Model tests ``test_recip_output_range`` and
+       ``test_recip_relative_error``.
+   * - A5
+     - The cut trace (up to 2^20 - 1) does not fit a signed 20-bit operand.
+     - low
+     - Section 8.4 names the multiplier's 21-bit operand, which holds it
+       unsigned.
+     - Engine unit bench, traces at every cut from 0 to 6.
+   * - A6
+     - E = 0 with f = 0 writes 0x0000, which means below one LSB, and E = 31
+       with f = 0x7FF writes 0xFFFF. An indefinite record gets finite words
+       through the clamp of D.
+     - low
+     - Section 8.10 says the two codes cover those values, and section 8.11
+       that records outside the domain get the words the formulas give.
+     - Model tests of the power word.
+   * - A7
+     - L named both the loading and a bit length, ``bit_length(0)`` was
+       undefined, and the unit of a limit word's distance was missing.
+     - low
+     - The loading is Lf, the bit length B, ``bit_length(0)`` is 0, and the
+       distance is in dB.
+     - Text only.
+   * - A8
+     - The timing budgets of section 12.1 still named the 1.0 multipliers.
+     - low
+     - Section 12.1 lists the 1.1 multipliers and their stages.
+     - Full-size synthesis and layout of three engines (runs R29).
+
+4 Status
 ========
 
 The testbench runs named above pass on the RTL with one engine, and passed

@@ -10,20 +10,20 @@ module rim_recip #(
 ) (
   input  logic                      clk,
   input  logic signed [X_WIDTH-1:0] x,
-  output logic [14:0]               y,
+  output logic [11:0]               y,
   output logic [4:0]                k
 );
 
   // ---------------------------------------------------------------------------
-  // Normalisation into [2^14, 2^15) and seed
+  // Normalisation into [2^11, 2^12) and seed
   // ---------------------------------------------------------------------------
   logic [X_WIDTH-2:0]  clamped;
   logic [4:0]          top_bit;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [X_WIDTH+12:0] aligned;
+  logic [X_WIDTH+9:0]  aligned;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [14:0]         mantissa_next;
-  logic [14:0]         seed_value;
+  logic [11:0]         mantissa_next;
+  logic [11:0]         seed_value;
 
   always_comb begin
     clamped = (x < X_WIDTH'(1)) ? (X_WIDTH-1)'(1) : x[X_WIDTH-2:0];
@@ -33,17 +33,17 @@ module rim_recip #(
         top_bit = 5'(bit_index);
       end
     end
-    aligned       = {clamped, 14'd0} >> top_bit;
-    mantissa_next = aligned[14:0];
+    aligned       = {clamped, 11'd0} >> top_bit;
+    mantissa_next = aligned[11:0];
   end
 
   rim_recip_table u_table (
-    .index (mantissa_next[13:7]),
+    .index (mantissa_next[10:4]),
     .value (seed_value)
   );
 
-  logic [14:0] mantissa;
-  logic [14:0] seed;
+  logic [11:0] mantissa;
+  logic [11:0] seed;
   logic [4:0]  k_seed;
 
   always_ff @(posedge clk) begin
@@ -53,23 +53,23 @@ module rim_recip #(
   end
 
   // ---------------------------------------------------------------------------
-  // Seed error m * y0 - 2^29
+  // Seed error m * y0 - 2^23
   // ---------------------------------------------------------------------------
-  // Over every mantissa the error lies in [-2^21, 2^21), so the low 22 bits
+  // Over every mantissa the error lies in [-2^15, 2^15), so the low 16 bits
   // of the product hold it exactly.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [29:0] error_product;
+  logic [23:0] error_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [7:0] error_high;
+  logic signed [4:0] error_high;
   logic              error_exact;
-  logic [14:0]       seed_error;
+  logic [11:0]       seed_error;
   logic [4:0]        k_error;
 
   assign error_product = mantissa * seed;
 
   always_ff @(posedge clk) begin
-    error_high  <= error_product[21:14];
-    error_exact <= (error_product[13:0] == 14'd0);
+    error_high  <= error_product[15:11];
+    error_exact <= (error_product[10:0] == 11'd0);
     seed_error  <= seed;
     k_error     <= k_seed;
   end
@@ -77,28 +77,27 @@ module rim_recip #(
   // ---------------------------------------------------------------------------
   // Newton step
   // ---------------------------------------------------------------------------
-  // t = (2^30 - m*y0) >> 14 = 2^15 + ~error_high + error_exact, so
-  // y = (y0 * t) >> 15 sums three partial terms. The increment enters the
+  // t = (2^24 - m*y0) >> 11 = 2^12 + ~error_high + error_exact, so
+  // y = (y0 * t) >> 12 sums three partial terms. The increment enters the
   // product as one more row instead of an adder in front of it.
-  logic signed [15:0] seed_signed;
-  logic signed [7:0]  error_inverse;
-  logic signed [23:0] correction;
+  logic signed [12:0] seed_signed;
+  logic signed [4:0]  error_inverse;
+  logic signed [17:0] correction;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] scaled;
+  logic signed [25:0] scaled;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     seed_signed   = $signed({1'b0, seed_error});
     error_inverse = ~error_high;
     correction    = seed_signed * error_inverse;
-    scaled        = (32'(seed_signed) <<< 15) + 32'(correction)
-                  + (error_exact ? 32'(seed_signed) : 32'sd0);
+    scaled        = (26'(seed_signed) <<< 12) + 26'(correction)
+                  + (error_exact ? 26'(seed_signed) : 26'sd0);
   end
 
-  // Over every mantissa y lies in [2^14, 2^15), so the model's clamp at 2^14
-  // never acts and has no logic here.
+  // Over every mantissa y lies in [2^11, 2^12)
   always_ff @(posedge clk) begin
-    y <= scaled[29:15];
+    y <= scaled[23:12];
     k <= k_error;
   end
 

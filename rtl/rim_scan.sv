@@ -15,8 +15,8 @@ module rim_scan (
   input  logic               flagged,
   input  logic               phase_valid,
   input  logic [5:0]         phase_height,
-  input  logic signed [13:0] phase_cosine [4],
-  input  logic signed [13:0] phase_sine [4],
+  input  logic signed [11:0] phase_cosine [4],
+  input  logic signed [11:0] phase_sine [4],
   output logic               active,
   output logic               power_valid,
   output logic [5:0]         power_height,
@@ -32,8 +32,8 @@ module rim_scan (
   // ---------------------------------------------------------------------------
   logic               valid_local;
   logic [5:0]         height_local;
-  logic signed [13:0] cosine [4];
-  logic signed [13:0] sine [4];
+  logic signed [11:0] cosine [4];
+  logic signed [11:0] sine [4];
 
   always_ff @(posedge clk) begin
     valid_local  <= phase_valid;
@@ -187,12 +187,12 @@ module rim_scan (
   // ---------------------------------------------------------------------------
   // Denominator
   // ---------------------------------------------------------------------------
-  // D = ((S0 << 12) + 2T) >> 12, taken as (S0 * 2^11 + T) >> 11. With 16-bit
-  // values and Q12 phases |T| <= 2^30, so D fits 21 bits. The sum is split
+  // D = ((S0 << 10) + 2T) >> 10, taken as (S0 * 2^9 + T) >> 9. With 16-bit
+  // values and Q10 phases |T| <= 2^28, so D fits 21 bits. The sum is split
   // over two stages.
   logic signed [15:0] mantissa [VALUES];
-  logic signed [29:0] real_product [4];
-  logic signed [29:0] imag_product [4];
+  logic signed [27:0] real_product [4];
+  logic signed [27:0] imag_product [4];
   logic signed [31:0] partial_next [2];
   logic signed [31:0] partial [2];
   /* verilator lint_off UNUSEDSIGNAL */
@@ -204,7 +204,7 @@ module rim_scan (
     for (int index = 0; index < VALUES; index++) begin
       mantissa[index] = hold[index][15:0];
     end
-    partial_next[0] = 32'(mantissa[0]) <<< 11;
+    partial_next[0] = 32'(mantissa[0]) <<< 9;
     partial_next[1] = 32'sd0;
     for (int multiple = 0; multiple < 4; multiple++) begin
       real_product[multiple] = mantissa[1 + 2 * multiple] * cosine[multiple];
@@ -222,15 +222,15 @@ module rim_scan (
   assign numerator = 33'(partial[0]) + 33'(partial[1]);
 
   always_ff @(posedge clk) begin
-    denominator <= numerator[31:11];
+    denominator <= numerator[29:9];
   end
 
   // ---------------------------------------------------------------------------
   // Reciprocal and power word
   // ---------------------------------------------------------------------------
-  // y lies in [2^14, 2^15); bit 14 is implied and bits 2:0 are dropped
+  // y lies in [2^11, 2^12); bit 11 is implied
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [14:0] reciprocal;
+  logic [11:0] reciprocal;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]  top_bit;
 
@@ -252,7 +252,7 @@ module rim_scan (
     end else if (power_exponent < 8'sd0) begin
       power = 16'h0000;
     end else begin
-      power = {power_exponent[4:0], reciprocal[13:3]};
+      power = {power_exponent[4:0], reciprocal[10:0]};
     end
   end
 

@@ -10,8 +10,8 @@ module rim_scan_phase (
   input  logic [15:0]        cfg_scan_step,
   output logic               phase_valid,
   output logic [5:0]         phase_height,
-  output logic signed [13:0] phase_cosine [4],
-  output logic signed [13:0] phase_sine [4]
+  output logic signed [11:0] phase_cosine [4],
+  output logic signed [11:0] phase_sine [4]
 );
 
   localparam int HEIGHTS    = 48;
@@ -102,9 +102,9 @@ module rim_scan_phase (
   end
 
   // ---------------------------------------------------------------------------
-  // Interpolation to the full phase, Q12
+  // Interpolation to the full phase, Q10
   // ---------------------------------------------------------------------------
-  // cosine = ((c << 21) - s*step + 2^22) >> 23, sine = ((s << 21) + c*step + 2^22) >> 23,
+  // cosine = ((c << 21) - s*step + 2^24) >> 25, sine = ((s << 21) + c*step + 2^24) >> 25,
   // step = (phase & 63) * 201. The product by the fraction comes first, then
   // the constant, which builds smaller than a product by step.
   logic signed [6:0]  fraction_signed [4];
@@ -125,16 +125,16 @@ module rim_scan_phase (
       sine_step[multiple]   = 30'(sine_part[multiple]) * 30'(STEP_ANGLE);
       cosine_step[multiple] = 30'(cosine_part[multiple]) * 30'(STEP_ANGLE);
       cosine_sum[multiple]  = (38'(table_cosine[multiple]) <<< 21) - 38'(sine_step[multiple])
-                            + 38'sd4194304;
+                            + 38'sd16777216;
       sine_sum[multiple]    = (38'(table_sine[multiple]) <<< 21) + 38'(cosine_step[multiple])
-                            + 38'sd4194304;
+                            + 38'sd16777216;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int multiple = 0; multiple < 4; multiple++) begin
-      phase_cosine[multiple] <= cosine_sum[multiple][36:23];
-      phase_sine[multiple]   <= sine_sum[multiple][36:23];
+      phase_cosine[multiple] <= cosine_sum[multiple][36:25];
+      phase_sine[multiple]   <= sine_sum[multiple][36:25];
     end
   end
 

@@ -389,8 +389,8 @@ module rim_top #(
 
   logic               phase_valid;
   logic [5:0]         phase_height;
-  logic signed [13:0] phase_cosine [4];
-  logic signed [13:0] phase_sine [4];
+  logic signed [11:0] phase_cosine [4];
+  logic signed [11:0] phase_sine [4];
 
   rim_scan_phase u_scan_phase (
     .clk            (clk),

@@ -104,7 +104,7 @@ def trial_dwells(rng, trials):
 # range that normalises to its pivot, and the loading is found by iteration.
 PIVOTS = [
     (22, [(1 << 13) - 1, 1 << 12, (1 << 12) - 1, 1 << 7, (1 << 7) - 1]),
-    (12, [(1 << 13) - 1, 1 << 11, (1 << 9) - 1, 1 << 8, 1]),
+    (13, [(1 << 13) - 1, 1 << 11, (1 << 9) - 1, 1 << 8, 1]),
     (17, [1 << 12, (1 << 13) - 1, 3 << 6, (1 << 6) + 1, (1 << 7) - 1]),
 ]
 
@@ -115,6 +115,12 @@ def pivot_record(top, pivots, loading):
     for _ in range(20):
         diagonal = [(pivot << scale) + ((1 << scale) >> 1) - delta for pivot in pivots]
         delta = model.loading_product(sum(diagonal), loading)
+
+    # The rounded-up loading can swing by one; take the fixed point near it
+    for trial in range(delta - 4, delta + 5):
+        diagonal = [(pivot << scale) + ((1 << scale) >> 1) - trial for pivot in pivots]
+        if model.loading_product(sum(diagonal), loading) == trial:
+            break
     terms = diagonal + [0] * (2 * len(model.PAIRS))
     a, _ = model.engine_prepare(terms, loading)
     assert [a[k][k] for k in range(5)] == pivots
@@ -132,8 +138,24 @@ def clamp_records(loading):
 TRACES = [1, 5, (1 << 20) - 1, 1 << 20, (1 << 21) - 1, 1 << 21, (1 << 22) + 3,
           (1 << 23) - 1, 1 << 24, (1 << 25) - 1, 1 << 25, 5 * FULL_SCALE]
 
-# LOADING below, at and above its floor of 2048
-LOADINGS = [0x0001, 0x07FF, 0x0800, 0x0801, 0x8000]
+# LOADING below, at and above its floor of 4096
+LOADINGS = [0x0001, 0x07FF, 0x0800, 0x0FFF, 0x1000, 0x1001, 0x8000]
+
+# Worst cases of the accuracy requirement: one carrier alone, whose inverse
+# is the largest for its normalisation, with the largest diagonal on both
+# sides of 2^20 and at the ends of the term range; a record with an
+# eigenvalue near half the loading; one at the condition limit
+ONE_CARRIER_TRACES = [1, 60, 249, 4095, 4096, 986000, 986700, 987076, 1048000, (1 << 23) - 1]
+EDGE_TERMS = [1016017, 0, 25925] + [0] * 10 + [25925] + [0] * 11
+CONDITION_TERMS = [251064, 24996, 13505, 48093, 16902, 26517, 74649, -34708, 46753, -97631, -50423, 20240,
+                   -61918, 10235, 15258, -25304, 23703, -16272, -12558, 4107, 25152, -14329, 4791, 4565, 28143]
+
+
+def directed_records():
+    records = [model.pack_record([trace] + [0] * 24, False, False) for trace in ONE_CARRIER_TRACES]
+    records.append(model.pack_record(EDGE_TERMS, False, False))
+    records.append(model.pack_record(CONDITION_TERMS, False, False))
+    return records
 
 
 def trace_record(trace, rng):
@@ -188,6 +210,8 @@ def sweep_dwells(rng):
         dwells.append((rng.getrandbits(16), rng.getrandbits(16), loading, 0, extreme_records()))
     dwells.append((rng.getrandbits(16), rng.getrandbits(16), 0x0800, 0,
                    [distant_record(rng) for _ in range(10)]))
+    for loading in [0x0000, 0x0FFF, 0x1000]:
+        dwells.append((rng.getrandbits(16), rng.getrandbits(16), loading, 0, directed_records()))
     return dwells
 
 
@@ -222,9 +246,10 @@ DENOMINATOR_BITS = 21
 def recip_inputs(rng):
     values = [-(1 << (DENOMINATOR_BITS - 1)), -(1 << 15), -2]
     values += list(range(-1, 1 << 16))
+    bits = model.RECIP_BITS
     for top in range(16, DENOMINATOR_BITS - 1):
-        low_bits = top - 14
-        for mantissa in range(1 << 14, 1 << 15):
+        low_bits = top - (bits - 1)
+        for mantissa in range(1 << (bits - 1), 1 << bits):
             values.append((mantissa << low_bits) | rng.getrandbits(low_bits))
     values.append((1 << (DENOMINATOR_BITS - 1)) - 1)
     return values

@@ -48,8 +48,8 @@ module tb_rim_engine;
   // ---------------------------------------------------------------------------
   logic               phase_valid;
   logic [5:0]         phase_height;
-  logic signed [13:0] phase_cosine [4];
-  logic signed [13:0] phase_sine [4];
+  logic signed [11:0] phase_cosine [4];
+  logic signed [11:0] phase_sine [4];
   logic [319:0]       drain_data;
   logic               drain_row;
   logic [7:0]         drain_gate;

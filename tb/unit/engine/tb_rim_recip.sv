@@ -21,7 +21,7 @@ module tb_rim_recip;
   always #4 clk = ~clk;
 
   logic signed [20:0] x;
-  logic [14:0]        y;
+  logic [11:0]        y;
   logic [4:0]         k;
 
   rim_recip #(
@@ -56,11 +56,11 @@ module tb_rim_recip;
       if (cycle >= LATENCY) begin
         logic [47:0] want;
         want = vectors[cycle - LATENCY];
-        if (y !== want[22:8] || k !== want[4:0]) begin
+        if (y !== want[19:8] || k !== want[4:0]) begin
           failed++;
           if (failed <= SHOW_ERRORS) begin
             $display("x %h: got y %h k %0d, want y %h k %0d", want[44:24], y, k,
-                     want[22:8], want[4:0]);
+                     want[19:8], want[4:0]);
           end
         end else begin
           passed++;

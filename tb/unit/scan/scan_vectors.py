@@ -6,7 +6,7 @@
 """Writes the vectors of the scan side testbench.
 
 configs.hex holds {scan_step[15:0], scan_start[15:0]} per configuration.
-phases.hex holds the Q12 cosine and sine of d * theta_h for d = 1 .. 4, 48
+phases.hex holds the Q10 cosine and sine of d * theta_h for d = 1 .. 4, 48
 lines per configuration, {sin4, cos4, ..., sin1, cos1} in 16-bit fields.
 cases.hex holds one scan per line, in the order the testbench runs them:
 {config[7:0], engine[7:0], delay[15:0], flagged[7:0], exponent[7:0],
@@ -67,7 +67,7 @@ def denominators(s0, sd, scan_start, scan_step):
         for d in range(1, 5):
             c, s = model.scan_sincos((d * theta) & 0xFFFF)
             total += sd_cut[d - 1][0] * c - sd_cut[d - 1][1] * s
-        result.append(((s0_cut << 12) + 2 * total) >> 12)
+        result.append(((s0_cut << model.COS_BITS) + 2 * total) >> model.COS_BITS)
     return result
 
 

@@ -41,8 +41,8 @@ module tb_rim_scan;
   // ---------------------------------------------------------------------------
   logic               phase_valid;
   logic [5:0]         phase_height;
-  logic signed [13:0] phase_cosine [4];
-  logic signed [13:0] phase_sine [4];
+  logic signed [11:0] phase_cosine [4];
+  logic signed [11:0] phase_sine [4];
 
   rim_scan_phase u_scan_phase (
     .clk            (clk),
@@ -166,13 +166,13 @@ module tb_rim_scan;
       want = phases[config_unit * HEIGHTS + int'(phase_height)];
       phase_checks++;
       for (int multiple = 0; multiple < 4; multiple++) begin
-        if (phase_cosine[multiple] !== want[32 * multiple +: 14]
-            || phase_sine[multiple] !== want[32 * multiple + 16 +: 14]) begin
+        if (phase_cosine[multiple] !== want[32 * multiple +: 12]
+            || phase_sine[multiple] !== want[32 * multiple + 16 +: 12]) begin
           phase_errors++;
           report($sformatf("config %0d height %0d multiple %0d: got %0d %0d, want %0d %0d",
                            config_unit, phase_height, multiple + 1, phase_cosine[multiple],
-                           phase_sine[multiple], $signed(want[32 * multiple +: 14]),
-                           $signed(want[32 * multiple + 16 +: 14])));
+                           phase_sine[multiple], $signed(want[32 * multiple +: 12]),
+                           $signed(want[32 * multiple + 16 +: 12])));
         end
       end
     end
