@@ -4,7 +4,7 @@
 // ============================================================================
 
 module rim_top #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
