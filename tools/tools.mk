@@ -4,7 +4,7 @@
 # =====================================================================
 
 THREADS       ?= 6
-NUM_ENGINES   ?= 2
+NUM_ENGINES   ?= 3
 SYNTHESIS     := gatesyn
 LAYOUT        := laypnr
 EQUIVALENCE   := eqcheck
