@@ -937,9 +937,12 @@ Path                            Budget                                          
 bank read                       5.44 ns access (5.18 with 5% derate), 0.10 wire,      1.76 ns slack before skew
                                 0.30 select, 0.15 setup, 0.25 uncertainty = 6.24 ns
 16x16 multiply                  6.8 ns alone                                          two stages
-24x24 and 28x28 multiply                                                              three stages
-32x16 multiply                                                                        two or three stages
-reciprocal                      table and one Newton step                             four stages
+sweep 21x20 multiply            operands, two partial products, sum and rounding      three stages
+scan 16x12 products             eight products and two partial sums, then the sum     two stages
+interpolation 16x6 by 201       table, then products and rounding, then the engine's  three stages, one at
+                                input register                                        each engine
+24x24 covariance multiply                                                             three stages
+reciprocal, 12 bits             normalisation and table, error product, Newton step   three stages
 adder above 32 bits                                                                   its own stage
 wire over 1 mm                  about 1 ns buffered                                   its own register stage
 SRAM input hold                 1.05 ns (A_DIN, slow), 0.41 ns (fast)                 early SRAM clock tap, hold buffers
