@@ -29,7 +29,7 @@ synth: build/synth/rim_top.v
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-$(STAMPS)/floorplan.sha: build/synth/rim_top.v $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl FORCE
+$(STAMPS)/floorplan.sha: build/synth/rim_top.v $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha

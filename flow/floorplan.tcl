@@ -248,4 +248,6 @@ swap_scan_flops
 
 source flow/pdn.tcl
 
+source flow/regions.tcl
+
 save_stage 1_floorplan

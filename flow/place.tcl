@@ -23,6 +23,16 @@ save_stage 2_1_stitched
 global_placement -timing_driven -density $placement_density
 save_stage 2_2_global
 
+# The regions of the floorplan fence the engines and the profile output
+# during global placement only. The legalizer clears every other cell out
+# of a region and the tree builder puts none of its buffers into one, so
+# kept into the tree stage they would keep each engine's clock buffers
+# outside it. Legalization and repair move cells a few um, and the
+# floorplan check holds each unit's registers to its region.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # ---------------------------------------------------------------------------
 # Electrical and setup repair, legalization
 # ---------------------------------------------------------------------------
