@@ -21,6 +21,17 @@ HALO = 10.0
 CHANNEL = 80.0
 CHAINS = 8
 
+# Regions fence the units during global placement only, and legalization and
+# repair then move cells a little. A register counts as in its region while
+# its centre lies within this distance of the region's box.
+REGION_TOLERANCE = 10.0
+
+# Units with a region, by instance name
+REGION_UNITS = [
+    (r"g_engine\[(\d+)\]\.", "engine_{}"),
+    (r"u_prof\.", "profile"),
+]
+
 # Pin edges by interface
 PIN_EDGES = [
     (r"smp_|dwell_", "west"),
@@ -51,8 +62,25 @@ def cell_sizes(path):
             if words[:1] == ["MACRO"]:
                 name = words[1]
             elif words[:1] == ["SIZE"] and name:
-                sizes[name] = float(words[1]) * float(words[3])
+                sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_regions(path):
+    regions = {}
+    if not os.path.exists(path):
+        raise SystemExit(f"regions: no table {path}")
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 8:
+                raise SystemExit(f"{path}:{number}: unparsed line '{line.strip()}'")
+            regions[words[0]] = tuple(float(value) for value in words[1:5])
+    if not regions:
+        raise SystemExit(f"regions: {path} holds no region")
+    return regions
 
 
 def unescape(name):
@@ -126,7 +154,7 @@ def pair_boxes(boxes):
     return pairs
 
 
-def check(design, sizes):
+def check(design, sizes, regions=None):
     failures = []
     x0, y0, x1, y1 = design["die"]
     boxes = macro_boxes(design)
@@ -166,7 +194,7 @@ def check(design, sizes):
             continue
         if master.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
-        cell_area += sizes[master]
+        cell_area += sizes[master][0] * sizes[master][1]
         for inner, outer in halo_boxes:
             inside_outer = outer[0] <= x < outer[2] and outer[1] <= y < outer[3]
             inside_inner = inner[0] <= x < inner[2] and inner[1] <= y < inner[3]
@@ -202,6 +230,55 @@ def check(design, sizes):
             failures.append(f"pin {name}: on the {edge} edge, expected {expected}")
 
     failures += check_chains(design)
+    if regions is not None:
+        failures += check_regions(design, sizes, regions)
+    return failures
+
+
+def region_of(name):
+    for pattern, region in REGION_UNITS:
+        match = re.match(pattern, name)
+        if match:
+            return region.format(*match.groups())
+    return None
+
+
+def check_regions(design, sizes, regions):
+    failures = []
+    members = defaultdict(list)
+    filled = defaultdict(float)
+    for name, (master, x, y, orient) in design["components"].items():
+        if master == SRAM or master.startswith(("sg13g2_fill", "sg13g2_decap")) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        centre = (x + width / 2, y + height / 2)
+        for region, (x0, y0, x1, y1) in regions.items():
+            if x0 <= centre[0] < x1 and y0 <= centre[1] < y1:
+                filled[region] += width * height
+        region = region_of(name)
+        if region is not None:
+            members[region].append((name, centre))
+
+    for region in sorted(set(members) - set(regions)):
+        failures.append(f"region {region}: {len(members[region])} cells have no region")
+    for region, (x0, y0, x1, y1) in sorted(regions.items()):
+        cells = members.get(region, [])
+        if not cells:
+            failures.append(f"region {region}: no cell of the unit is placed")
+            continue
+        outside = [(name, centre) for name, centre in cells
+                   if not (x0 - REGION_TOLERANCE <= centre[0] <= x1 + REGION_TOLERANCE
+                           and y0 - REGION_TOLERANCE <= centre[1] <= y1 + REGION_TOLERANCE)]
+        density = filled[region] / ((x1 - x0) * (y1 - y0))
+        print(f"region {region:9s} ({x0:7.1f}, {y0:7.1f}) to ({x1:7.1f}, {y1:7.1f}): "
+              f"{len(cells) - len(outside)} of {len(cells)} registers inside, density {density:.3f}")
+        if outside:
+            def distance(item):
+                x, y = item[1]
+                return max(x0 - x, x - x1, y0 - y, y - y1)
+            name, (x, y) = max(outside, key=distance)
+            failures.append(f"region {region}: {len(outside)} of {len(cells)} registers more than "
+                            f"{REGION_TOLERANCE:.0f} um outside, the farthest {name} at ({x:.1f}, {y:.1f})")
     return failures
 
 
@@ -268,31 +345,42 @@ def check_chains(design):
 def damaged_copy(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    moved = re.sub(r"(u_cov_mem\.g_slice\\\[2\\\]\.u_bank1\.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist \+ \w+ \( )(\d+)",
-                   lambda match: match.group(1) + str(int(match.group(2)) + 50 * units), text, count=1)
     die_width = re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (\d+)", text).group(1)
-    moved = re.sub(r"(- smp_valid \+ NET smp_valid.*?\+ (?:PLACED|FIXED) \( )(\d+)", lambda match: match.group(1) + die_width,
-                   moved, count=1, flags=re.S)
-    if moved == text:
-        raise SystemExit("test: the damage found nothing to change")
+    damage = [
+        (r"(u_cov_mem\.g_slice\\\[2\\\]\.u_bank1\.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist \+ \w+ \( )(\d+)",
+         lambda match: match.group(1) + str(int(match.group(2)) + 50 * units)),
+        (r"(- smp_valid \+ NET smp_valid.*?\+ (?:PLACED|FIXED) \( )(\d+)",
+         lambda match: match.group(1) + die_width),
+        # one engine 1 register into the west logic
+        (r"(- g_engine\\\[1\\\]\.\S+ sg13g2_sdf\w+ \+ PLACED \( )(\d+)",
+         lambda match: match.group(1) + str(400 * units)),
+    ]
+    moved = text
+    for pattern, change in damage:
+        moved, count = re.subn(pattern, change, moved, count=1, flags=re.S)
+        if count != 1:
+            raise SystemExit(f"test: the damage found nothing to change for {pattern[:40]}")
+    register = unescape(re.search(r"- (g_engine\\\[1\\\]\.\S+) sg13g2_sdf\w+ \+ PLACED", text).group(1))
     handle, name = tempfile.mkstemp(suffix=".def")
     with os.fdopen(handle, "w") as out:
         out.write(moved)
-    return name
+    return name, register
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--regions", help="region table of the floorplan (default: regions.txt beside the DEF)")
     parser.add_argument("--test", action="store_true", help="damage a copy and expect the check to fail")
     args = parser.parse_args()
     sizes = cell_sizes(CELL_LEF)
+    regions = read_regions(args.regions or os.path.join(os.path.dirname(args.def_file), "regions.txt"))
 
     if args.test:
-        bad = damaged_copy(args.def_file)
-        failures = check(read_def(bad), sizes)
+        bad, register = damaged_copy(args.def_file)
+        failures = check(read_def(bad), sizes, regions)
         os.unlink(bad)
-        wanted = ["column: slice 2", "pin smp_valid: on the east edge"]
+        wanted = ["column: slice 2", "pin smp_valid: on the east edge", f"farthest {register} at ("]
         missed = [text for text in wanted if not any(text in failure for failure in failures)]
         if missed:
             print(f"FAIL: the damaged copy was not caught: {missed}")
@@ -300,7 +388,7 @@ def main():
         print("PASS: the damaged copy fails as expected")
         return 0
 
-    failures = check(read_def(args.def_file), sizes)
+    failures = check(read_def(args.def_file), sizes, regions)
     for failure in failures:
         print(f"FAIL {failure}")
     print("FAIL" if failures else "PASS")
