@@ -337,7 +337,7 @@ check-slack: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_slack.py $(FLOW_BUILD)/reports --stage finish
 
 picture: $(FLOW_BUILD)/2_place.def
-	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png
+	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png --regions $(FLOW_BUILD)/regions.txt
 
 equivalence: $(FLOW_BUILD)/final.def
 	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/final.v)

@@ -21,16 +21,20 @@ UNITS = [
     ("u_demod",       (90, 174, 97)),
     ("u_smp",         (166, 219, 160)),
     ("u_drain",       (153, 112, 171)),
-    ("u_prof",        (231, 212, 232)),
+    ("u_prof",        (0, 200, 210)),
     ("u_ring",        (254, 224, 139)),
     ("u_cfg",         (253, 174, 97)),
 ]
-ENGINES = [(214, 96, 77), (140, 45, 4), (197, 27, 125), (241, 163, 64)]
+ENGINES = [(214, 96, 77), (140, 45, 4), (197, 27, 125), (120, 120, 40)]
 ENGINE_NAME = re.compile(r"^g_engine\[(\d+)\]\.")
 OTHER = (190, 190, 190)
 MACRO = (110, 110, 130)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
+REGION_EDGE = (0, 0, 0)
+
+# Any two colours differ by at least this much, summed over the channels
+COLOUR_DISTANCE = 80
 
 # Nets with more pins than this (clocks, resets, enables, broadcast buses)
 # carry no unit from one cell to the next.
@@ -97,10 +101,26 @@ def read_def(path):
     return die, components, nets
 
 
+def read_regions(path):
+    regions = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 8:
+                raise SystemExit(f"{path}:{number}: unparsed line '{line.strip()}'")
+            regions[words[0]] = tuple(float(value) for value in words[1:5])
+    return regions
+
+
 def unit_of(name):
     match = ENGINE_NAME.match(name)
     if match:
-        return ENGINES[int(match.group(1)) % len(ENGINES)]
+        engine = int(match.group(1))
+        if engine >= len(ENGINES):
+            raise SystemExit(f"engine {engine}: no colour, {len(ENGINES)} engines have one")
+        return ENGINES[engine]
     for prefix, colour in UNITS:
         if name.startswith(prefix):
             return colour
@@ -148,11 +168,22 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+def check_colours():
+    named = [(prefix, colour) for prefix, colour in UNITS] + [(f"engine {n}", colour) for n, colour in enumerate(ENGINES)]
+    named += [("other cells", OTHER), ("macros", MACRO), ("background", BACKGROUND)]
+    for first, (name, colour) in enumerate(named):
+        for other, other_colour in named[first + 1:]:
+            if sum(abs(a - b) for a, b in zip(colour, other_colour)) < COLOUR_DISTANCE:
+                raise SystemExit(f"colours of {name} and {other} are too alike")
+
+
 def main():
+    check_colours()
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--regions", help="region table of the floorplan, drawn as outlines")
     args = parser.parse_args()
 
     sizes = read_sizes()
@@ -184,6 +215,12 @@ def main():
         shade = MACRO if master.startswith("RM_IHPSG13") else colour.get(name, OTHER)
         fill(x, y, x + size_x, y + size_y, shade)
 
+    regions = read_regions(args.regions) if args.regions else {}
+    for x0, y0, x1, y1 in regions.values():
+        edge = 2 / scale
+        for box in ((x0, y0, x1, y0 + edge), (x0, y1 - edge, x1, y1), (x0, y0, x0 + edge, y1), (x1 - edge, y0, x1, y1)):
+            fill(*box, REGION_EDGE)
+
     for row in (0, height - 1):
         pixels[row * width * 3:(row + 1) * width * 3] = bytes(OUTLINE) * width
     for row in range(height):
@@ -195,7 +232,8 @@ def main():
     logic = [name for name, master, _, _, _ in components
              if master in sizes and not master.startswith(("RM_IHPSG13", "sg13g2_fill", "sg13g2_decap", "sg13g2_tap"))]
     grey = sum(1 for name in logic if name not in colour)
-    print(f"wrote {args.png_file} ({width} x {height}), {len(logic) - grey} cells coloured by unit, {grey} grey")
+    print(f"wrote {args.png_file} ({width} x {height}), {len(logic) - grey} cells coloured by unit, {grey} grey, "
+          f"{len(regions)} regions outlined")
 
 
 if __name__ == "__main__":
