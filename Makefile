@@ -132,7 +132,7 @@ hand-off-tables: check-views
 	@test -n "$(RUN)" || (echo "hand-off-tables: give the run, such as RUN=R18"; exit 1)
 	$(PYTHON) scripts/hand_off_tables.py --run $(RUN) --signoff build/signoff $(VIEWS) $(FLOW_BUILD) doc/generated
 
-.PHONY: cts route eco finish gds views check-views views-commit hand-off-tables
+.PHONY: cts route eco finish gds views check-views views-commit hand-off-tables global-route
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/2_place.def
 cts: $(FLOW_BUILD)/3_cts.def
@@ -338,6 +338,15 @@ check-slack: $(FLOW_BUILD)/final.def
 
 picture: $(FLOW_BUILD)/2_place.def
 	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png --regions $(FLOW_BUILD)/regions.txt
+
+# Global route of the placed design, before the tree and without repair,
+# with its overflow by placement region
+global-route: $(FLOW_BUILD)/2_place.def
+	$(call run_layout,flow/global_route.tcl,$(FLOW_BUILD)/2_global_route.log,FLOW_DB=$(FLOW_BUILD)/2_place.odb)
+	@mkdir -p $(FLOW_BUILD)/maps
+	$(PYTHON) scripts/region_congestion.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/reports/place_congestion.rpt \
+	    $(FLOW_BUILD)/regions.txt $(FLOW_BUILD)/maps/place_congestion.png > $(FLOW_BUILD)/reports/place_congestion_regions.txt
+	cat $(FLOW_BUILD)/reports/place_congestion_regions.txt
 
 equivalence: $(FLOW_BUILD)/final.def
 	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/final.v)

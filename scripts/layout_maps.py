@@ -311,7 +311,7 @@ def density_map(die, components, pins, sizes, path, scale):
           f"{bin_x:.1f} x {bin_y:.1f} um, peak density {peak:.2f}")
 
 
-def congestion_map(die, components, pins, sizes, markers, path, scale):
+def congestion_map(die, components, pins, sizes, markers, path, scale, outlines=()):
     canvas = Canvas(die, scale, 40)
     boxes = macro_boxes(components, sizes)
     draw_floorplan(canvas, boxes, pins, with_regions=True)
@@ -325,6 +325,8 @@ def congestion_map(die, components, pins, sizes, markers, path, scale):
                    for kind, overflow in kinds.items()]
         canvas.fill(box, tuple(sum(channel) // len(colours) for channel in zip(*colours)))
     draw_floorplan(canvas, boxes, [], with_regions=False)
+    for box in outlines:
+        canvas.outline(box, BLACK)
 
     # legend: each direction from 1 to the full colour
     top = canvas.map_height + 8
