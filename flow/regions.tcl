@@ -142,15 +142,6 @@ proc snap {value origin pitch} {
     expr {$origin + round(($value - $origin) / $pitch) * $pitch}
 }
 
-# The drain takes a strip of its own area at the mean density along the
-# column's east halo, and the engines stack from north to south east of it.
-set column_east -1
-foreach inst [macros_matching u_cov_mem.*] {
-    set column_east [expr {max($column_east, [[$inst getBBox] xMax] / double($dbu))}]
-}
-set drain_width  [expr {$unit_area(drain) / $mean_density / $core_height}]
-set engine_west  [snap [expr {$column_east + $halo + $drain_width}] $core_x0 $site_width]
-
 # The profile output gets a box at the east edge as tall as its pins' span.
 set profile_pins {}
 foreach term [$block getBTerms] {
@@ -165,26 +156,38 @@ set profile_y1    [snap [tcl::mathfunc::max {*}$profile_pins] $core_y0 $row_heig
 set profile_width [expr {$unit_area(profile) / $mean_density / ($profile_y1 - $profile_y0)}]
 set profile_x0    [snap [expr {$core_x1 - $profile_width}] $core_x0 $site_width]
 
-# Every engine region has the same width, and a height in proportion to its
-# engine's area. The stack stops at the profile box; where it must stop there
-# the engines run above the mean density, and the log says so.
+# The engines stack from north to south against the east edge, each in a
+# band of the core height in proportion to its area, and a band that meets
+# the profile box ends at the box. What they leave of the east region lies
+# along the column's east halo, for the drain and for the logic that the
+# west of the column cannot hold at the mean density. Engine regions placed
+# against the column pushed that logic to the east edge, 2 mm from the rest
+# of its unit. The drain keeps at least a strip of its own area; where the
+# engines must stop there they run above the mean density, and the log says
+# so.
+set column_east -1
+foreach inst [macros_matching u_cov_mem.*] {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax] / double($dbu))}]
+}
+set drain_width [expr {$unit_area(drain) / $mean_density / $core_height}]
+set engine_limit [snap [expr {$column_east + $halo + $drain_width}] $core_x0 $site_width]
+
 set engine_total 0.0
 foreach engine $engines { set engine_total [expr {$engine_total + $unit_area($engine)}] }
-set engine_width [expr {$engine_total / $mean_density / $core_height}]
-set engine_room  [expr {$profile_x0 - $engine_west}]
-if {$engine_width > $engine_room} {
-    puts "regions: the engines need [format %.1f $engine_width] um east of x [format %.1f $engine_west] and have\
-          [format %.1f $engine_room] um to the profile box, so they run above the mean density"
-    set engine_width $engine_room
-}
-set engine_east [snap [expr {$engine_west + $engine_width}] $core_x0 $site_width]
 
 set region_boxes {}
 set top $core_y1
 foreach engine $engines {
     set bottom [snap [expr {$top - $core_height * $unit_area($engine) / $engine_total}] $core_y0 $row_height]
     if {$engine eq [lindex $engines end]} { set bottom $core_y0 }
-    dict set region_boxes $engine [list $engine_west $bottom $engine_east $top]
+    set east [expr {$bottom < $profile_y1 && $top > $profile_y0 ? $profile_x0 : $core_x1}]
+    set west [snap [expr {$east - $unit_area($engine) / $mean_density / ($top - $bottom)}] $core_x0 $site_width]
+    if {$west < $engine_limit} {
+        puts "regions: $engine needs to reach x [format %.1f $west] and stops at [format %.1f $engine_limit],\
+              so it runs above the mean density"
+        set west $engine_limit
+    }
+    dict set region_boxes $engine [list $west $bottom $east $top]
     set top $bottom
 }
 dict set region_boxes profile [list $profile_x0 $profile_y0 $core_x1 $profile_y1]
@@ -218,7 +221,9 @@ dict for {name box} $region_boxes {
     puts $table [format "%-11s %9.2f %9.2f %9.2f %9.2f %8d %12.0f %8.3f" \
         $name $x0 $y0 $x1 $y1 $unit_cells($name) $unit_area($name) $density]
 }
-puts $table [format "# drain %.0f um2 in %d cells, strip %.1f um wide" $unit_area(drain) $unit_cells(drain) $drain_width]
+set engine_west [tcl::mathfunc::min {*}[lmap engine $engines { lindex [dict get $region_boxes $engine] 0 }]]
+puts $table [format "# drain %.0f um2 in %d cells, along the column from x %.1f to %.1f" \
+    $unit_area(drain) $unit_cells(drain) [expr {$column_east + $halo}] $engine_west]
 set region_area 0.0
 dict for {name box} $region_boxes {
     lassign $box x0 y0 x1 y1
