@@ -29,11 +29,23 @@ synth: build/synth/rim_top.v
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-$(STAMPS)/floorplan.sha: build/synth/rim_top.v $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/regions.tcl FORCE
+# Placement regions of the engines and the profile output. The frozen
+# two-engine layout of runs R16 and R18 was placed without them, and with
+# them its placed slack fell from +0.368 to -0.861 ns (runs R27), so they
+# start at three engines. ENGINE_REGIONS=0 or 1 overrides that.
+ENGINE_REGIONS ?= $(if $(filter 1 2,$(NUM_ENGINES)),0,1)
+
+$(STAMPS)/regions.setting: FORCE
+	@mkdir -p $(dir $@)
+	@echo "ENGINE_REGIONS=$(ENGINE_REGIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sha: build/synth/rim_top.v $(SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
+                         flow/regions.tcl $(STAMPS)/regions.setting FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
-	$(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/1_floorplan.log,FLOW_NETLIST=build/synth/rim_top.v)
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/1_floorplan.log,FLOW_NETLIST=build/synth/rim_top.v FLOW_REGIONS=$(ENGINE_REGIONS))
 
 $(STAMPS)/place.sha: $(FLOW_BUILD)/1_floorplan.odb flow/place.tcl flow/scan.tcl FORCE
 	$(content_stamp)
@@ -327,9 +339,11 @@ unit-proofs-top:
 early: $(FLOW_BUILD)/2_place.def
 	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/early --early $(FLOW_BUILD)/2_place.def
 
+REGION_TABLE := $(if $(filter 1,$(ENGINE_REGIONS)),--regions $(FLOW_BUILD)/regions.txt)
+
 check-floorplan: $(FLOW_BUILD)/2_place.def
-	$(PYTHON) scripts/check_floorplan.py --test $(FLOW_BUILD)/2_place.def
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py --test $(FLOW_BUILD)/2_place.def $(REGION_TABLE)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/2_place.def $(REGION_TABLE)
 
 check-slack: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_slack.py --test
@@ -337,7 +351,7 @@ check-slack: $(FLOW_BUILD)/final.def
 	$(PYTHON) scripts/check_slack.py $(FLOW_BUILD)/reports --stage finish
 
 picture: $(FLOW_BUILD)/2_place.def
-	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png --regions $(FLOW_BUILD)/regions.txt
+	$(PYTHON) scripts/picture.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/2_place.png $(REGION_TABLE)
 
 # Global route of the placed design, before the tree and without repair,
 # with its overflow by placement region
@@ -345,7 +359,7 @@ global-route: $(FLOW_BUILD)/2_place.def
 	$(call run_layout,flow/global_route.tcl,$(FLOW_BUILD)/2_global_route.log,FLOW_DB=$(FLOW_BUILD)/2_place.odb)
 	@mkdir -p $(FLOW_BUILD)/maps
 	$(PYTHON) scripts/region_congestion.py $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/reports/place_congestion.rpt \
-	    $(FLOW_BUILD)/regions.txt $(FLOW_BUILD)/maps/place_congestion.png > $(FLOW_BUILD)/reports/place_congestion_regions.txt
+	    $(FLOW_BUILD)/maps/place_congestion.png $(REGION_TABLE) > $(FLOW_BUILD)/reports/place_congestion_regions.txt
 	cat $(FLOW_BUILD)/reports/place_congestion_regions.txt
 
 equivalence: $(FLOW_BUILD)/final.def

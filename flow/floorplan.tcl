@@ -248,6 +248,8 @@ swap_scan_flops
 
 source flow/pdn.tcl
 
-source flow/regions.tcl
+if {[info exists ::env(FLOW_REGIONS)] && $::env(FLOW_REGIONS)} {
+    source flow/regions.tcl
+}
 
 save_stage 1_floorplan

@@ -30,3 +30,4 @@ global_route -allow_congestion -congestion_report_file $congestion_report -verbo
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $report_dir/place_route_wns.txt
 report_wire_length -summary -global_route > $report_dir/place_route_wire.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/place_route_paths.txt

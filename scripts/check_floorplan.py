@@ -370,17 +370,21 @@ def damaged_copy(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--regions", help="region table of the floorplan (default: regions.txt beside the DEF)")
+    parser.add_argument("--regions", help="region table of a floorplan with placement regions")
     parser.add_argument("--test", action="store_true", help="damage a copy and expect the check to fail")
     args = parser.parse_args()
     sizes = cell_sizes(CELL_LEF)
-    regions = read_regions(args.regions or os.path.join(os.path.dirname(args.def_file), "regions.txt"))
+    regions = read_regions(args.regions) if args.regions else None
+    if regions is None:
+        print("regions: not checked, no region table given")
 
     if args.test:
         bad, register = damaged_copy(args.def_file)
         failures = check(read_def(bad), sizes, regions)
         os.unlink(bad)
-        wanted = ["column: slice 2", "pin smp_valid: on the east edge", f"farthest {register} at ("]
+        wanted = ["column: slice 2", "pin smp_valid: on the east edge"]
+        if regions is not None:
+            wanted.append(f"farthest {register} at (")
         missed = [text for text in wanted if not any(text in failure for failure in failures)]
         if missed:
             print(f"FAIL: the damaged copy was not caught: {missed}")

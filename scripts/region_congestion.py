@@ -18,15 +18,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("report", help="congestion report of the global route")
-    parser.add_argument("regions", help="region table of the floorplan")
     parser.add_argument("png_file")
+    parser.add_argument("--regions", help="region table of a floorplan with placement regions")
     parser.add_argument("--scale", type=float, default=0.4, help="pixels per micron")
     args = parser.parse_args()
 
     sizes = read_sizes()
     die, components, pins = read_def(args.def_file)
     markers = read_congestion(args.report)
-    regions = read_regions(args.regions)
+    regions = read_regions(args.regions) if args.regions else {}
     if not markers:
         print(f"{args.report}: no overflow")
 
