@@ -705,6 +705,11 @@ gives a core width of 2,882 um and a die of 2,900 x 1,760 um (1.65:1). The
 first outline of 2,820 x 1,760 um gave 47% with one engine (runs R5), and the
 trial at 2,960 um gave 64.3% with two (runs R15).
 
+With three engines of at most 0.42 mm2 of cells each, scan flops included,
+and about 0.62 mm2 for the rest of the block, the cells take about 1.88 mm2,
+which is 60% by this definition. The frozen RTL with three engines placed at
+86.4% (2.704 mm2 over 3.131 mm2, runs R27), far above the start value.
+
 10.2 Macro pairs and regions
 ----------------------------
 
@@ -729,8 +734,10 @@ west logic          340 to 690       sample input, demodulator, covariance accum
 covariance column   700 to 1,485     five pairs at y 46 to 1,714 with 20 um between pairs, slice
                                      k = bank 0 macro k below and bank 1 macro k above, channels
                                      running east to west
-east logic          1,500 to 2,360   drain bus along the column, the engines, profile output at
-                                     the centre of the east edge
+east logic          1,495 to 2,890   drain bus along the column, the engines, from three
+                                     engines on in regions against the east edge with the rest
+                                     of the block's logic along the column (section 10.3),
+                                     profile output at the centre of the east edge
 =================== ================ ===========================================================
 
 The SRAM wrappers of each store sit in their pairs' channels. The strips
@@ -738,7 +745,63 @@ between the column's ends and the core edge are blocked for cells and left to
 the wires that round the column, because slice logic placed there overflowed
 global routing at the column's corners (runs R11).
 
-10.3 Channels and crossings of the column
+10.3 Engine regions
+-------------------
+
+With three or more engines, each engine is placed in a region of its own and
+the profile output in a box at the centre of the east edge. With one or two
+engines the block is placed without regions, as the frozen layout of runs
+R16 was. A region holds the registers named under its unit
+(``g_engine[N].`` or ``u_prof.``) and every logic cell whose fan-out reaches
+that unit's registers alone. The regions fence these cells during global
+placement only. They are removed before legalization, repair and the clock
+tree, because the legalizer clears every other cell out of a region and the
+tree builder places no buffer in one. Every engine and profile register must
+then lie within 10 um of its region.
+
+Each region runs at the block's mean placement density, which is the cell
+area over the free row area. Rows under the macro halos, the channels and
+the strips at the column's ends are not free. The regions are derived as
+listed below, with engine 0 in the north.
+
+=================== ============================================ ===========================================
+Region              Position                                     Size
+=================== ============================================ ===========================================
+profile output      against the east edge, from the lowest to    width = profile cell area / (mean density
+                    the highest ``prof_*`` pin (y 703 to 1,058)  x box height)
+engine n            against the east edge, or against the        band height = core height x engine n area
+                    profile box where its band meets it, bands   / all engines' area, width = engine n area
+                    from north to south in engine order          / (mean density x band height)
+along the column    from the column's east halo (x 1,495) to     what the engines leave, at least the
+                    the engine regions                           drain's cell area at the mean density
+=================== ============================================ ===========================================
+
+The engines stand against the east edge, so that the logic that the west of
+the column cannot hold at the mean density lies along the column, beside the
+channel mouths it is wired to. The drain bus crosses that strip to each
+engine. Engine regions against the column pushed that logic to the east
+edge, 2 mm from the rest of its unit (runs R27). Where an engine cannot reach
+its width, its region stops at the drain's strip and runs above the mean.
+
+The regions for the target engine size and those of the frozen RTL with
+three engines are compared below.
+
+=============================== ======================== ========================
+Figure                          Target                   Frozen RTL (runs R27)
+=============================== ======================== ========================
+Cells, engine and rest (mm2)    0.42 x 3 and 0.62        0.68 x 3 and 0.58
+Mean placement density          0.61                     0.856
+Engine band height (um)         578                      578
+Engine region west edge (x, um) 1,700, 1,622 beside the  1,511, 1,499 beside the
+                                profile box              profile box, 1,500
+Strip along the column (um)     127 to 205               4 to 16
+Engine region density           0.61                     0.856, 0.883, 0.856
+=============================== ======================== ========================
+
+The target figures take the profile output of runs R27 (0.017 mm2), which
+gives a box 78 um wide at the target density.
+
+10.4 Channels and crossings of the column
 -----------------------------------------
 
 Signals cross the covariance column east to west on Metal5 over the macros and
@@ -749,7 +812,7 @@ nets at each channel mouth, against 190 Metal3 tracks in 80 um. The demodulator
 pairs' traffic leaves their channels on Metal5 over the eastern macro of each
 pair (about 1,860 tracks a pair) and through the pin gap.
 
-10.4 Pins
+10.5 Pins
 ---------
 
 Pins are placed by script from the port lists. Samples and strobes enter on the
@@ -757,7 +820,7 @@ west edge in the pin gap, the profile stream leaves on the east edge at its
 centre, the ring ports and ``ring_clk`` and ``ring_rst_n`` are on the north
 edge, and ``clk``, ``rst_n`` and the scan ports are on the south edge.
 
-10.5 Clock tree
+10.6 Clock tree
 ---------------
 
 ``clk`` feeds the registers, the SRAM clock pins and the clock gate of each
