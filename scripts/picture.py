@@ -10,6 +10,8 @@ import re
 import struct
 import zlib
 
+from check_floorplan import read_regions
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 LEFS = ("sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef")
 
@@ -99,19 +101,6 @@ def read_def(path):
                 if text.endswith(";"):
                     members = None
     return die, components, nets
-
-
-def read_regions(path):
-    regions = {}
-    with open(path) as table:
-        for number, line in enumerate(table, 1):
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            if len(words) != 8:
-                raise SystemExit(f"{path}:{number}: unparsed line '{line.strip()}'")
-            regions[words[0]] = tuple(float(value) for value in words[1:5])
-    return regions
 
 
 def unit_of(name):
