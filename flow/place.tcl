@@ -27,8 +27,8 @@ save_stage 2_2_global
 # during global placement only. The legalizer clears every other cell out
 # of a region and the tree builder puts none of its buffers into one, so
 # kept into the tree stage they would keep each engine's clock buffers
-# outside it. Legalization and repair move cells a few um, and the
-# floorplan check holds each unit's registers to its region.
+# outside it. Legalization and repair moved no register more than 6 um out
+# of its region (runs R27), and the floorplan check holds them to 10 um.
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
