@@ -142,7 +142,12 @@ proc snap {value origin pitch} {
     expr {$origin + round(($value - $origin) / $pitch) * $pitch}
 }
 
-# The profile output gets a box at the east edge as tall as its pins' span.
+# The profile output may get a box at the east edge as tall as its pins'
+# span. With three engines of release 1.1 the box gathered the three packet
+# buses into 150 um and global routing overflowed by 21,685 tracks along its
+# west side, against 1,462 without it (runs R29), so it is off unless
+# FLOW_PROFILE_BOX is 1; the output's cells then settle by the pins.
+set profile_box [expr {[info exists ::env(FLOW_PROFILE_BOX)] ? $::env(FLOW_PROFILE_BOX) : 0}]
 set profile_pins {}
 foreach term [$block getBTerms] {
     if {[string match prof_* [$term getName]]} {
@@ -180,7 +185,7 @@ set top $core_y1
 foreach engine $engines {
     set bottom [snap [expr {$top - $core_height * $unit_area($engine) / $engine_total}] $core_y0 $row_height]
     if {$engine eq [lindex $engines end]} { set bottom $core_y0 }
-    set east [expr {$bottom < $profile_y1 && $top > $profile_y0 ? $profile_x0 : $core_x1}]
+    set east [expr {$profile_box && $bottom < $profile_y1 && $top > $profile_y0 ? $profile_x0 : $core_x1}]
     set west [snap [expr {$east - $unit_area($engine) / $mean_density / ($top - $bottom)}] $core_x0 $site_width]
     if {$west < $engine_limit} {
         puts "regions: $engine needs to reach x [format %.1f $west] and stops at [format %.1f $engine_limit],\
@@ -190,7 +195,9 @@ foreach engine $engines {
     dict set region_boxes $engine [list $west $bottom $east $top]
     set top $bottom
 }
-dict set region_boxes profile [list $profile_x0 $profile_y0 $core_x1 $profile_y1]
+if {$profile_box} {
+    dict set region_boxes profile [list $profile_x0 $profile_y0 $core_x1 $profile_y1]
+}
 
 # ---------------------------------------------------------------------------
 # Regions and their members
