@@ -684,8 +684,8 @@ far more than the accuracy bound::
     (c0, s0) = sincos(phi)                                        section 8.1, Q14
     f  = phi & 63
     q  = 201 * f                                                  2*pi*f / 2^16 in units of 2^-21 rad
-    cs(phi) = ((c0 << 21) - s0*q + 2^24) >> 25                    Q10
-    sn(phi) = ((s0 << 21) + c0*q + 2^24) >> 25                    Q10
+    cs(phi) = ((c0 << 11) - (s0 >> 10)*q + 2^14) >> 15            Q10
+    sn(phi) = ((s0 << 11) + (c0 >> 10)*q + 2^14) >> 15            Q10
 
 For heights h = 0 to 47, with carrier index m as the steering phase
 exp(j m theta), and S0 and S_d now the 16-bit values::

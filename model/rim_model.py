@@ -61,6 +61,7 @@ SCAN_BITS = 16       # diagonal-sum mantissas in the scan
 COS_BITS = 10        # scan cosine and sine, Q10
 RECIP_BITS = 12      # reciprocal mantissa y in [2^11, 2^12)
 STEP_ANGLE = 201     # 2*pi / 2^16 rad in units of 2^-21, per phase LSB
+STEP_CUT = 10        # table bits dropped ahead of the interpolation product
 
 
 # ---------------------------------------------------------------------------
@@ -402,9 +403,9 @@ def scan_sincos(phase):
     """Q12 cosine and sine of a 16-bit phase, the table interpolated to 16 bits."""
     c, s = sincos(phase)
     step = (phase & 63) * STEP_ANGLE
-    cut = 21 + 14 - COS_BITS
-    cosine = ((c << 21) - s * step + (1 << (cut - 1))) >> cut
-    sine = ((s << 21) + c * step + (1 << (cut - 1))) >> cut
+    cut = 21 - STEP_CUT + 14 - COS_BITS
+    cosine = ((c << (21 - STEP_CUT)) - (s >> STEP_CUT) * step + (1 << (cut - 1))) >> cut
+    sine = ((s << (21 - STEP_CUT)) + (c >> STEP_CUT) * step + (1 << (cut - 1))) >> cut
     return cosine, sine
 
 

@@ -104,37 +104,42 @@ module rim_scan_phase (
   // ---------------------------------------------------------------------------
   // Interpolation to the full phase, Q10
   // ---------------------------------------------------------------------------
-  // cosine = ((c << 21) - s*step + 2^24) >> 25, sine = ((s << 21) + c*step + 2^24) >> 25,
-  // step = (phase & 63) * 201. The product by the fraction comes first, then
-  // the constant, which builds smaller than a product by step.
+  // cosine = ((c << 11) - (s >> 10)*step + 2^14) >> 15, and the sine alike
+  // with (c >> 10), step = (phase & 63) * 201. The correction is at most a
+  // tenth of Q10's range, so six bits of the other table value carry it. The
+  // product by the fraction comes first, then the constant.
   logic signed [6:0]  fraction_signed [4];
-  logic signed [21:0] sine_part [4];
-  logic signed [21:0] cosine_part [4];
-  logic signed [29:0] sine_step [4];
-  logic signed [29:0] cosine_step [4];
+  logic signed [5:0]  sine_top [4];
+  logic signed [5:0]  cosine_top [4];
+  logic signed [12:0] sine_part [4];
+  logic signed [12:0] cosine_part [4];
+  logic signed [20:0] sine_step [4];
+  logic signed [20:0] cosine_step [4];
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [37:0] cosine_sum [4];
-  logic signed [37:0] sine_sum [4];
+  logic signed [27:0] cosine_sum [4];
+  logic signed [27:0] sine_sum [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int multiple = 0; multiple < 4; multiple++) begin
       fraction_signed[multiple] = $signed({1'b0, fraction[multiple]});
-      sine_part[multiple]   = table_sine[multiple] * fraction_signed[multiple];
-      cosine_part[multiple] = table_cosine[multiple] * fraction_signed[multiple];
-      sine_step[multiple]   = 30'(sine_part[multiple]) * 30'(STEP_ANGLE);
-      cosine_step[multiple] = 30'(cosine_part[multiple]) * 30'(STEP_ANGLE);
-      cosine_sum[multiple]  = (38'(table_cosine[multiple]) <<< 21) - 38'(sine_step[multiple])
-                            + 38'sd16777216;
-      sine_sum[multiple]    = (38'(table_sine[multiple]) <<< 21) + 38'(cosine_step[multiple])
-                            + 38'sd16777216;
+      sine_top[multiple]    = 6'(table_sine[multiple] >>> 10);
+      cosine_top[multiple]  = 6'(table_cosine[multiple] >>> 10);
+      sine_part[multiple]   = sine_top[multiple] * fraction_signed[multiple];
+      cosine_part[multiple] = cosine_top[multiple] * fraction_signed[multiple];
+      sine_step[multiple]   = 21'(sine_part[multiple]) * 21'(STEP_ANGLE);
+      cosine_step[multiple] = 21'(cosine_part[multiple]) * 21'(STEP_ANGLE);
+      cosine_sum[multiple]  = (28'(table_cosine[multiple]) <<< 11) - 28'(sine_step[multiple])
+                            + 28'sd16384;
+      sine_sum[multiple]    = (28'(table_sine[multiple]) <<< 11) + 28'(cosine_step[multiple])
+                            + 28'sd16384;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int multiple = 0; multiple < 4; multiple++) begin
-      phase_cosine[multiple] <= cosine_sum[multiple][36:25];
-      phase_sine[multiple]   <= sine_sum[multiple][36:25];
+      phase_cosine[multiple] <= cosine_sum[multiple][26:15];
+      phase_sine[multiple]   <= sine_sum[multiple][26:15];
     end
   end
 
