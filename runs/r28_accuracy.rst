@@ -31,7 +31,7 @@ processes::
 OLD is a folder holding ``model/rim_model.py`` and ``model/gen_cases.py`` of
 release 1.0 (commit ``f0ed51b``). The 1.1 arithmetic is that of the model with
 the formats of section 8 (LOADING at least 4096, Q7.13, 16-bit scan sums, Q10
-scan cosine, 12-bit reciprocal). The run with OLD ends with exit code 1, which
+scan cosine interpolated from six bits of the table, 12-bit reciprocal). The run with OLD ends with exit code 1, which
 is the check failing on a model that misses the bound.
 
 2 Results
@@ -46,13 +46,13 @@ the loaded matrix below half the loading), for the 1.1 run.
 LOADING  Heights   Outside  1.0 max   1.0       1.0 99%   1.1 max   1.1       1.1 99%
                                       99.9%                         99.9%
 =======  ========  =======  ========  ========  ========  ========  ========  ========
-0        156,838   382      83.07     63.75     47.87     0.0389    0.0195    0.0119
-1024     153,262   369      0.517     0.217     0.094     0.0334    0.0190    0.0118
-2047     151,310   415      0.227     0.116     0.062     0.0365    0.0191    0.0120
-2048     153,303   378      0.341     0.117     0.061     0.0430    0.0196    0.0119
-4096     151,298   363      0.110     0.062     0.041     0.0340    0.0196    0.0119
-16384    165,928   125      0.050     0.026     0.019     0.0113    0.0067    0.0049
-65535    168,684   1        0.018     0.011     0.009     0.0065    0.0045    0.0035
+0        156,838   382      83.07     63.75     47.87     0.0397    0.0224    0.0127
+1024     153,262   369      0.517     0.217     0.094     0.0416    0.0225    0.0127
+2047     151,310   415      0.227     0.116     0.062     0.0481    0.0225    0.0129
+2048     153,303   378      0.341     0.117     0.061     0.0442    0.0238    0.0129
+4096     151,299   363      0.110     0.062     0.041     0.0455    0.0227    0.0128
+16384    165,928   125      0.050     0.026     0.019     0.0117    0.0073    0.0052
+65535    168,684   1        0.018     0.011     0.009     0.0070    0.0046    0.0035
 =======  ========  =======  ========  ========  ========  ========  ========  ========
 
 The directed records give the worst errors below, in dB. With 1.1 every
@@ -63,7 +63,7 @@ Record                     1.0, L 0    1.0, 2048   1.1, 4096    1.1, 65535
 =========================  ==========  ==========  ===========  ===========
 one carrier, 4,735 traces 36.1        0.0023      0.0147       0.0038
 eigenvalue near delta/2    outside     0.0016      0.0077       0.0013
-condition limit            outside     0.0151      0.0235       0.0063
+condition limit            outside     0.0151      0.0237       0.0063
 =========================  ==========  ==========  ===========  ===========
 
 The worst error of each bench case is listed below, in dB.
@@ -95,8 +95,8 @@ which fall on the table's grid, so their 1.0 figures are small. The ``small``
 case starts at 0x1234 and shows the error. In the singular case every record
 lies outside the domain with 1.0.
 
-The 1.1 arithmetic meets it with a worst error of 0.043 dB, under half the
-bound, over 1,100,623 random heights, 0.024 dB over the directed records and
+The 1.1 arithmetic meets it with a worst error of 0.048 dB, under half the
+bound, over 1,100,624 random heights, 0.024 dB over the directed records and
 0.024 dB over the bench cases. The worst errors lie at the peak of a strong
 layer with the loading at its floor, where D is a small difference of
 diagonal sums about a hundred times larger.
@@ -112,17 +112,21 @@ records that the measurement did not draw. The results are listed below.
 ======================================  ==================  ===========
 Trial                                   Worst error (dB)    Outcome
 ======================================  ==================  ===========
-1.1 formats                             0.043               kept
+1.1 formats                             0.048               kept
 sweep Q7.12 (WORD 19, FRACTION 12)      0.089               over 0.05
 sweep Q6.13 (WORD 19, FRACTION 13)      0.259               over bound
-scan sums 15 bits                       0.065               over 0.05
+scan sums 15 bits                       0.071               over 0.05
 scan cosine Q9                          0.077               over 0.05
-trace cut to 14 bits                    0.043               no effect
+interpolation on 5 table bits           0.065               over 0.05
+trace cut to 14 bits                    0.048               no effect
 LOADING at least 2048                   0.862               over bound
 ======================================  ==================  ===========
 
 The reciprocal is at its narrowest: 12 bits are the implied leading one and
-the 11 mantissa bits of the power word. The trace cut is set by the sweep
+the 11 mantissa bits of the power word. The interpolation takes the top six
+bits of the other table value (``STEP_CUT`` 10); with the whole 16-bit value
+the worst error was 0.043 dB, and the shared phase unit was 30,000 um2
+larger (runs R29). The trace cut is set by the sweep
 multiplier's operand, not by accuracy, and costs nothing at 20 bits.
 
 4 Review and earlier versions
