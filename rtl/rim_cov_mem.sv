@@ -8,7 +8,8 @@
 // in t+2, and rdata holds it until a later read's row replaces it. A write
 // presented in t is seen by a read presented in t+1. Bit k of bank selects
 // bank k; write is only meaningful with a bank selected, and a drain write
-// always writes zero.
+// always writes zero. While drain_hold is high the read registers keep their
+// row, and a row read meanwhile waits on its macro's outputs.
 module rim_cov_mem (
   input  logic           clk,
   input  logic           rst_n,
@@ -21,6 +22,7 @@ module rim_cov_mem (
   input  logic [1:0]     drain_bank,
   input  logic           drain_write,
   input  logic [7:0]     drain_addr,
+  input  logic           drain_hold,
 
   output logic [319:0]   rdata,
   output logic           sweep_done
@@ -156,7 +158,9 @@ module rim_cov_mem (
 
     // No reset: read_q is only used two cycles after a read.
     always_ff @(posedge clk) begin
-      read_q <= select_q ? rdata_bank1 : rdata_bank0;
+      if (!drain_hold) begin
+        read_q <= select_q ? rdata_bank1 : rdata_bank0;
+      end
     end
 
     assign rdata[64*k+63:64*k] = read_q;
@@ -173,7 +177,19 @@ module rim_cov_mem (
 
     bank1_read_one_cycle: assert property (
       @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
-      $past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_REN, 2) |-> read_q == $past(g_slice[k].u_bank1.u_macro.A_DOUT)
+      $past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_REN, 2) && !$past(drain_hold) |-> read_q == $past(g_slice[k].u_bank1.u_macro.A_DOUT)
+    );
+
+    // A held register keeps its row, and takes the selected macro output at
+    // the edge after the hold ends.
+    hold_keeps_row: assert property (
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
+      $past(drain_hold) |-> read_q == $past(g_slice[k].read_q)
+    );
+
+    bank1_read_after_hold: assert property (
+      @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
+      $past(drain_hold, 2) && !$past(drain_hold) && $past(g_slice[k].select_q) |-> read_q == $past(g_slice[k].u_bank1.u_macro.A_DOUT)
     );
 
     // Row 1 is read one edge after row 0 of the same record.
@@ -212,6 +228,11 @@ module rim_cov_mem (
   ports_exclusive: assert property (
     @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
     !(use_acc && use_drain)
+  );
+
+  hold_without_accumulator: assert property (
+    @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
+    drain_hold |-> !use_acc
   );
 
   no_request_in_sweep: assert property (

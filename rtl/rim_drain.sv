@@ -3,11 +3,12 @@
 // Dwell sequencer, covariance drain and gate hand-out
 // ============================================================================
 
-// A gate takes three store cycles: read row 0, read row 1, write zero to both
-// rows. Its two beats follow three cycles after each read, on the store's
-// read register. After a gate goes to an engine, that engine's load_ready is
-// not looked at until the second cycle after the gate's last beat, so an
-// engine has two edges to drop load_ready once it has a gate.
+// A gate is fetched ahead of its engine: the drain reads row 0 and row 1 and
+// clears the record, then holds the store's read register on row 0 while
+// bank 1 keeps row 1 on its outputs. The row 0 beat goes out in the first
+// cycle of the engine's load_ready and row 1 follows in the next. The engine
+// drops load_ready at the edge that takes row 0, long before the next gate is
+// armed.
 module rim_drain #(
   parameter int NUM_ENGINES = 3
 ) (
@@ -36,6 +37,7 @@ module rim_drain #(
   output logic [1:0]             mem_bank,
   output logic                   mem_write,
   output logic [7:0]             mem_addr,
+  output logic                   mem_hold,
   input  logic [319:0]           mem_rdata,
 
   output logic [319:0]           drain_data,
@@ -52,7 +54,6 @@ module rim_drain #(
   assign in_reset = ~rst_n;
 
   localparam int ENGINE_BITS = (NUM_ENGINES > 1) ? $clog2(NUM_ENGINES) : 1;
-  localparam int HOLDOFF     = 6;
 
   typedef enum logic [2:0] {
     RESET_WAIT = 3'd0,
@@ -87,34 +88,30 @@ module rim_drain #(
   end
 
   // ---------------------------------------------------------------------------
-  // Gate issue
+  // Gate fetch
   // ---------------------------------------------------------------------------
 
   logic [8:0]             next_gate;
   logic [ENGINE_BITS-1:0] next_engine;
   logic [7:0]             gate_q;
-  logic [ENGINE_BITS-1:0] engine_q;
+  logic [NUM_ENGINES-1:0] engine_q;
   logic                   step_read0;
   logic                   step_read1;
   logic                   step_clear;
+  logic [1:0]             step_pass;
+  logic                   armed;
+  logic                   row1_beat;
+  logic                   fetching;
   logic                   gates_left;
-  logic                   engine_ok;
   logic                   start;
-  logic [2:0]             holdoff [NUM_ENGINES];
+  logic                   send;
 
   assign gates_left = next_gate < prof_gate_count;
+  assign fetching   = step_read0 | step_read1 | step_clear | (|step_pass);
+  assign start      = (state == DRAIN) & gates_left & ~fetching & ~armed;
 
-  always_comb begin
-    engine_ok = 1'b0;
-    for (int n = 0; n < NUM_ENGINES; n++) begin
-      if (next_engine == ENGINE_BITS'(n) && load_ready[n] && holdoff[n] == 3'd0) begin
-        engine_ok = 1'b1;
-      end
-    end
-  end
-
-  assign start      = (state == DRAIN) & gates_left & engine_ok & ~step_read0 & ~step_read1;
-
+  // The gate is armed in the cycle in which its clear would reach the read
+  // register, so none of its requests is still in the store when it is sent.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_gate   <= 9'd0;
@@ -124,17 +121,25 @@ module rim_drain #(
       step_read0  <= 1'b0;
       step_read1  <= 1'b0;
       step_clear  <= 1'b0;
+      step_pass   <= 2'b00;
+      armed       <= 1'b0;
+      row1_beat   <= 1'b0;
     end else begin
       step_read0 <= start;
       step_read1 <= step_read0;
       step_clear <= step_read1;
+      step_pass  <= {step_pass[0], step_clear};
+      armed      <= (armed & ~send) | step_pass[1];
+      row1_beat  <= send;
       if (dwell_start_accept) begin
         next_gate   <= 9'd0;
         next_engine <= '0;
       end else if (start) begin
         next_gate <= next_gate + 9'd1;
         gate_q    <= next_gate[7:0];
-        engine_q  <= next_engine;
+        for (int n = 0; n < NUM_ENGINES; n++) begin
+          engine_q[n] <= next_engine == ENGINE_BITS'(n);
+        end
         if (next_engine == ENGINE_BITS'(NUM_ENGINES - 1)) begin
           next_engine <= '0;
         end else begin
@@ -144,61 +149,27 @@ module rim_drain #(
     end
   end
 
-  for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_holdoff
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        holdoff[n] <= 3'd0;
-      end else if (start && next_engine == ENGINE_BITS'(n)) begin
-        holdoff[n] <= 3'(HOLDOFF);
-      end else if (holdoff[n] != 3'd0) begin
-        holdoff[n] <= holdoff[n] - 3'd1;
-      end
-    end
-  end
-
   assign mem_bank  = {step_read1 | step_clear, step_read0 | step_clear};
   assign mem_write = step_clear;
   assign mem_addr  = gate_q;
 
   // ---------------------------------------------------------------------------
-  // Beats
+  // Hand-off
   // ---------------------------------------------------------------------------
 
-  // A read presented in cycle t is on the store's read register in t+3; the
-  // beat qualifiers follow through two stages and the output register.
-  logic                   beat_valid  [2];
-  logic                   beat_row    [2];
-  logic [7:0]             beat_gate   [2];
-  logic [ENGINE_BITS-1:0] beat_engine [2];
+  // load_ready reaches the load enables, the wake terms and the hold within
+  // the cycle, so an engine takes row 0 at the edge after it becomes ready.
+  assign send     = armed & (|(engine_q & load_ready));
+  assign mem_hold = ((|step_pass) | armed) & ~send;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
-        beat_valid[s]  <= 1'b0;
-        beat_row[s]    <= 1'b0;
-        beat_gate[s]   <= 8'd0;
-        beat_engine[s] <= '0;
-      end
-      drain_row  <= 1'b0;
-      drain_gate <= 8'd0;
-      drain_load <= '0;
-    end else begin
-      beat_valid[0]  <= step_read0 | step_read1;
-      beat_row[0]    <= step_read1;
-      beat_gate[0]   <= gate_q;
-      beat_engine[0] <= engine_q;
-      beat_valid[1]  <= beat_valid[0];
-      beat_row[1]    <= beat_row[0];
-      beat_gate[1]   <= beat_gate[0];
-      beat_engine[1] <= beat_engine[0];
-      drain_row      <= beat_row[1];
-      drain_gate     <= beat_gate[1];
-      for (int n = 0; n < NUM_ENGINES; n++) begin
-        drain_load[n] <= beat_valid[1] && beat_engine[1] == ENGINE_BITS'(n);
-      end
+  always_comb begin
+    for (int n = 0; n < NUM_ENGINES; n++) begin
+      drain_load[n] = engine_q[n] & ((armed & load_ready[n]) | row1_beat);
     end
   end
 
+  assign drain_row  = row1_beat;
+  assign drain_gate = gate_q;
   assign drain_data = mem_rdata;
   assign eng_wake   = drain_load;
 
@@ -208,7 +179,7 @@ module rim_drain #(
 
   logic drain_finished;
 
-  assign drain_finished = ~gates_left & ~step_read0 & ~step_read1 & ~step_clear;
+  assign drain_finished = ~gates_left & ~fetching & ~armed & ~row1_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,13 +232,12 @@ module rim_drain #(
     profile_done |-> (state == OUTPUT)
   );
 
-  // A start holds off only the engine that takes the gate. Any other engine
-  // keeps counting down, so it is served as soon as the store is free.
-  for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_holdoff_rule
-    holdoff_own_engine: assert property (
+  // A load enable reaches only the engine that takes the gate, which is
+  // engine g mod NUM_ENGINES for gate g.
+  for (genvar n = 0; n < NUM_ENGINES; n++) begin : g_load_rule
+    load_own_engine: assert property (
       @(posedge clk) disable iff (in_reset || $isunknown(state))
-      (start && next_engine != ENGINE_BITS'(n)) |=>
-          holdoff[n] == (($past(holdoff[n]) == 3'd0) ? 3'd0 : $past(holdoff[n]) - 3'd1)
+      drain_load[n] |-> (int'(drain_gate) % NUM_ENGINES) == n
     );
   end
 

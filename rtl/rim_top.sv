@@ -297,6 +297,7 @@ module rim_top #(
   logic [1:0]   drain_mem_bank;
   logic         drain_mem_write;
   logic [7:0]   drain_mem_addr;
+  logic         drain_mem_hold;
   logic [319:0] cov_mem_rdata;
   logic         cov_sweep_done;
   logic         acc_busy;
@@ -326,6 +327,7 @@ module rim_top #(
     .drain_bank  (drain_mem_bank),
     .drain_write (drain_mem_write),
     .drain_addr  (drain_mem_addr),
+    .drain_hold  (drain_mem_hold),
     .rdata       (cov_mem_rdata),
     .sweep_done  (cov_sweep_done)
   );
@@ -367,6 +369,7 @@ module rim_top #(
     .mem_bank           (drain_mem_bank),
     .mem_write          (drain_mem_write),
     .mem_addr           (drain_mem_addr),
+    .mem_hold           (drain_mem_hold),
     .mem_rdata          (cov_mem_rdata),
     .drain_data         (drain_data),
     .drain_row          (drain_row),

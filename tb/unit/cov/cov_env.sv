@@ -37,6 +37,7 @@ module cov_env #(
   logic [1:0]             drain_bank;
   logic                   drain_write;
   logic [7:0]             drain_addr;
+  logic                   drain_hold;
   logic [319:0]           mem_rdata;
   logic                   sweep_done;
 
@@ -77,6 +78,7 @@ module cov_env #(
     .drain_bank  (drain_bank),
     .drain_write (drain_write),
     .drain_addr  (drain_addr),
+    .drain_hold  (drain_hold),
     .rdata       (mem_rdata),
     .sweep_done  (sweep_done)
   );
@@ -105,6 +107,7 @@ module cov_env #(
     .mem_bank           (drain_bank),
     .mem_write          (drain_write),
     .mem_addr           (drain_addr),
+    .mem_hold           (drain_hold),
     .mem_rdata          (mem_rdata),
     .drain_data         (drain_data),
     .drain_row          (drain_row),
@@ -138,6 +141,7 @@ module cov_env #(
       .bank1_ren     (u_cov_mem.g_slice[k].u_bank1.u_macro.A_REN),
       .bank1_addr    (u_cov_mem.g_slice[k].u_bank1.u_macro.A_ADDR),
       .bank1_dout    (u_cov_mem.g_slice[k].u_bank1.u_macro.A_DOUT),
+      .hold          (drain_hold),
       .read_register (u_cov_mem.g_slice[k].read_q)
     );
   end
@@ -264,6 +268,10 @@ module cov_env #(
     return -1;
   endfunction
 
+  // With engines always ready a gate is sent six cycles after its fetch
+  // starts, and the next fetch starts one cycle after the send.
+  localparam int GATE_SPACING = 7;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
@@ -293,7 +301,7 @@ module cov_env #(
           row0_gate   <= int'(drain_gate);
           row0_engine <= engine_of(drain_load);
           if (engines_always_ready && expected_gate > 0) begin
-            if (cycle - last_start_cycle != ((NUM_ENGINES == 1) ? 7 : 3)) begin
+            if (cycle - last_start_cycle != GATE_SPACING) begin
               $display("[N=%0d] gate %0d started %0d cycles after the previous one", NUM_ENGINES, drain_gate, cycle - last_start_cycle);
               spacing_errors++;
               errors++;
