@@ -88,8 +88,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
        so the first load is lost. One that falls at the end of the gate
        schedule freezes beats still in the scan pipeline and packet buffer.
      - medium
-     - The enable is computed on the ungated clock from the drain's registered
-       load enable and the engine's busy output (specification, section 4.4).
+     - The enable is computed on the ungated clock from the drain's load
+       enable, formed from the engine's load_ready within the cycle, and the
+       engine's busy output (specification, section 4.4).
      - test=workload (engines start from idle) and the profile checker, which
        requires every packet of every engine.
    * - R7

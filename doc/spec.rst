@@ -265,11 +265,12 @@ its raw reset pin.
 
 Each engine has one ``rim_clock_gate`` (the kit's ``sg13g2_slgcp_1``), whose
 test enable is ``scan_en``. Its enable is computed on the ungated clock as the
-OR of the drain's registered load enable for that engine and the engine's busy
-output. Busy is high while a gate is in the engine, its scan pipeline or its
-packet buffer. The engine therefore wakes in the cycle before its first load
-edge and keeps its clock until its last beat has left. Engines idle between
-dwells have their clock stopped.
+OR of the drain's load enable for that engine and the engine's busy output.
+The load enable is formed in the drain from the engine's ``load_ready`` within
+the cycle (section 6.5). Busy is high while a gate is in the engine, its scan
+pipeline or its packet buffer. The engine therefore wakes in the cycle of its
+first beat, in time for the edge that loads it, and keeps its clock until its
+last beat has left. Engines idle between dwells have their clock stopped.
 
 5 Units
 =======
@@ -368,11 +369,36 @@ in RESET_WAIT and IDLE, so one profile never mixes two configurations.
 ---------
 
 The drain handles gates 0 to ``cfg_gate_count`` - 1 in ascending order and
-hands gate g to engine g mod NUM_ENGINES as soon as that engine is ready to
-load. For each gate it reads row 0 and row 1, sends them as two consecutive
-320-bit beats on the drain bus with a load enable for the chosen engine, and
-writes zero to both rows in one cycle. A gate occupies the covariance store for
-a few cycles, far less than the 30 cycles per gate that three engines consume.
+hands gate g to engine g mod NUM_ENGINES. It fetches each gate before its
+engine is ready: it reads row 0 and row 1 and writes zero to both rows in one
+cycle. The store's read registers then hold row 0 while bank 1 keeps row 1 on
+its macro outputs, which the store's input ``drain_hold`` allows. The gate
+waits in this state until its engine raises ``load_ready``. The row 0 beat goes
+out on the drain bus in that same cycle, with a load enable formed from
+``load_ready``, and the row 1 beat follows in the next cycle, so the engine
+loads row 0 one edge after it becomes ready. One gate waits at a time. Its
+cycles are given below, counted from the cycle in which the drain starts the
+fetch.
+
+===== ===================================================================
+Cycle Drain
+===== ===================================================================
+0     fetch started (sequencer in DRAIN, gates left, no gate fetched)
+1     read of row 0 presented to the store
+2     read of row 1 presented
+3     zero presented for both rows
+4     row 0 on the read registers, ``drain_hold`` raised
+5     ``drain_hold``, zero written in the macros at the edge before
+6     gate armed, ``drain_hold`` kept until ``load_ready``
+c     row 0 beat with the load enable, ``drain_hold`` low (c is at least 6)
+c+1   row 1 beat, next fetch started
+===== ===================================================================
+
+The first gate of a drain therefore leaves the store six cycles after the
+sequencer enters DRAIN, and the store serves at most one gate every 7 cycles,
+far more than the one gate per 31 cycles that three engines take. An engine
+must drop ``load_ready`` before its next gate is armed, at the earliest seven
+cycles after its row 0 beat. The engine drops it at the edge that takes row 0.
 
 6.6 Engine schedule
 -------------------
@@ -381,8 +407,9 @@ The inversion of a 5x5 matrix does not fit the 40 cycles that a serial schedule
 would leave beside a 48-height scan. Each engine therefore scans gate i while
 gate i+1 is loaded and inverted. The diagonal sums of gate i are held in their
 own registers, so the inversion of the next gate can overwrite the matrix. An
-engine accepts a new gate at least every 93 cycles. The budget of one gate is
-given below.
+engine accepts a new gate at least every 93 cycles. The drain sends row 0 in
+the first cycle of ``load_ready`` (section 6.5), so the gate period below is
+the engine's alone. The budget of one gate is given below.
 
 ========================================== ============== =====================
 Step                                       Cycles         Runs alongside
@@ -432,7 +459,9 @@ total                                                           8,124
 The estimate leaves 176 cycles against 8,300. The same sum gives about 6,130
 cycles with four engines, 12,030 with two and 23,930 with one. The measured
 figure is printed by the testbench's sustained workload run (test=workload) as
-``FIGURE profile_cycles``.
+``FIGURE profile_cycles``. With the drain of section 6.5 the workload run gave
+23,908 cycles with one engine, 12,018 with two and 8,098 with three (runs
+R27).
 
 8 Arithmetic
 ============
@@ -840,6 +869,16 @@ A stage holds about 20 gate levels (about 4 ns of logic). Long paths are
 removed in the RTL until the placed slack at the slow corner, with scan flops,
 clock gates, variation and uncertainty, is within 5% of the period (-0.40 ns).
 
+The drain's load enable and ``drain_hold`` are combinational from the
+engines' ``load_ready``, so the path from an engine's ``load_ready`` register
+to the engines' slot registers, the clock gate enables and the 320 read
+registers in the column's channels is one cycle with no register stage on its
+wires. On the synthesized netlist with three engines and ideal wires its worst
+slack is 3.39 ns, into an engine's slot registers, and 5.02 ns into the read
+registers (runs R27). Its wire length across the floorplan is not yet
+measured, and it must be judged at placement against the rule above for wires
+over 1 mm.
+
 12.2 Latency requirements
 -------------------------
 
@@ -852,7 +891,12 @@ Two latencies are fixed by the requirements and held by the RTL:
 
 Both are checked by assertions, which must pass on the RTL and on the routed
 netlist. They observe the SRAM macro pins and the read registers, whose
-instance names survive synthesis and routing.
+instance names survive synthesis and routing. While the drain holds a gate
+(``drain_hold``, section 6.5) the read registers keep row 0, and the bank 1
+read of the same record waits on the macro outputs. The assertions therefore
+apply the one-cycle rule to bank 1 only where the hold was low, require a held
+register to keep its value, and require bank 1's output on the read register
+at the edge after a hold ends.
 
 12.3 Hierarchy
 --------------
@@ -903,6 +947,7 @@ NUM_ENGINES Cells     Registers Profile cycles (workload) In the frozen outline
 2 (R14)     143,888   11,160    12,524                    routed and closed (R16, R18)
 3 (R14)     197,418   14,655    8,436                     placed at -2.75 ns (R19)
 3 (R19)     181,389   14,233    8,098 to 8,264            global route overflow (R19)
+3 (R27)     196,466   14,615    8,098                     not tried
 =========== ========= ========= ========================= ===========================
 
 An engine is about 54,000 cells against the planned 27,000, and the rest of
@@ -911,7 +956,8 @@ the block about 35,000 against 29,000. In the layout an engine takes about
 engines in the frozen outline have about 0.45 mm2 each. Three engines
 therefore did not fit in three recorded attempts, and NUM_ENGINES stays at 2
 on the frozen RTL. Its profile of 12,524 cycles misses the target of 8,300 and
-is listed as open. Three engines need narrower mantissas in the scan products
+is listed as open. The drain that fetches each gate ahead (runs R27) gives
+12,018 cycles with two engines, still above the target. Three engines need narrower mantissas in the scan products
 and the sweep, which is a change of section 8.
 
 The sign-off cell ceiling is 220,000, twice the estimate, because synthesis
@@ -936,7 +982,10 @@ The goals item of run R18 (profile cycles 12,524 against 8,300) was the
 reason for engine changes after freeze. They were bit-exact and cut the gate
 period to 91 cycles and the engine by about 5,300 cells, but three engines
 still did not fit the outline (runs R19, section 13). They were therefore not
-adopted, and the frozen RTL stands. The only later changes to the RTL files
-are assertions: the store assertions hold from the first reset on, and the
-drain asserts that a start holds off only the engine that takes the gate.
-They leave the synthesized logic as it was.
+adopted. The next changes to the RTL files were assertions alone: the store
+assertions hold from the first reset on, and the drain asserted that a start
+held off only the engine that takes the gate. For the same goals item the
+drain then fetches each gate ahead of its engine (section 6.5, runs R27),
+which removed the per-engine hold-off and the beat pipeline and cut the gate
+period of the profile from 97 to 93 cycles. The drain now asserts that a load
+enable reaches only the engine that takes the gate.
