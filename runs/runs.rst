@@ -46,8 +46,9 @@ R19  global route, engine bands   3        180,373  +0.231 cts  0.000     +0.100
 R19  global route, even density   3        181,389  -0.329 cts  -0.375    +0.100     35,001 gr  --   3.862       `r19_three_engines.rst`_
 R20  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r20_signoff.rst`_
 R22  release run of v1.0          2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r22_release.rst`_
-R25  whole sign-off, loaded      2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
+R25  whole sign-off, loaded       2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
 R26  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
+R27  synthesis, drain ahead       3        196,466  +0.24 est   --        --         --         --   3.723       `r27_drain_ahead.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -55,8 +56,9 @@ synthesized area for synthesis runs. The three R19 attempts give slack after
 the tree ("cts") where they got that far, and the overflow of their last
 global route ("gr"), which ended with congestion. Their steps are recorded in
 `r19_engine_breakdown.rst`_, `r19_scan_steps.rst`_, `r19_sweep_steps.rst`_
-and `r19_drain_steps.rst`_. The synthesis estimate of R1 is the tool's
-own, by fan-out wires and ideal clocks.
+and `r19_drain_steps.rst`_. The drain's fetch ahead of the last record was
+lost with its branch and written again on the present RTL in run R27. The
+synthesis estimate of R1 is the tool's own, by fan-out wires and ideal clocks.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -71,6 +73,7 @@ own, by fan-out wires and ideal clocks.
 .. _r20_signoff.rst: r20_signoff.rst
 .. _r22_release.rst: r22_release.rst
 .. _r26_signoff.rst: r26_signoff.rst
+.. _r27_drain_ahead.rst: r27_drain_ahead.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
