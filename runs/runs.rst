@@ -49,6 +49,7 @@ R22  release run of v1.0          2        143,888  +0.179 so   0.000     +0.016
 R25  whole sign-off, loaded       2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
 R26  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
 R27  placement, engine regions    3        197,418  +0.384      0.000     --         19,099 pl  --   4.009       `r27_engine_regions.rst`_
+R31  synthesis, drain ahead       3        196,466  +0.24 est   --        --         --         --   3.723       `r31_drain_ahead.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -59,6 +60,8 @@ global route ("gr"), which ended with congestion. Their steps are recorded in
 and `r19_drain_steps.rst`_. The synthesis estimate of R1 is the tool's
 own, by fan-out wires and ideal clocks. R27 gives the overflow of a global
 route of the placed design, before the tree and without repair ("pl").
+The drain's fetch ahead of the last record was lost with its branch and
+written again on the 1.1 RTL in run R31.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -74,6 +77,7 @@ route of the placed design, before the tree and without repair ("pl").
 .. _r22_release.rst: r22_release.rst
 .. _r26_signoff.rst: r26_signoff.rst
 .. _r27_engine_regions.rst: r27_engine_regions.rst
+.. _r31_drain_ahead.rst: r31_drain_ahead.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
