@@ -8,8 +8,9 @@
 // in t+2, and rdata holds it until a later read's row replaces it. A write
 // presented in t is seen by a read presented in t+1. Bit k of bank selects
 // bank k; write is only meaningful with a bank selected, and a drain write
-// always writes zero. While drain_hold is high the read registers keep their
-// row, and a row read meanwhile waits on its macro's outputs.
+// always writes zero. drain_view points the bank select at one bank without
+// a macro access, so that the read registers take a row that its macro still
+// shows; while drain_hold is high they keep their row.
 module rim_cov_mem (
   input  logic           clk,
   input  logic           rst_n,
@@ -23,6 +24,7 @@ module rim_cov_mem (
   input  logic           drain_write,
   input  logic [7:0]     drain_addr,
   input  logic           drain_hold,
+  input  logic [1:0]     drain_view,
 
   output logic [319:0]   rdata,
   output logic           sweep_done
@@ -151,6 +153,8 @@ module rim_cov_mem (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         select_q <= 1'b0;
+      end else if (|drain_view) begin
+        select_q <= drain_view[1];
       end else if (!write_q && (|enable_q)) begin
         select_q <= enable_q[1];
       end
@@ -177,7 +181,7 @@ module rim_cov_mem (
 
     bank1_read_one_cycle: assert property (
       @(posedge clk) disable iff (in_reset || $isunknown(sweep_done))
-      $past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_REN, 2) && !$past(drain_hold) |-> read_q == $past(g_slice[k].u_bank1.u_macro.A_DOUT)
+      $past(g_slice[k].u_bank1.u_macro.A_MEN && g_slice[k].u_bank1.u_macro.A_REN, 2) |-> read_q == $past(g_slice[k].u_bank1.u_macro.A_DOUT)
     );
 
     // A held register keeps its row, and takes the selected macro output at

@@ -4,8 +4,9 @@
 // ============================================================================
 
 // A gate is fetched ahead of its engine: the drain reads row 0 and row 1 and
-// clears the record, then holds the store's read register on row 0 while
-// bank 1 keeps row 1 on its outputs. The row 0 beat goes out in the first
+// clears the record. The store's read register takes row 1 at its read, then
+// row 0 again from bank 0's outputs, and holds it while bank 1 keeps row 1 on
+// its outputs. The row 0 beat goes out in the first
 // cycle of the engine's load_ready and row 1 follows in the next. The engine
 // drops load_ready at the edge that takes row 0, long before the next gate is
 // armed.
@@ -38,6 +39,7 @@ module rim_drain #(
   output logic                   mem_write,
   output logic [7:0]             mem_addr,
   output logic                   mem_hold,
+  output logic [1:0]             mem_view,
   input  logic [319:0]           mem_rdata,
 
   output logic [319:0]           drain_data,
@@ -160,7 +162,11 @@ module rim_drain #(
   // load_ready reaches the load enables, the wake terms and the hold within
   // the cycle, so an engine takes row 0 at the edge after it becomes ready.
   assign send     = armed & (|(engine_q & load_ready));
-  assign mem_hold = ((|step_pass) | armed) & ~send;
+  // The read register takes row 1 at its read, as the store's latency rules
+  // ask, then row 0 again from bank 0's outputs, and keeps it until the send
+  // with the select already on bank 1, whose outputs still show row 1.
+  assign mem_view = step_pass;
+  assign mem_hold = armed & ~send;
 
   always_comb begin
     for (int n = 0; n < NUM_ENGINES; n++) begin

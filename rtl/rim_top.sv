@@ -306,6 +306,7 @@ module rim_top #(
   logic         drain_mem_write;
   logic [7:0]   drain_mem_addr;
   logic         drain_mem_hold;
+  logic [1:0]   drain_mem_view;
   logic [319:0] cov_mem_rdata;
   logic         cov_sweep_done;
   logic         acc_busy;
@@ -336,6 +337,7 @@ module rim_top #(
     .drain_write (drain_mem_write),
     .drain_addr  (drain_mem_addr),
     .drain_hold  (drain_mem_hold),
+    .drain_view  (drain_mem_view),
     .rdata       (cov_mem_rdata),
     .sweep_done  (cov_sweep_done)
   );
@@ -378,6 +380,7 @@ module rim_top #(
     .mem_write          (drain_mem_write),
     .mem_addr           (drain_mem_addr),
     .mem_hold           (drain_mem_hold),
+    .mem_view           (drain_mem_view),
     .mem_rdata          (cov_mem_rdata),
     .drain_data         (drain_data),
     .drain_row          (drain_row),

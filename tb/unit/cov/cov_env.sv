@@ -38,6 +38,7 @@ module cov_env #(
   logic                   drain_write;
   logic [7:0]             drain_addr;
   logic                   drain_hold;
+  logic [1:0]             drain_view;
   logic [319:0]           mem_rdata;
   logic                   sweep_done;
 
@@ -79,6 +80,7 @@ module cov_env #(
     .drain_write (drain_write),
     .drain_addr  (drain_addr),
     .drain_hold  (drain_hold),
+    .drain_view  (drain_view),
     .rdata       (mem_rdata),
     .sweep_done  (sweep_done)
   );
@@ -108,6 +110,7 @@ module cov_env #(
     .mem_write          (drain_write),
     .mem_addr           (drain_addr),
     .mem_hold           (drain_hold),
+    .mem_view           (drain_view),
     .mem_rdata          (mem_rdata),
     .drain_data         (drain_data),
     .drain_row          (drain_row),
@@ -141,7 +144,6 @@ module cov_env #(
       .bank1_ren     (u_cov_mem.g_slice[k].u_bank1.u_macro.A_REN),
       .bank1_addr    (u_cov_mem.g_slice[k].u_bank1.u_macro.A_ADDR),
       .bank1_dout    (u_cov_mem.g_slice[k].u_bank1.u_macro.A_DOUT),
-      .hold          (drain_hold),
       .read_register (u_cov_mem.g_slice[k].read_q)
     );
   end

@@ -3,9 +3,8 @@
 // Bank read and record update latency checks, one slice
 // ============================================================================
 
-// Ports are the pins of one slice's two macros, the drain's hold and the
-// value of its read register, so the checker can be connected to the RTL or
-// to a netlist.
+// Ports are the pins of one slice's two macros and the value of its read
+// register, so the checker can be connected to the RTL or to a netlist.
 module rim_latency_check (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,7 +21,6 @@ module rim_latency_check (
   input  logic [7:0]  bank1_addr,
   input  logic [63:0] bank1_dout,
 
-  input  logic        hold,
   input  logic [63:0] read_register
 );
 
@@ -49,18 +47,7 @@ module rim_latency_check (
 
   bank1_read_one_cycle: assert property (
     @(posedge clk) disable iff (in_reset)
-    $past(read1, 2) && !$past(hold) |-> read_register == $past(bank1_dout)
-  );
-
-  // The drain holds row 0 of a record while its row 1 waits on bank 1
-  hold_keeps_row: assert property (
-    @(posedge clk) disable iff (in_reset)
-    $past(hold) |-> read_register == $past(read_register)
-  );
-
-  bank1_read_after_hold: assert property (
-    @(posedge clk) disable iff (in_reset)
-    $past(hold, 2) && !$past(hold) |-> read_register == $past(bank1_dout)
+    $past(read1, 2) |-> read_register == $past(bank1_dout)
   );
 
   // ---------------------------------------------------------------------------
