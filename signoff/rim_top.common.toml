@@ -5,7 +5,7 @@
 
 design = "design.json"
 
-# Two engines put about 165,000 cells into the layout: every tool gets twice
+# Three engines put about 160,000 cells into the layout: every tool gets twice
 # its time-out.
 patience = 2
 
@@ -182,8 +182,8 @@ reason = "the state register holds only the encodings of the named states, so no
 
 [[coverage.exclude]]
 module = "rim_scan"
-text   = ["scan_phase <= (shift_measured == 4'd0) ? PHASE_ISSUE : PHASE_SHIFT;"]
-reason = "a cut of 0 needs S0 below 2^17, but every pivot reciprocal is at least 2^18 and later pivots only lower a swept diagonal, so S0 is at least 5 * 2^18"
+text   = ["scan_phase <= (shift_measured == 3'd0) ? PHASE_ISSUE : PHASE_SHIFT;"]
+reason = "a cut of 0 needs S0 below 2^15, but every pivot reciprocal is at least 2^13 (Q7.13, the largest diagonal below 1.0) and later pivots only lower a swept diagonal, so S0 is at least 5 * 2^13; the scan's unit bench drives cuts of 0 directly"
 
 [[coverage.exclude]]
 module = "rim_reset_sync"
