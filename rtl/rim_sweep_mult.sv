@@ -5,7 +5,9 @@
 
 // Operands are registered here. In rounding mode the result is
 // sat(20, (a*b + 2^12) >> 13); in raw mode the low 36 product bits are kept
-// for the reciprocal and the loading product.
+// for the reciprocal and the loading product. Raw mode skips the clamp, so
+// the rounded result register holds bits 32:13 of the raw product and only
+// the bits on either side of it have registers of their own.
 module rim_sweep_mult (
   input  logic               clk,
   input  logic signed [20:0] a,
@@ -49,13 +51,17 @@ module rim_sweep_mult (
   logic signed [40:0] sum;
   logic signed [27:0] shifted;
   logic signed [19:0] saturated;
+  logic        [2:0]  raw_high;
+  logic        [12:0] raw_low;
 
   always_comb begin
     sum = 41'(part_low)
         + (41'(part_high) <<< 10)
         + (raw_part ? 41'sd0 : 41'sd4096);
     shifted = sum[40:13];
-    if (shifted > 28'sd524287) begin
+    if (raw_part) begin
+      saturated = shifted[19:0];
+    end else if (shifted > 28'sd524287) begin
       saturated = 20'sh7FFFF;
     end else if (shifted < -28'sd524288) begin
       saturated = -20'sh80000;
@@ -66,7 +72,10 @@ module rim_sweep_mult (
 
   always_ff @(posedge clk) begin
     result_round <= saturated;
-    result_raw   <= sum[35:0];
+    raw_high     <= sum[35:33];
+    raw_low      <= sum[12:0];
   end
+
+  assign result_raw = {raw_high, result_round, raw_low};
 
 endmodule
