@@ -310,7 +310,6 @@ module rim_sweep (
   logic [11:0]        pivot_mantissa;
   logic [4:0]         pivot_k;
   logic [11:0]        seed_value;
-  logic [11:0]        seed;
   logic [11:0]        pivot_y;
   logic [13:0]        correction;
   logic [32:0]        reciprocal_wide;
@@ -336,9 +335,6 @@ module rim_sweep (
     if (next_on && step == 4'd8) begin
       pivot_mantissa <= pivot_mantissa_next;
       pivot_k        <= pivot_top;
-    end
-    if (next_on && step == 4'd9) begin
-      seed <= seed_value;
     end
   end
 
@@ -633,8 +629,10 @@ module rim_sweep (
       mult_b[0] = $signed({8'd0, seed_value});
       mult_raw  = 1'b1;
     end
+    // The mantissa holds until the next step 8, so the table still gives
+    // the seed of step 9
     if (next_on && step == 4'd12) begin
-      mult_a[0] = $signed({9'd0, seed});
+      mult_a[0] = $signed({9'd0, seed_value});
       mult_b[0] = $signed({6'd0, correction});
       mult_raw  = 1'b1;
     end
