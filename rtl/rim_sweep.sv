@@ -210,7 +210,10 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // The product takes the trace cut to its top 20 bits and LOADING raised to
   // at least 4096, and is rounded up. A trace of zero or less enters as zero,
-  // because delta is 1 for every such trace whatever the cut.
+  // because delta is 1 for every such trace whatever the cut. The same adder
+  // forms the diagonal sum for the scan, from the slots alone once the gate
+  // is loaded.
+  logic signed [26:0] trace_term [5];
   logic signed [26:0] trace;
   logic [2:0]         trace_cut;
   logic [19:0]        trace_kept;
@@ -221,7 +224,10 @@ module rim_sweep (
   logic [25:0]        delta;
 
   always_comb begin
-    trace = 27'(loaded[0]) + 27'(loaded[1]) + 27'(loaded[2]) + 27'(loaded[3]) + 27'(loaded[4]);
+    for (int index = 0; index < 5; index++) begin
+      trace_term[index] = (state == STATE_LOAD) ? 27'(loaded[index]) : 27'(slot[index]);
+    end
+    trace = trace_term[0] + trace_term[1] + trace_term[2] + trace_term[3] + trace_term[4];
     trace_cut = 3'd0;
     for (int bit_index = 20; bit_index < 26; bit_index++) begin
       if (trace[bit_index]) begin
@@ -946,7 +952,7 @@ module rim_sweep (
   // Diagonal sums of -W
   // ---------------------------------------------------------------------------
   always_comb begin
-    sum_zero    = -(23'(slot[0]) + 23'(slot[1]) + 23'(slot[2]) + 23'(slot[3]) + 23'(slot[4]));
+    sum_zero    = -23'(trace);
     sum_real[0] = -(23'(slot[5]) + 23'(slot[13]) + 23'(slot[19]) + 23'(slot[23]));
     sum_imag[0] = -(23'(slot[6]) + 23'(slot[14]) + 23'(slot[20]) + 23'(slot[24]));
     sum_real[1] = -(23'(slot[7]) + 23'(slot[15]) + 23'(slot[21]));
