@@ -366,25 +366,57 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Column of the pivot and its scaled copy
   // ---------------------------------------------------------------------------
-  // u = conj(row 0); the negated imaginary part needs a 21st bit for -2^19.
+  // u = conj(row 0), read from the slots of row 0. The (1,2) update
+  // rewrites (0,1) in step 8, so u1 is copied in the last step of the
+  // previous pivot, when (0,1) already holds it; the other slots of row 0 are
+  // rewritten only after the pivot's last read of them.
+  logic signed [19:0] first_real;
+  logic signed [19:0] first_imag;
   logic signed [19:0] u_real [4];
-  logic signed [20:0] u_imag [4];
+  logic signed [19:0] row_imag [4];
   logic signed [19:0] b_real [4];
   logic signed [19:0] b_imag [4];
 
+  always_comb begin
+    u_real[0]   = first_real;
+    row_imag[0] = first_imag;
+    for (int column = 1; column < 4; column++) begin
+      u_real[column]   = slot[row_real(column + 1)];
+      row_imag[column] = slot[row_real(column + 1) + 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (next_on && step == LAST_STEP) begin
+      first_real <= slot[row_real(1)];
+      first_imag <= slot[row_real(1) + 1];
+    end
     if (pivot_on && step == 4'd0) begin
       reciprocal_q <= reciprocal;
-      for (int column = 0; column < 4; column++) begin
-        u_real[column] <= slot[row_real(column + 1)];
-        u_imag[column] <= -21'(slot[row_real(column + 1) + 1]);
-      end
     end
-    for (int column = 0; column < 4; column++) begin
-      if (pivot_on && step == 4'(3 + column)) begin
-        b_real[column] <= mult_round[0];
-        b_imag[column] <= mult_round[1];
-      end
+
+    // b1, b2, b4 and b3 leave the multipliers in steps 3 to 6
+    if (pivot_on) begin
+      case (step)
+        4'd3: begin
+          b_real[0] <= mult_round[0];
+          b_imag[0] <= mult_round[1];
+        end
+        4'd4: begin
+          b_real[1] <= mult_round[0];
+          b_imag[1] <= mult_round[1];
+        end
+        4'd5: begin
+          b_real[3] <= mult_round[0];
+          b_imag[3] <= mult_round[1];
+        end
+        4'd6: begin
+          b_real[2] <= mult_round[0];
+          b_imag[2] <= mult_round[1];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -396,12 +428,15 @@ module rim_sweep (
   // multiplier 1 while multiplier 0 forms R1 and R2. Issue steps of one pivot
   // (b_i of column i, (i,j) an update, R1 and R2 the reciprocal products of
   // the next pivot on multiplier 0):
-  //   lane A  0 b1  1 b2  2 b3  3 b4  4 (2,2)  5 (1,2)  6 (1,3)  7 (1,4)
-  //           8 (3,3)  9 R1  10 (4,4)  11 (2,3)  12 R2  13 (2,4)  14 (3,4)
-  //   lane B  3-4 (1,1)  5-6 (1,2)  7-8 (1,3)  9 (1,4)  10-11 (2,3)
-  //           12 (2,4)  13-14 (3,4)
+  //   lane A  0 b1  1 b2  2 b4  3 b3  4 (2,2)  5 (1,2)  6 (3,3)  7 (2,3)
+  //           8 (4,4)  9 R1  10 (1,3)  11 (2,4)  12 R2  13 (3,4)  14 (1,4)
+  //   lane B  3-4 (1,1)  5-6 (1,2)  7-8 (2,3)  9 (3,4)  10-11 (1,3)
+  //           12 (2,4)  13-14 (1,4)
   // Each result is combined three steps after its (last) issue, so the last
-  // ones land in steps 0..2 of the next pivot.
+  // ones land in steps 0..2 of the next pivot. Row 0 is read in place, which
+  // sets the order: (1,3) and (1,4) rewrite u2 and u3 after every read of
+  // them, and the next pivot takes b4 before b3 because (1,4) lands in its
+  // step 2.
   localparam logic [3:0] TAG_NONE = 4'd0;
   localparam logic [3:0] TAG_D1   = 4'd1;
   localparam logic [3:0] TAG_D2   = 4'd2;
@@ -483,43 +518,43 @@ module rim_sweep (
         end
         4'd6: begin
           a_issue     = 1'b1;
-          a_column    = 3'd3;
-          tag_a_issue = TAG_P13;
-        end
-        4'd7: begin
-          a_issue     = 1'b1;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P14;
-        end
-        4'd8: begin
-          a_issue     = 1'b1;
           a_diagonal  = 1'b1;
           a_row       = 3'd3;
           tag_a_issue = TAG_D3;
         end
-        4'd10: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd4;
-          tag_a_issue = TAG_D4;
-        end
-        4'd11: begin
+        4'd7: begin
           a_issue     = 1'b1;
           a_row       = 3'd2;
           a_column    = 3'd3;
           tag_a_issue = TAG_P23;
         end
-        4'd13: begin
+        4'd8: begin
+          a_issue     = 1'b1;
+          a_diagonal  = 1'b1;
+          a_row       = 3'd4;
+          tag_a_issue = TAG_D4;
+        end
+        4'd10: begin
+          a_issue     = 1'b1;
+          a_column    = 3'd3;
+          tag_a_issue = TAG_P13;
+        end
+        4'd11: begin
           a_issue     = 1'b1;
           a_row       = 3'd2;
           a_column    = 3'd4;
           tag_a_issue = TAG_P24;
         end
-        4'd14: begin
+        4'd13: begin
           a_issue     = 1'b1;
           a_row       = 3'd3;
           a_column    = 3'd4;
           tag_a_issue = TAG_P34;
+        end
+        4'd14: begin
+          a_issue     = 1'b1;
+          a_column    = 3'd4;
+          tag_a_issue = TAG_P14;
         end
         default: begin
         end
@@ -531,6 +566,16 @@ module rim_sweep (
     end else begin
       {a_b_index, a_u_index} = pair_indexes(a_row, a_column, boundary);
     end
+
+    // Column of b_i in steps 0..3
+    case (step)
+      4'd0:    a_u_index = 2'd0;
+      4'd1:    a_u_index = 2'd1;
+      4'd2:    a_u_index = 2'd3;
+      4'd3:    a_u_index = 2'd2;
+      default: begin
+      end
+    endcase
   end
 
   always_comb begin
@@ -554,18 +599,19 @@ module rim_sweep (
         4'd7, 4'd8: begin
           b_issue  = 1'b1;
           b_second = (step == 4'd8);
+          b_row    = 3'd2;
           b_column = 3'd3;
         end
         4'd9: begin
           b_issue  = 1'b1;
           b_second = 1'b1;
           b_both   = 1'b1;
+          b_row    = 3'd3;
           b_column = 3'd4;
         end
         4'd10, 4'd11: begin
           b_issue  = 1'b1;
           b_second = (step == 4'd11);
-          b_row    = 3'd2;
           b_column = 3'd3;
         end
         4'd12: begin
@@ -578,7 +624,6 @@ module rim_sweep (
         4'd13, 4'd14: begin
           b_issue  = 1'b1;
           b_second = (step == 4'd14);
-          b_row    = 3'd3;
           b_column = 3'd4;
         end
         default: begin
@@ -614,7 +659,17 @@ module rim_sweep (
     end
   end
 
-  // Operands
+  // Operands. The negated imaginary part of u needs a 21st bit for -2^19.
+  logic signed [20:0] lane_a_u_real;
+  logic signed [20:0] lane_a_u_imag;
+  logic signed [20:0] lane_b_u_real;
+  logic signed [20:0] lane_b_u_imag;
+
+  assign lane_a_u_real = 21'(u_real[a_u_index]);
+  assign lane_a_u_imag = -21'(row_imag[a_u_index]);
+  assign lane_b_u_real = 21'(u_real[b_u_index]);
+  assign lane_b_u_imag = -21'(row_imag[b_u_index]);
+
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
       mult_a[unit] = 21'sd0;
@@ -643,31 +698,19 @@ module rim_sweep (
       mult_raw  = 1'b1;
     end
 
-    // b_i = u_i * r, column 1 straight from the slots
-    if (pivot_on) begin
-      case (step)
-        4'd0: begin
-          mult_a[0] = 21'(slot[row_real(1)]);
-          mult_a[1] = -21'(slot[row_real(1) + 1]);
-          mult_b[0] = reciprocal;
-          mult_b[1] = reciprocal;
-        end
-        4'd1, 4'd2, 4'd3: begin
-          mult_a[0] = 21'(u_real[step[1:0]]);
-          mult_a[1] = u_imag[step[1:0]];
-          mult_b[0] = reciprocal_q;
-          mult_b[1] = reciprocal_q;
-        end
-        default: begin
-        end
-      endcase
+    // b_i = u_i * r
+    if (pivot_on && step <= 4'd3) begin
+      mult_a[0] = lane_a_u_real;
+      mult_a[1] = lane_a_u_imag;
+      mult_b[0] = (step == 4'd0) ? reciprocal : reciprocal_q;
+      mult_b[1] = (step == 4'd0) ? reciprocal : reciprocal_q;
     end
 
-    // (2,2) is issued as b2 comes out of the multipliers
+    // (2,2) and (3,3) are issued as b2 and b3 come out of the multipliers
     if (a_issue) begin
-      mult_a[0] = 21'(u_real[a_u_index]);
-      mult_a[1] = u_imag[a_u_index];
-      if (step == 4'd4) begin
+      mult_a[0] = lane_a_u_real;
+      mult_a[1] = lane_a_u_imag;
+      if (step == 4'd4 || step == 4'd6) begin
         mult_b[0] = mult_round[0];
         mult_b[1] = mult_round[1];
       end else begin
@@ -679,14 +722,14 @@ module rim_sweep (
     // First product: Re u * Im b, or Im u * Im b for (1,1) with b1 as it
     // comes out of multiplier 1. Second product: Im u * Re b, or Re u * Re b.
     if (b_both) begin
-      mult_a[1] = 21'(u_real[b_u_index]);
+      mult_a[1] = lane_b_u_real;
       mult_b[1] = b_imag[b_b_index];
     end
     if (b_issue) begin
       if (b_second == b_diagonal) begin
-        mult_a[2] = 21'(u_real[b_u_index]);
+        mult_a[2] = lane_b_u_real;
       end else begin
-        mult_a[2] = u_imag[b_u_index];
+        mult_a[2] = lane_b_u_imag;
       end
       if (b_second) begin
         mult_b[2] = b_real[b_b_index];
@@ -732,8 +775,8 @@ module rim_sweep (
     return value[19:0];
   endfunction
 
-  // Lane B's first product, one cycle old, or from multiplier 1 for (1,4)
-  // and (2,4)
+  // Lane B's first product, one cycle old, or from multiplier 1 for (2,4)
+  // and (3,4)
   logic signed [19:0] first_product;
   logic signed [19:0] lane_b_first;
 
@@ -741,7 +784,7 @@ module rim_sweep (
     first_product <= mult_round[2];
   end
 
-  assign lane_b_first = (tag_b_pipe[2] == TAG_P14 || tag_b_pipe[2] == TAG_P24) ? mult_round[1]
+  assign lane_b_first = (tag_b_pipe[2] == TAG_P24 || tag_b_pipe[2] == TAG_P34) ? mult_round[1]
                                                                                : first_product;
 
   logic               lane_a_on;
