@@ -38,13 +38,13 @@ module rim_sweep (
     return 3 + 2 * column;
   endfunction
 
-  // Normalisation order, two slots a cycle: diagonal 0 and row 0 first, the
-  // pivot chain reads them first. Slot number SLOTS marks an empty place.
-  localparam int SHIFT_CYCLES = 13;
-  localparam int SHIFT_ORDER [2 * SHIFT_CYCLES] = '{
-    0, 5,   6, 7,   8, 9,   10, 11, 12, 1,
-    2, 13,  14, 15, 16, 17, 18, 19, 20, 21,
-    22, 23, 3, 24,  4, SLOTS
+  // Normalisation order, one slot a cycle, in the order of the first
+  // pivot's reads. The pivots start in cycle 1, and slot 0, which they read
+  // then, and slot 18, which they read in cycle 25, have no cycle to spare.
+  localparam int SHIFT_CYCLES = 25;
+  localparam int SHIFT_ORDER [SHIFT_CYCLES] = '{
+    0,  5,  6,  7,  8,  11, 12, 9,  10, 1,  2,  13, 14,
+    3,  19, 20, 4,  24, 15, 16, 21, 22, 23, 17, 18
   };
 
   // ---------------------------------------------------------------------------
@@ -275,35 +275,33 @@ module rim_sweep (
     end
   end
 
-  // Two shifters, two slots a cycle: x * 2^(12 - top), clamped
-  logic signed [27:0] shift_in [2];
-  logic signed [19:0] shift_out [2];
-  logic [3:0]         shift_cycle;
+  // x * 2^(12 - top), clamped
+  logic signed [27:0] shift_in;
+  logic signed [19:0] shift_out;
+  logic [4:0]         shift_cycle;
 
-  assign shift_cycle = 4'(prep_step - SHIFT_START);
+  assign shift_cycle = prep_step - SHIFT_START;
 
   always_comb begin
-    for (int unit = 0; unit < 2; unit++) begin
-      // The low 14 bits fall below the result LSB
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic signed [53:0] widened;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic signed [39:0] scaled;
-      shift_in[unit] = 28'sd0;
-      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
-        if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
-          shift_in[unit] = loaded[SHIFT_ORDER[2 * cycle + unit] % SLOTS];
-        end
+    // The low 14 bits fall below the result LSB
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [53:0] widened;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [39:0] scaled;
+    shift_in = 28'sd0;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      if (shift_cycle == 5'(cycle)) begin
+        shift_in = loaded[SHIFT_ORDER[cycle]];
       end
-      widened = 54'(shift_in[unit]) <<< shift_left;
-      scaled  = widened[53:14];
-      if (scaled > 40'sd524287) begin
-        shift_out[unit] = 20'sh7FFFF;
-      end else if (scaled < -40'sd524288) begin
-        shift_out[unit] = -20'sh80000;
-      end else begin
-        shift_out[unit] = scaled[19:0];
-      end
+    end
+    widened = 54'(shift_in) <<< shift_left;
+    scaled  = widened[53:14];
+    if (scaled > 40'sd524287) begin
+      shift_out = 20'sh7FFFF;
+    end else if (scaled < -40'sd524288) begin
+      shift_out = -20'sh80000;
+    end else begin
+      shift_out = scaled[19:0];
     end
   end
 
@@ -939,10 +937,8 @@ module rim_sweep (
     end
     if (prep_active && prep_step >= SHIFT_START) begin
       for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
-        for (int unit = 0; unit < 2; unit++) begin
-          if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
-            slot_next[SHIFT_ORDER[2 * cycle + unit] % SLOTS] = shift_out[unit];
-          end
+        if (shift_cycle == 5'(cycle)) begin
+          slot_next[SHIFT_ORDER[cycle]] = shift_out;
         end
       end
     end
