@@ -268,9 +268,11 @@ module rim_sweep (
     end
   end
 
+  // e = 22 - top, four below the shift
+  assign exponent = $signed({1'b0, shift_left}) - 6'sd4;
+
   always_ff @(posedge clk) begin
     if (prep_active && prep_step == 5'd3) begin
-      exponent   <= 6'sd22 - $signed({1'b0, largest_bit});
       shift_left <= 5'd26 - largest_bit;
     end
   end
