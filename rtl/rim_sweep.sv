@@ -449,12 +449,12 @@ module rim_sweep (
   localparam logic [3:0] TAG_P24  = 4'd9;
   localparam logic [3:0] TAG_P34  = 4'd10;
 
-  logic [3:0] tag_a_issue;
-  logic [3:0] tag_b_issue;
-  logic       add_b_issue;
-  logic [3:0] tag_a_pipe [3];
-  logic [3:0] tag_b_pipe [3];
-  logic       add_b_pipe [3];
+  logic [3:0] tag_a_next;
+  logic [3:0] tag_b_next;
+  logic       add_b_next;
+  logic [3:0] tag_a;
+  logic [3:0] tag_b;
+  logic       add_b;
 
   // The specification orients every off-diagonal update by the original
   // indices: b of the lower index times u of the higher. Where the
@@ -499,62 +499,52 @@ module rim_sweep (
   logic [1:0] b_u_index;
 
   always_comb begin
-    a_issue     = 1'b0;
-    a_diagonal  = 1'b0;
-    a_row       = 3'd1;
-    a_column    = 3'd2;
-    tag_a_issue = TAG_NONE;
+    a_issue    = 1'b0;
+    a_diagonal = 1'b0;
+    a_row      = 3'd1;
+    a_column   = 3'd2;
     if (pivot_on) begin
       case (step)
         4'd4: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd2;
-          tag_a_issue = TAG_D2;
+          a_issue    = 1'b1;
+          a_diagonal = 1'b1;
+          a_row      = 3'd2;
         end
         4'd5: begin
-          a_issue     = 1'b1;
-          tag_a_issue = TAG_P12;
+          a_issue    = 1'b1;
         end
         4'd6: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd3;
-          tag_a_issue = TAG_D3;
+          a_issue    = 1'b1;
+          a_diagonal = 1'b1;
+          a_row      = 3'd3;
         end
         4'd7: begin
-          a_issue     = 1'b1;
-          a_row       = 3'd2;
-          a_column    = 3'd3;
-          tag_a_issue = TAG_P23;
+          a_issue    = 1'b1;
+          a_row      = 3'd2;
+          a_column   = 3'd3;
         end
         4'd8: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd4;
-          tag_a_issue = TAG_D4;
+          a_issue    = 1'b1;
+          a_diagonal = 1'b1;
+          a_row      = 3'd4;
         end
         4'd10: begin
-          a_issue     = 1'b1;
-          a_column    = 3'd3;
-          tag_a_issue = TAG_P13;
+          a_issue    = 1'b1;
+          a_column   = 3'd3;
         end
         4'd11: begin
-          a_issue     = 1'b1;
-          a_row       = 3'd2;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P24;
+          a_issue    = 1'b1;
+          a_row      = 3'd2;
+          a_column   = 3'd4;
         end
         4'd13: begin
-          a_issue     = 1'b1;
-          a_row       = 3'd3;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P34;
+          a_issue    = 1'b1;
+          a_row      = 3'd3;
+          a_column   = 3'd4;
         end
         4'd14: begin
-          a_issue     = 1'b1;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P14;
+          a_issue    = 1'b1;
+          a_column   = 3'd4;
         end
         default: begin
         end
@@ -635,27 +625,6 @@ module rim_sweep (
       b_u_index = 2'(b_row - 3'd1);
     end else begin
       {b_b_index, b_u_index} = pair_indexes(b_row, b_column, boundary);
-    end
-  end
-
-  // Lane B tag, set with the second product of an update
-  always_comb begin
-    tag_b_issue = TAG_NONE;
-    add_b_issue = 1'b0;
-    if (b_issue && b_second) begin
-      if (b_diagonal) begin
-        tag_b_issue = TAG_D1;
-      end else begin
-        case ({b_row, b_column})
-          {3'd1, 3'd2}: tag_b_issue = TAG_P12;
-          {3'd1, 3'd3}: tag_b_issue = TAG_P13;
-          {3'd1, 3'd4}: tag_b_issue = TAG_P14;
-          {3'd2, 3'd3}: tag_b_issue = TAG_P23;
-          {3'd2, 3'd4}: tag_b_issue = TAG_P24;
-          default:      tag_b_issue = TAG_P34;
-        endcase
-        add_b_issue = flipped(b_row, b_column, boundary);
-      end
     end
   end
 
@@ -741,22 +710,80 @@ module rim_sweep (
     end
   end
 
+  // Updates combined in the next step, issued two steps before this one.
+  // The last two of a pivot are combined in the next round, whose boundary
+  // is one lower.
+  always_comb begin
+    tag_a_next = TAG_NONE;
+    tag_b_next = TAG_NONE;
+    add_b_next = 1'b0;
+    if (pivot_on) begin
+      case (step)
+        4'd6: begin
+          tag_a_next = TAG_D2;
+          tag_b_next = TAG_D1;
+        end
+        4'd7: begin
+          tag_a_next = TAG_P12;
+        end
+        4'd8: begin
+          tag_a_next = TAG_D3;
+          tag_b_next = TAG_P12;
+          add_b_next = flipped(3'd1, 3'd2, boundary);
+        end
+        4'd9: begin
+          tag_a_next = TAG_P23;
+        end
+        4'd10: begin
+          tag_a_next = TAG_D4;
+          tag_b_next = TAG_P23;
+          add_b_next = flipped(3'd2, 3'd3, boundary);
+        end
+        4'd11: begin
+          tag_b_next = TAG_P34;
+          add_b_next = flipped(3'd3, 3'd4, boundary);
+        end
+        4'd12: begin
+          tag_a_next = TAG_P13;
+        end
+        4'd13: begin
+          tag_a_next = TAG_P24;
+          tag_b_next = TAG_P13;
+          add_b_next = flipped(3'd1, 3'd3, boundary);
+        end
+        4'd14: begin
+          tag_b_next = TAG_P24;
+          add_b_next = flipped(3'd2, 3'd4, boundary);
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (tail_on) begin
+      case (step)
+        4'd0: begin
+          tag_a_next = TAG_P34;
+        end
+        4'd1: begin
+          tag_a_next = TAG_P14;
+          tag_b_next = TAG_P14;
+          add_b_next = flipped(3'd1, 3'd4, boundary + 3'd1);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 3; stage++) begin
-        tag_a_pipe[stage] <= TAG_NONE;
-        tag_b_pipe[stage] <= TAG_NONE;
-        add_b_pipe[stage] <= 1'b0;
-      end
+      tag_a <= TAG_NONE;
+      tag_b <= TAG_NONE;
+      add_b <= 1'b0;
     end else begin
-      tag_a_pipe[0] <= tag_a_issue;
-      tag_b_pipe[0] <= tag_b_issue;
-      add_b_pipe[0] <= add_b_issue;
-      for (int stage = 1; stage < 3; stage++) begin
-        tag_a_pipe[stage] <= tag_a_pipe[stage - 1];
-        tag_b_pipe[stage] <= tag_b_pipe[stage - 1];
-        add_b_pipe[stage] <= add_b_pipe[stage - 1];
-      end
+      tag_a <= tag_a_next;
+      tag_b <= tag_b_next;
+      add_b <= add_b_next;
     end
   end
 
@@ -784,7 +811,7 @@ module rim_sweep (
     first_product <= mult_round[2];
   end
 
-  assign lane_b_first = (tag_b_pipe[2] == TAG_P24 || tag_b_pipe[2] == TAG_P34) ? mult_round[1]
+  assign lane_b_first = (tag_b == TAG_P24 || tag_b == TAG_P34) ? mult_round[1]
                                                                                : first_product;
 
   logic               lane_a_on;
@@ -804,7 +831,7 @@ module rim_sweep (
     lane_a_on     = 1'b1;
     lane_a_source = 5'd0;
     lane_a_target = 5'd0;
-    case (tag_a_pipe[2])
+    case (tag_a)
       TAG_D2: begin
         lane_a_source = 5'd2;
         lane_a_target = 5'd1;
@@ -849,7 +876,7 @@ module rim_sweep (
     lane_b_on     = 1'b1;
     lane_b_source = 5'd0;
     lane_b_target = 5'd0;
-    case (tag_b_pipe[2])
+    case (tag_b)
       TAG_D1: begin
         lane_b_source = 5'd1;
         lane_b_target = 5'd0;
@@ -895,13 +922,13 @@ module rim_sweep (
     end
 
     lane_a_sum = sat20(22'(mult_round[0]) + 22'(mult_round[1]));
-    if (tag_b_pipe[2] == TAG_D1) begin
+    if (tag_b == TAG_D1) begin
       lane_b_sum = sat20(22'(lane_b_first) + 22'(mult_round[2]));
     end else begin
       lane_b_sum = sat20(22'(lane_b_first) - 22'(mult_round[2]));
     end
     lane_a_result = sat20(22'(lane_a_read) - 22'(lane_a_sum));
-    if (add_b_pipe[2]) begin
+    if (add_b) begin
       lane_b_result = sat20(22'(lane_b_read) + 22'(lane_b_sum));
     end else begin
       lane_b_result = sat20(22'(lane_b_read) - 22'(lane_b_sum));
