@@ -367,8 +367,8 @@ module rim_sweep (
   // Column of the pivot and its scaled copy
   // ---------------------------------------------------------------------------
   // u = conj(row 0), read from the slots of row 0. The (1,2) update
-  // rewrites (0,1) in step 8, so u1 is copied in the last step of the
-  // previous pivot, when (0,1) already holds it; the other slots of row 0 are
+  // rewrites (0,1) in steps 8 and 9, so u1 is copied in step 14 of the round
+  // before, when (0,1) already holds it. The other slots of row 0 are
   // rewritten only after the pivot's last read of them.
   logic signed [19:0] first_real;
   logic signed [19:0] first_imag;
@@ -811,8 +811,7 @@ module rim_sweep (
     first_product <= mult_round[2];
   end
 
-  assign lane_b_first = (tag_b == TAG_P24 || tag_b == TAG_P34) ? mult_round[1]
-                                                                               : first_product;
+  assign lane_b_first = (tag_b == TAG_P24 || tag_b == TAG_P34) ? mult_round[1] : first_product;
 
   logic               lane_a_on;
   logic               lane_b_on;
