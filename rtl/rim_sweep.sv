@@ -38,13 +38,13 @@ module rim_sweep (
     return 3 + 2 * column;
   endfunction
 
-  // Normalisation order, two slots a cycle: diagonal 0 and row 0 first, the
-  // pivot chain reads them first. Slot number SLOTS marks an empty place.
-  localparam int SHIFT_CYCLES = 13;
-  localparam int SHIFT_ORDER [2 * SHIFT_CYCLES] = '{
-    0, 5,   6, 7,   8, 9,   10, 11, 12, 1,
-    2, 13,  14, 15, 16, 17, 18, 19, 20, 21,
-    22, 23, 3, 24,  4, SLOTS
+  // Normalisation order, one slot a cycle, in the order of the first
+  // pivot's reads. The pivots start in cycle 1, and slot 0, which they read
+  // then, and slot 18, which they read in cycle 25, have no cycle to spare.
+  localparam int SHIFT_CYCLES = 25;
+  localparam int SHIFT_ORDER [SHIFT_CYCLES] = '{
+    0,  5,  6,  7,  8,  11, 12, 9,  10, 1,  2,  13, 14,
+    3,  19, 20, 4,  24, 15, 16, 21, 22, 23, 17, 18
   };
 
   // ---------------------------------------------------------------------------
@@ -210,7 +210,10 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // The product takes the trace cut to its top 20 bits and LOADING raised to
   // at least 4096, and is rounded up. A trace of zero or less enters as zero,
-  // because delta is 1 for every such trace whatever the cut.
+  // because delta is 1 for every such trace whatever the cut. The same adder
+  // forms the diagonal sum for the scan, from the slots alone once the gate
+  // is loaded.
+  logic signed [26:0] trace_term [5];
   logic signed [26:0] trace;
   logic [2:0]         trace_cut;
   logic [19:0]        trace_kept;
@@ -221,7 +224,10 @@ module rim_sweep (
   logic [25:0]        delta;
 
   always_comb begin
-    trace = 27'(loaded[0]) + 27'(loaded[1]) + 27'(loaded[2]) + 27'(loaded[3]) + 27'(loaded[4]);
+    for (int index = 0; index < 5; index++) begin
+      trace_term[index] = (state == STATE_LOAD) ? 27'(loaded[index]) : 27'(slot[index]);
+    end
+    trace = trace_term[0] + trace_term[1] + trace_term[2] + trace_term[3] + trace_term[4];
     trace_cut = 3'd0;
     for (int bit_index = 20; bit_index < 26; bit_index++) begin
       if (trace[bit_index]) begin
@@ -262,42 +268,42 @@ module rim_sweep (
     end
   end
 
+  // e = 22 - top, four below the shift
+  assign exponent = $signed({1'b0, shift_left}) - 6'sd4;
+
   always_ff @(posedge clk) begin
     if (prep_active && prep_step == 5'd3) begin
-      exponent   <= 6'sd22 - $signed({1'b0, largest_bit});
       shift_left <= 5'd26 - largest_bit;
     end
   end
 
-  // Two shifters, two slots a cycle: x * 2^(12 - top), clamped
-  logic signed [27:0] shift_in [2];
-  logic signed [19:0] shift_out [2];
-  logic [3:0]         shift_cycle;
+  // x * 2^(12 - top), clamped
+  logic signed [27:0] shift_in;
+  logic signed [19:0] shift_out;
+  logic [4:0]         shift_cycle;
 
-  assign shift_cycle = 4'(prep_step - SHIFT_START);
+  assign shift_cycle = prep_step - SHIFT_START;
 
   always_comb begin
-    for (int unit = 0; unit < 2; unit++) begin
-      // The low 14 bits fall below the result LSB
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic signed [53:0] widened;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic signed [39:0] scaled;
-      shift_in[unit] = 28'sd0;
-      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
-        if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
-          shift_in[unit] = loaded[SHIFT_ORDER[2 * cycle + unit] % SLOTS];
-        end
+    // The low 14 bits fall below the result LSB
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [53:0] widened;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [39:0] scaled;
+    shift_in = 28'sd0;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      if (shift_cycle == 5'(cycle)) begin
+        shift_in = loaded[SHIFT_ORDER[cycle]];
       end
-      widened = 54'(shift_in[unit]) <<< shift_left;
-      scaled  = widened[53:14];
-      if (scaled > 40'sd524287) begin
-        shift_out[unit] = 20'sh7FFFF;
-      end else if (scaled < -40'sd524288) begin
-        shift_out[unit] = -20'sh80000;
-      end else begin
-        shift_out[unit] = scaled[19:0];
-      end
+    end
+    widened = 54'(shift_in) <<< shift_left;
+    scaled  = widened[53:14];
+    if (scaled > 40'sd524287) begin
+      shift_out = 20'sh7FFFF;
+    end else if (scaled < -40'sd524288) begin
+      shift_out = -20'sh80000;
+    end else begin
+      shift_out = scaled[19:0];
     end
   end
 
@@ -310,7 +316,6 @@ module rim_sweep (
   logic [11:0]        pivot_mantissa;
   logic [4:0]         pivot_k;
   logic [11:0]        seed_value;
-  logic [11:0]        seed;
   logic [11:0]        pivot_y;
   logic [13:0]        correction;
   logic [32:0]        reciprocal_wide;
@@ -337,9 +342,6 @@ module rim_sweep (
       pivot_mantissa <= pivot_mantissa_next;
       pivot_k        <= pivot_top;
     end
-    if (next_on && step == 4'd9) begin
-      seed <= seed_value;
-    end
   end
 
   rim_recip_table u_seed (
@@ -364,25 +366,57 @@ module rim_sweep (
   // ---------------------------------------------------------------------------
   // Column of the pivot and its scaled copy
   // ---------------------------------------------------------------------------
-  // u = conj(row 0); the negated imaginary part needs a 21st bit for -2^19.
+  // u = conj(row 0), read from the slots of row 0. The (1,2) update
+  // rewrites (0,1) in steps 8 and 9, so u1 is copied in step 14 of the round
+  // before, when (0,1) already holds it. The other slots of row 0 are
+  // rewritten only after the pivot's last read of them.
+  logic signed [19:0] first_real;
+  logic signed [19:0] first_imag;
   logic signed [19:0] u_real [4];
-  logic signed [20:0] u_imag [4];
+  logic signed [19:0] row_imag [4];
   logic signed [19:0] b_real [4];
   logic signed [19:0] b_imag [4];
 
+  always_comb begin
+    u_real[0]   = first_real;
+    row_imag[0] = first_imag;
+    for (int column = 1; column < 4; column++) begin
+      u_real[column]   = slot[row_real(column + 1)];
+      row_imag[column] = slot[row_real(column + 1) + 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (next_on && step == LAST_STEP) begin
+      first_real <= slot[row_real(1)];
+      first_imag <= slot[row_real(1) + 1];
+    end
     if (pivot_on && step == 4'd0) begin
       reciprocal_q <= reciprocal;
-      for (int column = 0; column < 4; column++) begin
-        u_real[column] <= slot[row_real(column + 1)];
-        u_imag[column] <= -21'(slot[row_real(column + 1) + 1]);
-      end
     end
-    for (int column = 0; column < 4; column++) begin
-      if (pivot_on && step == 4'(3 + column)) begin
-        b_real[column] <= mult_round[0];
-        b_imag[column] <= mult_round[1];
-      end
+
+    // b1, b2, b4 and b3 leave the multipliers in steps 3 to 6
+    if (pivot_on) begin
+      case (step)
+        4'd3: begin
+          b_real[0] <= mult_round[0];
+          b_imag[0] <= mult_round[1];
+        end
+        4'd4: begin
+          b_real[1] <= mult_round[0];
+          b_imag[1] <= mult_round[1];
+        end
+        4'd5: begin
+          b_real[3] <= mult_round[0];
+          b_imag[3] <= mult_round[1];
+        end
+        4'd6: begin
+          b_real[2] <= mult_round[0];
+          b_imag[2] <= mult_round[1];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -394,12 +428,15 @@ module rim_sweep (
   // multiplier 1 while multiplier 0 forms R1 and R2. Issue steps of one pivot
   // (b_i of column i, (i,j) an update, R1 and R2 the reciprocal products of
   // the next pivot on multiplier 0):
-  //   lane A  0 b1  1 b2  2 b3  3 b4  4 (2,2)  5 (1,2)  6 (1,3)  7 (1,4)
-  //           8 (3,3)  9 R1  10 (4,4)  11 (2,3)  12 R2  13 (2,4)  14 (3,4)
-  //   lane B  3-4 (1,1)  5-6 (1,2)  7-8 (1,3)  9 (1,4)  10-11 (2,3)
-  //           12 (2,4)  13-14 (3,4)
+  //   lane A  0 b1  1 b2  2 b4  3 b3  4 (2,2)  5 (1,2)  6 (3,3)  7 (2,3)
+  //           8 (4,4)  9 R1  10 (1,3)  11 (2,4)  12 R2  13 (3,4)  14 (1,4)
+  //   lane B  3-4 (1,1)  5-6 (1,2)  7-8 (2,3)  9 (3,4)  10-11 (1,3)
+  //           12 (2,4)  13-14 (1,4)
   // Each result is combined three steps after its (last) issue, so the last
-  // ones land in steps 0..2 of the next pivot.
+  // ones land in steps 0..2 of the next pivot. Row 0 is read in place, which
+  // sets the order: (1,3) and (1,4) rewrite u2 and u3 after every read of
+  // them, and the next pivot takes b4 before b3 because (1,4) lands in its
+  // step 2.
   localparam logic [3:0] TAG_NONE = 4'd0;
   localparam logic [3:0] TAG_D1   = 4'd1;
   localparam logic [3:0] TAG_D2   = 4'd2;
@@ -412,12 +449,12 @@ module rim_sweep (
   localparam logic [3:0] TAG_P24  = 4'd9;
   localparam logic [3:0] TAG_P34  = 4'd10;
 
-  logic [3:0] tag_a_issue;
-  logic [3:0] tag_b_issue;
-  logic       add_b_issue;
-  logic [3:0] tag_a_pipe [3];
-  logic [3:0] tag_b_pipe [3];
-  logic       add_b_pipe [3];
+  logic [3:0] tag_a_next;
+  logic [3:0] tag_b_next;
+  logic       add_b_next;
+  logic [3:0] tag_a;
+  logic [3:0] tag_b;
+  logic       add_b;
 
   // The specification orients every off-diagonal update by the original
   // indices: b of the lower index times u of the higher. Where the
@@ -462,62 +499,52 @@ module rim_sweep (
   logic [1:0] b_u_index;
 
   always_comb begin
-    a_issue     = 1'b0;
-    a_diagonal  = 1'b0;
-    a_row       = 3'd1;
-    a_column    = 3'd2;
-    tag_a_issue = TAG_NONE;
+    a_issue    = 1'b0;
+    a_diagonal = 1'b0;
+    a_row      = 3'd1;
+    a_column   = 3'd2;
     if (pivot_on) begin
       case (step)
         4'd4: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd2;
-          tag_a_issue = TAG_D2;
+          a_issue    = 1'b1;
+          a_diagonal = 1'b1;
+          a_row      = 3'd2;
         end
         4'd5: begin
-          a_issue     = 1'b1;
-          tag_a_issue = TAG_P12;
+          a_issue    = 1'b1;
         end
         4'd6: begin
-          a_issue     = 1'b1;
-          a_column    = 3'd3;
-          tag_a_issue = TAG_P13;
+          a_issue    = 1'b1;
+          a_diagonal = 1'b1;
+          a_row      = 3'd3;
         end
         4'd7: begin
-          a_issue     = 1'b1;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P14;
+          a_issue    = 1'b1;
+          a_row      = 3'd2;
+          a_column   = 3'd3;
         end
         4'd8: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd3;
-          tag_a_issue = TAG_D3;
+          a_issue    = 1'b1;
+          a_diagonal = 1'b1;
+          a_row      = 3'd4;
         end
         4'd10: begin
-          a_issue     = 1'b1;
-          a_diagonal  = 1'b1;
-          a_row       = 3'd4;
-          tag_a_issue = TAG_D4;
+          a_issue    = 1'b1;
+          a_column   = 3'd3;
         end
         4'd11: begin
-          a_issue     = 1'b1;
-          a_row       = 3'd2;
-          a_column    = 3'd3;
-          tag_a_issue = TAG_P23;
+          a_issue    = 1'b1;
+          a_row      = 3'd2;
+          a_column   = 3'd4;
         end
         4'd13: begin
-          a_issue     = 1'b1;
-          a_row       = 3'd2;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P24;
+          a_issue    = 1'b1;
+          a_row      = 3'd3;
+          a_column   = 3'd4;
         end
         4'd14: begin
-          a_issue     = 1'b1;
-          a_row       = 3'd3;
-          a_column    = 3'd4;
-          tag_a_issue = TAG_P34;
+          a_issue    = 1'b1;
+          a_column   = 3'd4;
         end
         default: begin
         end
@@ -529,6 +556,16 @@ module rim_sweep (
     end else begin
       {a_b_index, a_u_index} = pair_indexes(a_row, a_column, boundary);
     end
+
+    // Column of b_i in steps 0..3
+    case (step)
+      4'd0:    a_u_index = 2'd0;
+      4'd1:    a_u_index = 2'd1;
+      4'd2:    a_u_index = 2'd3;
+      4'd3:    a_u_index = 2'd2;
+      default: begin
+      end
+    endcase
   end
 
   always_comb begin
@@ -552,18 +589,19 @@ module rim_sweep (
         4'd7, 4'd8: begin
           b_issue  = 1'b1;
           b_second = (step == 4'd8);
+          b_row    = 3'd2;
           b_column = 3'd3;
         end
         4'd9: begin
           b_issue  = 1'b1;
           b_second = 1'b1;
           b_both   = 1'b1;
+          b_row    = 3'd3;
           b_column = 3'd4;
         end
         4'd10, 4'd11: begin
           b_issue  = 1'b1;
           b_second = (step == 4'd11);
-          b_row    = 3'd2;
           b_column = 3'd3;
         end
         4'd12: begin
@@ -576,7 +614,6 @@ module rim_sweep (
         4'd13, 4'd14: begin
           b_issue  = 1'b1;
           b_second = (step == 4'd14);
-          b_row    = 3'd3;
           b_column = 3'd4;
         end
         default: begin
@@ -591,28 +628,17 @@ module rim_sweep (
     end
   end
 
-  // Lane B tag, set with the second product of an update
-  always_comb begin
-    tag_b_issue = TAG_NONE;
-    add_b_issue = 1'b0;
-    if (b_issue && b_second) begin
-      if (b_diagonal) begin
-        tag_b_issue = TAG_D1;
-      end else begin
-        case ({b_row, b_column})
-          {3'd1, 3'd2}: tag_b_issue = TAG_P12;
-          {3'd1, 3'd3}: tag_b_issue = TAG_P13;
-          {3'd1, 3'd4}: tag_b_issue = TAG_P14;
-          {3'd2, 3'd3}: tag_b_issue = TAG_P23;
-          {3'd2, 3'd4}: tag_b_issue = TAG_P24;
-          default:      tag_b_issue = TAG_P34;
-        endcase
-        add_b_issue = flipped(b_row, b_column, boundary);
-      end
-    end
-  end
+  // Operands. The negated imaginary part of u needs a 21st bit for -2^19.
+  logic signed [20:0] lane_a_u_real;
+  logic signed [20:0] lane_a_u_imag;
+  logic signed [20:0] lane_b_u_real;
+  logic signed [20:0] lane_b_u_imag;
 
-  // Operands
+  assign lane_a_u_real = 21'(u_real[a_u_index]);
+  assign lane_a_u_imag = -21'(row_imag[a_u_index]);
+  assign lane_b_u_real = 21'(u_real[b_u_index]);
+  assign lane_b_u_imag = -21'(row_imag[b_u_index]);
+
   always_comb begin
     for (int unit = 0; unit < 3; unit++) begin
       mult_a[unit] = 21'sd0;
@@ -633,37 +659,27 @@ module rim_sweep (
       mult_b[0] = $signed({8'd0, seed_value});
       mult_raw  = 1'b1;
     end
+    // The mantissa holds until the next step 8, so the table still gives
+    // the seed of step 9
     if (next_on && step == 4'd12) begin
-      mult_a[0] = $signed({9'd0, seed});
+      mult_a[0] = $signed({9'd0, seed_value});
       mult_b[0] = $signed({6'd0, correction});
       mult_raw  = 1'b1;
     end
 
-    // b_i = u_i * r, column 1 straight from the slots
-    if (pivot_on) begin
-      case (step)
-        4'd0: begin
-          mult_a[0] = 21'(slot[row_real(1)]);
-          mult_a[1] = -21'(slot[row_real(1) + 1]);
-          mult_b[0] = reciprocal;
-          mult_b[1] = reciprocal;
-        end
-        4'd1, 4'd2, 4'd3: begin
-          mult_a[0] = 21'(u_real[step[1:0]]);
-          mult_a[1] = u_imag[step[1:0]];
-          mult_b[0] = reciprocal_q;
-          mult_b[1] = reciprocal_q;
-        end
-        default: begin
-        end
-      endcase
+    // b_i = u_i * r
+    if (pivot_on && step <= 4'd3) begin
+      mult_a[0] = lane_a_u_real;
+      mult_a[1] = lane_a_u_imag;
+      mult_b[0] = (step == 4'd0) ? reciprocal : reciprocal_q;
+      mult_b[1] = (step == 4'd0) ? reciprocal : reciprocal_q;
     end
 
-    // (2,2) is issued as b2 comes out of the multipliers
+    // (2,2) and (3,3) are issued as b2 and b3 come out of the multipliers
     if (a_issue) begin
-      mult_a[0] = 21'(u_real[a_u_index]);
-      mult_a[1] = u_imag[a_u_index];
-      if (step == 4'd4) begin
+      mult_a[0] = lane_a_u_real;
+      mult_a[1] = lane_a_u_imag;
+      if (step == 4'd4 || step == 4'd6) begin
         mult_b[0] = mult_round[0];
         mult_b[1] = mult_round[1];
       end else begin
@@ -675,14 +691,14 @@ module rim_sweep (
     // First product: Re u * Im b, or Im u * Im b for (1,1) with b1 as it
     // comes out of multiplier 1. Second product: Im u * Re b, or Re u * Re b.
     if (b_both) begin
-      mult_a[1] = 21'(u_real[b_u_index]);
+      mult_a[1] = lane_b_u_real;
       mult_b[1] = b_imag[b_b_index];
     end
     if (b_issue) begin
       if (b_second == b_diagonal) begin
-        mult_a[2] = 21'(u_real[b_u_index]);
+        mult_a[2] = lane_b_u_real;
       end else begin
-        mult_a[2] = u_imag[b_u_index];
+        mult_a[2] = lane_b_u_imag;
       end
       if (b_second) begin
         mult_b[2] = b_real[b_b_index];
@@ -694,22 +710,80 @@ module rim_sweep (
     end
   end
 
+  // Updates combined in the next step, issued two steps before this one.
+  // The last two of a pivot are combined in the next round, whose boundary
+  // is one lower.
+  always_comb begin
+    tag_a_next = TAG_NONE;
+    tag_b_next = TAG_NONE;
+    add_b_next = 1'b0;
+    if (pivot_on) begin
+      case (step)
+        4'd6: begin
+          tag_a_next = TAG_D2;
+          tag_b_next = TAG_D1;
+        end
+        4'd7: begin
+          tag_a_next = TAG_P12;
+        end
+        4'd8: begin
+          tag_a_next = TAG_D3;
+          tag_b_next = TAG_P12;
+          add_b_next = flipped(3'd1, 3'd2, boundary);
+        end
+        4'd9: begin
+          tag_a_next = TAG_P23;
+        end
+        4'd10: begin
+          tag_a_next = TAG_D4;
+          tag_b_next = TAG_P23;
+          add_b_next = flipped(3'd2, 3'd3, boundary);
+        end
+        4'd11: begin
+          tag_b_next = TAG_P34;
+          add_b_next = flipped(3'd3, 3'd4, boundary);
+        end
+        4'd12: begin
+          tag_a_next = TAG_P13;
+        end
+        4'd13: begin
+          tag_a_next = TAG_P24;
+          tag_b_next = TAG_P13;
+          add_b_next = flipped(3'd1, 3'd3, boundary);
+        end
+        4'd14: begin
+          tag_b_next = TAG_P24;
+          add_b_next = flipped(3'd2, 3'd4, boundary);
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (tail_on) begin
+      case (step)
+        4'd0: begin
+          tag_a_next = TAG_P34;
+        end
+        4'd1: begin
+          tag_a_next = TAG_P14;
+          tag_b_next = TAG_P14;
+          add_b_next = flipped(3'd1, 3'd4, boundary + 3'd1);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 3; stage++) begin
-        tag_a_pipe[stage] <= TAG_NONE;
-        tag_b_pipe[stage] <= TAG_NONE;
-        add_b_pipe[stage] <= 1'b0;
-      end
+      tag_a <= TAG_NONE;
+      tag_b <= TAG_NONE;
+      add_b <= 1'b0;
     end else begin
-      tag_a_pipe[0] <= tag_a_issue;
-      tag_b_pipe[0] <= tag_b_issue;
-      add_b_pipe[0] <= add_b_issue;
-      for (int stage = 1; stage < 3; stage++) begin
-        tag_a_pipe[stage] <= tag_a_pipe[stage - 1];
-        tag_b_pipe[stage] <= tag_b_pipe[stage - 1];
-        add_b_pipe[stage] <= add_b_pipe[stage - 1];
-      end
+      tag_a <= tag_a_next;
+      tag_b <= tag_b_next;
+      add_b <= add_b_next;
     end
   end
 
@@ -728,8 +802,8 @@ module rim_sweep (
     return value[19:0];
   endfunction
 
-  // Lane B's first product, one cycle old, or from multiplier 1 for (1,4)
-  // and (2,4)
+  // Lane B's first product, one cycle old, or from multiplier 1 for (2,4)
+  // and (3,4)
   logic signed [19:0] first_product;
   logic signed [19:0] lane_b_first;
 
@@ -737,8 +811,7 @@ module rim_sweep (
     first_product <= mult_round[2];
   end
 
-  assign lane_b_first = (tag_b_pipe[2] == TAG_P14 || tag_b_pipe[2] == TAG_P24) ? mult_round[1]
-                                                                               : first_product;
+  assign lane_b_first = (tag_b == TAG_P24 || tag_b == TAG_P34) ? mult_round[1] : first_product;
 
   logic               lane_a_on;
   logic               lane_b_on;
@@ -757,7 +830,7 @@ module rim_sweep (
     lane_a_on     = 1'b1;
     lane_a_source = 5'd0;
     lane_a_target = 5'd0;
-    case (tag_a_pipe[2])
+    case (tag_a)
       TAG_D2: begin
         lane_a_source = 5'd2;
         lane_a_target = 5'd1;
@@ -802,7 +875,7 @@ module rim_sweep (
     lane_b_on     = 1'b1;
     lane_b_source = 5'd0;
     lane_b_target = 5'd0;
-    case (tag_b_pipe[2])
+    case (tag_b)
       TAG_D1: begin
         lane_b_source = 5'd1;
         lane_b_target = 5'd0;
@@ -848,13 +921,13 @@ module rim_sweep (
     end
 
     lane_a_sum = sat20(22'(mult_round[0]) + 22'(mult_round[1]));
-    if (tag_b_pipe[2] == TAG_D1) begin
+    if (tag_b == TAG_D1) begin
       lane_b_sum = sat20(22'(lane_b_first) + 22'(mult_round[2]));
     end else begin
       lane_b_sum = sat20(22'(lane_b_first) - 22'(mult_round[2]));
     end
     lane_a_result = sat20(22'(lane_a_read) - 22'(lane_a_sum));
-    if (add_b_pipe[2]) begin
+    if (add_b) begin
       lane_b_result = sat20(22'(lane_b_read) + 22'(lane_b_sum));
     end else begin
       lane_b_result = sat20(22'(lane_b_read) - 22'(lane_b_sum));
@@ -892,10 +965,8 @@ module rim_sweep (
     end
     if (prep_active && prep_step >= SHIFT_START) begin
       for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
-        for (int unit = 0; unit < 2; unit++) begin
-          if (shift_cycle == 4'(cycle) && SHIFT_ORDER[2 * cycle + unit] < SLOTS) begin
-            slot_next[SHIFT_ORDER[2 * cycle + unit] % SLOTS] = shift_out[unit];
-          end
+        if (shift_cycle == 5'(cycle)) begin
+          slot_next[SHIFT_ORDER[cycle]] = shift_out;
         end
       end
     end
@@ -948,7 +1019,7 @@ module rim_sweep (
   // Diagonal sums of -W
   // ---------------------------------------------------------------------------
   always_comb begin
-    sum_zero    = -(23'(slot[0]) + 23'(slot[1]) + 23'(slot[2]) + 23'(slot[3]) + 23'(slot[4]));
+    sum_zero    = -23'(trace);
     sum_real[0] = -(23'(slot[5]) + 23'(slot[13]) + 23'(slot[19]) + 23'(slot[23]));
     sum_imag[0] = -(23'(slot[6]) + 23'(slot[14]) + 23'(slot[20]) + 23'(slot[24]));
     sum_real[1] = -(23'(slot[7]) + 23'(slot[15]) + 23'(slot[21]));
