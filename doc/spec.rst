@@ -273,6 +273,12 @@ pipeline or its packet buffer. The engine therefore wakes in the cycle of its
 first beat, in time for the edge that loads it, and keeps its clock until its
 last beat has left. Engines idle between dwells have their clock stopped.
 
+Inside each engine, below its gate, each of the 48 words of the packet
+buffer and the scan's held diagonal sums have a ``rim_clock_gate`` of their
+own, whose enable is the write of that word or the start of a scan. These
+registers are written once a gate and need no hold multiplexer, and their
+test enable is ``scan_en`` as well.
+
 5 Units
 =======
 
@@ -309,14 +315,14 @@ synchronizers are used only through the wrappers ``rim_sram_256x64``,
 The scan phase unit is the one source of scan phases for every engine. It
 runs the heights h = 0 to 47 round and round, forms theta_h = SCAN_START +
 h * SCAN_STEP (mod 2^16) by accumulation, and sends all engines, every cycle,
-the height h with the Q12 cosines and sines of d * theta_h for d = 1 to 4
+the height h with the Q10 cosines and sines of d * theta_h for d = 1 to 4
 (section 8.9). The unit runs on its own copy of ``cfg_scan_start`` and
 ``cfg_scan_step``. When the shadow registers differ from the copy, it restarts
 at height 0 and marks the two heights still in its pipeline invalid, which a
 scan then waits out before its first height. A commit lands only while no
 engine scans (section 3.2), so in practice no scan waits. The unit belongs in
 the east logic between the engines, which are stacked north to south. Its
-outputs are registered in the unit and again at every engine (119 bits of
+outputs are registered in the unit and again at every engine (103 bits of
 valid flag, height and phases), so the wire to any engine has a whole cycle.
 
 6 Data flow and cycle budget
