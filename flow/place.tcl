@@ -45,6 +45,13 @@ repair_timing -setup
 save_stage 2_3_repaired
 
 detailed_placement
+
+# Legalization can push a cell out of a full channel: with three engines it
+# moved a bank read select 160 um and that read missed by 1.04 ns (runs R29).
+# A short repair on the legal placement brings such paths back.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # Supply nets in one piece
