@@ -259,7 +259,9 @@ def check_regions(design, sizes, regions):
         if region is not None:
             members[region].append((name, centre))
 
-    for region in sorted(set(members) - set(regions)):
+    # The profile output gets a box only on request (flow/regions.tcl), so
+    # only the engines must have regions.
+    for region in sorted(set(members) - set(regions) - {"profile"}):
         failures.append(f"region {region}: {len(members[region])} cells have no region")
     for region, (x0, y0, x1, y1) in sorted(regions.items()):
         cells = members.get(region, [])
