@@ -851,8 +851,9 @@ trial at 2,960 um gave 64.3% with two (runs R15).
 
 With three engines of at most 0.42 mm2 of cells each, scan flops included,
 and about 0.62 mm2 for the rest of the block, the cells take about 1.88 mm2,
-which is 60% by this definition. The frozen RTL with three engines placed at
-86.4% (2.704 mm2 over 3.131 mm2, runs R27), far above the start value.
+which is 60% by this definition. The three-engine layout of release 1.1 places
+2.037 mm2 of cells, 65.1% (runs R29). The frozen RTL of release 1.0 with three
+engines placed at 86.4% (runs R27).
 
 10.2 Macro pairs and regions
 ----------------------------
@@ -880,8 +881,8 @@ covariance column   700 to 1,485     five pairs at y 46 to 1,714 with 20 um betw
                                      running east to west
 east logic          1,495 to 2,890   drain bus along the column, the engines, from three
                                      engines on in regions against the east edge with the rest
-                                     of the block's logic along the column (section 10.3),
-                                     profile output at the centre of the east edge
+                                     of the block's logic and the shared scan phase unit along
+                                     the column (section 10.3), profile output placed freely
 =================== ================ ===========================================================
 
 The SRAM wrappers of each store sit in their pairs' channels. The strips
@@ -892,16 +893,15 @@ global routing at the column's corners (runs R11).
 10.3 Engine regions
 -------------------
 
-With three or more engines, each engine is placed in a region of its own and
-the profile output in a box at the centre of the east edge. With one or two
-engines the block is placed without regions, as the frozen layout of runs
-R16 was. A region holds the registers named under its unit
-(``g_engine[N].`` or ``u_prof.``) and every logic cell whose fan-out reaches
-that unit's registers alone. The regions fence these cells during global
-placement only. They are removed before legalization, repair and the clock
-tree, because the legalizer clears every other cell out of a region and the
-tree builder places no buffer in one. Every engine and profile register must
-then lie within 10 um of its region.
+With three or more engines, each engine is placed in a region of its own.
+With one or two engines the block is placed without regions, as the frozen
+layout of runs R16 was. A region holds the registers named under its engine
+(``g_engine[N].``) and every logic cell whose fan-out reaches that engine's
+registers alone. The regions fence these cells during global placement only.
+They are removed before legalization, repair and the clock tree, because the
+legalizer clears every other cell out of a region and the tree builder places
+no buffer in one. Every engine register must then lie within 10 um of its
+region.
 
 Each region runs at the block's mean placement density, which is the cell
 area over the free row area. Rows under the macro halos, the channels and
@@ -911,39 +911,38 @@ listed below, with engine 0 in the north.
 =================== ============================================ ===========================================
 Region              Position                                     Size
 =================== ============================================ ===========================================
-profile output      against the east edge, from the lowest to    width = profile cell area / (mean density
-                    the highest ``prof_*`` pin (y 703 to 1,058)  x box height)
-engine n            against the east edge, or against the        band height = core height x engine n area
-                    profile box where its band meets it, bands   / all engines' area, width = engine n area
-                    from north to south in engine order          / (mean density x band height)
+engine n            against the east edge, bands from north to   band height = core height x engine n area
+                    south in engine order                        / all engines' area, width = engine n area
+                                                                 / (mean density x band height)
 along the column    from the column's east halo (x 1,495) to     what the engines leave, at least the
                     the engine regions                           drain's cell area at the mean density
 =================== ============================================ ===========================================
 
 The engines stand against the east edge, so that the logic that the west of
 the column cannot hold at the mean density lies along the column, beside the
-channel mouths it is wired to. The drain bus crosses that strip to each
-engine. Engine regions against the column pushed that logic to the east
-edge, 2 mm from the rest of its unit (runs R27). Where an engine cannot reach
-its width, its region stops at the drain's strip and runs above the mean.
+channel mouths it is wired to. The drain bus and the shared scan phase unit's
+outputs cross that strip to each engine. Engine regions against the column
+pushed that logic to the east edge, 2 mm from the rest of its unit (runs R27).
+The profile output may be given a box at the east edge between its pins
+(``FLOW_PROFILE_BOX``), but with three engines the box gathered the three
+packet buses into 150 um and global routing overflowed beside it by 21,685
+tracks, against 1,462 without it (runs R29). Its cells are therefore placed
+freely.
 
-The regions for the target engine size and those of the frozen RTL with
-three engines are compared below.
+The regions of the release 1.1 layout are listed below (runs R29).
 
-=============================== ======================== ========================
-Figure                          Target                   Frozen RTL (runs R27)
-=============================== ======================== ========================
-Cells, engine and rest (mm2)    0.42 x 3 and 0.62        0.68 x 3 and 0.58
-Mean placement density          0.61                     0.856
-Engine band height (um)         578                      578
-Engine region west edge (x, um) 1,700, 1,622 beside the  1,511, 1,499 beside the
-                                profile box              profile box, 1,500
-Strip along the column (um)     127 to 205               4 to 16
-Engine region density           0.61                     0.856, 0.883, 0.856
-=============================== ======================== ========================
-
-The target figures take the profile output of runs R27 (0.017 mm2), which
-gives a box 78 um wide at the target density.
+=================== ========================== ============= ================
+Region              Box (um)                   Cells (mm2)   Density
+=================== ========================== ============= ================
+engine 0            1,746 to 2,890 x 1,168     0.4196        0.634
+                    to 1,746
+engine 1            1,744 to 2,890 x 590 to    0.4200        0.634
+                    1,168
+engine 2            1,737 to 2,890 x 11 to     0.4227        0.634
+                    590
+along the column    1,495 to 1,737             0.0038 drain  0.601 outside
+                                                             the regions
+=================== ========================== ============= ================
 
 10.4 Channels and crossings of the column
 -----------------------------------------
@@ -1129,17 +1128,19 @@ NUM_ENGINES Cells     Registers Profile cycles (workload) In the frozen outline
 3 (R14)     197,418   14,655    8,436                     placed at -2.75 ns (R19)
 3 (R19)     181,389   14,233    8,098 to 8,264            global route overflow (R19)
 3 (R31)     196,466   14,615    8,098                     not tried
+3 (R29)     137,379   12,276    8,094                     routed and closed (R29)
 =========== ========= ========= ========================= ===========================
 
-An engine is about 54,000 cells against the planned 27,000, and the rest of
-the block about 35,000 against 29,000. In the layout an engine takes about
-0.61 mm2 of cells even after the bit-exact steps of runs R19, where three
-engines in the frozen outline have about 0.45 mm2 each. Three engines
-therefore did not fit in three recorded attempts, and NUM_ENGINES stays at 2
-on the frozen RTL. Its profile of 12,524 cycles misses the target of 8,300 and
-is listed as open. The drain that fetches each gate ahead (runs R31) gives
-12,018 cycles with two engines, still above the target. Three engines need narrower mantissas in the scan products
-and the sweep, which is a change of section 8.
+With the 1.0 arithmetic an engine was about 54,000 cells against the planned
+27,000, and took about 0.61 mm2 in the layout even after the bit-exact steps
+of runs R19, where three engines in the frozen outline have about 0.45 mm2
+each. Three engines did not fit in three recorded attempts (runs R19). Release
+1.1 sets the engine's formats from the accuracy requirement of section 8.11
+(runs R28), shares one scan phase unit among the engines and takes the sweep
+and the drain through the bit-exact steps of runs R30 and R31. An engine is
+then 381,761 um2 and 2,576 registers in synthesis, 0.420 to 0.423 mm2 with its
+scan flops in the layout, and the three engines routed and closed in the
+frozen outline with a profile of 8,094 cycles (runs R29). NUM_ENGINES is 3.
 
 The sign-off cell ceiling is 220,000, twice the estimate, because synthesis
 settings alone move the count by half. The count is reported against the
@@ -1170,3 +1171,13 @@ drain then fetches each gate ahead of its engine (section 6.5, runs R31),
 which removed the per-engine hold-off and the beat pipeline and cut the gate
 period of the profile from 97 to 93 cycles. The drain now asserts that a load
 enable reaches only the engine that takes the gate.
+
+Release 1.1 changes the RTL after freeze for the same goals item, which the
+whole runs R22 and R26 still left open. The engine's arithmetic is set by the
+accuracy requirement of section 8.11, and the design review of section 3 of
+the design review covers it. The outline, the macros and their plan, the
+ports, the clocks, the modes and the specification's limits are unchanged,
+and release 1.0 stays buildable from its tag. The changes are the engine's
+formats (section 8), the shared scan phase unit and the packet buffer written
+by height (sections 5 and 6.6), the sweep's area steps (runs R30), the drain's
+fetch ahead (section 6.5, runs R31) and NUM_ENGINES = 3.
