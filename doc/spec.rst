@@ -1174,8 +1174,8 @@ enable reaches only the engine that takes the gate.
 
 Release 1.1 changes the RTL after freeze for the same goals item, which the
 whole runs R22 and R26 still left open. The engine's arithmetic is set by the
-accuracy requirement of section 8.11, and the design review of section 3 of
-the design review covers it. The outline, the macros and their plan, the
+accuracy requirement of section 8.11, and was reviewed as the Elbert-RIM
+Design Review, section 3, records. The outline, the macros and their plan, the
 ports, the clocks, the modes and the specification's limits are unchanged,
 and release 1.0 stays buildable from its tag. The changes are the engine's
 formats (section 8), the shared scan phase unit and the packet buffer written
