@@ -279,10 +279,13 @@ fixes are listed below.
 4 Status
 ========
 
-The testbench runs named above pass on the RTL with one engine, and passed
-with three. With three engines test=workload gave 7,920 cycles, so C3's fix
-meets 8,300; with the one engine that fits on this machine it gives 23,390.
-The gate period measured by the engine's unit bench is 87 cycles at most. The
-first full sign-off run (runs R9) passed grid, macros, routing, IR drop on the
-whole-workload average, and LVS. The two-window power analysis of C1 has not
-been made.
+The testbench runs named in section 2 pass on the RTL of release 1.1 with
+three engines, and test=workload gives 8,094 cycles against 8,300. The gate
+period measured by the engine's unit bench is 93 cycles at most. Both power
+windows of C1 are judged by sign-off in every whole run since R20.
+
+The findings of section 3 are fixed in the specification, and their checks
+pass on release 1.1: ``make accuracy`` (worst 0.048 dB over random, directed
+and bench records, runs R28), the model's tests, the engine unit bench on ten
+seeds with LOADING at 0, 2047, 4095, 4096 and above and the directed records,
+and the whole sign-off run R34.

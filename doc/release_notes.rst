@@ -1,15 +1,157 @@
 ..
    ============================================================================
    release_notes.rst
-   Release notes of rim_top 1.0
+   Release notes of rim_top 1.1 and 1.0
    ============================================================================
 
-=================================
-Elbert-RIM Release Notes, 1.0
-=================================
+=====================================
+Elbert-RIM Release Notes, 1.1 and 1.0
+=====================================
 
 1 Contents
 ==========
+
+Release 1.1 of ``rim_top`` (tag ``v1.1``) is the block with three gate
+engines in the outline frozen for 1.0 (2,900 x 1,760 um), on the layout of
+run R29 signed off by the whole run R34 and the release run R35. The release
+hands over the items below.
+
+==============================  =================================================
+Item                            Where
+==============================  =================================================
+RTL, one module per file        ``rtl/``
+specification and interface     Elbert-RIM Specification, Interface
+abstract, timing models, SDC    ``views/``, compared with a rebuild by sign-off
+GDS, netlist, SPEF              rebuilt by ``make views`` from committed files
+memory plan                     Elbert-RIM Memory Plan
+integration notes               Elbert-RIM Integration Notes
+sign-off record                 ``runs/signoff.csv``, the excerpts of runs R34
+                                and R35
+==============================  =================================================
+
+2 Changes from 1.0
+==================
+
+Release 1.0 was not signed off: with two engines its profile took 12,524
+cycles against 8,300, and three engines with its arithmetic did not fit the
+outline (runs R19). Release 1.1 sets the engine's arithmetic from an accuracy
+requirement, which 1.0 lacked, so that three engines fit. The changes are
+listed below.
+
+==================================  ==================================================  ==========
+Change                              Reason                                              Runs
+==================================  ==================================================  ==========
+accuracy requirement of 0.1 dB      the profile is used in dB and resolved to 0.1 dB;   R28
+(specification, section 8.11)       the formats are the narrowest within half of it
+engine matrix in 20-bit Q7.13,      28-bit Q9.18 carried range that the scan did not    R28
+16-bit scan sums, 12-bit            keep; each narrower format misses half the bound
+reciprocal, Q10 scan cosine
+LOADING below 4096 acts as 4096     at 2048 one carrier alone clamps the inverse        R28
+                                    (design review, A1)
+scan cosine interpolated to the     the 10-bit table index moved the steering phase     R28
+full 16-bit phase                   by up to 1/1024 turn, 0.34 dB at LOADING 2048
+loading product rounded up          keeps the promised condition number for small       R28
+                                    records
+one scan phase unit for all         four cosine and sine units an engine become one     R29
+engines, packet buffer written by
+height on clock gates
+sweep area steps                    18,000 um2 an engine, bit-exact                     R30
+drain fetches each gate ahead       gate period 97 to 93 cycles in the profile          R31
+NUM_ENGINES = 3, engine regions     the profile goal                                    R29
+placement repair after              a bank read select moved 160 um by legalization     R29
+legalization
+==================================  ==================================================  ==========
+
+The interface changes in one place: LOADING values below 4096 act as 4096,
+and the register still reads back the value written. The power word, the
+packet and every port are as in 1.0. The profile's values change with the
+arithmetic, within the accuracy requirement.
+
+3 Accuracy
+==========
+
+Over 1,100,624 random heights at seven LOADING values, the directed worst
+cases and every bench case, the power words of 1.1 lie within 0.048 dB of the
+double-precision Capon power, against the requirement of 0.1 dB (runs R28).
+The 1.0 arithmetic missed it by up to 0.34 dB at LOADING 2048 and 0.11 dB at
+the default of 4096, mainly through the steering phase of its 10-bit table
+index. The loading floor bounds a gate's Capon nulls to about 12.3 dB below
+its largest power.
+
+4 Sign-off
+==========
+
+The whole sign-off run R34 on the final layout ended SIGNOFF PASS: @R34LINE@.
+Setup is +0.110 ns and hold +0.126 ns over both modes and every corner, and
+the profile takes 8,094 cycles. The drain-window run R34d checked power and
+IR drop in the second window. The release run R35 (``signoff run
+--release``) on the tagged commit @R35LINE@. The runs are recorded in runs
+R34 and R35.
+
+5 Listed misses
+===============
+
+signoff/pending is empty. The engine budget of 0.42 mm2 of cells with scan
+flops, which is the project's own, is exceeded by engine 2 at 0.4227 mm2
+(0.6%); engines 0 and 1 take 0.4196 and 0.4200 mm2 (runs R29). The block
+places at 65.1% utilization and routes clean.
+
+6 Known weaknesses
+==================
+
+The weaknesses below were found by tests, probes or reasoning and are not
+covered by a failing check.
+
+* Sign-off's mutant run leaves eight mutants alive within its bars. Four are
+  killed only by the project's unit benches on a mutant copy (3, 13, 25, 90),
+  not by a top bench run. 13 needs a LOADING above 8192, which no top bench
+  case sets, and 90 is argued, not proved, to be equivalent in the whole
+  block, because a configuration lands only while no scan runs. 3 differs at
+  the profile port only by a packet ready a cycle early inside the block.
+* The proofs of 15, 100, 107 and 110 are property checks by an open checker,
+  at register level with zero delays and no metastability. The gating cell
+  model is compared with the kit's cell in simulation only. The proof of 100
+  assumes that a free engine clock covers the gated one and that the profile
+  output reads the packet's gate number only while the packet is ready, and
+  does not cover scan mode.
+* The accuracy requirement is measured on the model over random and directed
+  records. The RTL is held to the model bit for bit, but records with more
+  than three layers are drawn only through the bench cases.
+* Most bench cases use scan steps that are multiples of 64 phase units, so
+  the top bench reaches the scan's interpolation only in ``test=small`` and
+  the scan unit bench, which drives every phase fraction.
+* The drain's load enable is formed from the engines' ``load_ready`` within
+  the cycle and reaches the store's read registers and every engine's slot
+  registers without a register stage. It met timing in R34, with no margin
+  rule of its own.
+* The timing models differ from flat timing by up to about 5% of the path
+  inside the block, as in 1.0, and the views check allows for it with a
+  stated margin.
+* DRC density is not checked by sign-off, and the block carries no metal
+  fill. The chip's fill must meet the kit's density rules over the block.
+
+7 Hold at the SRAM inputs
+=========================
+
+The flow repairs hold with 0.1 ns in hand after the tree, after global
+routing and in each ECO round, because the SRAMs' data inputs need 1.05 ns of
+hold at the slow corner and 0.41 ns at the fast one (specification, section
+12.1), and extraction after routing moves their short paths by some tens of
+picoseconds. In 1.0 the ECO's last round ended at +0.016 ns at these pins. In
+1.1 the ECO ended with hold at +0.128 ns (runs R29), and sign-off reads
++0.149 ns at the SRAM data inputs at the fast corner (``A_DIN[53]`` of slice
+0, bank 0, R34). The block's worst hold, +0.126 ns, is at the ring input
+port's register. Sign-off extracts as the flow does, so the 0.1 ns that the
+flow keeps in hand is what sign-off finds, less the small change that
+detailed routing and the last extraction bring.
+
+8 Release 1.0
+=============
+
+The notes of release 1.0 follow as they were written for it.
+
+8.1 Contents
+------------
 
 Release 1.0 of ``rim_top`` (tag ``v1.0``) is the frozen block: the RTL of
 commit ``12c641e`` with two gate engines, the store assertions armed from the
@@ -30,8 +172,8 @@ integration notes               Elbert-RIM Integration Notes
 sign-off record                 ``runs/signoff.csv``, the excerpts of runs R20, R22
 ==============================  =================================================
 
-2 Sign-off
-==========
+8.2 Sign-off
+------------
 
 The whole sign-off run R20 on the final layout ended SIGNOFF OPEN. Thirty
 checks passed, among them setup and hold in both modes at every corner
@@ -45,8 +187,8 @@ profile checker gained the idle-cycle rule (bench 16 of 16, mutants 28 of 30
 and 17 of 20 in control logic). The runs are recorded in run records R20
 and R21.
 
-3 Listed misses
-===============
+8.3 Listed misses
+-----------------
 
 Each miss stands in signoff/pending with its figure and cause.
 
@@ -68,8 +210,8 @@ mutant survivors            Sign-off's mutant run leaves five alive. 16 is      
                             that the mutant netlist does not carry.
 ==========================  ==================================================  ==========
 
-4 Known weaknesses
-==================
+8.4 Known weaknesses
+--------------------
 
 The weaknesses below were found by tests, probes or reasoning and are not
 covered by a failing check.
@@ -115,8 +257,8 @@ covered by a failing check.
 * Hold at the SRAM data inputs holds by a small margin at the fast corner
   (+0.016 ns, R20).
 
-5 Release run
-=============
+8.5 Release run
+---------------
 
 The release run R22 (``signoff run --release``) was made once on the tagged
 commit ``f0ed51b``, on a build that ``make ci`` had made from the committed
@@ -129,8 +271,8 @@ with SHA-256 ``186799f6cada326e67012e859765b1f08663c1e7fd2be3464785e5bfeb363a79`
 A first release run (R21, on commit ``10d7a24``) was lost with its machine
 before its verdict.
 
-6 After 1.0
-===========
+8.6 After 1.0
+-------------
 
 The commits after the tag change no design file, constraint or layout
 script. They settle the five mutants that sign-off's mutant run leaves alive

@@ -776,7 +776,7 @@ loading of section 8.4. The requirement is listed below.
 =============================== ===============================================
 Item                            Requirement
 =============================== ===============================================
-error of a power word           |10 log10(value / P_h)| at most 0.1 dB
+error of a power word           ``|10 log10(value / P_h)|`` at most 0.1 dB
 LOADING                         every value (values below 4096 act as 4096)
 records                         unflagged, loaded matrix with no eigenvalue
                                 below delta / 2

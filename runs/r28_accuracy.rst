@@ -58,13 +58,13 @@ LOADING  Heights   Outside  1.0 max   1.0       1.0 99%   1.1 max   1.1       1.
 The directed records give the worst errors below, in dB. With 1.1 every
 LOADING below 4096 gives the figures of 4096.
 
-=========================  ==========  ==========  ===========  ===========
-Record                     1.0, L 0    1.0, 2048   1.1, 4096    1.1, 65535
-=========================  ==========  ==========  ===========  ===========
-one carrier, 4,735 traces 36.1        0.0023      0.0147       0.0038
-eigenvalue near delta/2    outside     0.0016      0.0077       0.0013
-condition limit            outside     0.0151      0.0237       0.0063
-=========================  ==========  ==========  ===========  ===========
+==========================  ==========  ==========  ===========  ===========
+Record                      1.0, L 0    1.0, 2048   1.1, 4096    1.1, 65535
+==========================  ==========  ==========  ===========  ===========
+one carrier, 4,735 traces   36.1        0.0023      0.0147       0.0038
+eigenvalue near delta/2     outside     0.0016      0.0077       0.0013
+condition limit             outside     0.0151      0.0237       0.0063
+==========================  ==========  ==========  ===========  ===========
 
 The worst error of each bench case is listed below, in dB.
 

@@ -28,16 +28,14 @@ full-size synthesis with three engines. Steps are bit-exact to the model of
 their row, and every row passed the engine unit bench on ten seeds and the
 twelve bench runs.
 
-=========================================  =========  ========  =========  ===========
-Step                                       Engine     Engine    Phase      Block area
-                                           (um2)      regs      unit (um2) (um2)
-=========================================  =========  ========  =========  ===========
-1.0 arithmetic, frozen RTL                 628,363    3,469     --         3,726,659
-1.1 formats, phase unit on the whole       394,270    2,757     109,707    3,149,938
-table value
-phase unit on six table bits (R28)         396,441    2,757     79,757     3,118,778
-sweep area steps (R30), drain (R31)        381,761    2,576     79,757     3,079,222
-=========================================  =========  ========  =========  ===========
+==================================================  ============  ===========  ================  ================
+Step                                                Engine (um2)  Engine regs  Phase unit (um2)  Block area (um2)
+==================================================  ============  ===========  ================  ================
+1.0 arithmetic, frozen RTL                          628,363       3,469        --                3,726,659
+1.1 formats, phase unit on the whole table value    394,270       2,757        109,707           3,149,938
+phase unit on six table bits (R28)                  396,441       2,757        79,757            3,118,778
+sweep area steps (R30), drain (R31)                 381,761       2,576        79,757            3,079,222
+==================================================  ============  ===========  ================  ================
 
 The 1.0 row and the first 1.1 row took the breakdown with two engines, the
 others with three, so the engine's figure moves by about 2,000 um2 between

@@ -49,11 +49,21 @@ R22  release run of v1.0          2        143,888  +0.179 so   0.000     +0.016
 R25  whole sign-off, loaded       2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
 R26  whole sign-off of R16/R18    2        143,888  +0.179 so   0.000     +0.016 so  --         0    3.381       `r26_signoff.rst`_
 R27  placement, engine regions    3        197,418  +0.384      0.000     --         19,099 pl  --   4.009       `r27_engine_regions.rst`_
+R29  placement, free, 1.1 RTL     3        141,970  -0.371      -0.464    --         1,779 pl   --   3.438       `r29_three_engines.rst`_
+R29  placement, regions, box      3        141,970  +0.397      0.000     --         21,685 pl  --   3.429       `r29_three_engines.rst`_
+R29  finish, regions, no box      3        141,970  +0.101      0.000     +0.139     0          0    3.492       `r29_three_engines.rst`_
+R29  finish, final 1.1 RTL        3        137,379  +0.035      0.000     +0.128     0          0    3.424       `r29_three_engines.rst`_
+R30  synthesis, sweep area        3        --       +0.23 est   --        --         --         --   --          `r30_sweep_area.rst`_
 R31  synthesis, drain ahead       3        196,466  +0.24 est   --        --         --         --   3.723       `r31_drain_ahead.rst`_
+R34  whole sign-off of R29        3        137,379  +0.110 so   0.000     +0.126 so  --         0    3.424       `r34_signoff.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
-synthesized area for synthesis runs. The three R19 attempts give slack after
+synthesized area for synthesis runs. Runs R28 (power word accuracy of the
+model, `r28_accuracy.rst`_), R32 and R33 (mutant survivors of 1.1,
+`r32_survivors_reset_sweep.rst`_ and `r33_survivors.rst`_) made no layout and
+are recorded only in their records. The R31 synthesis is of the 1.0 arithmetic
+with the drain's fetch ahead, before it was merged into 1.1. The three R19 attempts give slack after
 the tree ("cts") where they got that far, and the overflow of their last
 global route ("gr"), which ended with congestion. Their steps are recorded in
 `r19_engine_breakdown.rst`_, `r19_scan_steps.rst`_, `r19_sweep_steps.rst`_
@@ -77,7 +87,13 @@ written again on the 1.1 RTL in run R31.
 .. _r22_release.rst: r22_release.rst
 .. _r26_signoff.rst: r26_signoff.rst
 .. _r27_engine_regions.rst: r27_engine_regions.rst
+.. _r28_accuracy.rst: r28_accuracy.rst
+.. _r29_three_engines.rst: r29_three_engines.rst
+.. _r30_sweep_area.rst: r30_sweep_area.rst
 .. _r31_drain_ahead.rst: r31_drain_ahead.rst
+.. _r32_survivors_reset_sweep.rst: r32_survivors_reset_sweep.rst
+.. _r33_survivors.rst: r33_survivors.rst
+.. _r34_signoff.rst: r34_signoff.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
