@@ -239,7 +239,7 @@ prof-gap:
 	fi
 
 # ---------------------------------------------------------------------------
-# Property checks of mutant survivors 2, 16, 104 and 107
+# Property checks of mutant survivors 2, 15, 107 and 110
 # ---------------------------------------------------------------------------
 # The unit equivalence jobs gave no answer on these survivors (runs R21 and
 # R23), so a property check on a miter stands in for those steps. A run is
@@ -248,9 +248,9 @@ prof-gap:
 # for task bad. A mutant task passes on sby's PASS alone. A bad task must
 # fail in its engine, which counts even where sby ends in ERROR afterwards.
 UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
-UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
-                   engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
-                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104 \
+UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad110 \
+                   engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad15gate \
+                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad107 \
                    cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad2 \
                    cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad2sticky
 
@@ -288,47 +288,48 @@ unit-proofs-formal:
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
-# Reset release of mutant 16
+# Reset release of mutant 15
 # ---------------------------------------------------------------------------
 # Each broken copy of the engine_reset checks runs as task broken and must
 # fail on the assertion named after it. reset_structure.py must pass on the
 # RTL and fail on each of its broken copies with the text named after it
 # (a + stands for a space). A copy that edits the synchronizer is written by
 # engine_miter.py from the table itself.
-RESET16_BROKEN    := bad16drain:no_early_edge bad16never:release_order \
-                     bad16raw:release_window bad16shift:shift_raw_pin
-RESET16_STRUCTURE := bad16busy:asynchronous+clear bad16latch:not+a+flip-flop \
-                     bad16edge:rising+edge bad16wake:enable+of bad16gate:enable+of \
-                     bad16fanout:feeds bad16source:does+not+pass+core_rst_n \
-                     bad16drainreset:expected+reset bad16drain:expected+reset \
-                     bad16loadreset:cleared+to+0 bad16swap:is+not+bit
-RESET16_SBY       := timeout 600 sby -f -j 1
+RESET15_BROKEN    := bad15drain:no_early_edge bad15never:release_order \
+                     bad15raw:release_window bad15shift:shift_raw_pin
+RESET15_STRUCTURE := bad15busy:asynchronous+clear bad15latch:not+a+flip-flop \
+                     bad15edge:rising+edge bad15wordedge:rising+edge bad15wake:enable+of \
+                     bad15gate:enable+of bad15fanout:feeds bad15source:does+not+pass+core_rst_n \
+                     bad15drainreset:expected+reset bad15drain:expected+reset \
+                     bad15loadreset:cleared+to+0 bad15loadsel:load+enable+is+formed+from \
+                     bad15loadform:load+enable+differs bad15swap:pins+of
+RESET15_SBY       := timeout 600 sby -f -j 1
 
-.PHONY: unit-proofs-16
+.PHONY: unit-proofs-15
 
-unit-proofs-16:
-	@failed=0; total=0; rm -rf build/reset16 && mkdir -p build/reset16/broken || exit 1; \
-	for entry in $(RESET16_BROKEN); do \
-	    copy=$${entry%%:*}; check=$${entry##*:}; folder=build/reset16/$$copy; \
+unit-proofs-15:
+	@failed=0; total=0; rm -rf build/reset15 && mkdir -p build/reset15/broken || exit 1; \
+	for entry in $(RESET15_BROKEN); do \
+	    copy=$${entry%%:*}; check=$${entry##*:}; folder=build/reset15/$$copy; \
 	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
-	    source=tests/mutants/engine_reset_proof.sv; rows=16; \
+	    source=tests/mutants/engine_reset_proof.sv; rows=15; \
 	    [ -f $$folder/rtl/engine_reset_proof.sv ] && source=$$folder/rtl/engine_reset_proof.sv; \
 	    [ -f $$folder/rtl/rim_reset_sync.sv ] && rows=$$copy; \
-	    $(PYTHON) scripts/engine_miter.py $$source build/reset16/broken/engine_reset_proof.sv --mutant $$rows || exit 1; \
+	    $(PYTHON) scripts/engine_miter.py $$source build/reset15/broken/engine_reset_proof.sv --mutant $$rows || exit 1; \
 	    start=$$(date +%s); total=$$((total + 1)); \
-	    $(RESET16_SBY) -d $$folder/run tests/mutants/engine_reset.sby broken > $$folder/broken.log 2>&1; \
+	    $(RESET15_SBY) -d $$folder/run tests/mutants/engine_reset.sby broken > $$folder/broken.log 2>&1; \
 	    failures=$$(grep -o "failed assertion engine_reset_proof\.[a-z_]*" $$folder/broken.log | sed 's/.*\.//' | sort -u | paste -sd ' '); \
 	    echo "engine_reset $$copy: $$(grep -o 'DONE ([A-Z]*' $$folder/broken.log | cut -d'(' -f2) on $${failures:-nothing}, $$(( $$(date +%s) - start )) s"; \
 	    grep -q "DONE (FAIL" $$folder/broken.log && echo " $$failures " | grep -q " $$check " || failed=$$((failed + 1)); \
 	done; \
 	start=$$(date +%s); total=$$((total + 1)); \
-	if $(PYTHON) scripts/reset_structure.py build/reset16/structure > build/reset16/structure.log 2>&1; then \
-	    echo "reset_structure RTL: $$(tail -1 build/reset16/structure.log | cut -d' ' -f2-), $$(( $$(date +%s) - start )) s"; \
+	if $(PYTHON) scripts/reset_structure.py build/reset15/structure > build/reset15/structure.log 2>&1; then \
+	    echo "reset_structure RTL: $$(tail -1 build/reset15/structure.log | cut -d' ' -f2-), $$(( $$(date +%s) - start )) s"; \
 	else \
-	    cat build/reset16/structure.log; failed=$$((failed + 1)); \
+	    cat build/reset15/structure.log; failed=$$((failed + 1)); \
 	fi; \
-	for entry in $(RESET16_STRUCTURE); do \
-	    copy=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '+' ' '); folder=build/reset16/structure_$$copy; \
+	for entry in $(RESET15_STRUCTURE); do \
+	    copy=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '+' ' '); folder=build/reset15/structure_$$copy; \
 	    $(PYTHON) scripts/mutant_copy.py --design tests/mutants/reset_structure.json tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
 	    start=$$(date +%s); total=$$((total + 1)); status=0; \
 	    $(PYTHON) scripts/reset_structure.py $$folder/structure --files $$folder/files.txt > $$folder/structure.log 2>&1 || status=$$?; \
@@ -430,7 +431,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-16 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------

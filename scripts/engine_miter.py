@@ -1,23 +1,28 @@
 #!/usr/bin/env python3
 # ============================================================================
 # engine_miter.py
-# Engine wrapper with the early reset release of mutant 16
+# Engine wrapper with the early reset release of mutant 15
 # ============================================================================
-"""Write a copy of engine_reset_proof with the engine reset of mutant 16
+"""Write a copy of engine_reset_proof with the engine reset of mutant 15
 beside the one as written, and the checks that compare them. The mutant's
 synchronizer is rim_reset_sync with the table's rows of the mutant written
-into it, renamed rim_reset_sync_mutant and appended to the copy. A wrapper
-without the engine clock gate, or a synchronizer line that does not read as
-the table expects, stops the script."""
+into it, renamed rim_reset_sync_mutant and appended to the copy. A copy of
+the scan without its concurrent assertion, which the formal reader does not
+take, is written beside the wrapper. A wrapper without the engine clock
+gate, a synchronizer line that does not read as the table expects, or a
+scan that keeps a formal statement after the cut stops the script."""
 
 import argparse
+import os
 import re
 import sys
+
+from top_cut import strip_comments, without_assertions
 
 GATE = "  rim_clock_gate u_clock_gate (\n"
 
 TWIN = """\
-  // Engine reset of mutant 16
+  // Engine reset of mutant 15
   logic mutant_rst_n;
 
   rim_reset_sync_mutant #(.MUTANT(1'b1)) u_rst_mutant (
@@ -123,7 +128,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--table", default="tests/mutants/unit_edits.tsv")
     parser.add_argument("--sync", default="rtl/rim_reset_sync.sv")
-    parser.add_argument("--mutant", default="16")
+    parser.add_argument("--mutant", default="15")
+    parser.add_argument("--scan", default="rtl/rim_scan.sv")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -135,9 +141,15 @@ def main():
     except ValueError as error:
         print(f"engine_miter: {error}")
         return 1
+    scan = without_assertions(open(args.scan).read())
+    if scan is None or re.search(r"\b(assert|assume|property)\b", strip_comments(scan)):
+        print(f"engine_miter: {args.scan} keeps a formal statement after the cut")
+        return 1
     end = text.rfind("endmodule")
     with open(args.out, "w") as handle:
         handle.write(text[:end] + TWIN + text[end:] + "\n" + sync)
+    with open(os.path.join(os.path.dirname(args.out), "rim_scan.sv"), "w") as handle:
+        handle.write(scan)
     return 0
 
 

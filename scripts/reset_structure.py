@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
 # ============================================================================
 # reset_structure.py
-# Reset and clock structure around the engines of mutant 16
+# Reset and clock structure around the engines of mutant 15
 # ============================================================================
-"""Check the reset and clock structure that the proof of mutant 16 relies
+"""Check the reset and clock structure that the proof of mutant 15 relies
 on, on the RTL as Yosys elaborates it (read_slang, proc, flatten and
 opt_clean, which drops only unused cells). In rim_engine every state
-element must be a flip-flop or memory port on the rising edge of clk, and
-rst_n must reach only the active-low asynchronous clear of a flip-flop. In
-rim_top each engine's clock, reset and load pins must come from its clock
-gate, its reset synchronizer and the drain's load register, and each engine
-reset and the stages of its synchronizer must feed nothing else. engine_reset_proof
-must show the same structure with both mode pins at 0. Engines, the gate
-cell and the SRAM macro are boxes in the last two. Every failed rule is
-printed and the exit status is then 1."""
+element must be a flip-flop or memory port on the rising edge of clk or of
+the output of a gate cell that gates clk, and rst_n must reach only the
+active-low asynchronous clear of a flip-flop. In rim_top each engine's clock
+and reset must come from its clock gate and its reset synchronizer, its load
+pin must be the drain's load enable formed from the engine's load_ready and
+three drain registers, and each engine reset and the stages of its
+synchronizer must feed nothing else. engine_reset_proof must show the same
+structure with both mode pins at 0. The gate cell and the SRAM macro are
+boxes, and so are the engines in the last two. Every failed rule is printed
+and the exit status is then 1."""
 
 import argparse
 import json
@@ -21,7 +23,8 @@ import os
 import subprocess
 import sys
 
-BOXES = ("rim_engine", "sg13g2_slgcp_1", "RM_IHPSG13_1P_256x64_c2_bm_bist")
+GATE_CELL = "sg13g2_slgcp_1"
+BOXES = ("rim_engine", GATE_CELL, "RM_IHPSG13_1P_256x64_c2_bm_bist")
 EXTRA = ("tests/mutants/gate_cell_model.sv", "tests/mutants/sram_box.sv")
 
 FLOPS = {
@@ -32,6 +35,8 @@ FLOPS = {
 }
 MEMORY = ("$memrd_v2", "$memwr_v2", "$meminit_v2", "$meminit")
 ORS = ("$or", "$logic_or", "$reduce_or")
+LOGIC = ("$and", "$or", "$xor", "$xnor", "$not", "$mux", "$logic_not", "$logic_and", "$logic_or",
+         "$reduce_and", "$reduce_or", "$reduce_bool", "$reduce_xor", "$eq", "$ne")
 
 
 # ---------------------------------------------------------------------------
@@ -89,13 +94,13 @@ class Netlist:
         return self.net(self.module["netnames"][name]["bits"][index])
 
 
-def elaborate(files, top, boxes, work):
+def elaborate(files, top, boxes, work, options=""):
     script = os.path.join(work, f"{top}.ys")
     result = os.path.join(work, f"{top}.json")
     box_options = " ".join(f"--blackboxed-module {box}" for box in boxes)
     with open(script, "w") as handle:
         handle.write(f"read_slang -D FUNCTIONAL --ignore-assertions {box_options} "
-                     f"{' '.join(files)} --top {top}\n")
+                     f"{' '.join(files)} --top {top} {options}\n")
         handle.write(f"hierarchy -top {top}\nproc\nflatten\nopt_clean\nwrite_json {result}\n")
     log = os.path.join(work, f"{top}.log")
     status = subprocess.run(["yosys", "-q", "-l", log, script],
@@ -117,11 +122,24 @@ def parameter(cell, name):
 def check_engine(net, errors):
     clk = net.port("clk")
     rst = net.port("rst_n")
+
+    # Gate cells on clk, whose outputs may clock state elements
+    gated = {}
+    for name, cell in net.cells.items():
+        if cell["type"] == GATE_CELL:
+            if net.pin(name, "CLK") != clk:
+                errors.append(f"engine: gate cell {name} does not gate clk")
+            else:
+                gated[net.pin(name, "GCLK")] = name
+
     flops = 0
     writes = 0
+    on_gates = 0
     for name, cell in net.cells.items():
         kind = cell["type"]
         stateful = any(word in kind for word in ("dff", "latch", "$sr", "$ff", "mem"))
+        if kind == GATE_CELL:
+            continue
         if not kind.startswith("$"):
             errors.append(f"engine: {name} is an instance of {kind}, not flattened")
         elif stateful and kind not in FLOPS and kind not in MEMORY:
@@ -129,14 +147,24 @@ def check_engine(net, errors):
         elif kind in FLOPS or kind == "$memwr_v2" or (kind == "$memrd_v2" and parameter(cell, "CLK_ENABLE")):
             flops += kind in FLOPS
             writes += kind == "$memwr_v2"
-            if net.pin(name, "CLK") != clk or parameter(cell, "CLK_POLARITY") != 1:
-                errors.append(f"engine: {name} ({kind}) is not clocked on the rising edge of clk")
+            clock = net.pin(name, "CLK")
+            if clock not in [clk] + list(gated) or parameter(cell, "CLK_POLARITY") != 1:
+                errors.append(f"engine: {name} ({kind}) is not clocked on the rising edge of clk "
+                              "or of a gate cell on clk")
+            on_gates += clock in gated
         if kind in ("$aldff", "$aldffe"):
             if not all(bit in ("0", "1") for bit in cell["connections"]["AD"]):
                 errors.append(f"engine: {name} loads a value that is not constant")
     if not flops:
         errors.append("engine: no flip-flop found")
-    print(f"engine: {flops} flip-flops, {writes} memory write ports, {len(net.sinks.get(rst, []))} pins on rst_n")
+
+    # A gated clock reaches only clock pins
+    for output, gate in gated.items():
+        for name, pin, _ in net.sinks.get(output, []):
+            if name == "port" or pin != "CLK":
+                errors.append(f"engine: output of {gate} reaches {pin} of {name}, not a clock pin")
+    print(f"engine: {flops} flip-flops, {writes} memory write ports, {len(gated)} gate cells on clk "
+          f"clocking {on_gates} of them, {len(net.sinks.get(rst, []))} pins on rst_n")
 
     uses = net.sinks.get(rst, [])
     if not uses:
@@ -202,6 +230,104 @@ def sync_output(net, bit, instance, clk, source, scan_mode, subject, errors):
     return name, first, second
 
 
+def cone(net, bit, stop):
+    """Leaves of the combinational logic that drives bit, with the cells on
+    the way. A leaf is a constant, a flip-flop output, a port, a box output
+    or a net in stop."""
+    leaves = set()
+    cells = set()
+    pending = [bit]
+    while pending:
+        bit = pending.pop()
+        if bit in ("0", "1") or bit in stop:
+            leaves.add(bit)
+            continue
+        name = net.driver.get(bit, (None,))[0]
+        if name in (None, "port"):
+            leaves.add(bit)
+            continue
+        if name in cells:
+            continue
+        kind = net.cells[name]["type"]
+        if kind in FLOPS or not kind.startswith("$") or kind not in LOGIC:
+            leaves.add(bit)
+            continue
+        cells.add(name)
+        directions = net.cells[name].get("port_directions", {})
+        for port, bits in net.cells[name]["connections"].items():
+            if directions.get(port) == "input":
+                pending.extend(net.net(item) for item in bits)
+    return leaves, cells
+
+
+def evaluate(net, bit, values, memo):
+    """Value of bit with the leaves set by values."""
+    if bit in values:
+        return values[bit]
+    if bit in ("0", "1"):
+        return int(bit)
+    name, pin, index = net.driver[bit]
+    if name not in memo:
+        cell = net.cells[name]
+        connections = cell["connections"]
+
+        def word(port):
+            return [evaluate(net, net.net(item), values, memo) for item in connections[port]]
+
+        def sized(port, width):
+            bits = word(port)
+            fill = bits[-1] if parameter(cell, port + "_SIGNED") else 0
+            return (bits + [fill] * width)[:width]
+
+        kind = cell["type"]
+        width = len(connections["Y"])
+        if kind in ("$and", "$or", "$xor", "$xnor"):
+            a, b = sized("A", width), sized("B", width)
+            table = {"$and": lambda x, y: x & y, "$or": lambda x, y: x | y,
+                     "$xor": lambda x, y: x ^ y, "$xnor": lambda x, y: 1 - (x ^ y)}[kind]
+            result = [table(x, y) for x, y in zip(a, b)]
+        elif kind == "$not":
+            result = [1 - x for x in sized("A", width)]
+        elif kind == "$mux":
+            result = word("B") if word("S")[0] else word("A")
+        else:
+            a = word("A")
+            b = word("B") if "B" in connections else []
+            value = {
+                "$logic_not": lambda: not any(a),
+                "$logic_and": lambda: any(a) and any(b),
+                "$logic_or": lambda: any(a) or any(b),
+                "$reduce_and": lambda: all(a),
+                "$reduce_or": lambda: any(a),
+                "$reduce_bool": lambda: any(a),
+                "$reduce_xor": lambda: sum(a) % 2 == 1,
+                "$eq": lambda: a == b,
+                "$ne": lambda: a != b,
+            }[kind]()
+            result = [int(value)] + [0] * (width - 1)
+        memo[name] = result
+    return memo[name][index]
+
+
+def check_load(net, subject, load, leaves_expected, errors):
+    """The load enable must be engine & ((armed & ready) | row1) of the
+    four nets in leaves_expected, in that order."""
+    engine, armed, row1, ready = leaves_expected
+    leaves, _ = cone(net, load, set(leaves_expected))
+    if leaves != set(leaves_expected):
+        errors.append(f"{subject}: load enable is formed from {len(leaves)} nets that are not "
+                      "the drain's engine, armed and row 1 registers and the engine's load_ready")
+        return
+    for number in range(16):
+        values = {net_bit: (number >> place) & 1 for place, net_bit in enumerate(leaves_expected)}
+        expected = values[engine] & ((values[armed] & values[ready]) | values[row1])
+        if evaluate(net, load, values, {}) != expected:
+            errors.append(f"{subject}: load enable differs from engine_q & ((armed & load_ready) "
+                          f"| row1_beat) at engine {values[engine]}, armed {values[armed]}, "
+                          f"row1 {values[row1]}, ready {values[ready]}")
+            return
+
+
 def check_neighbourhood(net, subject, engines, names, scan_mode, scan_en, errors):
     clk = net.port("clk")
     source = net.wire("core_rst_n")
@@ -244,8 +370,18 @@ def check_neighbourhood(net, subject, engines, names, scan_mode, scan_en, errors
             if terms != sorted([str(load), str(busy)]):
                 errors.append(f"{subject}: enable of {gate} is not the load enable OR busy of {engine}")
 
-        if flop_of(net, load, names["load"], clk, drain_reset, subject, errors) and net.driver[load][2] != n:
-            errors.append(f"{subject}: load enable of {engine} is not bit {n} of {names['load']}")
+        registers = []
+        for suffix, bit in ((names["engine_q"], n), (names["armed"], 0), (names["row1"], 0)):
+            found = [name for name, cell in net.cells.items()
+                     if (name == suffix or name.endswith("$" + suffix)) and "Q" in cell["connections"]]
+            if len(found) != 1 or bit >= len(net.cells[found[0]]["connections"]["Q"]):
+                errors.append(f"{subject}: no single register {suffix} with bit {bit}")
+                break
+            output = net.pin(found[0], "Q", bit)
+            flop_of(net, output, suffix, clk, drain_reset, subject, errors)
+            registers.append(output)
+        else:
+            check_load(net, f"{subject}: {engine}", load, registers + [net.pin(engine, "load_ready")], errors)
 
         mux, first, second = sync_output(net, reset, names["engine_sync"].format(n), clk, source,
                                          scan_mode, subject, errors)
@@ -266,7 +402,9 @@ TOP = {
     "gate": "g_engine[{}].u_clock_gate.u_cell",
     "wake": "eng_wake",
     "busy": "engine_busy",
-    "load": "u_drain.drain_load",
+    "engine_q": "u_drain.engine_q",
+    "armed": "u_drain.armed",
+    "row1": "u_drain.row1_beat",
     "drain_sync": "u_rst_drain",
     "engine_sync": "g_engine_reset[{}].u_rst_engine",
     "fanout": True,
@@ -277,7 +415,9 @@ WRAPPER = {
     "gate": "u_clock_gate.u_cell",
     "wake": "drain_load",
     "busy": "busy",
-    "load": "drain_load",
+    "engine_q": "engine_q",
+    "armed": "armed",
+    "row1": "row1_beat",
     "drain_sync": "u_rst_drain",
     "engine_sync": "u_rst_engine",
 }
@@ -292,7 +432,7 @@ def main():
     parser.add_argument("work", help="folder for the Yosys scripts, logs and netlists")
     parser.add_argument("--files", help="file list, one a line (mutant_copy.py's files.txt)")
     parser.add_argument("--design", default="tests/mutants/reset_structure.json")
-    parser.add_argument("--engines", type=int, default=2)
+    parser.add_argument("--engines", type=int, default=3)
     args = parser.parse_args()
 
     if args.files:
@@ -304,8 +444,8 @@ def main():
 
     errors = []
     try:
-        engine = elaborate(files, "rim_engine", BOXES[2:], args.work)
-        top = elaborate(files, "rim_top", BOXES, args.work)
+        engine = elaborate(files, "rim_engine", BOXES[1:], args.work)
+        top = elaborate(files, "rim_top", BOXES, args.work, f"-G NUM_ENGINES={args.engines}")
         wrapper = elaborate(files, "engine_reset_proof", BOXES, args.work)
     except (RuntimeError, KeyError, ValueError) as error:
         print(f"reset_structure: {error}")
