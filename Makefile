@@ -339,32 +339,37 @@ unit-proofs-15:
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
-# Mutant 104 in the block
+# Mutant 107 in the block
 # ---------------------------------------------------------------------------
-# The sweep copy of mutant 104 runs in engine 1 of rim_top with the drain and
+# The sweep copy of mutant 107 runs in engine 1 of rim_top with the drain and
 # the engine clock gate in place. Tasks rule, mutant and cover must pass, and
-# bad and badslot (copy bad104) and baddrain (copy bad104drain) must fail in
-# their engine.
+# bad and badslot (copy bad107) and baddrain (copy bad107drain) must fail in
+# their engine. The tasks run side by side, three at a time.
 SWEEP_TOP       := build/sweep_top
 SWEEP_TOP_TASKS := rule mutant cover bad badslot baddrain
+SWEEP_TOP_JOBS  := 3
+SWEEP_TOP_SBY   := timeout 900 sby -f -j 1
 
-.PHONY: unit-proofs-top
+.PHONY: unit-proofs-107
 
-unit-proofs-top:
+unit-proofs-107:
 	@rm -rf $(SWEEP_TOP) && mkdir -p $(SWEEP_TOP)/mutant $(SWEEP_TOP)/bad $(SWEEP_TOP)/baddrain
 	@$(PYTHON) scripts/sweep_miter.py --top rtl/rim_sweep.sv $(SWEEP_TOP)/mutant/rim_sweep.sv
 	@$(PYTHON) scripts/top_cut.py rtl/rim_drain.sv $(SWEEP_TOP)/mutant
-	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad104 $(SWEEP_TOP)/copy104
-	@$(PYTHON) scripts/sweep_miter.py --top $(SWEEP_TOP)/copy104/rtl/rim_sweep.sv $(SWEEP_TOP)/bad/rim_sweep.sv
-	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad104drain $(SWEEP_TOP)/copydrain
+	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107 $(SWEEP_TOP)/copy107
+	@$(PYTHON) scripts/sweep_miter.py --top $(SWEEP_TOP)/copy107/rtl/rim_sweep.sv $(SWEEP_TOP)/bad/rim_sweep.sv
+	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107drain $(SWEEP_TOP)/copydrain
 	@$(PYTHON) scripts/top_cut.py $(SWEEP_TOP)/copydrain/rtl/rim_drain.sv $(SWEEP_TOP)/baddrain
+	@echo $(SWEEP_TOP_TASKS) | tr ' ' '\n' | xargs -P $(SWEEP_TOP_JOBS) -I TASK \
+	    sh -c '$(SWEEP_TOP_SBY) -d $(SWEEP_TOP)/run_TASK tests/mutants/sweep_top.sby TASK > $(SWEEP_TOP)/TASK.log 2>&1' || true
 	@failed=0; \
 	for task in $(SWEEP_TOP_TASKS); do \
-	    start=$$(date +%s); \
-	    $(UNIT_FORMAL_SBY) -d $(SWEEP_TOP)/run_$$task tests/mutants/sweep_top.sby $$task > $(SWEEP_TOP)/$$task.log 2>&1; \
-	    result=$$(grep -o "DONE ([A-Z]*" $(SWEEP_TOP)/$$task.log | tail -1 | cut -d'(' -f2); \
-	    engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $(SWEEP_TOP)/$$task.log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
-	    echo "sweep_top $$task: $${result:-no result} (engine $${engine:-no status}), $$(( $$(date +%s) - start )) s"; \
+	    log=$(SWEEP_TOP)/$$task.log; \
+	    result=$$(grep -o "DONE ([A-Z]*" $$log | tail -1 | cut -d'(' -f2); \
+	    engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $$log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
+	    seconds=$$(grep -o "Elapsed clock time .*" $$log | grep -o "([0-9]*)" | tr -d '()'); \
+	    where=$$(grep -o "failed assertion .* step [0-9]*" $$log | sed 's/.*\.\([a-z_]*\) at .* step \([0-9]*\)/\1 (step \2)/' | paste -sd ' '); \
+	    echo "sweep_top $$task: $${result:-no result} (engine $${engine:-no status})$${where:+ on $$where}, $${seconds:-?} s"; \
 	    case $$task in \
 	        bad*) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
 	        *) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
@@ -431,7 +436,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------

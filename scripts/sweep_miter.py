@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
 # sweep_miter.py
-# Sweep with the pivot registers of mutant 104 beside it
+# Sweep with the pivot registers of mutant 107 beside it
 # ============================================================================
 """Write a copy of rim_sweep with a second pair of pivot registers that
-follows mutant 104 (pivot_mantissa and pivot_k loaded on every edge), a copy
+follows mutant 107 (pivot_mantissa and pivot_k loaded on every edge), a copy
 of every piece of logic that reads them, fed from the second pair, and
 assertions that each value leaving those copies equals the one the sweep
 takes. Everything else is shared, so a failing assertion is a difference
@@ -15,9 +15,9 @@ pieces, or if a piece does not read as expected.
 With --top the copy is for rim_top, where the drain and the engine clock gate
 are in place: the reset start is left to the wrapper, the beat invariants
 become the load rule of the drain, and covers of the reads are added. The
-mutant then also has its own seed and reciprocal_q, which start from their
-own power-up values, and the read of reciprocal_q in the slot update is
-checked under the condition the source gives it."""
+mutant then also has its own reciprocal_q, which starts from its own
+power-up value, and the read of reciprocal_q in the slot update is checked
+under the condition the source gives it."""
 
 import argparse
 import re
@@ -29,15 +29,12 @@ LOAD = """\
       pivot_mantissa <= pivot_mantissa_next;
       pivot_k        <= pivot_top;
     end
-    if (next_on && step == 4'd9) begin
-      seed <= seed_value;
-    end
   end
 """
 
 SEED = """\
   rim_recip_table u_seed (
-    .index (pivot_mantissa[13:7]),
+    .index (pivot_mantissa[10:4]),
     .value (seed_value)
   );
 """
@@ -50,7 +47,7 @@ RECIPROCAL_LOAD = """\
 # First lines of the combinational blocks that are copied whole
 BLOCKS = [
     "  always_comb begin\n    correction      =",
-    "  // Operands\n  always_comb begin\n",
+    "  always_comb begin\n    for (int unit = 0; unit < 3; unit++) begin\n",
 ]
 
 # Signals formed from the pivot registers, which must not be read elsewhere
@@ -61,7 +58,7 @@ RENAMED = CONTAINED + ["pivot_y", "correction", "mult_a", "mult_b", "mult_raw", 
 
 CHECKS = """\
   // ---------------------------------------------------------------------------
-  // Pivot registers of mutant 104
+  // Pivot registers of mutant 107
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (1'b1) begin
@@ -87,7 +84,7 @@ CHECKS = """\
   always_comb begin
     read_mantissa: assert (!(next_on && step == 4'd9) || mutant_pivot_mantissa == pivot_mantissa);
     read_k: assert (!(pivot_on && step == 4'd0) || mutant_pivot_k == pivot_k);
-    read_seed: assert (!(next_on && step == 4'd9) || mutant_seed_value == seed_value);
+    read_seed: assert (!(next_on && (step == 4'd9 || step == 4'd12)) || mutant_seed_value == seed_value);
     read_reciprocal: assert (!(pivot_on && step == 4'd0) || mutant_reciprocal == reciprocal);
     read_operands: assert (mutant_mult_raw == mult_raw
                            && mutant_mult_a[0] == mult_a[0] && mutant_mult_b[0] == mult_b[0]
@@ -116,11 +113,8 @@ CHECKS = """\
     prep_range: assert (!prep_active || prep_step <= SHIFT_START + 5'(SHIFT_CYCLES - 1));
     prep_alone: assert (!prep_active || sweep_active || prep_step <= SHIFT_START);
     prep_overlap: assert (!(prep_active && sweep_active)
-                          || (round == 3'd0 && 5'(step) == prep_step + 5'd3)
-                          || (round == 3'd1 && 5'(step) + 5'd12 == prep_step));
-    diagonal_tag_0: assert (tag_b_pipe[0] != TAG_D1 || (pivot_on && step == 4'd5));
-    diagonal_tag_1: assert (tag_b_pipe[1] != TAG_D1 || (pivot_on && step == 4'd6));
-    diagonal_tag_2: assert (tag_b_pipe[2] != TAG_D1 || (pivot_on && step == 4'd7));
+                          || 7'(prep_step) + 7'd3 == 7'(round) * 7'd15 + 7'(step));
+    diagonal_tag: assert (tag_b != TAG_D1 || (pivot_on && step == 4'd7));
   end
 
 """
@@ -173,15 +167,12 @@ COVERS = """\
 
 """
 
-# Registers without reset that the copy in rim_top does not share. They load
-# under the conditions of LOAD and RECIPROCAL_LOAD.
-HELD = ["seed", "reciprocal_q"]
+# Register without reset that the copy in rim_top does not share. It loads
+# under the condition of RECIPROCAL_LOAD.
+HELD = ["reciprocal_q"]
 
 HELD_LOAD = """\
   always_ff @(posedge clk) begin
-    if (next_on && step == 4'd9) begin
-      mutant_seed <= mutant_seed_value;
-    end
     if (pivot_on && step == 4'd0) begin
       mutant_reciprocal_q <= mutant_reciprocal;
     end
@@ -191,10 +182,9 @@ HELD_LOAD = """\
 SLOT_USE = re.compile(r"^    if \(([^\n]*)\) begin\n      slot_next\[\d+\] = -reciprocal_q;\n", re.M)
 
 HELD_CHECKS = """\
-  // The mutant's seed and reciprocal_q equal the sweep's wherever read.
+  // The mutant's reciprocal_q equals the sweep's wherever read.
   always_comb begin
     read_slot: assert (!({condition}) || mutant_reciprocal_q == reciprocal_q);
-    seed_held: assert (!(next_on && step >= 4'd10 && step <= 4'd12) || mutant_seed == seed);
     reciprocal_held: assert (!((pivot_on && step >= 4'd1) || (sweep_active && round >= 3'd2 && step == 4'd0))
                              || mutant_reciprocal_q == reciprocal_q);
   end

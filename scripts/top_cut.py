@@ -4,7 +4,7 @@
 # Block sources with the units outside the sweep proof cut
 # ============================================================================
 """Write OUT/cut_units.sv, which holds every unit of rim_top that the proof of
-mutant 104 cuts as a module with its own ports and no body, so that each of
+mutant 107 cuts as a module with its own ports and no body, so that each of
 its outputs is undriven and is made free in every step. Write OUT/rim_drain.sv,
 a copy of the drain source with its concurrent assertions removed, because
 the formal reader takes none. The script stops if a unit has no single module
@@ -18,7 +18,7 @@ import sys
 
 CUT = [
     "rim_ring_node", "rim_cfg_cross", "rim_sample_in", "rim_demod", "rim_demod_mem",
-    "rim_cov_acc", "rim_cov_mem", "rim_scan", "rim_packet_buffer", "rim_prof_out",
+    "rim_cov_acc", "rim_cov_mem", "rim_scan_phase", "rim_scan", "rim_packet_buffer", "rim_prof_out",
 ]
 
 ASSERTION = re.compile(r"^ *\w+: assert property \(\n", re.M)

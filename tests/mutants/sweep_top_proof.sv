@@ -1,6 +1,6 @@
 // ============================================================================
 // sweep_top_proof.sv
-// Block with the sweep of mutant 104, from the chip reset
+// Block with the sweep of mutant 107, from the chip reset
 // ============================================================================
 
 // Every pin is free. The run starts with rst_n low up to the first clk edge,
