@@ -301,7 +301,7 @@ bench-kills-negative:
 	    echo "FAIL none: exit $$status, not reported as surviving"; exit 1; \
 	fi
 
-# Unit proofs of mutant survivors 2, 16, 104 and 107
+# Unit proofs of mutant survivors 2, 15, 107 and 110
 # ---------------------------------------------------------------------------
 # Each survivor is proved on the unit that holds it, inside a wrapper of
 # tests/mutants that drives the unit's resets and loads as rim_top does, with
@@ -309,10 +309,10 @@ bench-kills-negative:
 # from tests/mutants/unit_edits.tsv. The reference is the unmutated wrapper.
 # A mutant passes on exit 0 alone, and each bad row must be refused (exit 1).
 # With UNIT_SELF=1 the reference is the mutated wrapper itself, which proves
-# each mutant's netlist against its own RTL (UNIT_PROOF_JOBS="TOP:16 ..").
+# each mutant's netlist against its own RTL (UNIT_PROOF_JOBS="TOP:15 ..").
 UNIT_PROOFS      := build/unit_proofs$(if $(UNIT_SELF),_self)
-UNIT_PROOF_JOBS  ?= cfg_cross_proof:107 cfg_cross_proof:bad107 engine_reset_proof:16 engine_reset_proof:bad16 \
-                    sweep_proof:104 sweep_proof:bad104 cov_acc_proof:2 cov_acc_proof:bad2 cov_acc_proof:bad2write
+UNIT_PROOF_JOBS  ?= cfg_cross_proof:110 cfg_cross_proof:bad110 engine_reset_proof:15 engine_reset_proof:bad15 \
+                    sweep_proof:107 sweep_proof:bad107 cov_acc_proof:2 cov_acc_proof:bad2 cov_acc_proof:bad2write
 UNIT_BUDGET      ?= 2400
 UNIT_DESIGN      := tests/mutants/unit_proofs.json
 UNIT_LIBS        := --lib $(MUTANT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
