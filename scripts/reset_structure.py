@@ -231,9 +231,8 @@ def sync_output(net, bit, instance, clk, source, scan_mode, subject, errors):
 
 
 def cone(net, bit, stop):
-    """Leaves of the combinational logic that drives bit, with the cells on
-    the way. A leaf is a constant, a flip-flop output, a port, a box output
-    or a net in stop."""
+    """Leaves of the combinational logic that drives bit. A leaf is a
+    constant, a flip-flop output, a port, a box output or a net in stop."""
     leaves = set()
     cells = set()
     pending = [bit]
@@ -249,7 +248,7 @@ def cone(net, bit, stop):
         if name in cells:
             continue
         kind = net.cells[name]["type"]
-        if kind in FLOPS or not kind.startswith("$") or kind not in LOGIC:
+        if kind not in LOGIC:
             leaves.add(bit)
             continue
         cells.add(name)
@@ -257,7 +256,7 @@ def cone(net, bit, stop):
         for port, bits in net.cells[name]["connections"].items():
             if directions.get(port) == "input":
                 pending.extend(net.net(item) for item in bits)
-    return leaves, cells
+    return leaves
 
 
 def evaluate(net, bit, values, memo):
@@ -313,7 +312,7 @@ def check_load(net, subject, load, leaves_expected, errors):
     """The load enable must be engine & ((armed & ready) | row1) of the
     four nets in leaves_expected, in that order."""
     engine, armed, row1, ready = leaves_expected
-    leaves, _ = cone(net, load, set(leaves_expected))
+    leaves = cone(net, load, set(leaves_expected))
     if leaves != set(leaves_expected):
         errors.append(f"{subject}: load enable is formed from {len(leaves)} nets that are not "
                       "the drain's engine, armed and row 1 registers and the engine's load_ready")
