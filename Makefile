@@ -220,44 +220,49 @@ accuracy:
 # Profile gap rule
 # ---------------------------------------------------------------------------
 # The output merge on its own, with every input free, must keep the two idle
-# cycles of the interface rule, and the copy with survivor 109 must break it.
+# cycles of the interface rule, and the copy gap of tests/mutants/edits.tsv
+# must break it.
 GAP := build/prof_gap
 
 .PHONY: prof-gap
 
 prof-gap:
 	@rm -rf $(GAP) && mkdir -p $(GAP)
-	$(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv 109 $(GAP)/109
+	$(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv gap $(GAP)/gap
 	TMPDIR=/tmp sby -f -d $(GAP)/rtl tests/formal/prof_gap.sby rtl > $(GAP)/rtl.log 2>&1 \
 	    || (tail -5 $(GAP)/rtl.log; exit 1)
 	grep "DONE (PASS" $(GAP)/rtl.log
 	@status=0; TMPDIR=/tmp sby -f -d $(GAP)/mutant tests/formal/prof_gap.sby mutant > $(GAP)/mutant.log 2>&1 || status=$$?; \
 	if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $(GAP)/mutant.log; then \
-	    echo "PASS 109: $$(grep -m1 -o 'failed assertion.*' $(GAP)/mutant.log)"; \
+	    echo "PASS gap: $$(grep -m1 -o 'failed assertion.*' $(GAP)/mutant.log)"; \
 	else \
-	    echo "FAIL 109: exit $$status, no counterexample"; exit 1; \
+	    echo "FAIL gap: exit $$status, no counterexample"; exit 1; \
 	fi
 
 # ---------------------------------------------------------------------------
-# Property checks of mutant survivors 2, 16, 104 and 107
+# Property checks of mutant survivors
 # ---------------------------------------------------------------------------
-# The unit equivalence jobs gave no answer on these survivors (runs R21 and
-# R23), so a property check on a miter stands in for those steps. A run is
-# SCRIPT:SBY:SOURCE:BAD. scripts/SCRIPT.py writes the miter from SOURCE for
-# task mutant and from the broken copy BAD of tests/mutants/unit_edits.tsv
-# for task bad. A mutant task passes on sby's PASS alone. A bad task must
-# fail in its engine, which counts even where sby ends in ERROR afterwards.
+# The equivalence jobs gave no answer on the survivors of release 1.0 (runs
+# R21 and R23), so a property check on a miter stands in for them. A run is
+# SCRIPT:SBY:SOURCE:BAD, or SCRIPT:SBY:SOURCE:BAD:edits. scripts/SCRIPT.py
+# writes the miter from SOURCE for task mutant and from the broken copy BAD
+# for task bad. BAD is a row of tests/mutants/unit_edits.tsv, or of
+# tests/mutants/edits.tsv where the run ends in edits. A copy that leaves
+# SOURCE as it is breaks another file of the sby job. A mutant task passes on
+# sby's PASS alone, and so does a task cover where the job has one. A bad
+# task must fail in its engine, which counts even where sby ends in ERROR
+# afterwards.
 UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
-UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
+UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad110:edits \
                    engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
                    sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104 \
-                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad2 \
-                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad2sticky
+                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad3:edits \
+                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad3sticky:edits
 
 # The lane sum ranges that cov_acc_clamp assumes take about 7 minutes to
 # prove, so that run has a target of its own outside ci. It writes into the
 # folder of cov_acc_clamp, so the two targets must not run at once.
-UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad2held
+UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad3held:edits
 
 .PHONY: unit-proofs-formal unit-proofs-range
 
@@ -269,19 +274,23 @@ unit-proofs-formal:
 	for run in $(UNIT_MITERS); do \
 	    set -- $$(echo $$run | tr ':' ' '); \
 	    folder=build/$$1; file=tests/mutants/$$2.sby; source=$$3; name=$$(basename $$3); \
+	    table="--design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv"; \
+	    [ "$$5" = edits ] && table=tests/mutants/edits.tsv; \
 	    rm -rf $$folder && mkdir -p $$folder/mutant $$folder/bad || exit 1; \
 	    $(PYTHON) scripts/$$1.py $$source $$folder/mutant/$$name || exit 1; \
-	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$4 $$folder/copy || exit 1; \
-	    $(PYTHON) scripts/$$1.py $$folder/copy/rtl/$$name $$folder/bad/$$name || exit 1; \
-	    for task in mutant bad; do \
+	    $(PYTHON) scripts/mutant_copy.py $$table $$4 $$folder/copy || exit 1; \
+	    bad_source=$$folder/copy/rtl/$$name; [ -f $$bad_source ] || bad_source=$$source; \
+	    $(PYTHON) scripts/$$1.py $$bad_source $$folder/bad/$$name || exit 1; \
+	    tasks="mutant bad"; sed -n '/^\[tasks\]/,/^\[options\]/p' $$file | grep -q "^cover" && tasks="$$tasks cover"; \
+	    for task in $$tasks; do \
 	        start=$$(date +%s); total=$$((total + 1)); \
 	        $(UNIT_FORMAL_SBY) -d $$folder/run_$$task $$file $$task > $$folder/$$task.log 2>&1; \
 	        result=$$(grep -o "DONE ([A-Z]*" $$folder/$$task.log | tail -1 | cut -d'(' -f2); \
 	        engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $$folder/$$task.log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
 	        echo "$$file $$task: $${result:-no result} (engine $${engine:-no status}), $$(( $$(date +%s) - start )) s"; \
 	        case $$task in \
-	            mutant) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
 	            bad) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
+	            *) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
 	        esac; \
 	    done; \
 	done; \

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
 # cov_acc_miter.py
-# Accumulator with the clamp of mutant 2 tracked to the record add
+# Accumulator with the clamp of mutant 3 tracked to the record add
 # ============================================================================
 """Write a copy of rim_cov_acc with a one-bit delay line beside each lane
-that carries the condition of the negative pair-term clamp, which mutant 2
+that carries the condition of the negative pair-term clamp, which mutant 3
 removes, to the record add, and assertions that a term read by the add with
 that condition set comes with a diagonal flag of row 0 in the same update.
 The row 1 add comes one cycle after the row 0 add, so its claim is on the
@@ -93,7 +93,7 @@ RANGE = """\
 
 CHECKS = """\
   // ---------------------------------------------------------------------------
-  // Negative pair-term clamp of mutant 2
+  // Negative pair-term clamp of mutant 3
   // ---------------------------------------------------------------------------
   logic negative [LANES][DELAY];
   logic negative_shift [LANES][1:DELAY-1];

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # cov_acc_outputs_miter.py
-# Accumulator with a second record add that follows mutant 2
+# Accumulator with a second record add that follows mutant 3
 # ============================================================================
 """Write a copy of rim_cov_acc that holds, beside its own datapath from the
-pair-term scaling to sat_event, a second one with the line of mutant 2 from
-the unit edit table. The second datapath reads the record from the new port
+pair-term scaling to sat_event, a second one with the line of mutant 3 from
+the mutant table. The second datapath reads the record from the new port
 mem_rdata_mutant and drives mem_wdata_mutant and sat_event_mutant. Every
 other register and the store requests are shared, so the copy is the
 unmutated and the mutated accumulator on the same z. The negative clamp
@@ -52,7 +52,7 @@ NEW_PORTS = """\
 def mutant_line(table):
     for row in open(table).read().split("\n"):
         fields = row.split("\t")
-        if len(fields) == 5 and fields[0] == "2":
+        if len(fields) == 5 and fields[0] == "3":
             return fields[3] + "\n", fields[4] + "\n"
     return None
 
@@ -65,13 +65,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("out")
-    parser.add_argument("--table", default="tests/mutants/unit_edits.tsv")
+    parser.add_argument("--table", default="tests/mutants/edits.tsv")
     args = parser.parse_args()
 
     text = open(args.source).read()
     edit = mutant_line(args.table)
     if edit is None:
-        print(f"cov_acc_outputs_miter: {args.table} has no row for mutant 2")
+        print(f"cov_acc_outputs_miter: {args.table} has no row for mutant 3")
         return 1
 
     for piece in (FIRST_START, FIRST_END, SECOND_START, SECOND_END, LAST_PORT, cov_acc_miter.SPACING):
@@ -81,7 +81,7 @@ def main():
     first = text[text.index(FIRST_START):text.index(FIRST_END)]
     second = text[text.index(SECOND_START):text.index(SECOND_END)]
     if first.count(edit[0]) != 1:
-        print(f"cov_acc_outputs_miter: the clamp of mutant 2 does not read '{edit[0].strip()}'")
+        print(f"cov_acc_outputs_miter: the clamp of mutant 3 does not read '{edit[0].strip()}'")
         return 1
 
     # Copied signals may be read only inside the copied parts.
@@ -116,7 +116,7 @@ def main():
     text = text.replace(LAST_PORT, NEW_PORTS)
     text = text.replace(cov_acc_miter.SPACING, cov_acc_miter.SPACING_NOW)
     text = text.replace(SECOND_END, "  // ---------------------------------------------------------------------------\n"
-                        "  // Record add of mutant 2\n"
+                        "  // Record add of mutant 3\n"
                         "  // ---------------------------------------------------------------------------\n\n"
                         + copy + "\n" + SECOND_END)
     end = text.rfind("endmodule")

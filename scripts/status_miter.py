@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
 # status_miter.py
-# Crossing unit with the status capture of mutant 107 beside it
+# Crossing unit with the status capture of mutant 110 beside it
 # ============================================================================
 """Write a copy of rim_cfg_cross with a second status capture that follows
-mutant 107 (the ring side takes status_hold on every ring_clk edge while
+mutant 110 (the ring side takes status_hold on every ring_clk edge while
 status_req_ring is high) and an assertion that both captures agree. The two
 captures share every other register, so a failure of the assertion is a
 difference between the mutant and the unit as written. A copy whose status
@@ -28,7 +28,7 @@ CAPTURE = """\
 """
 
 TWIN = """\
-  // Status capture of mutant 107 and the check against the capture above
+  // Status capture of mutant 110 and the check against the capture above
   logic       mutant_ack;
   logic [5:0] mutant_word;
 

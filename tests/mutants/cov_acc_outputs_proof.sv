@@ -1,6 +1,6 @@
 // ============================================================================
 // cov_acc_outputs_proof.sv
-// Accumulator outputs of mutant 2 against the unmutated ones
+// Accumulator outputs of mutant 3 against the unmutated ones
 // ============================================================================
 
 // The demodulator sends a z at most every 8 cycles. Both record adds read
