@@ -257,7 +257,8 @@ UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad110:edi
                    engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
                    sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104 \
                    cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad3:edits \
-                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad3sticky:edits
+                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad3sticky:edits \
+                   buffer_miter:buffer_gate:rtl/rim_packet_buffer.sv:bad100:edits
 
 # The lane sum ranges that cov_acc_clamp assumes take about 7 minutes to
 # prove, so that run has a target of its own outside ci. It writes into the
