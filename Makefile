@@ -205,6 +205,67 @@ unit-scan-negative:
 	fi
 
 # ---------------------------------------------------------------------------
+# Mutants killed by the unit benches
+# ---------------------------------------------------------------------------
+# Each entry MUTANT:BENCH writes a row of tests/mutants/edits.tsv into a copy
+# of the RTL and runs the engine bench (seed 1), the scan side bench or the
+# covariance bench on it, built and run as make unit does. A kill is a failed
+# case or a failed assertion of the design, never a build error. The none
+# rows change nothing, so their benches must pass.
+UNIT_KILL  := build/unit_kills
+UNIT_KILLS ?= 3:cov 13:engine 25:engine 90:scan nonecov:cov noneengine:engine nonescan:scan
+
+KILL_BUILD_engine := --top-module tb_rim_engine $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v
+KILL_BUILD_scan   := --assert --top-module tb_rim_scan $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v
+KILL_BUILD_cov    := --assert --top-module tb
+KILL_RUN_engine   := +vectors=$(UNIT_KILL)/vectors_engine
+KILL_RUN_scan     := +vectors=$(UNIT_KILL)/vectors_scan
+KILL_RUN_cov      := +verilator+seed+3 +verilator+quiet
+KILL_LIST_engine  := tb/unit/engine/files.f
+KILL_LIST_scan    := tb/unit/scan/files.f
+KILL_LIST_cov     := tb/unit/cov/cov.f
+
+.PHONY: unit-kills
+
+unit-kills:
+	@rm -rf $(UNIT_KILL) && mkdir -p $(UNIT_KILL)
+	$(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT_KILL)/vectors_engine 1
+	$(PYTHON) tb/unit/scan/scan_vectors.py $(UNIT_KILL)/vectors_scan 1 > /dev/null
+	@failed=0; \
+	for entry in $(UNIT_KILLS); do \
+	    mutant=$${entry%%:*}; bench=$${entry#*:}; folder=$(UNIT_KILL)/$$mutant; status=0; \
+	    case $$bench in \
+	        engine) list=$(KILL_LIST_engine); build="$(KILL_BUILD_engine)"; run="$(KILL_RUN_engine)" ;; \
+	        scan) list=$(KILL_LIST_scan); build="$(KILL_BUILD_scan)"; run="$(KILL_RUN_scan)" ;; \
+	        cov) list=$(KILL_LIST_cov); build="$(KILL_BUILD_cov)"; run="$(KILL_RUN_cov)" ;; \
+	        *) echo "unit-kills: no bench $$bench"; exit 1 ;; \
+	    esac; \
+	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder --list $$list || exit 1; \
+	    $(UNIT_SIM) -f $$folder/$$(basename $$list) $$build --Mdir $$folder/obj -o tb > $$folder/build.log 2>&1 \
+	        || { tail -20 $$folder/build.log; exit 1; }; \
+	    $$folder/obj/tb $$run > $$folder/run.log 2>&1 || status=$$?; \
+	    result=$$(grep -E "^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed$$" $$folder/run.log | tail -1); \
+	    assertion=$$(grep -o "Assertion failed in [^:]*" $$folder/run.log | grep -v -m1 "in tb[_a-z]*\.unnamed\|in tb$$"); \
+	    case $$mutant in \
+	        none*) \
+	            if [ $$status -eq 0 ] && echo "$$result" | grep -qE " 0 failed$$"; then \
+	                echo "PASS $$mutant $$bench: $$result"; \
+	            else \
+	                echo "FAIL $$mutant $$bench: exit $$status, $${result:-no result}"; failed=$$((failed + 1)); \
+	            fi ;; \
+	        *) \
+	            if [ $$status -ne 0 ] && [ -n "$$assertion" ]; then \
+	                echo "KILLED $$mutant $$bench: $$assertion"; \
+	            elif [ $$status -ne 0 ] && echo "$$result" | grep -qE " [1-9][0-9]* failed$$"; then \
+	                echo "KILLED $$mutant $$bench: $$result, first $$(grep -m1 -E 'got|mismatch|FAIL' $$folder/run.log)"; \
+	            else \
+	                echo "SURVIVED $$mutant $$bench: exit $$status, $${result:-no result}"; failed=$$((failed + 1)); \
+	            fi ;; \
+	    esac; \
+	done; \
+	echo "$$(( $(words $(UNIT_KILLS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Power word accuracy
 # ---------------------------------------------------------------------------
 # The model against double-precision Capon, 0.1 dB at every height. Run R28
@@ -440,7 +501,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-16 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-16 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------

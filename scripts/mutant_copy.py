@@ -8,7 +8,9 @@ lines in the table replaced, and write OUT/files.txt: the design's file list
 with the copies in place of the originals. A table row holds the mutant's
 number, the file, the line number, the line as it reads and the line that
 replaces it, separated by tabs. A line that does not read as expected stops
-the copy."""
+the copy. With --list, a unit bench's file list is copied to OUT too, with
+the copies in place of the originals; a list that names none of the copied
+files stops the copy, since its bench would run without the mutant."""
 
 import argparse
 import json
@@ -22,6 +24,7 @@ def main():
     parser.add_argument("number")
     parser.add_argument("out")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--list")
     args = parser.parse_args()
 
     edits = []
@@ -65,6 +68,19 @@ def main():
             listed.append(name)
     with open(os.path.join(args.out, "files.txt"), "w") as handle:
         handle.write("\n".join(listed) + "\n")
+
+    if args.list:
+        entries = open(args.list).read().split("\n")
+        replaced = 0
+        for index, entry in enumerate(entries):
+            if entry.strip() in copies:
+                entries[index] = os.path.join(folder, os.path.basename(entry.strip()))
+                replaced += 1
+        if not replaced:
+            print(f"mutant_copy: {args.list} names no file of mutant {args.number}")
+            return 1
+        with open(os.path.join(args.out, os.path.basename(args.list)), "w") as handle:
+            handle.write("\n".join(entries))
     return 0
 
 
