@@ -203,9 +203,9 @@ bench-four-state-negative: $(FOUR)/bench.f
 # mode: from any power-up by default, or after a reset of the
 # specification's 50 cycles with MUTANT_JOB=tools/eqcheck_mutant.yaml. The
 # broken copy named bad must be refused (exit 1). Only exit 0 counts as a
-# proof.
+# proof. The list holds the survivors of the 1.1 RTL that no bench kills.
 MUTANTS       := build/mutants
-MUTANT_PROOFS ?= 2 16 101 104 107
+MUTANT_PROOFS ?= 15 90 100 107 110
 MUTANT_JOB    ?= tools/eqcheck_mutant_replace.yaml
 MUTANT_LIB    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
@@ -243,18 +243,18 @@ mutant-proofs:
 # ---------------------------------------------------------------------------
 # Mutants killed by the top-level bench
 # ---------------------------------------------------------------------------
-# Each listed mutant of tests/mutants/edits.tsv is written into a copy of the
+# Each listed row of tests/mutants/edits.tsv is written into a copy of the
 # RTL and given the bench run that kills it, named as sign-off names its runs.
 # A kill is a BENCH FAIL line or a failed assertion, never a build error or a
 # crash, and the unmutated RTL must pass the same runs. The row named none
 # changes nothing observable, so bench-kills-negative expects it to survive.
-KILLS         := build/bench_kills
-BENCH_KILLS   ?= 101 109
-KILL_RUN_101  := test=workload
-KILL_RUN_109  := test=small
-KILL_RUN_none := test=small
-KILL_PERIOD   := +period_ns=8
-KILL_TABLE    := $(foreach mutant,$(BENCH_KILLS),$(mutant):$(KILL_RUN_$(mutant)))
+KILLS                := build/bench_kills
+BENCH_KILLS          ?= drainselect gap
+KILL_RUN_drainselect := test=workload
+KILL_RUN_gap         := test=small
+KILL_RUN_none        := test=small
+KILL_PERIOD          := +period_ns=8
+KILL_TABLE           := $(foreach mutant,$(BENCH_KILLS),$(mutant):$(KILL_RUN_$(mutant)))
 
 .PHONY: bench-kills bench-kills-negative
 
@@ -387,7 +387,7 @@ gate-cell-compare:
 # ---------------------------------------------------------------------------
 # The accumulator proofs hold each cut square to ranges of its operand that
 # this run checks over all 2^25 values of the squarer's operand register.
-# The broken copy bad2square of tests/mutants/unit_edits.tsv must fail it.
+# The broken copy bad3square of tests/mutants/edits.tsv must fail it.
 SQUARE      := build/cov_mult_range
 SQUARE_SIM  := $(SIMULATOR) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps
 SQUARE_PASS := 33554432 operands, 5 passed, 0 failed
@@ -396,7 +396,7 @@ SQUARE_PASS := 33554432 operands, 5 passed, 0 failed
 
 cov-mult-range:
 	@rm -rf $(SQUARE) && mkdir -p $(SQUARE)
-	$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad2square $(SQUARE)/bad
+	$(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv bad3square $(SQUARE)/bad
 	$(SQUARE_SIM) rtl/rim_cov_mult.sv tests/mutants/cov_mult_range.sv --top cov_mult_range \
 	    > $(SQUARE)/rtl.log 2>&1 || { tail -20 $(SQUARE)/rtl.log; exit 1; }
 	@grep -qx "$(SQUARE_PASS)" $(SQUARE)/rtl.log || { echo "FAIL rtl:"; cat $(SQUARE)/rtl.log; exit 1; }
@@ -404,21 +404,23 @@ cov-mult-range:
 	$(SQUARE_SIM) $(SQUARE)/bad/rtl/rim_cov_mult.sv tests/mutants/cov_mult_range.sv --top cov_mult_range \
 	    > $(SQUARE)/bad.log 2>&1 || { tail -20 $(SQUARE)/bad.log; exit 1; }
 	@grep -qE "^33554432 operands, [0-9]+ passed, [1-9][0-9]* failed$$" $(SQUARE)/bad.log \
-	    || { echo "FAIL bad2square: not refused"; cat $(SQUARE)/bad.log; exit 1; }
-	@echo "PASS bad2square: $$(grep -c '^FAIL' $(SQUARE)/bad.log) ranges fail"
+	    || { echo "FAIL bad3square: not refused"; cat $(SQUARE)/bad.log; exit 1; }
+	@echo "PASS bad3square: $$(grep -c '^FAIL' $(SQUARE)/bad.log) ranges fail"
 
 # ---------------------------------------------------------------------------
 # Profile beat cycles of mutants
 # ---------------------------------------------------------------------------
 # The top bench checks what the profile port sends, not in which cycle. Each
-# run records every beat handed over with its clk cycle (prof_beats.sv bound
-# into the bench), on the RTL and on a copy with each mutant of BEATS_KILLS
-# from tests/mutants/edits.tsv. Every run must end in BENCH PASS with at
-# least one beat, so a crash or a bench failure never counts here. A mutant
-# is killed when its record differs from the RTL's. The row none changes
-# nothing, so its record must equal the RTL's.
+# run records every beat handed over with its clk cycle, and every change of
+# the engines' packet ready bits with the gates (prof_beats.sv bound into the
+# bench), on the RTL and on a copy with each mutant of BEATS_KILLS from
+# tests/mutants/edits.tsv. Every run must end in BENCH PASS with at least one
+# beat, so a crash or a bench failure never counts here. A mutant is killed
+# when either record differs from the RTL's, and the beats are compared
+# first. The row none changes nothing, so both its records must equal the
+# RTL's.
 BEATS       := build/bench_beats
-BEATS_KILLS ?= 2
+BEATS_KILLS ?= 3
 BEATS_RUN   := +test=saturate +period_ns=8
 
 .PHONY: bench-beats
@@ -428,9 +430,10 @@ bench-beats: $(FOUR)/bench.f
 	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" \
 	    > $(BEATS)/bench_files.txt
 	@status=0; $(FOUR_SIM) -f $(FOUR)/bench.f tests/mutants/prof_beats.sv --top rim_tb $(BEATS_RUN) \
-	    +beats=$(BEATS)/rtl/beats.txt > $(BEATS)/rtl/run.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ] && [ "$$(tail -1 $(BEATS)/rtl/run.log)" = "BENCH PASS" ] && [ -s $(BEATS)/rtl/beats.txt ]; then \
-	    echo "PASS rtl: BENCH PASS, $$(wc -l < $(BEATS)/rtl/beats.txt) beats"; \
+	    +beats=$(BEATS)/rtl/beats.txt +ready=$(BEATS)/rtl/ready.txt > $(BEATS)/rtl/run.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(BEATS)/rtl/run.log)" = "BENCH PASS" ] && [ -s $(BEATS)/rtl/beats.txt ] \
+	    && [ -s $(BEATS)/rtl/ready.txt ]; then \
+	    echo "PASS rtl: BENCH PASS, $$(wc -l < $(BEATS)/rtl/beats.txt) beats, $$(wc -l < $(BEATS)/rtl/ready.txt) ready changes"; \
 	else \
 	    echo "FAIL rtl: exit $$status, $$(tail -1 $(BEATS)/rtl/run.log)"; exit 1; \
 	fi
@@ -440,17 +443,22 @@ bench-beats: $(FOUR)/bench.f
 	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder || exit 1; \
 	    cat $$folder/files.txt $(BEATS)/bench_files.txt > $$folder/bench.f; \
 	    $(FOUR_SIM) -f $$folder/bench.f tests/mutants/prof_beats.sv --top rim_tb $(BEATS_RUN) \
-	        +beats=$$folder/beats.txt > $$folder/run.log 2>&1 || status=$$?; \
+	        +beats=$$folder/beats.txt +ready=$$folder/ready.txt > $$folder/run.log 2>&1 || status=$$?; \
 	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$folder/run.log)" != "BENCH PASS" ] || [ ! -s $$folder/beats.txt ]; then \
 	        echo "FAIL $$mutant: exit $$status, $$(tail -1 $$folder/run.log), the run did not end in BENCH PASS"; \
-	        failed=$$((failed + 1)); \
-	    elif cmp -s $(BEATS)/rtl/beats.txt $$folder/beats.txt; then \
-	        if [ $$mutant = none ]; then echo "PASS none: same beats in the same cycles"; \
-	        else echo "SURVIVED $$mutant: same beats in the same cycles"; failed=$$((failed + 1)); fi; \
+	        failed=$$((failed + 1)); continue; \
+	    fi; \
+	    differs=""; \
+	    for record in beats ready; do \
+	        cmp -s $(BEATS)/rtl/$$record.txt $$folder/$$record.txt && continue; \
+	        differs="$$differs, $$record first differ at $$(diff $(BEATS)/rtl/$$record.txt $$folder/$$record.txt | grep -m2 '^[<>]' | paste -sd ' ')"; \
+	    done; \
+	    if [ -z "$$differs" ]; then \
+	        if [ $$mutant = none ]; then echo "PASS none: same beats and ready changes in the same cycles"; \
+	        else echo "SURVIVED $$mutant: same beats and ready changes in the same cycles"; failed=$$((failed + 1)); fi; \
 	    else \
-	        first=$$(diff $(BEATS)/rtl/beats.txt $$folder/beats.txt | grep -m1 '^[<>]'); \
-	        if [ $$mutant = none ]; then echo "FAIL none: differs, $$first"; failed=$$((failed + 1)); \
-	        else echo "KILLED $$mutant: BENCH PASS, first difference $$first"; fi; \
+	        if [ $$mutant = none ]; then echo "FAIL none: BENCH PASS$$differs"; failed=$$((failed + 1)); \
+	        else echo "KILLED $$mutant: BENCH PASS$$differs"; fi; \
 	    fi; \
 	done; \
 	echo "$$(( $(words $(BEATS_KILLS)) + 2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
