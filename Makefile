@@ -205,6 +205,67 @@ unit-scan-negative:
 	fi
 
 # ---------------------------------------------------------------------------
+# Mutants killed by the unit benches
+# ---------------------------------------------------------------------------
+# Each entry MUTANT:BENCH writes a row of tests/mutants/edits.tsv into a copy
+# of the RTL and runs the engine bench (seed 1), the scan side bench or the
+# covariance bench on it, built and run as make unit does. A kill is a failed
+# case or a failed assertion of the design, never a build error. The none
+# rows change nothing, so their benches must pass.
+UNIT_KILL  := build/unit_kills
+UNIT_KILLS ?= 3:cov 13:engine 25:engine 90:scan nonecov:cov noneengine:engine nonescan:scan
+
+KILL_BUILD_engine := --top-module tb_rim_engine $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v
+KILL_BUILD_scan   := --assert --top-module tb_rim_scan $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v
+KILL_BUILD_cov    := --assert --top-module tb
+KILL_RUN_engine   := +vectors=$(UNIT_KILL)/vectors_engine
+KILL_RUN_scan     := +vectors=$(UNIT_KILL)/vectors_scan
+KILL_RUN_cov      := +verilator+seed+3 +verilator+quiet
+KILL_LIST_engine  := tb/unit/engine/files.f
+KILL_LIST_scan    := tb/unit/scan/files.f
+KILL_LIST_cov     := tb/unit/cov/cov.f
+
+.PHONY: unit-kills
+
+unit-kills:
+	@rm -rf $(UNIT_KILL) && mkdir -p $(UNIT_KILL)
+	$(PYTHON) tb/unit/engine/engine_vectors.py $(UNIT_KILL)/vectors_engine 1
+	$(PYTHON) tb/unit/scan/scan_vectors.py $(UNIT_KILL)/vectors_scan 1 > /dev/null
+	@failed=0; \
+	for entry in $(UNIT_KILLS); do \
+	    mutant=$${entry%%:*}; bench=$${entry#*:}; folder=$(UNIT_KILL)/$$mutant; status=0; \
+	    case $$bench in \
+	        engine) list=$(KILL_LIST_engine); build="$(KILL_BUILD_engine)"; run="$(KILL_RUN_engine)" ;; \
+	        scan) list=$(KILL_LIST_scan); build="$(KILL_BUILD_scan)"; run="$(KILL_RUN_scan)" ;; \
+	        cov) list=$(KILL_LIST_cov); build="$(KILL_BUILD_cov)"; run="$(KILL_RUN_cov)" ;; \
+	        *) echo "unit-kills: no bench $$bench"; exit 1 ;; \
+	    esac; \
+	    $(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv $$mutant $$folder --list $$list || exit 1; \
+	    $(UNIT_SIM) -f $$folder/$$(basename $$list) $$build --Mdir $$folder/obj -o tb > $$folder/build.log 2>&1 \
+	        || { tail -20 $$folder/build.log; exit 1; }; \
+	    $$folder/obj/tb $$run > $$folder/run.log 2>&1 || status=$$?; \
+	    result=$$(grep -E "^([A-Za-z]+: )?[0-9]+ passed, [0-9]+ failed$$" $$folder/run.log | tail -1); \
+	    assertion=$$(grep -o "Assertion failed in [^:]*" $$folder/run.log | grep -v -m1 "in tb[_a-z]*\.unnamed\|in tb$$"); \
+	    case $$mutant in \
+	        none*) \
+	            if [ $$status -eq 0 ] && echo "$$result" | grep -qE " 0 failed$$"; then \
+	                echo "PASS $$mutant $$bench: $$result"; \
+	            else \
+	                echo "FAIL $$mutant $$bench: exit $$status, $${result:-no result}"; failed=$$((failed + 1)); \
+	            fi ;; \
+	        *) \
+	            if [ $$status -ne 0 ] && [ -n "$$assertion" ]; then \
+	                echo "KILLED $$mutant $$bench: $$assertion"; \
+	            elif [ $$status -ne 0 ] && echo "$$result" | grep -qE " [1-9][0-9]* failed$$"; then \
+	                echo "KILLED $$mutant $$bench: $$result, first $$(grep -m1 -E 'got|mismatch|FAIL' $$folder/run.log)"; \
+	            else \
+	                echo "SURVIVED $$mutant $$bench: exit $$status, $${result:-no result}"; failed=$$((failed + 1)); \
+	            fi ;; \
+	    esac; \
+	done; \
+	echo "$$(( $(words $(UNIT_KILLS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
 # Power word accuracy
 # ---------------------------------------------------------------------------
 # The model against double-precision Capon, 0.1 dB at every height. Run R28
@@ -220,44 +281,50 @@ accuracy:
 # Profile gap rule
 # ---------------------------------------------------------------------------
 # The output merge on its own, with every input free, must keep the two idle
-# cycles of the interface rule, and the copy with survivor 109 must break it.
+# cycles of the interface rule, and the copy gap of tests/mutants/edits.tsv
+# must break it.
 GAP := build/prof_gap
 
 .PHONY: prof-gap
 
 prof-gap:
 	@rm -rf $(GAP) && mkdir -p $(GAP)
-	$(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv 109 $(GAP)/109
+	$(PYTHON) scripts/mutant_copy.py tests/mutants/edits.tsv gap $(GAP)/gap
 	TMPDIR=/tmp sby -f -d $(GAP)/rtl tests/formal/prof_gap.sby rtl > $(GAP)/rtl.log 2>&1 \
 	    || (tail -5 $(GAP)/rtl.log; exit 1)
 	grep "DONE (PASS" $(GAP)/rtl.log
 	@status=0; TMPDIR=/tmp sby -f -d $(GAP)/mutant tests/formal/prof_gap.sby mutant > $(GAP)/mutant.log 2>&1 || status=$$?; \
 	if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $(GAP)/mutant.log; then \
-	    echo "PASS 109: $$(grep -m1 -o 'failed assertion.*' $(GAP)/mutant.log)"; \
+	    echo "PASS gap: $$(grep -m1 -o 'failed assertion.*' $(GAP)/mutant.log)"; \
 	else \
-	    echo "FAIL 109: exit $$status, no counterexample"; exit 1; \
+	    echo "FAIL gap: exit $$status, no counterexample"; exit 1; \
 	fi
 
 # ---------------------------------------------------------------------------
-# Property checks of mutant survivors 2, 16, 104 and 107
+# Property checks of mutant survivors
 # ---------------------------------------------------------------------------
-# The unit equivalence jobs gave no answer on these survivors (runs R21 and
-# R23), so a property check on a miter stands in for those steps. A run is
-# SCRIPT:SBY:SOURCE:BAD. scripts/SCRIPT.py writes the miter from SOURCE for
-# task mutant and from the broken copy BAD of tests/mutants/unit_edits.tsv
-# for task bad. A mutant task passes on sby's PASS alone. A bad task must
-# fail in its engine, which counts even where sby ends in ERROR afterwards.
+# The equivalence jobs gave no answer on the survivors of release 1.0 (runs
+# R21 and R23), so a property check on a miter stands in for them. A run is
+# SCRIPT:SBY:SOURCE:BAD, or SCRIPT:SBY:SOURCE:BAD:edits. scripts/SCRIPT.py
+# writes the miter from SOURCE for task mutant and from the broken copy BAD
+# for task bad. BAD is a row of tests/mutants/unit_edits.tsv, or of
+# tests/mutants/edits.tsv where the run ends in edits. A copy that leaves
+# SOURCE as it is breaks another file of the sby job. A mutant task passes on
+# sby's PASS alone, and so does a task cover where the job has one. A bad
+# task must fail in its engine, which counts even where sby ends in ERROR
+# afterwards.
 UNIT_FORMAL_SBY := timeout 1800 sby -f -j 1
-UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad107 \
-                   engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad16gate \
-                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad104 \
-                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad2 \
-                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad2sticky
+UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad110:edits \
+                   engine_miter:engine_reset:tests/mutants/engine_reset_proof.sv:bad15gate \
+                   sweep_miter:sweep_pivot:rtl/rim_sweep.sv:bad107 \
+                   cov_acc_miter:cov_acc_clamp:rtl/rim_cov_acc.sv:bad3:edits \
+                   cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad3sticky:edits \
+                   buffer_miter:buffer_gate:rtl/rim_packet_buffer.sv:bad100:edits
 
 # The lane sum ranges that cov_acc_clamp assumes take about 7 minutes to
 # prove, so that run has a target of its own outside ci. It writes into the
 # folder of cov_acc_clamp, so the two targets must not run at once.
-UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad2held
+UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad3held:edits
 
 .PHONY: unit-proofs-formal unit-proofs-range
 
@@ -269,66 +336,71 @@ unit-proofs-formal:
 	for run in $(UNIT_MITERS); do \
 	    set -- $$(echo $$run | tr ':' ' '); \
 	    folder=build/$$1; file=tests/mutants/$$2.sby; source=$$3; name=$$(basename $$3); \
+	    table="--design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv"; \
+	    [ "$$5" = edits ] && table=tests/mutants/edits.tsv; \
 	    rm -rf $$folder && mkdir -p $$folder/mutant $$folder/bad || exit 1; \
 	    $(PYTHON) scripts/$$1.py $$source $$folder/mutant/$$name || exit 1; \
-	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$4 $$folder/copy || exit 1; \
-	    $(PYTHON) scripts/$$1.py $$folder/copy/rtl/$$name $$folder/bad/$$name || exit 1; \
-	    for task in mutant bad; do \
+	    $(PYTHON) scripts/mutant_copy.py $$table $$4 $$folder/copy || exit 1; \
+	    bad_source=$$folder/copy/rtl/$$name; [ -f $$bad_source ] || bad_source=$$source; \
+	    $(PYTHON) scripts/$$1.py $$bad_source $$folder/bad/$$name || exit 1; \
+	    tasks="mutant bad"; sed -n '/^\[tasks\]/,/^\[options\]/p' $$file | grep -q "^cover" && tasks="$$tasks cover"; \
+	    for task in $$tasks; do \
 	        start=$$(date +%s); total=$$((total + 1)); \
 	        $(UNIT_FORMAL_SBY) -d $$folder/run_$$task $$file $$task > $$folder/$$task.log 2>&1; \
 	        result=$$(grep -o "DONE ([A-Z]*" $$folder/$$task.log | tail -1 | cut -d'(' -f2); \
 	        engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $$folder/$$task.log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
 	        echo "$$file $$task: $${result:-no result} (engine $${engine:-no status}), $$(( $$(date +%s) - start )) s"; \
 	        case $$task in \
-	            mutant) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
 	            bad) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
+	            *) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
 	        esac; \
 	    done; \
 	done; \
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
-# Reset release of mutant 16
+# Reset release of mutant 15
 # ---------------------------------------------------------------------------
 # Each broken copy of the engine_reset checks runs as task broken and must
 # fail on the assertion named after it. reset_structure.py must pass on the
 # RTL and fail on each of its broken copies with the text named after it
 # (a + stands for a space). A copy that edits the synchronizer is written by
 # engine_miter.py from the table itself.
-RESET16_BROKEN    := bad16drain:no_early_edge bad16never:release_order \
-                     bad16raw:release_window bad16shift:shift_raw_pin
-RESET16_STRUCTURE := bad16busy:asynchronous+clear bad16latch:not+a+flip-flop \
-                     bad16edge:rising+edge bad16wake:enable+of bad16gate:enable+of \
-                     bad16fanout:feeds bad16source:does+not+pass+core_rst_n \
-                     bad16drainreset:expected+reset bad16drain:expected+reset \
-                     bad16loadreset:cleared+to+0 bad16swap:is+not+bit
-RESET16_SBY       := timeout 600 sby -f -j 1
+RESET15_BROKEN    := bad15drain:no_early_edge bad15never:release_order \
+                     bad15raw:release_window bad15shift:shift_raw_pin
+RESET15_STRUCTURE := bad15busy:asynchronous+clear bad15latch:not+a+flip-flop \
+                     bad15edge:rising+edge bad15wordedge:rising+edge bad15wake:enable+of \
+                     bad15gate:enable+of bad15fanout:feeds bad15source:does+not+pass+core_rst_n \
+                     bad15drainreset:expected+reset bad15drain:expected+reset \
+                     bad15loadreset:cleared+to+0 bad15loadsel:load+enable+is+formed+from \
+                     bad15loadform:load+enable+differs bad15swap:pins+of
+RESET15_SBY       := timeout 600 sby -f -j 1
 
-.PHONY: unit-proofs-16
+.PHONY: unit-proofs-15
 
-unit-proofs-16:
-	@failed=0; total=0; rm -rf build/reset16 && mkdir -p build/reset16/broken || exit 1; \
-	for entry in $(RESET16_BROKEN); do \
-	    copy=$${entry%%:*}; check=$${entry##*:}; folder=build/reset16/$$copy; \
+unit-proofs-15:
+	@failed=0; total=0; rm -rf build/reset15 && mkdir -p build/reset15/broken || exit 1; \
+	for entry in $(RESET15_BROKEN); do \
+	    copy=$${entry%%:*}; check=$${entry##*:}; folder=build/reset15/$$copy; \
 	    $(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
-	    source=tests/mutants/engine_reset_proof.sv; rows=16; \
+	    source=tests/mutants/engine_reset_proof.sv; rows=15; \
 	    [ -f $$folder/rtl/engine_reset_proof.sv ] && source=$$folder/rtl/engine_reset_proof.sv; \
 	    [ -f $$folder/rtl/rim_reset_sync.sv ] && rows=$$copy; \
-	    $(PYTHON) scripts/engine_miter.py $$source build/reset16/broken/engine_reset_proof.sv --mutant $$rows || exit 1; \
+	    $(PYTHON) scripts/engine_miter.py $$source build/reset15/broken/engine_reset_proof.sv --mutant $$rows || exit 1; \
 	    start=$$(date +%s); total=$$((total + 1)); \
-	    $(RESET16_SBY) -d $$folder/run tests/mutants/engine_reset.sby broken > $$folder/broken.log 2>&1; \
+	    $(RESET15_SBY) -d $$folder/run tests/mutants/engine_reset.sby broken > $$folder/broken.log 2>&1; \
 	    failures=$$(grep -o "failed assertion engine_reset_proof\.[a-z_]*" $$folder/broken.log | sed 's/.*\.//' | sort -u | paste -sd ' '); \
 	    echo "engine_reset $$copy: $$(grep -o 'DONE ([A-Z]*' $$folder/broken.log | cut -d'(' -f2) on $${failures:-nothing}, $$(( $$(date +%s) - start )) s"; \
 	    grep -q "DONE (FAIL" $$folder/broken.log && echo " $$failures " | grep -q " $$check " || failed=$$((failed + 1)); \
 	done; \
 	start=$$(date +%s); total=$$((total + 1)); \
-	if $(PYTHON) scripts/reset_structure.py build/reset16/structure > build/reset16/structure.log 2>&1; then \
-	    echo "reset_structure RTL: $$(tail -1 build/reset16/structure.log | cut -d' ' -f2-), $$(( $$(date +%s) - start )) s"; \
+	if $(PYTHON) scripts/reset_structure.py build/reset15/structure > build/reset15/structure.log 2>&1; then \
+	    echo "reset_structure RTL: $$(tail -1 build/reset15/structure.log | cut -d' ' -f2-), $$(( $$(date +%s) - start )) s"; \
 	else \
-	    cat build/reset16/structure.log; failed=$$((failed + 1)); \
+	    cat build/reset15/structure.log; failed=$$((failed + 1)); \
 	fi; \
-	for entry in $(RESET16_STRUCTURE); do \
-	    copy=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '+' ' '); folder=build/reset16/structure_$$copy; \
+	for entry in $(RESET15_STRUCTURE); do \
+	    copy=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '+' ' '); folder=build/reset15/structure_$$copy; \
 	    $(PYTHON) scripts/mutant_copy.py --design tests/mutants/reset_structure.json tests/mutants/unit_edits.tsv $$copy $$folder || exit 1; \
 	    start=$$(date +%s); total=$$((total + 1)); status=0; \
 	    $(PYTHON) scripts/reset_structure.py $$folder/structure --files $$folder/files.txt > $$folder/structure.log 2>&1 || status=$$?; \
@@ -338,32 +410,37 @@ unit-proofs-16:
 	echo "$$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------
-# Mutant 104 in the block
+# Mutant 107 in the block
 # ---------------------------------------------------------------------------
-# The sweep copy of mutant 104 runs in engine 1 of rim_top with the drain and
+# The sweep copy of mutant 107 runs in engine 1 of rim_top with the drain and
 # the engine clock gate in place. Tasks rule, mutant and cover must pass, and
-# bad and badslot (copy bad104) and baddrain (copy bad104drain) must fail in
-# their engine.
+# bad and badslot (copy bad107) and baddrain (copy bad107drain) must fail in
+# their engine. The tasks run side by side, three at a time.
 SWEEP_TOP       := build/sweep_top
 SWEEP_TOP_TASKS := rule mutant cover bad badslot baddrain
+SWEEP_TOP_JOBS  := 3
+SWEEP_TOP_SBY   := timeout 900 sby -f -j 1
 
-.PHONY: unit-proofs-top
+.PHONY: unit-proofs-107
 
-unit-proofs-top:
+unit-proofs-107:
 	@rm -rf $(SWEEP_TOP) && mkdir -p $(SWEEP_TOP)/mutant $(SWEEP_TOP)/bad $(SWEEP_TOP)/baddrain
 	@$(PYTHON) scripts/sweep_miter.py --top rtl/rim_sweep.sv $(SWEEP_TOP)/mutant/rim_sweep.sv
 	@$(PYTHON) scripts/top_cut.py rtl/rim_drain.sv $(SWEEP_TOP)/mutant
-	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad104 $(SWEEP_TOP)/copy104
-	@$(PYTHON) scripts/sweep_miter.py --top $(SWEEP_TOP)/copy104/rtl/rim_sweep.sv $(SWEEP_TOP)/bad/rim_sweep.sv
-	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad104drain $(SWEEP_TOP)/copydrain
+	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107 $(SWEEP_TOP)/copy107
+	@$(PYTHON) scripts/sweep_miter.py --top $(SWEEP_TOP)/copy107/rtl/rim_sweep.sv $(SWEEP_TOP)/bad/rim_sweep.sv
+	@$(PYTHON) scripts/mutant_copy.py --design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv bad107drain $(SWEEP_TOP)/copydrain
 	@$(PYTHON) scripts/top_cut.py $(SWEEP_TOP)/copydrain/rtl/rim_drain.sv $(SWEEP_TOP)/baddrain
+	@echo $(SWEEP_TOP_TASKS) | tr ' ' '\n' | xargs -P $(SWEEP_TOP_JOBS) -I TASK \
+	    sh -c '$(SWEEP_TOP_SBY) -d $(SWEEP_TOP)/run_TASK tests/mutants/sweep_top.sby TASK > $(SWEEP_TOP)/TASK.log 2>&1' || true
 	@failed=0; \
 	for task in $(SWEEP_TOP_TASKS); do \
-	    start=$$(date +%s); \
-	    $(UNIT_FORMAL_SBY) -d $(SWEEP_TOP)/run_$$task tests/mutants/sweep_top.sby $$task > $(SWEEP_TOP)/$$task.log 2>&1; \
-	    result=$$(grep -o "DONE ([A-Z]*" $(SWEEP_TOP)/$$task.log | tail -1 | cut -d'(' -f2); \
-	    engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $(SWEEP_TOP)/$$task.log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
-	    echo "sweep_top $$task: $${result:-no result} (engine $${engine:-no status}), $$(( $$(date +%s) - start )) s"; \
+	    log=$(SWEEP_TOP)/$$task.log; \
+	    result=$$(grep -o "DONE ([A-Z]*" $$log | tail -1 | cut -d'(' -f2); \
+	    engine=$$(grep -o "summary: engine_0 .* returned [A-Za-z]*" $$log | grep -o "[A-Za-z]*$$" | paste -sd ' '); \
+	    seconds=$$(grep -o "Elapsed clock time .*" $$log | grep -o "([0-9]*)" | tr -d '()'); \
+	    where=$$(grep -o "failed assertion .* step [0-9]*" $$log | sed 's/.*\.\([a-z_]*\) at .* step \([0-9]*\)/\1 (step \2)/' | paste -sd ' '); \
+	    echo "sweep_top $$task: $${result:-no result} (engine $${engine:-no status})$${where:+ on $$where}, $${seconds:-?} s"; \
 	    case $$task in \
 	        bad*) echo "$$engine" | grep -q "FAIL" || failed=$$((failed + 1)) ;; \
 	        *) [ "$$result" = "PASS" ] || failed=$$((failed + 1)) ;; \
@@ -430,7 +507,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-16 unit-proofs-top gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
