@@ -9,15 +9,13 @@ Elbert-RIM Integration Notes
 at 2,900 x 1,760 um (5,104,000 um2), with the core 10 um inside the outline.
 Signals are routed on Metal1 to Metal5, and the block's supply pins are
 TopMetal1 straps. TopMetal2 over the whole block is left to the chip. The
-block is not signed off: the whole sign-off run R20 on this layout ended
-OPEN on the profile goal alone, and the release run R22 on release 1.0 ended
-FAIL on the same goal.
+block of release 1.1 holds three gate engines and is signed off: the whole
+sign-off run R34 on its layout ended SIGNOFF PASS.
 
 The generated tables in these notes are written by ``make hand-off-tables``
 from the hand-off views of one layout and name the run that made it. The
-tables now in place are from run R22, the release run on the final layout
-(run R16 with the port ECO of R18), rebuilt from the committed files. They
-equal the tables of run R20 in every row.
+tables now in place are from run R34 on the final layout of release 1.1
+(run R29), with the drain window's run R34d.
 
 2 Hand-off views
 ================
@@ -109,8 +107,9 @@ block's and must be budgeted by the chip.
 ``clk`` must be 125 MHz (8.0 ns) and ``ring_clk`` 20 MHz (50 ns) in mode func.
 The two are asynchronous, and no phase relation between them is assumed. In
 mode shift both run at 20 MHz. Neither clock is divided or generated inside
-the block. Each clock has its own tree inside the block, and the engines' two
-clock gates lie below the ``clk`` tree.
+the block. Each clock has its own tree inside the block, and the engines'
+three clock gates lie below the ``clk`` tree, with the clock gates of each
+engine's packet buffer and held sums below them.
 
 The insertion delay from each clock pin is given below for the routed
 layout at both corners, measured midway between the early and late arrival.
@@ -209,7 +208,7 @@ after shifting.
 =============
 
 The block has eight scan chains, seven on ``clk`` and one on ``ring_clk``,
-which hold all 11,160 flops. The chains were stitched by flop location after
+which hold all 12,276 flops. The chains were stitched by flop location after
 the first placement, and none of them inverts. The chains are given below
 with their first flop (next to ``scan_in``) and their last flop (next to
 ``scan_out``). The full order is in the scan order file of the views.

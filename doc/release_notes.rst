@@ -81,12 +81,13 @@ its largest power.
 4 Sign-off
 ==========
 
-The whole sign-off run R34 on the final layout ended SIGNOFF PASS: @R34LINE@.
+The whole sign-off run R34 on the final layout ended SIGNOFF PASS: 31 checks passed, and frozen, levels and record had
+nothing to judge.
 Setup is +0.110 ns and hold +0.126 ns over both modes and every corner, and
 the profile takes 8,094 cycles. The drain-window run R34d checked power and
-IR drop in the second window. The release run R35 (``signoff run
---release``) on the tagged commit @R35LINE@. The runs are recorded in runs
-R34 and R35.
+IR drop in the second window (0.036% and 0.030%, 115.1 mW). The release
+run R35 (``signoff run --release``) judges the tagged commit on the same
+build. The runs are recorded in runs R34 and R35.
 
 5 Listed misses
 ===============

@@ -495,7 +495,8 @@ cycles with four engines, 12,030 with two and 23,930 with one. The measured
 figure is printed by the testbench's sustained workload run (test=workload) as
 ``FIGURE profile_cycles``. With the drain of section 6.5 the workload run gave
 23,908 cycles with one engine, 12,018 with two and 8,098 with three (runs
-R31).
+R31), on the arithmetic of release 1.0. Release 1.1 gives 8,094 cycles with
+three engines (runs R34).
 
 8 Arithmetic
 ============

@@ -30,14 +30,15 @@ Run         Commit       Verdict                                     Wall      L
                                                                                process    peak
 ==========  ===========  ==========================================  ========  =========  ===========
 R34         ``391a1c6``  PASS: 31 passed, 3 not applicable           1:13:25   16.1 GB    38 GB
-R34d        ``454621b``  @R34DVERDICT@                       @R34DWALL@  not kept   not sampled
+R34d        ``5bb4dd4``  PARTIAL: power and ir of the drain window   18:24     not kept   not sampled
 ==========  ===========  ==========================================  ========  =========  ===========
 
 The machine peak is the memory in use that ``free`` gave, sampled every
 minute. Two proof jobs of runs R32 and R33, on three and four threads, ran
 beside R34 for its first 40 minutes. The kit's extra DRC rules ran one deck a
-core and took most of the last 30 minutes. The commit of R34d adds only the
-run record's sign-off figures, which change nothing that R34d reads.
+core and took most of the last 30 minutes. The commit of R34d adds the sign-off
+figures, the merged survivor checks and run records, which change nothing
+that R34d reads.
 
 2 Results
 =========
@@ -55,9 +56,9 @@ hold, func, fast                   +0.126 ns                  --
 setup, shift, slow                 +6.162 ns                  --
 hold, at the SRAM data inputs      +0.149 ns (fast)           --
 port register skew, clk, slow      0.137 ns                   --
-IR drop, VDD                       0.023%                     @IRDVDD@
-IR drop, VSS                       0.026%                     @IRDVSS@
-power                              42.1 mW                    @PDRAIN@
+IR drop, VDD                       0.023%                     0.036%
+IR drop, VSS                       0.026%                     0.030%
+power                              42.1 mW                    115.1 mW
 profile cycles                     8,094                      --
 cells (sign-off count)             131,350                    --
 DRC                                0 markers, 862 rules       --
