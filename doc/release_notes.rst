@@ -86,8 +86,11 @@ nothing to judge.
 Setup is +0.110 ns and hold +0.126 ns over both modes and every corner, and
 the profile takes 8,094 cycles. The drain-window run R34d checked power and
 IR drop in the second window (0.036% and 0.030%, 115.1 mW). The release
-run R35 (``signoff run --release``) judges the tagged commit on the same
-build. The runs are recorded in runs R34 and R35.
+run R35 (``signoff run --release``) on the tagged commit ``88f56f6`` ended
+SIGNOFF PASS with 32 checks passed, and its record check found all 20
+figures within 2% of runs/signoff.csv. A clean-clone CI run rebuilt the
+layout from the committed files with the same final DEF. The runs are
+recorded in runs R34 and R35.
 
 5 Listed misses
 ===============

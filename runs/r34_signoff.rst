@@ -90,4 +90,5 @@ property checks.
 =========
 
 DRC density was not checked, and the block carries no metal fill. The
-release run of the tagged commit is recorded in run R35.
+release run of the tagged commit, which also ended SIGNOFF PASS, is recorded
+in run R35.

@@ -56,6 +56,7 @@ R29  finish, final 1.1 RTL        3        137,379  +0.035      0.000     +0.128
 R30  synthesis, sweep area        3        --       +0.23 est   --        --         --         --   --          `r30_sweep_area.rst`_
 R31  synthesis, drain ahead       3        196,466  +0.24 est   --        --         --         --   3.723       `r31_drain_ahead.rst`_
 R34  whole sign-off of R29        3        137,379  +0.110 so   0.000     +0.126 so  --         0    3.424       `r34_signoff.rst`_
+R35  release run of v1.1          3        137,379  +0.110 so   0.000     +0.126 so  --         0    3.424       `r35_release.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -94,6 +95,7 @@ written again on the 1.1 RTL in run R31.
 .. _r32_survivors_reset_sweep.rst: r32_survivors_reset_sweep.rst
 .. _r33_survivors.rst: r33_survivors.rst
 .. _r34_signoff.rst: r34_signoff.rst
+.. _r35_release.rst: r35_release.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
