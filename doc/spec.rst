@@ -763,8 +763,8 @@ resolved to 0.1 dB. An arithmetic error below that step does not change what
 is read from the profile. The 11-bit mantissa resolves 0.0021 dB, so its
 truncation (at most 0.0042 dB) takes under a twentieth of such a step. The
 requirement is therefore set at 0.1 dB. The formats of the table above are the
-narrowest whose measured worst error stays at or below 0.06 dB, which leaves
-40% of the bound as margin for records that the measurement did not draw.
+narrowest whose measured worst error stays at or below 0.05 dB, so half of
+the bound is left as margin for records that the measurement did not draw.
 
 The reference power at height h is::
 
