@@ -43,12 +43,26 @@ proc clock_arrival {inst} {
 
 # Leaf buffers are the clk tree buffers that drive registers. Their names
 # don't tell, since the builder also names trunk buffers clkbuf_leaf_*.
+# Only leaves on the free clock count: a tap behind a clock gate would stop
+# the SRAM with the gated registers.
+proc on_free_clock {buffer} {
+    while {[string match clkbuf_* [$buffer getName]]} {
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return 1
+        }
+        set buffer [$driver getInst]
+    }
+    return 0
+}
+
 set leaf_buffers {}
 set leaf_sum 0.0
 set leaf_count 0
 foreach buffer [$block getInsts] {
     set name [$buffer getName]
     if {![string match clkbuf_* $name] || [string match *_ring_clk $name] || ![string match *_clk $name]} continue
+    if {![on_free_clock $buffer]} continue
     set registers 0
     foreach sink [[[$buffer findITerm X] getNet] getITerms] {
         set inst [$sink getInst]
