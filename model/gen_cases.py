@@ -546,6 +546,13 @@ def case_scan_table():
     return configs, dwells
 
 
+def case_scan_fraction():
+    # Start and step have odd low six bits, so that 45 of the 48 heights look
+    # up every multiple of theta between two table entries.
+    config = config_of(8, 2, scan_start=0x1B2D, scan_step=0x0357, loading=0x1800)
+    return config, [echo_train(config, 30, seed=1019)]
+
+
 # Gate 0 misses pulse 0 of carrier 0 in every interval, so its carrier 0 sum
 # runs on over eight intervals. Its I sum clamps high and its Q sum low, and
 # both are then brought back well inside the range.
@@ -593,17 +600,18 @@ def check_sum_clamp(config, samples):
 
 
 CASES = [
-    ("workload",    case_workload),
-    ("small",       case_small),
-    ("one_gate",    case_one_gate),
-    ("saturate",    case_saturate),
-    ("filters",     case_filters),
-    ("short_dwell", case_short_dwell),
-    ("clamps",      case_clamps),
-    ("singular",    case_singular),
-    ("stale",       case_stale),
-    ("scan_table",  case_scan_table),
-    ("sum_clamp",   case_sum_clamp),
+    ("workload",      case_workload),
+    ("small",         case_small),
+    ("one_gate",      case_one_gate),
+    ("saturate",      case_saturate),
+    ("filters",       case_filters),
+    ("short_dwell",   case_short_dwell),
+    ("clamps",        case_clamps),
+    ("singular",      case_singular),
+    ("stale",         case_stale),
+    ("scan_table",    case_scan_table),
+    ("sum_clamp",     case_sum_clamp),
+    ("scan_fraction", case_scan_fraction),
 ]
 
 
@@ -710,6 +718,21 @@ def near_limit_gates(records, config):
     return gates
 
 
+def table_only_packets(config, samples):
+    """Packets with the scan cosine and sine rounded from the table alone."""
+    plain = model.scan_sincos
+    cut = 14 - model.COS_BITS
+
+    def table_only(phase):
+        return tuple((value + (1 << (cut - 1))) >> cut for value in model.sincos(phase))
+
+    model.scan_sincos = table_only
+    try:
+        return model.Block(**config).run_dwell(samples)[1]
+    finally:
+        model.scan_sincos = plain
+
+
 def check_case(name, config, dwells, results):
     overflow = [0xFFFFFFFFFFFFFFFF] * 12
     if name == "clamps":
@@ -722,6 +745,9 @@ def check_case(name, config, dwells, results):
         assert config["loading"] < model.LOADING_MIN
         raised = dict(config, loading=model.LOADING_MIN)
         assert model.Block(**raised).run_dwell(dwells[0])[1] == results[0][1]
+    if name == "scan_fraction":
+        # the profile needs the interpolation
+        assert table_only_packets(config, dwells[0]) != results[0][1]
     if name == "stale":
         # the partial sums of d0 would change d1
         block = model.Block(**config)
