@@ -79,7 +79,8 @@
       "+test=saturate",
       "+test=filters +seed=11",
       "+test=short_dwell",
-      "+test=small"
+      "+test=small",
+      "+test=stalls +seed=13 +case=scan_fraction"
     ]
   },
   "spec": "doc/spec.rst",
