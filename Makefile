@@ -511,6 +511,24 @@ ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-ki
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
+# Power by unit
+# ---------------------------------------------------------------------------
+# Sign-off's power check in both windows, side by side, and its instances and
+# activity grouped by unit and clock branch.
+POWER_RUNS := build/signoff/power
+.PHONY: power-breakdown
+power-breakdown: $(FLOW_BUILD)/final.def
+	@rm -rf $(POWER_RUNS) && mkdir -p $(POWER_RUNS)
+	signoff run signoff/rim_top.toml -j 4 --out $(POWER_RUNS)/accumulation --only power > $(POWER_RUNS)/accumulation.log 2>&1 & \
+	signoff run signoff/rim_top.drain.toml -j 4 --out $(POWER_RUNS)/drain --only power > $(POWER_RUNS)/drain.log 2>&1; \
+	drain=$$?; wait $$!; accumulation=$$?; tail -1 $(POWER_RUNS)/accumulation.log $(POWER_RUNS)/drain.log; \
+	test $$accumulation -eq 0 && test $$drain -eq 0
+	$(PYTHON) scripts/power_breakdown.py $(FLOW_BUILD)/final.def \
+	    accumulation=$(POWER_RUNS)/accumulation/power/instances.tsv drain=$(POWER_RUNS)/drain/power/instances.tsv \
+	    --activity accumulation=$(POWER_RUNS)/accumulation/activity/activity.tcl drain=$(POWER_RUNS)/drain/activity/activity.tcl \
+	    --branches $(POWER_RUNS)/clock_branches.tsv > $(POWER_RUNS)/breakdown.tsv
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # Everything from a clean checkout, then the whole sign-off run in the

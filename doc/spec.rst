@@ -1021,6 +1021,51 @@ drop. The analysis is therefore made on two windows of the run, separately:
 
 The 3% limit applies to each window, and the two are never averaged.
 
+11.3 Power by unit and targets
+------------------------------
+
+Power is judged at the typical corner on the routed block, with the activity
+of the sustained workload in each of the two windows of section 11.2. Runs R36
+measured release 1.1 and grouped the result by unit. The figures below are
+in mW.
+
+=====================  ============  =======  ===========================================
+Unit                   Accumulation  Drain    Work in the window
+=====================  ============  =======  ===========================================
+engines 0 to 2         2.6           67.5     none in accumulation, full rate in drain
+clock network          8.8           20.2     trunk 8.09 mW in both windows
+accumulator            11.6          9.7      one record update every 40 cycles, none
+store slices           4.5           4.6      two reads and two writes every 40 cycles
+demodulator            3.7           3.5      one sample every 8 cycles, none in drain
+demodulator store      3.4           1.4      one read and one write every 8 cycles
+scan phase unit        4.8           4.9      none in accumulation, phases for the scans
+other units            2.7           3.5      ring, crossings, sample input, drain, output
+total                  42.1          115.1
+=====================  ============  =======  ===========================================
+
+Most of the accumulation window is avoidable. About 3,800 registers of the
+accumulator, the store slices, the demodulator, its store, the sample input
+and the scan phase unit are clocked in every cycle but loaded in at most one
+cycle in 8 (the accumulator in 13 cycles in 40). Their registers draw 21.0 mW
+and the trunk that clocks them most of 8.1 mW. A clocked flop that holds its
+value draws 3 to 5 uW, and one behind a closed gate 0.09 uW. Clocking each
+register bank only in the cycles that load it saves about 14 mW of register
+power and about 4.5 mW of the trunk. Holding the scan phase unit's outputs
+while no engine can take them saves about 1 mW of its logic. The SRAM pins
+are already held between accesses, and the accumulator's operands are zero
+between records, so neither needs isolation. Nothing in the engines is to be
+recovered during accumulation, since their 7,779 flops already wait behind
+their gates.
+
+The avoidable power is therefore about 19 mW, or 45% of the accumulation
+window. The target keeps a margin of a quarter of that for the clock gates'
+own cells and branches and for loads that the estimate missed: the
+accumulation window must be at most 28 mW. In the drain the accumulator, the
+demodulator, its store and the sample input are idle, and the same gates stop
+about 15 mW of their clocks. The drain window must be at most 110 mW, and
+never above release 1.1's 115.1 mW. Both are judged by sign-off's power check
+on the routed block, with the profile bit-exact.
+
 12 Timing budget and latency
 ============================
 
