@@ -6,6 +6,7 @@
 module rim_demod (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic [8:0]         cfg_gate_count,
   input  logic [6:0]         cfg_coh_len,
@@ -105,6 +106,7 @@ module rim_demod (
   // ---------------------------------------------------------------------------
 
   // These hold from t0 to the next sample, at least eight cycles later.
+  logic               sample_clk;
   logic signed [15:0] sample_i;
   logic signed [15:0] sample_q;
   logic [7:0]         gate;
@@ -124,7 +126,14 @@ module rim_demod (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rim_clock_gate u_clock_gate_sample (
+    .clk_in      (clk),
+    .enable      (s_valid),
+    .test_enable (test_enable),
+    .clk_out     (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_i <= 16'sd0;
       sample_q <= 16'sd0;
@@ -133,7 +142,7 @@ module rim_demod (
       first    <= 1'b0;
       complete <= 1'b0;
       phase    <= 16'd0;
-    end else if (s_valid) begin
+    end else begin
       sample_i <= s_i;
       sample_q <= s_q;
       gate     <= s_gate;
@@ -150,9 +159,19 @@ module rim_demod (
 
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
+  logic               sincos_clk;
+
+  // The table's output register has no enable. Its clock runs only in t1,
+  // the cycle after phase is loaded, because t2 is its only reader.
+  rim_clock_gate u_clock_gate_sincos (
+    .clk_in      (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (test_enable),
+    .clk_out     (sincos_clk)
+  );
 
   rim_sincos u_sincos (
-    .clk     (clk),
+    .clk     (sincos_clk),
     .phase   (phase),
     .cos_out (cosine),
     .sin_out (sine)
@@ -175,6 +194,7 @@ module rim_demod (
   assign sine_high   = sine[15:8];
 
   // No reset: read only at t3 and t4, after the t2 load.
+  logic               product_clk;
   logic signed [24:0] i_cos_low;
   logic signed [23:0] i_cos_high;
   logic signed [24:0] q_sin_low;
@@ -184,17 +204,22 @@ module rim_demod (
   logic signed [24:0] i_sin_low;
   logic signed [23:0] i_sin_high;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      i_cos_low  <= sample_i * cosine_low;
-      i_cos_high <= sample_i * cosine_high;
-      q_sin_low  <= sample_q * sine_low;
-      q_sin_high <= sample_q * sine_high;
-      q_cos_low  <= sample_q * cosine_low;
-      q_cos_high <= sample_q * cosine_high;
-      i_sin_low  <= sample_i * sine_low;
-      i_sin_high <= sample_i * sine_high;
-    end
+  rim_clock_gate u_clock_gate_product (
+    .clk_in      (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (test_enable),
+    .clk_out     (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    i_cos_low  <= sample_i * cosine_low;
+    i_cos_high <= sample_i * cosine_high;
+    q_sin_low  <= sample_q * sine_low;
+    q_sin_high <= sample_q * sine_high;
+    q_cos_low  <= sample_q * cosine_low;
+    q_cos_high <= sample_q * cosine_high;
+    i_sin_low  <= sample_i * sine_low;
+    i_sin_high <= sample_i * sine_high;
   end
 
   // ---------------------------------------------------------------------------
@@ -211,6 +236,7 @@ module rim_demod (
   logic signed [23:0] old_i;
   logic signed [23:0] old_q;
   logic [47:0]        old_sum;
+  logic               rotate_clk;
 
   assign rotated_i_full = ((32'(i_cos_high) + 32'(q_sin_high)) <<< 8)
                         + 32'(i_cos_low) + 32'(q_sin_low) + 32'sd8192;
@@ -227,14 +253,19 @@ module rim_demod (
     endcase
   end
 
+  rim_clock_gate u_clock_gate_rotate (
+    .clk_in      (clk),
+    .enable      (stage_valid[3]),
+    .test_enable (test_enable),
+    .clk_out     (rotate_clk)
+  );
+
   // No reset: read only at t4, after the t3 load.
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      rotated_i <= rotated_i_full[31:14];
-      rotated_q <= rotated_q_full[31:14];
-      old_i     <= old_sum[23:0];
-      old_q     <= old_sum[47:24];
-    end
+  always_ff @(posedge rotate_clk) begin
+    rotated_i <= rotated_i_full[31:14];
+    rotated_q <= rotated_q_full[31:14];
+    old_i     <= old_sum[23:0];
+    old_q     <= old_sum[47:24];
   end
 
   // ---------------------------------------------------------------------------
@@ -255,6 +286,8 @@ module rim_demod (
   logic signed [23:0] new_i;
   logic signed [23:0] new_q;
   logic [239:0]       new_row;
+  logic               row_clk;
+  logic               row_clear;
 
   assign new_i = first ? 24'(rotated_i) : sat_add(old_i, rotated_i);
   assign new_q = first ? 24'(rotated_q) : sat_add(old_q, rotated_q);
@@ -268,10 +301,26 @@ module rim_demod (
     end
   end
 
+  rim_clock_gate u_clock_gate_row (
+    .clk_in      (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .clk_out     (row_clk)
+  );
+
   // No reset: z_data is only read with z_valid, after the t4 load.
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      z_data <= new_row;
+  always_ff @(posedge row_clk) begin
+    z_data <= new_row;
+  end
+
+  // A copy of complete taken with the row, so that the store's data pins
+  // change only at t5. Its reset value keeps them at zero from the reset
+  // sweep to the first row write.
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_clear <= 1'b1;
+    end else begin
+      row_clear <= complete;
     end
   end
 
@@ -293,7 +342,7 @@ module rim_demod (
   assign mem_read  = s_valid;
   assign mem_write = stage_valid[5];
   assign mem_addr  = stage_valid[5] ? gate : s_gate;
-  assign mem_wdata = {16'd0, complete ? 240'd0 : z_data};
+  assign mem_wdata = {16'd0, row_clear ? 240'd0 : z_data};
 
   // ---------------------------------------------------------------------------
   // Slot assertions

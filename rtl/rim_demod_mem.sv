@@ -6,6 +6,7 @@
 module rim_demod_mem (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [7:0]   addr,
   input  logic         read,
   input  logic         write,
@@ -69,6 +70,7 @@ module rim_demod_mem (
   // t+2, and rdata then holds that row until a later read's row replaces it.
   // A write presented in cycle t is seen by a read presented in cycle t+1.
   logic read_pending;
+  logic read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,11 +80,16 @@ module rim_demod_mem (
     end
   end
 
+  rim_clock_gate u_clock_gate_read (
+    .clk_in      (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .clk_out     (read_clk)
+  );
+
   // No reset: rdata is only used two cycles after a read, when it has been loaded.
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
-    end
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
   // ---------------------------------------------------------------------------

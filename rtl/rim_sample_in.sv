@@ -6,6 +6,7 @@
 module rim_sample_in (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   input  logic              smp_valid,
   input  logic signed [15:0] smp_i,
@@ -38,24 +39,40 @@ module rim_sample_in (
   logic signed [15:0] smp_q_q;
   logic [7:0]        smp_gate_q;
   logic [2:0]        smp_carrier_q;
+  logic              port_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid_q   <= 1'b0;
-      smp_i_q       <= 16'sd0;
-      smp_q_q       <= 16'sd0;
-      smp_gate_q    <= 8'd0;
-      smp_carrier_q <= 3'd0;
       dwell_start_q <= 1'b0;
       dwell_end_q   <= 1'b0;
     end else begin
       smp_valid_q   <= smp_valid;
+      dwell_start_q <= dwell_start;
+      dwell_end_q   <= dwell_end;
+    end
+  end
+
+  // The filters read the sample fields only in the cycle after smp_valid,
+  // through eligible, so their clock runs only in cycles with smp_valid.
+  rim_clock_gate u_clock_gate_port (
+    .clk_in      (clk),
+    .enable      (smp_valid),
+    .test_enable (test_enable),
+    .clk_out     (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_i_q       <= 16'sd0;
+      smp_q_q       <= 16'sd0;
+      smp_gate_q    <= 8'd0;
+      smp_carrier_q <= 3'd0;
+    end else begin
       smp_i_q       <= smp_i;
       smp_q_q       <= smp_q;
       smp_gate_q    <= smp_gate;
       smp_carrier_q <= smp_carrier;
-      dwell_start_q <= dwell_start;
-      dwell_end_q   <= dwell_end;
     end
   end
 
@@ -96,23 +113,36 @@ module rim_sample_in (
   // Accepted sample
   // ---------------------------------------------------------------------------
 
+  logic sample_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_valid       <= 1'b0;
-      s_i           <= 16'sd0;
-      s_q           <= 16'sd0;
-      s_gate        <= 8'd0;
-      s_carrier     <= 3'd0;
       overrun_event <= 1'b0;
     end else begin
       s_valid       <= accept;
       overrun_event <= eligible & ~rate_ok;
-      if (accept) begin
-        s_i       <= smp_i_q;
-        s_q       <= smp_q_q;
-        s_gate    <= smp_gate_q;
-        s_carrier <= smp_carrier_q;
-      end
+    end
+  end
+
+  rim_clock_gate u_clock_gate_sample (
+    .clk_in      (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .clk_out     (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_i       <= 16'sd0;
+      s_q       <= 16'sd0;
+      s_gate    <= 8'd0;
+      s_carrier <= 3'd0;
+    end else begin
+      s_i       <= smp_i_q;
+      s_q       <= smp_q_q;
+      s_gate    <= smp_gate_q;
+      s_carrier <= smp_carrier_q;
     end
   end
 

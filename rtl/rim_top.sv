@@ -229,6 +229,7 @@ module rim_top #(
   rim_sample_in u_smp (
     .clk                (clk),
     .rst_n              (rst_smp_n),
+    .test_enable        (scan_en),
     .smp_valid          (smp_valid),
     .smp_i              (smp_i),
     .smp_q              (smp_q),
@@ -263,6 +264,7 @@ module rim_top #(
   rim_demod u_demod (
     .clk                (clk),
     .rst_n              (rst_demod_n),
+    .test_enable        (scan_en),
     .cfg_gate_count     (cfg_gate_count),
     .cfg_coh_len        (cfg_coh_len),
     .cfg_phase          (cfg_phase),
@@ -284,14 +286,15 @@ module rim_top #(
   );
 
   rim_demod_mem u_demod_mem (
-    .clk        (clk),
-    .rst_n      (rst_demod_n),
-    .addr       (demod_mem_addr),
-    .read       (demod_mem_read),
-    .write      (demod_mem_write),
-    .wdata      (demod_mem_wdata),
-    .rdata      (demod_mem_rdata),
-    .sweep_done (demod_sweep_done)
+    .clk         (clk),
+    .rst_n       (rst_demod_n),
+    .test_enable (scan_en),
+    .addr        (demod_mem_addr),
+    .read        (demod_mem_read),
+    .write       (demod_mem_write),
+    .wdata       (demod_mem_wdata),
+    .rdata       (demod_mem_rdata),
+    .sweep_done  (demod_sweep_done)
   );
 
   // ---------------------------------------------------------------------------
