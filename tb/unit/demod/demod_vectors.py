@@ -9,7 +9,8 @@ Every command is one 328-bit word of commands.hex:
 {op[7:0], a[15:0], b[15:0], c[15:0], d[15:0], data[255:0]}.
 The script follows the sample filters cycle by cycle and runs every accepted
 sample through the reference model, so each expected z carries the cycle in
-which the testbench must see it.
+which the testbench must see it. Bit 0 of a drive's data is set when the
+filters accept its sample.
 """
 
 import argparse
@@ -95,9 +96,10 @@ class Stream:
         if sample is not None:
             i, q, gate, carrier = sample
         self.emit(OP_DRIVE, a=flags, b=i, c=q, d=(gate << 8) | carrier)
+        index = len(self.words) - 1
 
-        if sample is not None:
-            self.filter_sample(window, i, q, gate, carrier)
+        if sample is not None and self.filter_sample(window, i, q, gate, carrier):
+            self.words[index] |= 1
 
         if start_accepted:
             self.dwell_open = True
@@ -109,17 +111,17 @@ class Stream:
         rate_ok = self.last_accept is None or self.cycle - self.last_accept >= SLOT
         if not window:
             self.dropped["window"] += 1
-            return
+            return False
         if gate >= self.gate_count:
             self.dropped["gate"] += 1
-            return
+            return False
         if carrier > 4:
             self.dropped["carrier"] += 1
-            return
+            return False
         if not rate_ok:
             self.dropped["rate"] += 1
             self.overruns += 1
-            return
+            return False
         self.accepted += 1
         self.last_accept = self.cycle
         z = self.demod.sample(gate, carrier, model.to_signed(i, 16), model.to_signed(q, 16),
@@ -131,6 +133,7 @@ class Stream:
             when = self.cycle + Z_LATENCY
             self.emit(OP_EXPECT_Z, a=gate, b=when >> 16, c=when & 0xFFFF,
                       data=model.pack_demod_row(z))
+        return True
 
     def sample(self, i, q, gate, carrier, gap=SLOT, start=False, end=False):
         """A sample that follows the previous command after gap - 1 idle cycles."""

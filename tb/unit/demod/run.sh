@@ -7,6 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${DEMOD_BUILD:-$root/build/demod}
+files=${DEMOD_FILES:-tb/unit/demod/files.f}
 seed=${1:-1}
 shift $(( $# > 0 ? 1 : 0 ))
 cd "$root"
@@ -20,7 +21,7 @@ python3 tb/unit/demod/demod_vectors.py --seed "$seed" --out "$out/vectors" || {
 
 # Build
 if ! verilator --binary --timing --assert -j 2 --timescale 1ns/1ps \
-       --top-module tb_demod -f tb/unit/demod/files.f \
+       --top-module tb_demod -f "$files" \
        --Mdir "$out/obj" -o tb_demod > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "0 passed, 1 failed"

@@ -88,6 +88,7 @@ module tb_demod;
   rim_sample_in u_smp (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (1'b0),
     .smp_valid          (smp_valid),
     .smp_i              (smp_i),
     .smp_q              (smp_q),
@@ -114,6 +115,7 @@ module tb_demod;
   rim_demod u_demod (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (1'b0),
     .cfg_gate_count     (cfg_gate_count),
     .cfg_coh_len        (cfg_coh_len),
     .cfg_phase          (cfg_phase),
@@ -135,14 +137,15 @@ module tb_demod;
   );
 
   rim_demod_mem u_demod_mem (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .addr       (mem_addr),
-    .read       (mem_read),
-    .write      (mem_write),
-    .wdata      (mem_wdata),
-    .rdata      (mem_rdata),
-    .sweep_done (sweep_done)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .addr        (mem_addr),
+    .read        (mem_read),
+    .write       (mem_write),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata),
+    .sweep_done  (sweep_done)
   );
 
   // ---------------------------------------------------------------------------
@@ -161,6 +164,158 @@ module tb_demod;
       $display("FAIL cycle %0d: %s", now, what);
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Load references
+  // ---------------------------------------------------------------------------
+
+  // smp_accept is the vectors' flag of a sample that the filters accept,
+  // driven with the sample. The sample input loads s_* in the next cycle
+  // (accept_due), and valid_history[k] marks stage t_k of a demodulator
+  // sample, t0 being demod_valid itself.
+  logic       smp_accept = 1'b0;
+  logic       accept_due;
+  logic       accept_late;
+  logic [5:1] valid_history;
+  int         since_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_due    <= 1'b0;
+      accept_late   <= 1'b0;
+      valid_history <= '0;
+      since_reset   <= 0;
+    end else begin
+      accept_due    <= smp_accept;
+      accept_late   <= accept_due;
+      valid_history <= {valid_history[4:1], demod_valid};
+      if (since_reset <= SWEEP_CYCLES) begin
+        since_reset <= since_reset + 1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clock gate checks
+  // ---------------------------------------------------------------------------
+
+  int port_faults;
+  int accept_faults;
+  int sample_faults;
+  int sincos_faults;
+  int product_faults;
+  int rotate_faults;
+  int row_faults;
+  int read_faults;
+
+  tb_gate_check #(.WIDTH(43), .NAME("u_smp.u_clock_gate_port")) u_check_port (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_smp.port_clk),
+    .load        (smp_valid),
+    .value       ({u_smp.smp_i_q, u_smp.smp_q_q, u_smp.smp_gate_q, u_smp.smp_carrier_q}),
+    .faults      (port_faults)
+  );
+
+  tb_gate_check #(.WIDTH(43), .NAME("u_smp.u_clock_gate_sample")) u_check_accept (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_smp.sample_clk),
+    .load        (accept_due),
+    .value       ({s_i, s_q, s_gate, s_carrier}),
+    .faults      (accept_faults)
+  );
+
+  tb_gate_check #(.WIDTH(61), .NAME("u_demod.u_clock_gate_sample")) u_check_sample (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.sample_clk),
+    .load        (demod_valid),
+    .value       ({u_demod.sample_i, u_demod.sample_q, u_demod.gate, u_demod.carrier,
+                   u_demod.first, u_demod.complete, u_demod.phase}),
+    .faults      (sample_faults)
+  );
+
+  tb_gate_check #(.WIDTH(32), .NAME("u_demod.u_clock_gate_sincos")) u_check_sincos (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.sincos_clk),
+    .load        (valid_history[1]),
+    .value       ({u_demod.cosine, u_demod.sine}),
+    .faults      (sincos_faults)
+  );
+
+  tb_gate_check #(.WIDTH(196), .NAME("u_demod.u_clock_gate_product")) u_check_product (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.product_clk),
+    .load        (valid_history[2]),
+    .value       ({u_demod.i_cos_low, u_demod.i_cos_high, u_demod.q_sin_low, u_demod.q_sin_high,
+                   u_demod.q_cos_low, u_demod.q_cos_high, u_demod.i_sin_low, u_demod.i_sin_high}),
+    .faults      (product_faults)
+  );
+
+  tb_gate_check #(.WIDTH(84), .NAME("u_demod.u_clock_gate_rotate")) u_check_rotate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.rotate_clk),
+    .load        (valid_history[3]),
+    .value       ({u_demod.rotated_i, u_demod.rotated_q, u_demod.old_i, u_demod.old_q}),
+    .faults      (rotate_faults)
+  );
+
+  tb_gate_check #(.WIDTH(241), .NAME("u_demod.u_clock_gate_row")) u_check_row (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.row_clk),
+    .load        (valid_history[4]),
+    .value       ({z_data, u_demod.row_clear}),
+    .faults      (row_faults)
+  );
+
+  // A read in t0 lands in rdata at the end of t1
+  tb_gate_check #(.WIDTH(256), .NAME("u_demod_mem.u_clock_gate_read")) u_check_read (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod_mem.read_clk),
+    .load        (valid_history[1]),
+    .value       (mem_rdata),
+    .faults      (read_faults)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Store pins in cycles with no access
+  // ---------------------------------------------------------------------------
+
+  // Accesses are the reset sweep, a read in t0 and a write in t5. The address
+  // may still move once, in the first cycle after the sweep, from the sweep's
+  // last row to the gate of the sample port.
+  int           pin_faults = 0;
+  logic [263:0] pins_before;
+
+  always @(posedge clk) begin
+    if (rst_n && since_reset >= SWEEP_CYCLES && !(demod_valid || valid_history[5])) begin
+      pins_held: assert (!u_demod_mem.macro_enable && !u_demod_mem.macro_write
+                         && u_demod_mem.macro_wdata == pins_before[255:0]
+                         && (u_demod_mem.macro_addr == pins_before[263:256]
+                             || since_reset == SWEEP_CYCLES))
+      else begin
+        pin_faults++;
+        if (pin_faults <= 3) begin
+          $display("FAIL cycle %0d: store pins moved in a cycle with no access", now);
+        end
+      end
+    end
+    pins_before = {u_demod_mem.macro_addr, u_demod_mem.macro_wdata};
+  end
 
   // ---------------------------------------------------------------------------
   // Store access behind the port
@@ -197,6 +352,7 @@ module tb_demod;
   int since_sample = 99;
   int busy_errors = 0;
   int first_mismatches = 0;
+  int accept_errors = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -217,6 +373,9 @@ module tb_demod;
       end
       if (s_valid) begin
         accepted_seen++;
+      end
+      if (s_valid != accept_late) begin
+        accept_errors++;
       end
 
       // demod_busy covers t0 to t5 of every sample
@@ -279,6 +438,7 @@ module tb_demod;
     logic [2:0] flags;
     flags = command[306:304];
     smp_valid = flags[2];
+    smp_accept = command[0];
     dwell_start = flags[1];
     dwell_end = flags[0];
     smp_i = command[303:288];
@@ -287,6 +447,7 @@ module tb_demod;
     smp_carrier = command[258:256];
     step();
     smp_valid = 1'b0;
+    smp_accept = 1'b0;
     dwell_start = 1'b0;
     dwell_end = 1'b0;
   endtask
@@ -305,6 +466,16 @@ module tb_demod;
     result(accepted_seen == accepted_want, $sformatf("accepted %0d, want %0d", accepted_seen, accepted_want));
     result(busy_errors == 0, $sformatf("demod_busy wrong in %0d cycles", busy_errors));
     result(!demod_busy, "demod_busy high when idle");
+    result(accept_errors == 0, $sformatf("s_valid differs from the accepted samples in %0d cycles", accept_errors));
+    result(port_faults == 0, $sformatf("%0d faults at u_smp.u_clock_gate_port", port_faults));
+    result(accept_faults == 0, $sformatf("%0d faults at u_smp.u_clock_gate_sample", accept_faults));
+    result(sample_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sample", sample_faults));
+    result(sincos_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sincos", sincos_faults));
+    result(product_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_product", product_faults));
+    result(rotate_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_rotate", rotate_faults));
+    result(row_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_row", row_faults));
+    result(read_faults == 0, $sformatf("%0d faults at u_demod_mem.u_clock_gate_read", read_faults));
+    result(pin_faults == 0, $sformatf("store pins moved in %0d cycles with no access", pin_faults));
   endtask
 
   // Fault injection: a second sample three cycles after the first accepted one
@@ -394,6 +565,73 @@ module tb_demod;
     $display("FAIL: watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1);
+  end
+
+endmodule
+
+// ---------------------------------------------------------------------------
+// Clock gate check
+// ---------------------------------------------------------------------------
+
+// In a cycle that the testbench does not mark as a load, the registers must
+// keep their value and the gated clock must not rise. The clock is checked as
+// well because a register whose input has not moved keeps its value under an
+// open gate.
+module tb_gate_check #(
+  parameter int    WIDTH = 1,
+  parameter string NAME  = "gate"
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  int               cycle,
+  input  logic             gated_clock,
+  input  logic             load,
+  input  logic [WIDTH-1:0] value,
+  output int               faults
+);
+
+  localparam int SHOWN = 3;
+
+  int               edges = 0;
+  int               edges_seen = 0;
+  int               changes = 0;
+  int               pulses = 0;
+  logic [WIDTH-1:0] value_before;
+  logic             load_before = 1'b1;
+  logic             reset_before = 1'b0;
+
+  assign faults = changes + pulses;
+
+  // Gated edges of each cycle, read half a cycle later
+  always @(posedge gated_clock) begin
+    edges++;
+  end
+
+  always @(negedge clk) begin
+    edges_seen = edges;
+    edges = 0;
+  end
+
+  // At a rising edge of clk, value and edges_seen still show what the
+  // previous edge left.
+  always @(posedge clk) begin
+    if (rst_n && reset_before && !load_before) begin
+      held: assert (value == value_before) else begin
+        changes++;
+        if (changes <= SHOWN) begin
+          $display("FAIL cycle %0d: %s: registers changed with no load", cycle, NAME);
+        end
+      end
+      closed: assert (edges_seen == 0) else begin
+        pulses++;
+        if (pulses <= SHOWN) begin
+          $display("FAIL cycle %0d: %s: clock ran with no load", cycle, NAME);
+        end
+      end
+    end
+    value_before = value;
+    load_before = load;
+    reset_before = rst_n;
   end
 
 endmodule
