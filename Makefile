@@ -204,6 +204,14 @@ unit-scan-negative:
 	    echo "FAIL damaged interpolation: exit $$status, no failed scan"; exit 1; \
 	fi
 
+# The demodulator bench on copies with a clock gate enable forced open or
+# one cycle off, and with the store's data pins no longer held, must fail
+# the check of that gate or of the pins.
+.PHONY: unit-demod-negative
+
+unit-demod-negative:
+	DEMOD_NEGATIVE=$(CURDIR)/$(UNIT)/demod_negative bash tb/unit/demod/negative.sh
+
 # ---------------------------------------------------------------------------
 # Mutants killed by the unit benches
 # ---------------------------------------------------------------------------
@@ -507,7 +515,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit unit-demod-negative unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
