@@ -6,6 +6,9 @@
 module rim_scan_phase (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               scan_window,
+  input  logic               engine_busy,
   input  logic [15:0]        cfg_scan_start,
   input  logic [15:0]        cfg_scan_step,
   output logic               phase_valid,
@@ -57,6 +60,34 @@ module rim_scan_phase (
   end
 
   // ---------------------------------------------------------------------------
+  // Pipeline clock
+  // ---------------------------------------------------------------------------
+  // The table and interpolation stages run only while an engine can take
+  // their outputs, which hold otherwise. scan_window must be high in every
+  // cycle in which an engine is woken and in the three cycles before, and an
+  // engine can be busy only after a cycle in which it was woken or busy. The
+  // enable is registered, so the gate is open in the two cycles before every
+  // cycle in which an engine clock runs, and both stages then carry the
+  // free-running round.
+  logic pipe_enable;
+  logic pipe_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_enable <= 1'b0;
+    end else begin
+      pipe_enable <= scan_window || engine_busy;
+    end
+  end
+
+  rim_clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (pipe_enable),
+    .test_enable (test_enable),
+    .clk_out     (pipe_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Table cosines and sines of d * theta
   // ---------------------------------------------------------------------------
   // 3 theta has its own accumulator, because an adder in front of the table
@@ -75,18 +106,18 @@ module rim_scan_phase (
 
   for (genvar multiple = 0; multiple < 4; multiple++) begin : g_sincos
     rim_sincos u_sincos (
-      .clk     (clk),
+      .clk     (pipe_clk),
       .phase   (phase[multiple]),
       .cos_out (table_cosine[multiple]),
       .sin_out (table_sine[multiple])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       fraction[multiple] <= phase[multiple][5:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_table <= 1'b0;
       phase_valid <= 1'b0;
@@ -96,7 +127,7 @@ module rim_scan_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     height_table <= height;
     phase_height <= height_table;
   end
@@ -136,7 +167,7 @@ module rim_scan_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int multiple = 0; multiple < 4; multiple++) begin
       phase_cosine[multiple] <= cosine_sum[multiple][26:15];
       phase_sine[multiple]   <= sine_sum[multiple][26:15];

@@ -393,14 +393,21 @@ module rim_top #(
   // Scan phases shared by the engines
   // ---------------------------------------------------------------------------
 
-  logic               phase_valid;
-  logic [5:0]         phase_height;
-  logic signed [11:0] phase_cosine [4];
-  logic signed [11:0] phase_sine [4];
+  logic                   phase_valid;
+  logic [5:0]             phase_height;
+  logic signed [11:0]     phase_cosine [4];
+  logic signed [11:0]     phase_sine [4];
+  logic [NUM_ENGINES-1:0] engine_busy;
 
+  // The drain wakes an engine only in its drain state, six cycles or more
+  // after the fetch of the gate began there, so drain_active gives the phase
+  // pipeline the three cycles of lead that its window needs.
   rim_scan_phase u_scan_phase (
     .clk            (clk),
     .rst_n          (rst_phase_n),
+    .test_enable    (scan_en),
+    .scan_window    (drain_active),
+    .engine_busy    (|engine_busy),
     .cfg_scan_start (cfg_scan_start),
     .cfg_scan_step  (cfg_scan_step),
     .phase_valid    (phase_valid),
@@ -413,7 +420,6 @@ module rim_top #(
   // Gate engines
   // ---------------------------------------------------------------------------
 
-  logic [NUM_ENGINES-1:0]    engine_busy;
   logic [NUM_ENGINES-1:0]    pkt_ready;
   logic [NUM_ENGINES*8-1:0]  pkt_gate;
   logic [NUM_ENGINES-1:0]    pkt_valid;

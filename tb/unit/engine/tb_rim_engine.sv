@@ -71,6 +71,9 @@ module tb_rim_engine;
   rim_scan_phase u_scan_phase (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
+    .scan_window    (1'b1),
+    .engine_busy    (busy),
     .cfg_scan_start (cfg_scan_start),
     .cfg_scan_step  (cfg_scan_step),
     .phase_valid    (phase_valid),

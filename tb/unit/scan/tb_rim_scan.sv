@@ -39,14 +39,32 @@ module tb_rim_scan;
   // ---------------------------------------------------------------------------
   // Shared phases
   // ---------------------------------------------------------------------------
+  // The unit's pipeline runs on its gated clock. A second copy with its gate
+  // held open by test_enable gives the free-running phases, which the wait
+  // for a start height and the model check read.
+  localparam int LEAD = 3;
+
   logic               phase_valid;
   logic [5:0]         phase_height;
   logic signed [11:0] phase_cosine [4];
   logic signed [11:0] phase_sine [4];
+  logic               free_valid;
+  logic [5:0]         free_height;
+  logic signed [11:0] free_cosine [4];
+  logic signed [11:0] free_sine [4];
+  logic               group_window = 1'b0;
+  logic               engine_window [ENGINES];
+  logic               scan_window;
+  logic               busy_any;
+
+  assign scan_window = group_window || engine_window[0] || engine_window[1] || engine_window[2];
 
   rim_scan_phase u_scan_phase (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
+    .scan_window    (scan_window),
+    .engine_busy    (busy_any),
     .cfg_scan_start (cfg_scan_start),
     .cfg_scan_step  (cfg_scan_step),
     .phase_valid    (phase_valid),
@@ -54,6 +72,39 @@ module tb_rim_scan;
     .phase_cosine   (phase_cosine),
     .phase_sine     (phase_sine)
   );
+
+  rim_scan_phase u_phase_free (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (1'b1),
+    .scan_window    (1'b0),
+    .engine_busy    (1'b0),
+    .cfg_scan_start (cfg_scan_start),
+    .cfg_scan_step  (cfg_scan_step),
+    .phase_valid    (free_valid),
+    .phase_height   (free_height),
+    .phase_cosine   (free_cosine),
+    .phase_sine     (free_sine)
+  );
+
+  // Every register of the gated pipeline, and the outputs alone
+  logic [61:0]  table_state [4];
+  logic [261:0] pipe_state;
+  logic [102:0] phase_out;
+  logic [102:0] free_out;
+
+  for (genvar m = 0; m < 4; m++) begin : g_state
+    assign table_state[m] = {u_scan_phase.g_sincos[m].u_sincos.cos_out,
+                             u_scan_phase.g_sincos[m].u_sincos.sin_out,
+                             u_scan_phase.fraction[m], phase_cosine[m], phase_sine[m]};
+  end
+
+  assign pipe_state = {table_state[0], table_state[1], table_state[2], table_state[3],
+                       u_scan_phase.valid_table, u_scan_phase.height_table, phase_valid, phase_height};
+  assign phase_out  = {phase_valid, phase_height, phase_cosine[0], phase_cosine[1], phase_cosine[2],
+                       phase_cosine[3], phase_sine[0], phase_sine[1], phase_sine[2], phase_sine[3]};
+  assign free_out   = {free_valid, free_height, free_cosine[0], free_cosine[1], free_cosine[2],
+                       free_cosine[3], free_sine[0], free_sine[1], free_sine[2], free_sine[3]};
 
   // ---------------------------------------------------------------------------
   // Engines: scan and packet buffer on a gated clock each
@@ -77,6 +128,10 @@ module tb_rim_scan;
   logic               pkt_last [ENGINES];
   logic               pkt_take [ENGINES];
   logic               issue_wait [ENGINES];
+  logic               engine_busy [ENGINES];
+  int                 engine_ticks [ENGINES];
+
+  assign busy_any = engine_busy[0] || engine_busy[1] || engine_busy[2];
 
   for (genvar n = 0; n < ENGINES; n++) begin : g_engine
     logic engine_clk;
@@ -125,7 +180,14 @@ module tb_rim_scan;
       .pkt_last     (pkt_last[n])
     );
 
-    assign issue_wait[n] = (u_scan.scan_phase == 2'd3) && !u_scan.issuing;
+    assign issue_wait[n]  = (u_scan.scan_phase == 2'd3) && !u_scan.issuing;
+    assign engine_busy[n] = active[n] || !empty[n];
+
+    initial engine_ticks[n] = 0;
+
+    always @(posedge engine_clk) begin
+      engine_ticks[n]++;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -154,24 +216,24 @@ module tb_rim_scan;
     end
   endfunction
 
-  // Shared phases against the model wherever the unit marks them valid. The
-  // unit sees a new configuration at the rising edge after it is driven.
+  // Free-running phases against the model wherever they are marked valid.
+  // The unit sees a new configuration at the rising edge after it is driven.
   always @(posedge clk) begin
     config_unit <= config_now;
   end
 
   always @(negedge clk) begin
-    if (rst_n && phase_valid && config_unit >= 0) begin
+    if (rst_n && free_valid && config_unit >= 0) begin
       logic [127:0] want;
-      want = phases[config_unit * HEIGHTS + int'(phase_height)];
+      want = phases[config_unit * HEIGHTS + int'(free_height)];
       phase_checks++;
       for (int multiple = 0; multiple < 4; multiple++) begin
-        if (phase_cosine[multiple] !== want[32 * multiple +: 12]
-            || phase_sine[multiple] !== want[32 * multiple + 16 +: 12]) begin
+        if (free_cosine[multiple] !== want[32 * multiple +: 12]
+            || free_sine[multiple] !== want[32 * multiple + 16 +: 12]) begin
           phase_errors++;
           report($sformatf("config %0d height %0d multiple %0d: got %0d %0d, want %0d %0d",
-                           config_unit, phase_height, multiple + 1, phase_cosine[multiple],
-                           phase_sine[multiple], $signed(want[32 * multiple +: 12]),
+                           config_unit, free_height, multiple + 1, free_cosine[multiple],
+                           free_sine[multiple], $signed(want[32 * multiple +: 12]),
                            $signed(want[32 * multiple + 16 +: 12])));
         end
       end
@@ -181,6 +243,60 @@ module tb_rim_scan;
         wait_cycles++;
       end
     end
+  end
+
+  // Pipeline gate. An engine takes the phases at each edge of its clock, and
+  // they must then be the free-running ones. The pipeline may be clocked at
+  // an edge only if an engine clock runs within one edge before or two after
+  // it: three edges of lead are the window, the edge after the last one the
+  // registered enable. The history runs at the falling edge, so ticks and
+  // states belong to the rising edge before.
+  int           sample_checks = 0;
+  int           sample_errors = 0;
+  int           closed_edges = 0;
+  int           closed_errors = 0;
+  int           ticks_seen = 0;
+  bit           tick_history [4];
+  bit           reset_history [4];
+  logic [261:0] state_history [3];
+  logic [102:0] out_before;
+  logic [102:0] free_before;
+
+  always @(negedge clk) begin
+    int ticks;
+    ticks = engine_ticks[0] + engine_ticks[1] + engine_ticks[2];
+    for (int age = 3; age > 0; age--) begin
+      tick_history[age]  = tick_history[age - 1];
+      reset_history[age] = reset_history[age - 1];
+    end
+    tick_history[0]  = ticks != ticks_seen;
+    reset_history[0] = !rst_n;
+    ticks_seen       = ticks;
+
+    if (tick_history[0] && !reset_history[0] && !reset_history[1]) begin
+      sample_checks++;
+      if (out_before !== free_before) begin
+        sample_errors++;
+        report($sformatf("phase outputs differ from the free-running copy when an engine samples them at %0t: got %h, want %h",
+                         $time, out_before, free_before));
+      end
+    end
+
+    // The rising edge two back, between the two oldest states
+    if (!(reset_history[0] || reset_history[1] || reset_history[2] || reset_history[3])
+        && !(tick_history[0] || tick_history[1] || tick_history[2] || tick_history[3])) begin
+      closed_edges++;
+      if (state_history[1] !== state_history[2]) begin
+        closed_errors++;
+        report($sformatf("phase pipeline clocked at %0t with no engine clock within two edges",
+                         $time - 20));
+      end
+    end
+    state_history[2] = state_history[1];
+    state_history[1] = state_history[0];
+    state_history[0] = pipe_state;
+    out_before       = phase_out;
+    free_before      = free_out;
   end
 
   // Power words at the buffer input, then the beats at the packet port
@@ -264,9 +380,10 @@ module tb_rim_scan;
     flagged[n]  <= 1'($urandom());
   endtask
 
-  task automatic wait_idle(input int n, input int index);
+  task automatic wait_idle(input int n, input int index, output bit was_busy);
     int waited;
     waited = 0;
+    was_busy = active[n] || !empty[n];
     while (active[n] || !empty[n]) begin
       @(negedge clk);
       waited++;
@@ -278,23 +395,36 @@ module tb_rim_scan;
     end
   endtask
 
+  // The engine's window opens LEAD cycles before its start and closes after
+  // it, or opens at once where the engine's own busy covers the cycles before.
+  // A start with a shorter delay on an engine that was idle waits for the lead.
   task automatic run_engine(input int n, input int first, input int last);
+    bit was_busy;
     for (int index = first; index <= last; index++) begin
       if (int'(cases[index][1016 +: 8]) == n) begin
-        wait_idle(n, index);
+        wait_idle(n, index, was_busy);
         if (cases[index][1015]) begin
-          while (!phase_valid || phase_height != cases[index][1000 +: 6]) begin
+          while (!free_valid
+                 || int'(free_height) != (int'(cases[index][1000 +: 6]) + HEIGHTS - LEAD) % HEIGHTS) begin
             @(negedge clk);
           end
+          engine_window[n] <= 1'b1;
+          repeat (LEAD) @(negedge clk);
+        end else if (int'(cases[index][1000 +: 16]) >= LEAD) begin
+          repeat (int'(cases[index][1000 +: 16]) - LEAD) @(negedge clk);
+          engine_window[n] <= 1'b1;
+          repeat (LEAD) @(negedge clk);
         end else begin
-          repeat (int'(cases[index][1000 +: 16])) @(negedge clk);
+          engine_window[n] <= 1'b1;
+          repeat (was_busy ? int'(cases[index][1000 +: 16]) : LEAD) @(negedge clk);
         end
         load(n, index);
         @(negedge clk);
         scramble(n);
+        engine_window[n] <= 1'b0;
       end
     end
-    wait_idle(n, last + 1);
+    wait_idle(n, last + 1, was_busy);
   endtask
 
   initial begin
@@ -317,7 +447,8 @@ module tb_rim_scan;
 
     for (int n = 0; n < ENGINES; n++) begin
       scramble(n);
-      pkt_take[n] = 1'b0;
+      pkt_take[n]      = 1'b0;
+      engine_window[n] = 1'b0;
     end
     cfg_scan_start = 16'hA5A5;
     cfg_scan_step  = 16'h5A5A;
@@ -330,6 +461,8 @@ module tb_rim_scan;
     // on engine 0 in the cycle in which the configuration changes.
     first = 0;
     while (first < case_count) begin
+      group_window <= 1'b1;
+      repeat (LEAD) @(negedge clk);
       config_now = int'(cases[first][1024 +: 8]);
       last = first;
       while (last + 1 < case_count && int'(cases[last + 1][1024 +: 8]) == config_now) begin
@@ -340,6 +473,7 @@ module tb_rim_scan;
       load(0, first);
       @(negedge clk);
       scramble(0);
+      group_window <= 1'b0;
       fork
         run_engine(0, first + 1, last);
         run_engine(1, first + 1, last);
@@ -366,6 +500,11 @@ module tb_rim_scan;
       end
       if (wait_cycles == 0) begin
         $display("no first issue waited for new phases");
+        failed++;
+      end
+      $display("phase gate: %0d engine samples checked, %0d wrong; %0d closed edges checked, %0d clocked",
+               sample_checks, sample_errors, closed_edges, closed_errors);
+      if (sample_errors != 0 || closed_errors != 0 || sample_checks == 0 || closed_edges == 0) begin
         failed++;
       end
     end
