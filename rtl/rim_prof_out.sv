@@ -8,6 +8,7 @@ module rim_prof_out #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic [8:0]                prof_gate_count,
   output logic                      profile_done,
@@ -114,17 +115,38 @@ module rim_prof_out #(
   logic [7:0]  skid_user;
   logic        skid_done;
   logic        out_load;
+  logic        slice_clk;
 
   assign out_load = !prof_tvalid || prof_tready;
 
+  // With no grant, no skid entry and prof_tvalid low, the slice already holds
+  // what a load would write (tvalid, tdata, tlast and out_done at 0, tuser at
+  // expected_gate, which moves only under a grant), so its clock may stop.
+  // The skid registers load only under a grant.
+  rim_clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (skid_valid || grant != '0 || prof_tvalid),
+    .test_enable (test_enable),
+    .clk_out     (slice_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      skid_valid <= 1'b0;
+    end else if (beat_move) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge slice_clk or negedge rst_n) begin
     if (!rst_n) begin
       prof_tvalid <= 1'b0;
       prof_tdata  <= '0;
       prof_tlast  <= 1'b0;
       prof_tuser  <= '0;
       out_done    <= 1'b0;
-      skid_valid  <= 1'b0;
     end else if (out_load) begin
       if (skid_valid) begin
         prof_tvalid <= 1'b1;
@@ -132,7 +154,6 @@ module rim_prof_out #(
         prof_tlast  <= skid_last;
         prof_tuser  <= skid_user;
         out_done    <= skid_done;
-        skid_valid  <= 1'b0;
       end else begin
         prof_tvalid <= beat_move;
         prof_tdata  <= beat_data;
@@ -140,13 +161,11 @@ module rim_prof_out #(
         prof_tuser  <= expected_gate;
         out_done    <= beat_last && final_gate;
       end
-    end else if (beat_move) begin
-      skid_valid <= 1'b1;
     end
   end
 
   // Skid data is written before skid_valid is set, so it needs no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slice_clk) begin
     if (!out_load && beat_move) begin
       skid_data <= beat_data;
       skid_last <= beat_last;

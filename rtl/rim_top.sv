@@ -472,6 +472,7 @@ module rim_top #(
   ) u_prof (
     .clk             (clk),
     .rst_n           (rst_prof_n),
+    .test_enable     (scan_en),
     .prof_gate_count (prof_gate_count),
     .profile_done    (profile_done),
     .pkt_ready       (pkt_ready),

@@ -25,6 +25,7 @@ module prof_gap (
   rim_prof_out #(.NUM_ENGINES(2)) dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .prof_gate_count (prof_gate_count),
     .profile_done    (profile_done),
     .pkt_ready       (pkt_ready),

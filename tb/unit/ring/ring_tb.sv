@@ -152,6 +152,7 @@ module ring_tb;
   ) u_prof (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (1'b0),
     .prof_gate_count (prof_gate_count),
     .profile_done    (profile_done),
     .pkt_ready       (pkt_ready),
@@ -166,6 +167,81 @@ module ring_tb;
     .prof_tuser      (prof_tuser),
     .prof_tready     (prof_tready)
   );
+
+  // ---------------------------------------------------------------------------
+  // Profile output with its slice clock held on
+  // ---------------------------------------------------------------------------
+  // Every output of u_prof must equal this copy's in every cycle. The slice
+  // clock of u_prof may run only at an edge after a cycle with prof_tvalid
+  // high or a packet offered in that cycle or the one before.
+  logic               free_done;
+  logic [ENGINES-1:0] free_take;
+  logic [63:0]        free_tdata;
+  logic               free_tvalid;
+  logic               free_tlast;
+  logic [7:0]         free_tuser;
+
+  rim_prof_out #(
+    .NUM_ENGINES (ENGINES)
+  ) u_prof_free (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_enable     (1'b1),
+    .prof_gate_count (prof_gate_count),
+    .profile_done    (free_done),
+    .pkt_ready       (pkt_ready),
+    .pkt_gate        (pkt_gate),
+    .pkt_valid       (pkt_valid),
+    .pkt_data        (pkt_data),
+    .pkt_last        (pkt_last),
+    .pkt_take        (free_take),
+    .prof_tdata      (free_tdata),
+    .prof_tvalid     (free_tvalid),
+    .prof_tlast      (free_tlast),
+    .prof_tuser      (free_tuser),
+    .prof_tready     (prof_tready)
+  );
+
+  int slice_ticks = 0;
+  int slice_ticks_seen = 0;
+  int slice_idle_edges = 0;
+  int slice_errors = 0;
+  int port_checks = 0;
+  int port_errors = 0;
+  bit slice_idle = 1'b0;
+  bit ready_before = 1'b0;
+
+  always @(posedge u_prof.slice_clk) begin
+    slice_ticks++;
+  end
+
+  always @(posedge clk) begin
+    slice_idle   = core_rst_n && prof_tvalid === 1'b0 && pkt_ready == '0 && !ready_before;
+    ready_before = pkt_ready != '0;
+  end
+
+  always @(negedge clk) begin
+    if (slice_idle) begin
+      slice_idle_edges++;
+      if (slice_ticks != slice_ticks_seen) begin
+        slice_errors++;
+        if (slice_errors <= 5) begin
+          $display("ERROR profile slice clocked at %0t with no beat or packet", $time - 4);
+        end
+      end
+    end
+    slice_ticks_seen = slice_ticks;
+
+    port_checks++;
+    if ({prof_tdata, prof_tvalid, prof_tlast, prof_tuser, pkt_take, profile_done}
+        !== {free_tdata, free_tvalid, free_tlast, free_tuser, free_take, free_done}) begin
+      port_errors++;
+      if (port_errors <= 5) begin
+        $display("ERROR profile output differs from the free-running copy at %0t: valid %b data %h, want %b %h",
+                 $time, prof_tvalid, prof_tdata, free_tvalid, free_tdata);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -1312,6 +1388,11 @@ module ring_tb;
     run_profile(6, 10, 20, "profile after a core reset in mid-packet");
     wait_core_match(60, met);
     check(met, "configuration reloaded after the core reset in mid-packet");
+
+    $display("profile slice: %0d idle edges, %0d clocked; %0d cycles compared, %0d differ",
+             slice_idle_edges, slice_errors, port_checks, port_errors);
+    check(slice_errors == 0 && slice_idle_edges > 0, "profile slice clock stopped while idle");
+    check(port_errors == 0 && port_checks > 0, "profile outputs equal to the free-running copy");
 
     // -------------------------------------------------------------------------
     // Summary
