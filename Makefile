@@ -191,7 +191,7 @@ SCAN_BAD := $(UNIT)/scan/bad
 
 unit-scan-negative:
 	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
-	sed -e "s/- 38'(sine_step\[multiple\])/+ 38'(sine_step[multiple])/" rtl/rim_scan_phase.sv > $(SCAN_BAD)/rim_scan_phase.sv
+	sed -e "s/- 28'(sine_step\[multiple\])/+ 28'(sine_step[multiple])/" rtl/rim_scan_phase.sv > $(SCAN_BAD)/rim_scan_phase.sv
 	! cmp -s rtl/rim_scan_phase.sv $(SCAN_BAD)/rim_scan_phase.sv
 	sed -e 's|^rtl/rim_scan_phase.sv$$|$(SCAN_BAD)/rim_scan_phase.sv|' tb/unit/scan/files.f > $(SCAN_BAD)/files.f
 	$(PYTHON) tb/unit/scan/scan_vectors.py $(SCAN_BAD)/vectors 1
@@ -203,6 +203,56 @@ unit-scan-negative:
 	else \
 	    echo "FAIL damaged interpolation: exit $$status, no failed scan"; exit 1; \
 	fi
+
+# The scan side bench on copies of the shared phase unit with a wrong
+# pipeline clock enable must fail. An enable held high or taken a cycle early
+# clocks the pipeline where no engine runs. An enable taken a cycle late or
+# without the busy engines hands an engine phases that are not the
+# free-running ones. The ring bench fails alike on copies of the profile
+# output whose slice clock enable is held high or misses prof_tvalid.
+GATE_BAD   := $(UNIT)/gate_bad
+PHASE_HELD := phase pipeline clocked at
+PHASE_LATE := phase outputs differ from the free-running copy
+PROF_HELD  := profile slice clocked at
+PROF_LATE  := profile output differs from the free-running copy
+
+PHASE_EDIT_forced := s/(pipe_enable)/(1'b1)/
+PHASE_EDIT_early  := s/(pipe_enable)/(scan_window || engine_busy)/
+PHASE_EDIT_late   := s/^      pipe_enable <= scan_window || engine_busy;/      pipe_early  <= scan_window || engine_busy;\n      pipe_enable <= pipe_early;/;s/^  logic pipe_enable;/&\n  logic pipe_early;/
+PHASE_EDIT_nobusy := s/pipe_enable <= scan_window || engine_busy;/pipe_enable <= scan_window;/
+PROF_EDIT_forced  := s/(skid_valid || grant != '0 || prof_tvalid)/(1'b1)/
+PROF_EDIT_novalid := s/(skid_valid || grant != '0 || prof_tvalid)/(skid_valid || grant != '0)/
+
+# $(1): copy, $(2): source, $(3): edit, $(4): file list, $(5): build
+# options, $(6): bench arguments, $(7): expected message
+define gate_bad
+	@rm -rf $(GATE_BAD)/$(1) && mkdir -p $(GATE_BAD)/$(1)
+	sed -e "$(3)" $(2) > $(GATE_BAD)/$(1)/$(notdir $(2))
+	@if cmp -s $(2) $(GATE_BAD)/$(1)/$(notdir $(2)); then echo "FAIL $(1): $(2) unchanged"; exit 1; fi
+	sed -e 's|^$(2)$$|$(GATE_BAD)/$(1)/$(notdir $(2))|' $(4) > $(GATE_BAD)/$(1)/files.f
+	$(UNIT_SIM) $(5) -f $(GATE_BAD)/$(1)/files.f $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v \
+	    --Mdir $(GATE_BAD)/$(1)/obj -o tb > $(GATE_BAD)/$(1)/build.log
+	@status=0; $(GATE_BAD)/$(1)/obj/tb $(6) > $(GATE_BAD)/$(1)/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(7)" $(GATE_BAD)/$(1)/run.log; then \
+	    echo "PASS $(1): exit $$status, $$(grep -m1 -o "$(7).*" $(GATE_BAD)/$(1)/run.log)"; \
+	else \
+	    echo "FAIL $(1): exit $$status, no '$(7)'"; exit 1; \
+	fi
+endef
+
+.PHONY: unit-phase-negative unit-prof-negative
+
+unit-phase-negative:
+	@mkdir -p $(GATE_BAD)
+	$(PYTHON) tb/unit/scan/scan_vectors.py $(GATE_BAD)/vectors 1
+	$(call gate_bad,phase_forced,rtl/rim_scan_phase.sv,$(PHASE_EDIT_forced),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_HELD))
+	$(call gate_bad,phase_early,rtl/rim_scan_phase.sv,$(PHASE_EDIT_early),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_HELD))
+	$(call gate_bad,phase_late,rtl/rim_scan_phase.sv,$(PHASE_EDIT_late),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_LATE))
+	$(call gate_bad,phase_nobusy,rtl/rim_scan_phase.sv,$(PHASE_EDIT_nobusy),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_LATE))
+
+unit-prof-negative:
+	$(call gate_bad,prof_forced,rtl/rim_prof_out.sv,$(PROF_EDIT_forced),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(PROF_HELD))
+	$(call gate_bad,prof_novalid,rtl/rim_prof_out.sv,$(PROF_EDIT_novalid),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(PROF_LATE))
 
 # ---------------------------------------------------------------------------
 # Mutants killed by the unit benches
@@ -507,7 +557,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit unit-kills unit-scan-negative unit-phase-negative unit-prof-negative bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
