@@ -62,13 +62,11 @@ module rim_scan_phase (
   // ---------------------------------------------------------------------------
   // Pipeline clock
   // ---------------------------------------------------------------------------
-  // The table and interpolation stages run only while an engine can take
-  // their outputs, which hold otherwise. scan_window must be high in every
-  // cycle in which an engine is woken and in the three cycles before, and an
-  // engine can be busy only after a cycle in which it was woken or busy. The
-  // enable is registered, so the gate is open in the two cycles before every
-  // cycle in which an engine clock runs, and both stages then carry the
-  // free-running round.
+  // The table and interpolation stages hold while no engine can sample them.
+  // scan_window must be high in each cycle that wakes an engine and the three
+  // before it, and an engine is busy only after a woken or busy cycle, so the
+  // registered enable opens the gate two cycles ahead of every engine clock
+  // edge and both stages then carry the free-running round.
   logic pipe_enable;
   logic pipe_clk;
 
