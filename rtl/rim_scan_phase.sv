@@ -6,6 +6,9 @@
 module rim_scan_phase (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic               scan_window,
+  input  logic               engine_busy,
   input  logic [15:0]        cfg_scan_start,
   input  logic [15:0]        cfg_scan_step,
   output logic               phase_valid,
@@ -57,6 +60,32 @@ module rim_scan_phase (
   end
 
   // ---------------------------------------------------------------------------
+  // Pipeline clock
+  // ---------------------------------------------------------------------------
+  // The table and interpolation stages hold while no engine can sample them.
+  // scan_window must be high in each cycle that wakes an engine and the three
+  // before it, and an engine is busy only after a woken or busy cycle, so the
+  // registered enable opens the gate two cycles ahead of every engine clock
+  // edge and both stages then carry the free-running round.
+  logic pipe_enable;
+  logic pipe_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_enable <= 1'b0;
+    end else begin
+      pipe_enable <= scan_window || engine_busy;
+    end
+  end
+
+  rim_clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (pipe_enable),
+    .test_enable (test_enable),
+    .clk_out     (pipe_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Table cosines and sines of d * theta
   // ---------------------------------------------------------------------------
   // 3 theta has its own accumulator, because an adder in front of the table
@@ -75,18 +104,18 @@ module rim_scan_phase (
 
   for (genvar multiple = 0; multiple < 4; multiple++) begin : g_sincos
     rim_sincos u_sincos (
-      .clk     (clk),
+      .clk     (pipe_clk),
       .phase   (phase[multiple]),
       .cos_out (table_cosine[multiple]),
       .sin_out (table_sine[multiple])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipe_clk) begin
       fraction[multiple] <= phase[multiple][5:0];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_table <= 1'b0;
       phase_valid <= 1'b0;
@@ -96,7 +125,7 @@ module rim_scan_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     height_table <= height;
     phase_height <= height_table;
   end
@@ -136,7 +165,7 @@ module rim_scan_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     for (int multiple = 0; multiple < 4; multiple++) begin
       phase_cosine[multiple] <= cosine_sum[multiple][26:15];
       phase_sine[multiple]   <= sine_sum[multiple][26:15];
