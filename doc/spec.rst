@@ -187,7 +187,8 @@ below.
 Clock        func         shift        Drives
 ============ ============ ============ =========================================
 ``clk``      8.0 ns       50.0 ns      datapath, SRAMs, engines (each through
-                                       its own clock gate)
+                                       its own clock gate), wide register
+                                       banks through the gates of section 11.4
 ``ring_clk`` 50.0 ns      50.0 ns      ring node, ring side of the crossings
 ============ ============ ============ =========================================
 
@@ -279,6 +280,10 @@ own, whose enable is the write of that word or the start of a scan. These
 registers are written once a gate and need no hold multiplexer, and their
 test enable is ``scan_en`` as well.
 
+Outside the engines, the wide register banks of the sample input, the
+demodulator, its store, the accumulator, the store slices, the scan phase unit
+and the profile output have gates of the same kind (section 11.4).
+
 5 Units
 =======
 
@@ -293,18 +298,18 @@ reset synchronizers              ``u_rst_core``,       clk,        asynchronous 
                                  ``u_rst_ring``        ring_clk
 register ring node               ``u_ring``            ring_clk    frames, registers, commit request, status view  1,500
 configuration crossing           ``u_cfg``             both        commit copy, handshakes, shadow registers       1,500
-sample input                     ``u_smp``             clk         port registers, sample filters                  300
-carrier demodulator              ``u_demod``           clk         phase rotation, coherent sums                   5,000
-demodulator store                ``u_demod_mem``       clk         four SRAM wrappers, reset sweep                 400
-covariance accumulator           ``u_cov_acc``         clk         outer product, scaling, two-row update          16,000
-covariance store                 ``u_cov_mem``         clk         ten SRAM wrappers, bank select, reset sweep     2,500
+sample input                     ``u_smp``             clk, gated  port registers, sample filters                  300
+carrier demodulator              ``u_demod``           clk, gated  phase rotation, coherent sums                   5,000
+demodulator store                ``u_demod_mem``       clk, gated  four SRAM wrappers, reset sweep                 400
+covariance accumulator           ``u_cov_acc``         clk, gated  outer product, scaling, two-row update          16,000
+covariance store                 ``u_cov_mem``         clk, gated  ten SRAM wrappers, bank select, reset sweep     2,500
 drain sequencer                  ``u_drain``           clk         dwell states, drain, gate hand-out              800
-scan phase unit                  ``u_scan_phase``      clk         scan heights, cosines and sines for all engines 10,000
+scan phase unit                  ``u_scan_phase``      clk, gated  scan heights, cosines and sines for all engines 10,000
 gate engine (per copy)           ``g_engine[n]``       gated clk   load, inversion, diagonal sums, scan, packet    27,000
                                  ``.u_engine``                     buffer
 engine clock gate (per copy)     ``g_engine[n]``       clk         clock gate of one engine
                                  ``.u_clock_gate``
-profile output                   ``u_prof``            clk         gate-ordered merge, AXI4-Stream register slice  1,000
+profile output                   ``u_prof``            clk, gated  gate-ordered merge, AXI4-Stream register slice  1,000
 ================================ ===================== =========== =============================================== ==========
 
 With three engines the planned size is 29,000 cells for the common units and 81,000 for
@@ -967,8 +972,8 @@ edge, and ``clk``, ``rst_n`` and the scan ports are on the south edge.
 10.6 Clock tree
 ---------------
 
-``clk`` feeds the registers, the SRAM clock pins and the clock gate of each
-engine. The SRAM clock pins are tapped about 0.4 ns ahead of the register leaves
+``clk`` feeds the registers, the SRAM clock pins, the clock gate of each
+engine and the clock gates of section 11.4. The SRAM clock pins are tapped about 0.4 ns ahead of the register leaves
 so that the macros' input hold (1.05 ns slow, 0.41 ns fast) is met mostly by
 the tap, with hold buffers for the rest. ``ring_clk`` has its own small tree in
 the north of the west logic.
@@ -979,6 +984,12 @@ to the tree net above the leaf buffer nearest to it whose arrival at the slow
 corner lies closest to 0.4 ns ahead of the mean register leaf, among the nets
 that stay within the fanout limit of 8. Runs R12 measured an advance of
 0.37 ns at the slow corner and 0.15 ns at the fast one on the routed block.
+
+Each clock gate of section 11.4 is placed by the placer among the registers
+it drives, and the tree builder gives it a branch of its own, balanced against
+the free registers. The SRAM taps are chosen among the leaf buffers of the
+free clock only, so that no macro is clocked behind a gate, and the tap
+target is the mean arrival of the free register leaves.
 
 11 Power
 ========
@@ -1065,6 +1076,71 @@ demodulator, its store and the sample input are idle, and the same gates stop
 about 15 mW of their clocks. The drain window must be at most 110 mW, and
 never above release 1.1's 115.1 mW. Both are judged by sign-off's power check
 on the routed block, with the profile bit-exact.
+
+11.4 Clock gates of the idle units
+----------------------------------
+
+Release 1.2 clocks each wide register bank only in the cycles that load it.
+Every bank below sits behind its own ``rim_clock_gate`` (the kit's
+``sg13g2_slgcp_1``), whose test enable is ``scan_en``, so every gate is open in
+scan shift and its registers stay on their chains. A gate's enable is formed on
+``clk`` from registers, and a high enable in a cycle gives one edge at the end
+of that cycle, exactly as a load enable did. Most enables come from the unit's
+own registers. Those of the store slices' gates come from the bank requests of
+the accumulator and the drain, and that of the scan phase pipeline from the
+drain's state. Banks that were loaded in every cycle get a window that covers
+each cycle whose load is read later. Counters, valid pipelines, the port
+registers of the sample input and banks under about 16 flops stay on the free
+clock. A few control flops that load with a bank share its gate: the output
+valid, last and done flags of the profile slice, the first, complete and row
+clear flags of the demodulator, and the RMW gate number of the accumulator.
+The gates are listed below.
+
+===========================  ===============================  =======================================  =====
+Gate                         Enable                           Registers                                Flops
+===========================  ===============================  =======================================  =====
+``u_smp`` sample             sample accepted                  accepted sample                          43
+``u_demod`` sample           ``s_valid``                      sample, gate, carrier, phase             61
+``u_demod`` sincos           stage 1 valid                    carrier cosine and sine                  32
+``u_demod`` product          stage 2 valid                    eight partial products                   196
+``u_demod`` rotate           stage 3 valid                    rotated sample, old sums                 84
+``u_demod`` row              stage 4 valid                    coherent row ``z_data``                  241
+``u_demod_mem`` read         read pending                     read data                                256
+``u_cov_acc`` input          ``z_valid``                      ``z_q``, gate                            248
+``u_cov_acc`` square         phases 0 to 8                    operand and square of seven squarers     518
+``u_cov_acc`` lane           phases 3 to 9                    lane sums, delay lines, RMW gate         482
+``u_cov_acc`` diagonal       phases 2 and 3                   held diagonal sums                       240
+``u_cov_acc`` write data     phases 9 and 10                  ``mem_wdata``                            320
+``u_cov_mem`` access (x5)    any bank requested               address, write data of the slice         72
+``u_cov_mem`` read (x5)      read or view pending, no hold    read register of the slice               64
+``u_scan_phase``             drain active or engine busy,     table and interpolation pipeline         260
+                             registered
+``u_prof``                   grant, skid entry or             output slice and skid register           149
+                             ``prof_tvalid``
+===========================  ===============================  =======================================  =====
+
+The 24 gates hold about 3,800 flops.
+
+The read register of a store slice was loaded in every cycle without a hold.
+A macro output changes only at its read edge, and the bank select only at a
+read or a drain view, so the register is clocked at the first edge after
+either, and once after reset. ``drain_hold`` stays a multiplexer in front of
+the register, as in release 1.1, so that the drain's load enable, which comes
+from the engines across the block, reaches no gate. The shared scan phase unit
+keeps its height round on the free clock, so the round keeps its alignment,
+and only the pipeline that turns a height into cosines and sines is gated.
+Its two valid flags stay on the free clock, so that a configuration change
+marks the heights in the pipeline invalid even while the gate is closed. An
+engine samples the pipeline at every edge of its own gated clock, and the
+drain wakes an engine only while ``drain_active`` is high and at least three
+cycles after it rose, so the registered enable opens the pipeline two edges
+before the first sample. While it is closed, the phase outputs hold, and the
+engines' inputs do not toggle.
+
+Each gate has an assertion in its unit's testbench that its registers do not
+change, and its gated clock does not rise, in cycles where the testbench's own
+reference has no load, and a negative target builds the testbench on a copy
+with a wrong enable and requires the failure.
 
 12 Timing budget and latency
 ============================
