@@ -200,9 +200,14 @@ of 0.25 ns and a hold uncertainty of 0.05 ns.
 ----------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low, asserted asynchronously, and released through a two-flop
-``rim_reset_sync`` of their own clock. No port accepts a transfer while the
-logic behind it is in reset. The behaviour of each reset is given below.
+active low and asserted asynchronously. ``ring_rst_n`` is released through one
+two-flop ``rim_reset_sync`` on ``ring_clk`` (``u_rst_ring``). ``rst_n`` is
+released through two of them on ``clk`` in series, ``u_rst_core`` and then the
+synchronizer of each core unit (``u_rst_cfg``, ``u_rst_smp``, ``u_rst_demod``,
+``u_rst_cov``, ``u_rst_drain``, ``u_rst_prof``, ``u_rst_phase`` and one
+``u_rst_engine`` per engine). The second stage is placed with its unit, so the
+recovery paths stay local. No port accepts a transfer while the logic behind
+it is in reset. The behaviour of each reset is given below.
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +251,28 @@ The length is set by what the reset must clear.
 
 The sum is 374 ns, which is rounded up to eight ``ring_clk`` cycles.
 
-The internal reset ends at the second rising edge of the clock after the pin
-is released. The first transfer is then accepted at the following edge. After a
-core reset the demodulator store and the covariance store are swept to zero in
-256 cycles, both banks at once. A dwell_start presented 300 ``clk`` cycles or
-more after the release of ``rst_n`` is accepted, provided that the ring has been
-out of reset for at least 8 ``ring_clk`` cycles.
+The internal resets end at the edges given below. Edge 1 is the first rising
+edge of the clock that samples the pin high.
+
+===================================== ============ =================
+Reset                                 Clock        High after edge
+===================================== ============ =================
+``core_rst_n`` (``u_rst_core``)       ``clk``      2
+every core unit (``u_rst_<unit>``)    ``clk``      4
+ring domain (``u_rst_ring``)          ``ring_clk`` 2
+===================================== ============ =================
+
+A port takes its first transfer at the following edge, which is edge 5 of
+``clk`` at the sample and dwell strobe ports and edge 3 of ``ring_clk`` at the
+ring input. With ``scan_mode`` high every ``rim_reset_sync`` passes its raw
+pin, so every internal reset follows the pin of its domain without a clock
+edge.
+
+After a core reset the demodulator store and the covariance store are swept to
+zero in 256 cycles, both banks at once, and both sweeps have ended after edge
+260. A dwell_start presented 300 ``clk`` cycles or more after the release of
+``rst_n`` is accepted, provided that the ring has been out of reset for at
+least 8 ``ring_clk`` cycles.
 
 4.3 Modes
 ---------
@@ -361,21 +382,36 @@ gate (``cfg_gate_count`` - 1) and wraps after ``cfg_coh_len`` pulses.
 The accumulator forms the 25 real terms of z z\ :sup:`H` (five diagonal powers
 and ten complex cross terms) with pipelined multipliers, scales each to 24 bits
 and adds it with saturation to the gate's record. The record is two 320-bit
-rows, row 0 in bank 0 and row 1 in bank 1. The read-modify-write of the two
-rows is staggered by one cycle as given below, and ends within 7 cycles of the
-slot.
+rows, row 0 in bank 0 and row 1 in bank 1.
 
-===== ===================================== =====================================
-Cycle Row 0 (bank 0)                        Row 1 (bank 1)
-===== ===================================== =====================================
-t0    address register set
-t1    SRAM read                             address register set
-t2    read register (after bank select)     SRAM read
-t3    transport register at the accumulator read register (after bank select)
-t4    add and saturate                      transport register
-t5    SRAM write                            add and saturate
-t6                                          SRAM write, record complete
-===== ===================================== =====================================
+The accumulator counts phases from the cycle of ``z_valid``. Phase k is k + 1
+cycles after that cycle. The accumulator presents the read of row 0 in phase 6
+and the read of row 1 in phase 7. The store registers each request at the end
+of its cycle, and the macro reads or writes at the edge that ends the next
+cycle. The read register takes the macro output one edge later, through a bank
+select that follows the bank of the last read. A row is therefore added three
+cycles after its read is presented, straight from the store's read register.
+The write data register takes the sums at the end of the add, and the write is
+presented in the next cycle. The cycles of one record are given below.
+
+===== ========================================= =========================================
+Phase Row 0 (bank 0)                            Row 1 (bank 1)
+===== ========================================= =========================================
+6     read presented
+7     macro read at the end of the cycle        read presented
+8     macro output through the bank select      macro read at the end of the cycle
+9     row on the read register, add and         macro output through the bank select
+      saturate
+10    write of the sums presented               row on the read register, add and
+                                                saturate
+11    macro write at the end of the cycle       write of the sums presented
+12                                              macro write at the end of the cycle,
+                                                record complete
+===== ========================================= =========================================
+
+The store traffic of a record takes the seven cycles from phase 6 to phase 12.
+The next z comes at least 8 cycles later, so its row 0 read follows the row 1
+write of the record before.
 
 A term that saturates, in the scaling or in the add, sets the flag bit of its
 row. The flags stay set for the rest of the dwell.
@@ -396,29 +432,54 @@ in RESET_WAIT and IDLE, so one profile never mixes two configurations.
 
 The drain handles gates 0 to ``cfg_gate_count`` - 1 in ascending order and
 hands gate g to engine g mod NUM_ENGINES. It fetches each gate before its
-engine is ready: it reads row 0 and row 1 and writes zero to both rows in one
-cycle. The store's read registers then hold row 0 while bank 1 keeps row 1 on
-its macro outputs, which the store's input ``drain_hold`` allows. The gate
-waits in this state until its engine raises ``load_ready``. The row 0 beat goes
-out on the drain bus in that same cycle, with a load enable formed from
-``load_ready``, and the row 1 beat follows in the next cycle, so the engine
-loads row 0 one edge after it becomes ready. One gate waits at a time. Its
-cycles are given below, counted from the cycle in which the drain starts the
-fetch.
+engine is ready. It presents a read of row 0, a read of row 1 and a zero write
+of both rows in three consecutive cycles. The gate is armed three cycles after
+the zero write is presented, with row 0 on the store's read registers and row
+1 on the outputs of the bank 1 macros. The gate waits in this state until its engine
+raises ``load_ready``. The row 0 beat goes out on the drain bus in that same
+cycle, with a load enable formed from ``load_ready``, and the row 1 beat
+follows in the next cycle, so the engine loads row 0 one edge after it becomes
+ready. One gate waits at a time.
 
-===== ===================================================================
-Cycle Drain
-===== ===================================================================
-0     fetch started (sequencer in DRAIN, gates left, no gate fetched)
-1     read of row 0 presented to the store
-2     read of row 1 presented
-3     zero presented for both rows
-4     row 0 on the read registers, ``drain_hold`` raised
-5     ``drain_hold``, zero written in the macros at the edge before
-6     gate armed, ``drain_hold`` kept until ``load_ready``
-c     row 0 beat with the load enable, ``drain_hold`` low (c is at least 6)
-c+1   row 1 beat, next fetch started
-===== ===================================================================
+The store's bank select follows the bank of the last read (section 6.3), so
+after the two reads the read registers take row 1 (cycle 5 below). The drain
+therefore drives the store's input ``drain_view`` for two cycles.
+``drain_view`` points the bank select at one bank without a macro access, so
+the read registers take a row that the macro still shows. A macro output
+changes only at a read, so the zero write leaves both rows on the outputs.
+``drain_view`` = 01 in cycle 4 turns the select to bank 0, and the read
+registers take row 0 again at the end of cycle 5. ``drain_view`` = 10 in cycle
+5 turns the select back to bank 1 for the row 1 beat. ``drain_hold`` is high
+while the gate is armed and not sent, so it can rise from cycle 6 on. It keeps
+row 0 on the read registers until the send. In the cycle of the send it is
+low, so the read registers take row 1 from bank 1 at the end of that cycle.
+
+The cycles of one gate are given below, counted from the cycle in which the
+drain starts the fetch (sequencer in DRAIN, gates left, no gate in fetch and
+none armed). The request columns are the drain's store inputs in the cycle,
+and ``drain_addr`` holds the gate from cycle 1 on. A macro reads or writes at
+the edge that ends the cycle in which its access is listed. The bank select
+and the read registers are given where they belong to the gate.
+
+========= ============== ========== =========== ========== ========== ====================== =========== ============== ==================
+Cycle     Step           drain_bank drain_write drain_view drain_hold Macro access           Bank select Read registers Drain bus
+========= ============== ========== =========== ========== ========== ====================== =========== ============== ==================
+0         fetch start    00         0           00         0
+1         read row 0     01         0           00         0
+2         read row 1     10         0           00         0          bank 0 reads row 0
+3         clear          11         1           00         0          bank 1 reads row 1     bank 0
+4         view bank 0    00         0           01         0          both banks write zero  bank 1      row 0
+5         view bank 1    00         0           10         0                                 bank 0      row 1
+6 to c-1  armed, wait    00         0           00         1                                 bank 1      row 0
+c         send           00         0           00         0                                 bank 1      row 0          row 0, load enable
+c+1       row 1 beat     00         0           00         0                                 bank 1      row 1          row 1, load enable
+========= ============== ========== =========== ========== ========== ====================== =========== ============== ==================
+
+The send comes in the first cycle c from cycle 6 on in which the engine's
+``load_ready`` is high. If the engine is ready in cycle 6, c is 6 and
+``drain_hold`` stays low. While gates are left, cycle c + 1 is cycle 0 of the
+next fetch. The last macro access of a gate is its zero write at the end of
+cycle 4, so none of its requests is still in the store when it is sent.
 
 The first gate of a drain therefore leaves the store six cycles after the
 sequencer enters DRAIN, and the store serves at most one gate every 7 cycles,
