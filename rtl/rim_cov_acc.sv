@@ -23,6 +23,7 @@
 module rim_cov_acc (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
 
   input  logic           z_valid,
   input  logic [7:0]     z_gate,
@@ -136,7 +137,7 @@ module rim_cov_acc (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Input register and phase counter
+  // Phase counter
   // ---------------------------------------------------------------------------
 
   logic [239:0]      z_q;
@@ -152,21 +153,80 @@ module rim_cov_acc (
     end
   end
 
+  assign acc_busy = z_valid | (|phase);
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  // Each window holds the edges, counted from one z, whose loads are read
+  // later. No other load of the ungated registers is ever read, so z that
+  // overlap only need the union of their windows.
+  logic input_clk;
+  logic square_clk;
+  logic lane_clk;
+  logic diagonal_clk;
+  logic wdata_clk;
+
+  rim_clock_gate u_input_gate (
+    .clk_in      (clk),
+    .enable      (z_valid),
+    .test_enable (test_enable),
+    .clk_out     (input_clk)
+  );
+
+  // Operands are issued in phases 0 to 7 and squared one edge later, and the
+  // lane sums of phases 2 to 9 read the squares.
+  rim_clock_gate u_square_gate (
+    .clk_in      (clk),
+    .enable      (|phase[8:0]),
+    .test_enable (test_enable),
+    .clk_out     (square_clk)
+  );
+
+  // sum_high takes the pair sums of phases 3 to 9, and the last delay stage
+  // the row 1 add reads is loaded at the end of phase 9. rmw_gate loads in
+  // phase 6, inside the window.
+  rim_clock_gate u_lane_gate (
+    .clk_in      (clk),
+    .enable      (|phase[9:3]),
+    .test_enable (test_enable),
+    .clk_out     (lane_clk)
+  );
+
+  // The diagonal sums load in phase 2 or 3 under their own phase bit, and
+  // lane D in both.
+  rim_clock_gate u_diagonal_gate (
+    .clk_in      (clk),
+    .enable      (phase[2] | phase[3]),
+    .test_enable (test_enable),
+    .clk_out     (diagonal_clk)
+  );
+
+  // The adds of phases 9 and 10 load row 0 and row 1, which the store takes
+  // with the writes of phases 10 and 11.
+  rim_clock_gate u_wdata_gate (
+    .clk_in      (clk),
+    .enable      (phase[9] | phase[10]),
+    .test_enable (test_enable),
+    .clk_out     (wdata_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
   // No reset: z_q and gate_q are read in phases that follow their load.
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      z_q    <= z_data;
-      gate_q <= z_gate;
-    end
+  always_ff @(posedge input_clk) begin
+    z_q    <= z_data;
+    gate_q <= z_gate;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (phase[6]) begin
       rmw_gate <= gate_q;
     end
   end
-
-  assign acc_busy = z_valid | (|phase);
 
   logic signed [23:0] component [10];
 
@@ -221,7 +281,7 @@ module rim_cov_acc (
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar s = 0; s < 2; s++) begin : g_square
       rim_cov_mult u_mult (
-        .clk      (clk),
+        .clk      (square_clk),
         .x        (first[lane][s]),
         .y        (second[lane][s]),
         .subtract (subtract[lane][s]),
@@ -231,7 +291,7 @@ module rim_cov_acc (
   end
 
   rim_cov_mult u_mult_d (
-    .clk      (clk),
+    .clk      (square_clk),
     .x        (first_d),
     .y        (24'sd0),
     .subtract (1'b0),
@@ -278,7 +338,7 @@ module rim_cov_acc (
   // No reset: every register below is written in the phase before its use.
   logic signed [32:0] sum_high [LANES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       sum_high[lane] <= lane_sum[lane][49:17];
     end
@@ -286,7 +346,7 @@ module rim_cov_acc (
 
   for (genvar k = 0; k < 5; k++) begin : g_held
     if (k != LANE_D_TERM) begin : g_lane_sum
-      always_ff @(posedge clk) begin
+      always_ff @(posedge diagonal_clk) begin
         if (phase[issue_of(k)+2]) begin
           held[k] <= lane_sum[lane_of(k)][47:0];
         end
@@ -298,10 +358,8 @@ module rim_cov_acc (
   // then holds D'_3 until the next z.
   logic [47:0] sum_d;
 
-  always_ff @(posedge clk) begin
-    if (phase[2] | phase[3]) begin
-      sum_d <= 48'(square_d + (phase[2] ? ROUND_DIAGONAL[48:0] : 49'(sum_d)));
-    end
+  always_ff @(posedge diagonal_clk) begin
+    sum_d <= 48'(square_d + (phase[2] ? ROUND_DIAGONAL[48:0] : 49'(sum_d)));
   end
 
   assign held[LANE_D_TERM] = sum_d;
@@ -328,14 +386,14 @@ module rim_cov_acc (
     end
   end
 
-  // No reset and no enable: the lanes shift every cycle, and a pair term
-  // stands in a fixed stage during its add (stage_of), whatever came before.
+  // No reset and no enable: the lanes shift on every edge of their window,
+  // and a pair term stands in a fixed stage during its add (stage_of).
   logic signed [23:0] delay_term [LANES][DELAY];
   logic               delay_flag [LANES][DELAY];
   logic signed [23:0] shift_term [LANES][1:DELAY-1];
   logic               shift_flag [LANES][1:DELAY-1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int stage = 1; stage < DELAY; stage++) begin
         shift_term[lane][stage] <= delay_term[lane][stage-1];
@@ -437,9 +495,8 @@ module rim_cov_acc (
     assign total_bits[24*j+23:24*j] = total[j];
   end
 
-  // No reset and no enable: the store only takes the data in phases 10
-  // and 11.
-  always_ff @(posedge clk) begin
+  // No reset: the store only takes the data in phases 10 and 11.
+  always_ff @(posedge wdata_clk) begin
     if (add_row1) begin
       mem_wdata <= {31'd0, new_flag, total_bits[287:0]};
     end else begin

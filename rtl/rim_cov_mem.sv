@@ -14,6 +14,7 @@
 module rim_cov_mem (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
 
   input  logic [1:0]     acc_bank,
   input  logic           acc_write,
@@ -108,23 +109,39 @@ module rim_cov_mem (
     logic [63:0] read_q;
     logic [63:0] rdata_bank0;
     logic [63:0] rdata_bank1;
+    logic        access_clk;
+    logic        read_clk;
+    logic        read_edge;
+    logic        read_pending;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         enable_q <= 2'b00;
         write_q  <= 1'b0;
-        addr_q   <= 8'd0;
       end else begin
         enable_q <= request_bank;
         write_q  <= request_write;
-        if (|request_bank) begin
-          addr_q <= request_addr;
-        end
+      end
+    end
+
+    // Address and write data, clocked by requests
+    rim_clock_gate u_access_gate (
+      .clk_in      (clk),
+      .enable      (|request_bank),
+      .test_enable (test_enable),
+      .clk_out     (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr_q <= 8'd0;
+      end else begin
+        addr_q <= request_addr;
       end
     end
 
     // No reset: a macro only takes wdata_q with a write, which loads it first.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
       if (request_write) begin
         wdata_q <= request_wdata[64*k+63:64*k];
       end
@@ -160,11 +177,30 @@ module rim_cov_mem (
       end
     end
 
-    // No reset: read_q is only used two cycles after a read.
-    always_ff @(posedge clk) begin
-      if (!drain_hold) begin
-        read_q <= select_q ? rdata_bank1 : rdata_bank0;
+    // A macro output changes only at its read edge, and select_q only at a
+    // read or drain_view edge, so between those edges the select already
+    // shows read_q. read_q is clocked at the first unheld edge after one, and
+    // through the reset value of read_pending once after reset.
+    assign read_edge = ((|enable_q) & ~write_q) | (|drain_view);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pending <= 1'b1;
+      end else begin
+        read_pending <= read_edge | (read_pending & drain_hold);
       end
+    end
+
+    rim_clock_gate u_read_gate (
+      .clk_in      (clk),
+      .enable      (read_pending & ~drain_hold),
+      .test_enable (test_enable),
+      .clk_out     (read_clk)
+    );
+
+    // No reset: read_q is only used two cycles after a read.
+    always_ff @(posedge read_clk) begin
+      read_q <= select_q ? rdata_bank1 : rdata_bank0;
     end
 
     assign rdata[64*k+63:64*k] = read_q;

@@ -15,8 +15,8 @@ module rim_cov_mult (
   // Operand register
   // ---------------------------------------------------------------------------
 
-  // No reset and no load enable: the caller holds x and y at zero while idle,
-  // so the operand and square registers stay at zero and do not toggle.
+  // No reset and no load enable: the caller gates clk to the edges whose
+  // operand and square it reads.
   logic signed [24:0] operand_q;
 
   always_ff @(posedge clk) begin

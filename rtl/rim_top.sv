@@ -312,23 +312,25 @@ module rim_top #(
   logic         acc_busy;
 
   rim_cov_acc u_cov_acc (
-    .clk       (clk),
-    .rst_n     (rst_cov_n),
-    .z_valid   (z_valid),
-    .z_gate    (z_gate),
-    .z_data    (z_data),
-    .mem_bank  (acc_mem_bank),
-    .mem_write (acc_mem_write),
-    .mem_addr  (acc_mem_addr),
-    .mem_wdata (acc_mem_wdata),
-    .mem_rdata (cov_mem_rdata),
-    .acc_busy  (acc_busy),
-    .sat_event (sat_event)
+    .clk         (clk),
+    .rst_n       (rst_cov_n),
+    .test_enable (scan_en),
+    .z_valid     (z_valid),
+    .z_gate      (z_gate),
+    .z_data      (z_data),
+    .mem_bank    (acc_mem_bank),
+    .mem_write   (acc_mem_write),
+    .mem_addr    (acc_mem_addr),
+    .mem_wdata   (acc_mem_wdata),
+    .mem_rdata   (cov_mem_rdata),
+    .acc_busy    (acc_busy),
+    .sat_event   (sat_event)
   );
 
   rim_cov_mem u_cov_mem (
     .clk         (clk),
     .rst_n       (rst_cov_n),
+    .test_enable (scan_en),
     .acc_bank    (acc_mem_bank),
     .acc_write   (acc_mem_write),
     .acc_addr    (acc_mem_addr),

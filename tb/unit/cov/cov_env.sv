@@ -55,23 +55,25 @@ module cov_env #(
   logic [NUM_ENGINES-1:0] eng_wake;
 
   rim_cov_acc u_cov_acc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .z_valid   (z_valid),
-    .z_gate    (z_gate),
-    .z_data    (z_data),
-    .mem_bank  (acc_bank),
-    .mem_write (acc_write),
-    .mem_addr  (acc_addr),
-    .mem_wdata (acc_wdata),
-    .mem_rdata (mem_rdata),
-    .acc_busy  (acc_busy),
-    .sat_event (sat_event)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .z_valid     (z_valid),
+    .z_gate      (z_gate),
+    .z_data      (z_data),
+    .mem_bank    (acc_bank),
+    .mem_write   (acc_write),
+    .mem_addr    (acc_addr),
+    .mem_wdata   (acc_wdata),
+    .mem_rdata   (mem_rdata),
+    .acc_busy    (acc_busy),
+    .sat_event   (sat_event)
   );
 
   rim_cov_mem u_cov_mem (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .acc_bank    (acc_bank),
     .acc_write   (acc_write),
     .acc_addr    (acc_addr),
@@ -145,6 +147,147 @@ module cov_env #(
       .bank1_addr    (u_cov_mem.g_slice[k].u_bank1.u_macro.A_ADDR),
       .bank1_dout    (u_cov_mem.g_slice[k].u_bank1.u_macro.A_DOUT),
       .read_register (u_cov_mem.g_slice[k].read_q)
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accumulator clock gates
+  // ---------------------------------------------------------------------------
+
+  // Bit s-1 of z_history is z_valid s cycles ago, so it stands for phase
+  // s-1 of that z. A window lists the phases at whose end a gate may open.
+  logic [10:0]  z_history;
+  logic [247:0] input_registers;
+  logic [517:0] square_registers;
+  logic [481:0] lane_registers;
+  logic [239:0] diagonal_registers;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_history <= '0;
+    end else begin
+      z_history <= {z_history[9:0], z_valid};
+    end
+  end
+
+  assign input_registers = {u_cov_acc.z_q, u_cov_acc.gate_q};
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_square_registers
+    for (genvar s = 0; s < 2; s++) begin : g_square
+      assign square_registers[74*(2*lane+s) +: 74] = {u_cov_acc.g_lane[lane].g_square[s].u_mult.operand_q,
+                                                      u_cov_acc.g_lane[lane].g_square[s].u_mult.square};
+    end
+  end
+
+  assign square_registers[517:444] = {u_cov_acc.u_mult_d.operand_q, u_cov_acc.u_mult_d.square};
+
+  always_comb begin
+    lane_registers[7:0] = u_cov_acc.rmw_gate;
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_registers[8+33*lane +: 33] = u_cov_acc.sum_high[lane];
+      for (int stage = 1; stage < 6; stage++) begin
+        lane_registers[107+25*(5*lane+stage-1) +: 25] = {u_cov_acc.shift_flag[lane][stage], u_cov_acc.shift_term[lane][stage]};
+      end
+    end
+    for (int k = 0; k < 5; k++) begin
+      diagonal_registers[48*k +: 48] = u_cov_acc.held[k];
+    end
+  end
+
+  gate_window_check #(.WIDTH(248)) u_input_window (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .window    (z_valid),
+    .gated_clk (u_cov_acc.input_clk),
+    .registers (input_registers)
+  );
+
+  gate_window_check #(.WIDTH(518)) u_square_window (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .window    (|z_history[8:0]),
+    .gated_clk (u_cov_acc.square_clk),
+    .registers (square_registers)
+  );
+
+  gate_window_check #(.WIDTH(482)) u_lane_window (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .window    (|z_history[9:3]),
+    .gated_clk (u_cov_acc.lane_clk),
+    .registers (lane_registers)
+  );
+
+  gate_window_check #(.WIDTH(240)) u_diagonal_window (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .window    (|z_history[3:2]),
+    .gated_clk (u_cov_acc.diagonal_clk),
+    .registers (diagonal_registers)
+  );
+
+  gate_window_check #(.WIDTH(320)) u_wdata_window (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .window    (|z_history[10:9]),
+    .gated_clk (u_cov_acc.wdata_clk),
+    .registers (acc_wdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Store clock gates and read register
+  // ---------------------------------------------------------------------------
+
+  // A slice takes a request in every sweep cycle and with every bank request
+  // of either port. read_q may load only at the first unheld edge after a
+  // macro read or a drain_view edge, and must always equal a read register
+  // that loads in every unheld cycle (shadow).
+  logic access_window;
+
+  assign access_window = !sweep_done || acc_bank != 2'b00 || drain_bank != 2'b00;
+
+  for (genvar k = 0; k < 5; k++) begin : g_store_window
+    logic        macro_read;
+    logic        read_due;
+    logic [63:0] shadow;
+
+    assign macro_read = (u_cov_mem.g_slice[k].u_bank0.u_macro.A_MEN && u_cov_mem.g_slice[k].u_bank0.u_macro.A_REN)
+                     || (u_cov_mem.g_slice[k].u_bank1.u_macro.A_MEN && u_cov_mem.g_slice[k].u_bank1.u_macro.A_REN);
+
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_due <= 1'b1;
+      end else begin
+        read_due <= macro_read || drain_view != 2'b00 || (read_due && drain_hold);
+      end
+    end
+
+    always @(posedge clk) begin
+      if (!drain_hold) begin
+        shadow <= u_cov_mem.g_slice[k].select_q ? u_cov_mem.g_slice[k].u_bank1.u_macro.A_DOUT
+                                                : u_cov_mem.g_slice[k].u_bank0.u_macro.A_DOUT;
+      end
+    end
+
+    read_register_shadow: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      u_cov_mem.g_slice[k].read_q == shadow
+    );
+
+    gate_window_check #(.WIDTH(72)) u_access_window (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .window    (access_window),
+      .gated_clk (u_cov_mem.g_slice[k].access_clk),
+      .registers ({u_cov_mem.g_slice[k].addr_q, u_cov_mem.g_slice[k].wdata_q})
+    );
+
+    gate_window_check #(.WIDTH(64)) u_read_window (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .window    (read_due && !drain_hold),
+      .gated_clk (u_cov_mem.g_slice[k].read_clk),
+      .registers (u_cov_mem.g_slice[k].read_q)
     );
   end
 
