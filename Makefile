@@ -205,6 +205,60 @@ unit-scan-negative:
 	fi
 
 # ---------------------------------------------------------------------------
+# Covariance clock gates on broken copies
+# ---------------------------------------------------------------------------
+# Each copy opens one clock gate of the accumulator or the store in every
+# cycle, or moves its window by one edge, and the covariance bench built on
+# it must stop on that gate's window check. The read gate opened one edge
+# early may stop on the read register's shadow first, and a read register
+# that misses the select change of drain_view must stop on the shadow. The
+# copies are compiled without optimisation, which nearly halves their build
+# time.
+COV_BAD   := $(UNIT)/cov_negative
+COV_BUILD := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# $(1): copy, $(2): RTL file, $(3): pattern of the line as it reads,
+# $(4): its broken text, $(5): the check that must fail first
+define cov_gate_bad
+	@rm -rf $(COV_BAD)/$(1) && mkdir -p $(COV_BAD)/$(1)
+	sed -e "s/$(3)/$(4)/" $(2) > $(COV_BAD)/$(1)/$(notdir $(2))
+	@if cmp -s $(2) $(COV_BAD)/$(1)/$(notdir $(2)); then echo "FAIL $(1): $(2) unchanged"; exit 1; fi
+	sed -e 's|^$(2)$$|$(COV_BAD)/$(1)/$(notdir $(2))|' tb/unit/cov/cov.f > $(COV_BAD)/$(1)/cov.f
+	$(UNIT_SIM) --assert --top-module tb -f $(COV_BAD)/$(1)/cov.f $(COV_BUILD) --Mdir $(COV_BAD)/$(1)/obj -o tb \
+	    > $(COV_BAD)/$(1)/build.log
+	@status=0; $(COV_BAD)/$(1)/obj/tb +verilator+seed+3 +verilator+quiet > $(COV_BAD)/$(1)/run.log 2>&1 || status=$$?; \
+	first=$$(grep -m1 -o "Assertion failed in [^:]*" $(COV_BAD)/$(1)/run.log); \
+	if [ $$status -ne 0 ] && echo "$$first" | grep -qE "\.($(5))$$"; then \
+	    echo "PASS $(1): exit $$status, $$first"; \
+	else \
+	    echo "FAIL $(1): exit $$status, $${first:-no assertion failed}"; exit 1; \
+	fi
+endef
+
+COV_ACC := rtl/rim_cov_acc.sv
+COV_MEM := rtl/rim_cov_mem.sv
+ENABLE  := \.enable      
+
+.PHONY: unit-cov-negative
+
+unit-cov-negative:
+	$(call cov_gate_bad,input_open,$(COV_ACC),$(ENABLE)(z_valid),$(ENABLE)(1'b1),u_input_window\.gate_closed)
+	$(call cov_gate_bad,input_late,$(COV_ACC),$(ENABLE)(z_valid),$(ENABLE)(z_valid | phase[0]),u_input_window\.gate_closed)
+	$(call cov_gate_bad,square_open,$(COV_ACC),$(ENABLE)(|phase\[8:0\]),$(ENABLE)(1'b1),u_square_window\.gate_closed)
+	$(call cov_gate_bad,square_late,$(COV_ACC),$(ENABLE)(|phase\[8:0\]),$(ENABLE)(|phase[9:0]),u_square_window\.gate_closed)
+	$(call cov_gate_bad,lane_open,$(COV_ACC),$(ENABLE)(|phase\[9:3\]),$(ENABLE)(1'b1),u_lane_window\.gate_closed)
+	$(call cov_gate_bad,lane_late,$(COV_ACC),$(ENABLE)(|phase\[9:3\]),$(ENABLE)(|phase[10:3]),u_lane_window\.gate_closed)
+	$(call cov_gate_bad,diagonal_open,$(COV_ACC),$(ENABLE)(phase\[2\] | phase\[3\]),$(ENABLE)(1'b1),u_diagonal_window\.gate_closed)
+	$(call cov_gate_bad,diagonal_late,$(COV_ACC),$(ENABLE)(phase\[2\] | phase\[3\]),$(ENABLE)(|phase[4:2]),u_diagonal_window\.gate_closed)
+	$(call cov_gate_bad,wdata_open,$(COV_ACC),$(ENABLE)(phase\[9\] | phase\[10\]),$(ENABLE)(1'b1),u_wdata_window\.gate_closed)
+	$(call cov_gate_bad,wdata_late,$(COV_ACC),$(ENABLE)(phase\[9\] | phase\[10\]),$(ENABLE)(|phase[11:9]),u_wdata_window\.gate_closed)
+	$(call cov_gate_bad,access_open,$(COV_MEM),$(ENABLE)(|request_bank),$(ENABLE)(1'b1),u_access_window\.gate_closed)
+	$(call cov_gate_bad,access_late,$(COV_MEM),$(ENABLE)(|request_bank),$(ENABLE)((|request_bank) | (|enable_q)),u_access_window\.gate_closed)
+	$(call cov_gate_bad,read_open,$(COV_MEM),$(ENABLE)(read_pending & ~drain_hold),$(ENABLE)(1'b1),u_read_window\.gate_closed)
+	$(call cov_gate_bad,read_early,$(COV_MEM),$(ENABLE)(read_pending & ~drain_hold),$(ENABLE)(read_edge \& ~drain_hold),u_read_window\.gate_closed|read_register_shadow)
+	$(call cov_gate_bad,read_view,$(COV_MEM), | (|drain_view);,;,read_register_shadow)
+
+# ---------------------------------------------------------------------------
 # Mutants killed by the unit benches
 # ---------------------------------------------------------------------------
 # Each entry MUTANT:BENCH writes a row of tests/mutants/edits.tsv into a copy
@@ -507,7 +561,7 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
+ci: accuracy unit unit-cov-negative unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
     power-sources gate equivalence check-views
 
 # ---------------------------------------------------------------------------
