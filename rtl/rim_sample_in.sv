@@ -39,40 +39,27 @@ module rim_sample_in (
   logic signed [15:0] smp_q_q;
   logic [7:0]        smp_gate_q;
   logic [2:0]        smp_carrier_q;
-  logic              port_clk;
 
+  // The port registers stay on the free clock. A gate enabled by smp_valid
+  // would end these port paths on a clock pin early in the tree, outside the
+  // skew that the port budgets assume.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid_q   <= 1'b0;
-      dwell_start_q <= 1'b0;
-      dwell_end_q   <= 1'b0;
-    end else begin
-      smp_valid_q   <= smp_valid;
-      dwell_start_q <= dwell_start;
-      dwell_end_q   <= dwell_end;
-    end
-  end
-
-  // The filters read the sample fields only in the cycle after smp_valid,
-  // through eligible, so their clock runs only in cycles with smp_valid.
-  rim_clock_gate u_clock_gate_port (
-    .clk_in      (clk),
-    .enable      (smp_valid),
-    .test_enable (test_enable),
-    .clk_out     (port_clk)
-  );
-
-  always_ff @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
       smp_i_q       <= 16'sd0;
       smp_q_q       <= 16'sd0;
       smp_gate_q    <= 8'd0;
       smp_carrier_q <= 3'd0;
+      dwell_start_q <= 1'b0;
+      dwell_end_q   <= 1'b0;
     end else begin
+      smp_valid_q   <= smp_valid;
       smp_i_q       <= smp_i;
       smp_q_q       <= smp_q;
       smp_gate_q    <= smp_gate;
       smp_carrier_q <= smp_carrier;
+      dwell_start_q <= dwell_start;
+      dwell_end_q   <= dwell_end;
     end
   end
 

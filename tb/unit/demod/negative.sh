@@ -46,8 +46,6 @@ broken() {
 # Enables forced open
 # ---------------------------------------------------------------------------
 
-broken port_open rtl/rim_sample_in.sv "s/\.enable      (smp_valid),/.enable      (1'b1),/" \
-  "u_smp.u_clock_gate_port: clock ran with no load"
 broken accept_open rtl/rim_sample_in.sv "s/\.enable      (accept),/.enable      (1'b1),/" \
   "u_smp.u_clock_gate_sample: clock ran with no load"
 broken sample_open rtl/rim_demod.sv "s/\.enable      (s_valid),/.enable      (1'b1),/" \
@@ -67,8 +65,6 @@ broken read_open rtl/rim_demod_mem.sv "s/\.enable      (read_pending),/.enable  
 # Enables one cycle off
 # ---------------------------------------------------------------------------
 
-broken port_late rtl/rim_sample_in.sv "s/\.enable      (smp_valid),/.enable      (smp_valid_q),/" \
-  "u_smp.u_clock_gate_port: registers changed with no load"
 broken accept_late rtl/rim_sample_in.sv "s/\.enable      (accept),/.enable      (s_valid),/" \
   "u_smp.u_clock_gate_sample: registers changed with no load"
 broken sample_late rtl/rim_demod.sv "s/\.enable      (s_valid),/.enable      (stage_valid[1]),/" \

@@ -199,7 +199,6 @@ module tb_demod;
   // Clock gate checks
   // ---------------------------------------------------------------------------
 
-  int port_faults;
   int accept_faults;
   int sample_faults;
   int sincos_faults;
@@ -207,16 +206,6 @@ module tb_demod;
   int rotate_faults;
   int row_faults;
   int read_faults;
-
-  tb_gate_check #(.WIDTH(43), .NAME("u_smp.u_clock_gate_port")) u_check_port (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .cycle       (now),
-    .gated_clock (u_smp.port_clk),
-    .load        (smp_valid),
-    .value       ({u_smp.smp_i_q, u_smp.smp_q_q, u_smp.smp_gate_q, u_smp.smp_carrier_q}),
-    .faults      (port_faults)
-  );
 
   tb_gate_check #(.WIDTH(43), .NAME("u_smp.u_clock_gate_sample")) u_check_accept (
     .clk         (clk),
@@ -467,7 +456,6 @@ module tb_demod;
     result(busy_errors == 0, $sformatf("demod_busy wrong in %0d cycles", busy_errors));
     result(!demod_busy, "demod_busy high when idle");
     result(accept_errors == 0, $sformatf("s_valid differs from the accepted samples in %0d cycles", accept_errors));
-    result(port_faults == 0, $sformatf("%0d faults at u_smp.u_clock_gate_port", port_faults));
     result(accept_faults == 0, $sformatf("%0d faults at u_smp.u_clock_gate_sample", accept_faults));
     result(sample_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sample", sample_faults));
     result(sincos_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sincos", sincos_faults));
