@@ -216,18 +216,29 @@ unit-demod-negative:
 # pipeline clock enable must fail. An enable held high or taken a cycle early
 # clocks the pipeline where no engine runs. An enable taken a cycle late or
 # without the busy engines hands an engine phases that are not the
-# free-running ones. The ring bench fails alike on copies of the profile
-# output whose slice clock enable is held high or misses prof_tvalid.
-GATE_BAD   := $(UNIT)/gate_bad
-PHASE_HELD := phase pipeline clocked at
-PHASE_LATE := phase outputs differ from the free-running copy
-PROF_HELD  := profile slice clocked at
-PROF_LATE  := profile output differs from the free-running copy
+# free-running ones, and the late one hands it a valid phase of the
+# configuration before a commit. Valid flags on the gated clock miss a commit
+# that lands while the gate is closed. The covariance bench fails on copies
+# of the drain whose drain_active rises one cycle before a wake, or whose
+# wake assertion asks for more lead than the drain gives. The ring bench
+# fails alike on copies of the profile output whose slice clock enable is
+# held high or misses prof_tvalid.
+GATE_BAD    := $(UNIT)/gate_bad
+PHASE_HELD  := phase pipeline clocked at
+PHASE_LATE  := phase outputs differ from the free-running copy
+PHASE_STALE := valid phases that are not the configuration's
+PHASE_FLAGS := phase valid flags differ from the free-running copy
+DRAIN_WAKE  := u_drain.wake_after_window
+PROF_HELD   := profile slice clocked at
+PROF_LATE   := profile output differs from the free-running copy
 
 PHASE_EDIT_forced := s/(pipe_enable)/(1'b1)/
 PHASE_EDIT_early  := s/(pipe_enable)/(scan_window || engine_busy)/
 PHASE_EDIT_late   := s/^      pipe_enable <= scan_window || engine_busy;/      pipe_early  <= scan_window || engine_busy;\n      pipe_enable <= pipe_early;/;s/^  logic pipe_enable;/&\n  logic pipe_early;/
 PHASE_EDIT_nobusy := s/pipe_enable <= scan_window || engine_busy;/pipe_enable <= scan_window;/
+PHASE_EDIT_flags  := /^  always_ff @(posedge clk or negedge rst_n) begin$$/{N;N;/valid_table <= 1'b0;/s/posedge clk/posedge pipe_clk/}
+DRAIN_EDIT_window := s/(state == FLUSH) | (state == DRAIN) | (state == OUTPUT);/step_pass[1] | armed | row1_beat | (state == OUTPUT);/
+DRAIN_EDIT_lead   := s/\$$past(drain_active, 3)/\$$past(drain_active, 8)/
 PROF_EDIT_forced  := s/(skid_valid || grant != '0 || prof_tvalid)/(1'b1)/
 PROF_EDIT_novalid := s/(skid_valid || grant != '0 || prof_tvalid)/(skid_valid || grant != '0)/
 
@@ -257,6 +268,10 @@ unit-phase-negative:
 	$(call gate_bad,phase_early,rtl/rim_scan_phase.sv,$(PHASE_EDIT_early),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_HELD))
 	$(call gate_bad,phase_late,rtl/rim_scan_phase.sv,$(PHASE_EDIT_late),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_LATE))
 	$(call gate_bad,phase_nobusy,rtl/rim_scan_phase.sv,$(PHASE_EDIT_nobusy),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_LATE))
+	$(call gate_bad,phase_stale,rtl/rim_scan_phase.sv,$(PHASE_EDIT_late),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_STALE))
+	$(call gate_bad,phase_flags,rtl/rim_scan_phase.sv,$(PHASE_EDIT_flags),tb/unit/scan/files.f,--assert --top-module tb_rim_scan,+vectors=$(GATE_BAD)/vectors,$(PHASE_FLAGS))
+	$(call gate_bad,drain_window,rtl/rim_drain.sv,$(DRAIN_EDIT_window),tb/unit/cov/cov.f,--assert --top-module tb,+verilator+seed+3 +verilator+quiet,$(DRAIN_WAKE))
+	$(call gate_bad,drain_lead,rtl/rim_drain.sv,$(DRAIN_EDIT_lead),tb/unit/cov/cov.f,--assert --top-module tb,+verilator+seed+3 +verilator+quiet,$(DRAIN_WAKE))
 
 unit-prof-negative:
 	$(call gate_bad,prof_forced,rtl/rim_prof_out.sv,$(PROF_EDIT_forced),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(PROF_HELD))

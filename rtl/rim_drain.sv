@@ -247,4 +247,12 @@ module rim_drain #(
     );
   end
 
+  // The scan phase pipeline opens its clock on drain_active, so a wake needs
+  // drain_active in its own cycle and the three before.
+  wake_after_window: assert property (
+    @(posedge clk) disable iff (in_reset || $isunknown(state))
+    (|eng_wake) |-> drain_active && $past(drain_active, 1) && $past(drain_active, 2)
+                    && $past(drain_active, 3)
+  );
+
 endmodule

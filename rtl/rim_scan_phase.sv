@@ -64,9 +64,10 @@ module rim_scan_phase (
   // ---------------------------------------------------------------------------
   // The table and interpolation stages hold while no engine can sample them.
   // scan_window must be high in each cycle that wakes an engine and the three
-  // before it, and an engine is busy only after a woken or busy cycle, so the
-  // registered enable opens the gate two cycles ahead of every engine clock
-  // edge and both stages then carry the free-running round.
+  // before it (the drain asserts this), and an engine is busy only after a
+  // woken or busy cycle, so the registered enable opens the gate two cycles
+  // ahead of every engine clock edge and both stages then carry the
+  // free-running round.
   logic pipe_enable;
   logic pipe_clk;
 
@@ -115,7 +116,9 @@ module rim_scan_phase (
     end
   end
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
+  // The valid flags stay on the free clock, so a commit that lands while the
+  // gate is closed still marks the heights in the pipeline invalid.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_table <= 1'b0;
       phase_valid <= 1'b0;

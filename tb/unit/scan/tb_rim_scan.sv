@@ -15,6 +15,10 @@ module tb_rim_scan;
   localparam int TIMEOUT     = 2000;
   localparam int SHOW_ERRORS = 8;
 
+  // Cycles from each commit with the pipeline gate closed to its scan window
+  localparam int COMMITS               = 5;
+  localparam int COMMIT_GAPS [COMMITS] = '{0, 1, 2, 3, 40};
+
   string folder;
 
   logic [15:0]   counts [2];
@@ -87,9 +91,10 @@ module tb_rim_scan;
     .phase_sine     (free_sine)
   );
 
-  // Every register of the gated pipeline, and the outputs alone
+  // Every register of the gated pipeline, and the outputs alone. The valid
+  // flags run on the free clock and are checked on their own.
   logic [61:0]  table_state [4];
-  logic [261:0] pipe_state;
+  logic [259:0] pipe_state;
   logic [102:0] phase_out;
   logic [102:0] free_out;
 
@@ -100,7 +105,7 @@ module tb_rim_scan;
   end
 
   assign pipe_state = {table_state[0], table_state[1], table_state[2], table_state[3],
-                       u_scan_phase.valid_table, u_scan_phase.height_table, phase_valid, phase_height};
+                       u_scan_phase.height_table, phase_height};
   assign phase_out  = {phase_valid, phase_height, phase_cosine[0], phase_cosine[1], phase_cosine[2],
                        phase_cosine[3], phase_sine[0], phase_sine[1], phase_sine[2], phase_sine[3]};
   assign free_out   = {free_valid, free_height, free_cosine[0], free_cosine[1], free_cosine[2],
@@ -249,18 +254,26 @@ module tb_rim_scan;
   // they must then be the free-running ones. The pipeline may be clocked at
   // an edge only if an engine clock runs within one edge before or two after
   // it: three edges of lead are the window, the edge after the last one the
-  // registered enable. The history runs at the falling edge, so ticks and
-  // states belong to the rising edge before.
+  // registered enable. A phase that an engine takes marked valid must also
+  // be the model's for the configuration the unit holds, and the valid
+  // flags, which run on the free clock, must match the free-running copy in
+  // every cycle. The history runs at the falling edge, so ticks and states
+  // belong to the rising edge before.
   int           sample_checks = 0;
   int           sample_errors = 0;
   int           closed_edges = 0;
   int           closed_errors = 0;
+  int           valid_samples = 0;
+  int           stale_samples = 0;
+  int           flag_checks = 0;
+  int           flag_errors = 0;
   int           ticks_seen = 0;
   bit           tick_history [4];
   bit           reset_history [4];
-  logic [261:0] state_history [3];
+  logic [259:0] state_history [3];
   logic [102:0] out_before;
   logic [102:0] free_before;
+  int           config_before = -1;
 
   always @(negedge clk) begin
     int ticks;
@@ -280,6 +293,31 @@ module tb_rim_scan;
         report($sformatf("phase outputs differ from the free-running copy when an engine samples them at %0t: got %h, want %h",
                          $time, out_before, free_before));
       end
+      if (out_before[102] && config_before >= 0) begin
+        logic [127:0] want;
+        logic [95:0]  want_out;
+        want = phases[config_before * HEIGHTS + int'(out_before[101:96])];
+        for (int multiple = 0; multiple < 4; multiple++) begin
+          want_out[95 - 12 * multiple -: 12] = want[32 * multiple +: 12];
+          want_out[47 - 12 * multiple -: 12] = want[32 * multiple + 16 +: 12];
+        end
+        valid_samples++;
+        if (out_before[95:0] !== want_out) begin
+          stale_samples++;
+          report($sformatf("engine took a valid phase at %0t that is not configuration %0d's at height %0d: got %h, want %h",
+                           $time, config_before, out_before[101:96], out_before[95:0], want_out));
+        end
+      end
+    end
+
+    // Valid flags in every cycle
+    if (!reset_history[0]) begin
+      flag_checks++;
+      if ({u_scan_phase.valid_table, phase_valid} !== {u_phase_free.valid_table, free_valid}) begin
+        flag_errors++;
+        report($sformatf("phase valid flags differ from the free-running copy at %0t: got %b%b, want %b%b",
+                         $time, u_scan_phase.valid_table, phase_valid, u_phase_free.valid_table, free_valid));
+      end
     end
 
     // The rising edge two back, between the two oldest states
@@ -297,6 +335,7 @@ module tb_rim_scan;
     state_history[0] = pipe_state;
     out_before       = phase_out;
     free_before      = free_out;
+    config_before    = config_unit;
   end
 
   // Power words at the buffer input, then the beats at the packet port
@@ -389,7 +428,7 @@ module tb_rim_scan;
       waited++;
       if (waited > TIMEOUT) begin
         $display("timeout before scan %0d on engine %0d", index, n);
-        $display("%0d passed, %0d failed", passed, failed + case_count - finished);
+        $display("%0d passed, %0d failed", passed, failed + case_count + COMMITS - finished);
         $fatal(1);
       end
     end
@@ -430,6 +469,8 @@ module tb_rim_scan;
   initial begin
     int first;
     int last;
+    int group_first [$];
+    int commits_closed;
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/unit/scan/vectors";
     end
@@ -461,6 +502,7 @@ module tb_rim_scan;
     // on engine 0 in the cycle in which the configuration changes.
     first = 0;
     while (first < case_count) begin
+      group_first.push_back(first);
       group_window <= 1'b1;
       repeat (LEAD) @(negedge clk);
       config_now = int'(cases[first][1024 +: 8]);
@@ -480,6 +522,46 @@ module tb_rim_scan;
         run_engine(2, first + 1, last);
       join
       first = last + 1;
+    end
+
+    // Commits while the pipeline gate is closed, with no window and no busy
+    // engine in the cycle before. After a gap the first scan of that
+    // configuration's group starts on an idle engine, its window opened LEAD
+    // cycles ahead.
+    commits_closed = 0;
+    if (group_first.size() < COMMITS) begin
+      $display("only %0d configurations for %0d commits", group_first.size(), COMMITS);
+      failed++;
+    end else begin
+      for (int commit = 0; commit < COMMITS; commit++) begin
+        int  index;
+        int  n;
+        int  quiet;
+        bit  was_busy;
+        index = group_first[commit];
+        n     = commit % ENGINES;
+        quiet = 0;
+        while (quiet < 2) begin
+          @(negedge clk);
+          quiet = (scan_window || busy_any) ? 0 : quiet + 1;
+        end
+        if (configs[int'(cases[index][1024 +: 8])] == {cfg_scan_step, cfg_scan_start}) begin
+          $display("commit %0d leaves the configuration as it is", commit);
+          failed++;
+        end
+        config_now = int'(cases[index][1024 +: 8]);
+        cfg_scan_start <= configs[config_now][15:0];
+        cfg_scan_step  <= configs[config_now][31:16];
+        commits_closed++;
+        repeat (COMMIT_GAPS[commit]) @(negedge clk);
+        engine_window[n] <= 1'b1;
+        repeat (LEAD) @(negedge clk);
+        load(n, index);
+        @(negedge clk);
+        scramble(n);
+        engine_window[n] <= 1'b0;
+        wait_idle(n, index, was_busy);
+      end
     end
 
     begin
@@ -507,9 +589,22 @@ module tb_rim_scan;
       if (sample_errors != 0 || closed_errors != 0 || sample_checks == 0 || closed_edges == 0) begin
         failed++;
       end
+      $display("valid phases: %0d engine samples checked, %0d wrong; flags checked in %0d cycles, %0d differ; %0d commits with the gate closed",
+               valid_samples, stale_samples, flag_checks, flag_errors, commits_closed);
+      if (stale_samples != 0) begin
+        $display("engines took %0d valid phases that are not the configuration's", stale_samples);
+        failed++;
+      end
+      if (flag_errors != 0) begin
+        $display("phase valid flags differ from the free-running copy in %0d cycles", flag_errors);
+        failed++;
+      end
+      if (valid_samples == 0 || flag_checks == 0 || commits_closed != COMMITS) begin
+        failed++;
+      end
     end
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0 || passed != case_count) begin
+    if (failed != 0 || passed != case_count + COMMITS) begin
       $fatal(1);
     end
     $finish;
