@@ -327,8 +327,9 @@ unit-cov-negative:
 	$(call cov_gate_bad,wdata_late,$(COV_ACC),$(ENABLE)(phase\[9\] | phase\[10\]),$(ENABLE)(|phase[11:9]),u_wdata_window\.gate_closed)
 	$(call cov_gate_bad,access_open,$(COV_MEM),$(ENABLE)(|request_bank),$(ENABLE)(1'b1),u_access_window\.gate_closed)
 	$(call cov_gate_bad,access_late,$(COV_MEM),$(ENABLE)(|request_bank),$(ENABLE)((|request_bank) | (|enable_q)),u_access_window\.gate_closed)
-	$(call cov_gate_bad,read_open,$(COV_MEM),$(ENABLE)(read_pending & ~drain_hold),$(ENABLE)(1'b1),u_read_window\.gate_closed)
-	$(call cov_gate_bad,read_early,$(COV_MEM),$(ENABLE)(read_pending & ~drain_hold),$(ENABLE)(read_edge \& ~drain_hold),u_read_window\.gate_closed|read_register_shadow)
+	$(call cov_gate_bad,read_open,$(COV_MEM),$(ENABLE)(read_pending),$(ENABLE)(1'b1),u_read_window\.gate_closed)
+	$(call cov_gate_bad,read_early,$(COV_MEM),$(ENABLE)(read_pending),$(ENABLE)(read_edge),u_read_window\.gate_closed|read_register_shadow)
+	$(call cov_gate_bad,read_unheld,$(COV_MEM),if (!drain_hold) begin,if (1'b1) begin,read_register_shadow|hold_keeps_row)
 	$(call cov_gate_bad,read_view,$(COV_MEM), | (|drain_view);,;,read_register_shadow)
 
 # ---------------------------------------------------------------------------

@@ -179,8 +179,10 @@ module rim_cov_mem (
 
     // A macro output changes only at its read edge, and select_q only at a
     // read or drain_view edge, so between those edges the select already
-    // shows read_q. read_q is clocked at the first unheld edge after one, and
-    // through the reset value of read_pending once after reset.
+    // shows read_q. read_q is clocked from the edge after one until the first
+    // unheld edge, and through the reset value of read_pending once after
+    // reset. drain_hold stays a hold multiplexer, because it comes from the
+    // engines' load_ready across the block and would be late at a gate.
     assign read_edge = ((|enable_q) & ~write_q) | (|drain_view);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -193,14 +195,16 @@ module rim_cov_mem (
 
     rim_clock_gate u_read_gate (
       .clk_in      (clk),
-      .enable      (read_pending & ~drain_hold),
+      .enable      (read_pending),
       .test_enable (test_enable),
       .clk_out     (read_clk)
     );
 
     // No reset: read_q is only used two cycles after a read.
     always_ff @(posedge read_clk) begin
-      read_q <= select_q ? rdata_bank1 : rdata_bank0;
+      if (!drain_hold) begin
+        read_q <= select_q ? rdata_bank1 : rdata_bank0;
+      end
     end
 
     assign rdata[64*k+63:64*k] = read_q;

@@ -285,7 +285,7 @@ module cov_env #(
     gate_window_check #(.WIDTH(64)) u_read_window (
       .clk       (clk),
       .rst_n     (rst_n),
-      .window    (read_due && !drain_hold),
+      .window    (read_due),
       .gated_clk (u_cov_mem.g_slice[k].read_clk),
       .registers (u_cov_mem.g_slice[k].read_q)
     );
