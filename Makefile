@@ -331,6 +331,7 @@ unit-cov-negative:
 	$(call cov_gate_bad,read_early,$(COV_MEM),$(ENABLE)(read_pending),$(ENABLE)(read_edge),u_read_window\.gate_closed|read_register_shadow)
 	$(call cov_gate_bad,read_unheld,$(COV_MEM),if (!drain_hold) begin,if (1'b1) begin,read_register_shadow|hold_keeps_row)
 	$(call cov_gate_bad,read_view,$(COV_MEM), | (|drain_view);,;,read_register_shadow)
+	$(call cov_gate_bad,read_noreset,$(COV_MEM),read_pending <= 1'b1;,read_pending <= 1'b0;,read_register_shadow)
 
 # ---------------------------------------------------------------------------
 # Mutants killed by the unit benches

@@ -847,6 +847,17 @@ module cov_env #(
     random_dwell(256, 0, 0, 0);
     end_test();
 
+    // read_q must take the macro output once after a reset, while no read
+    // is pending
+    begin_test("core reset while the read register holds row 1");
+    open_dwell(8);
+    send_z(3, random_z(2), 8);
+    send_z(3, random_z(2), 8);
+    tick(14);
+    core_reset();
+    random_dwell(8, 0, 0, 0);
+    end_test();
+
     $display("N=%0d: %0d z, %0d records compared", NUM_ENGINES, z_sent, records_checked);
     done = 1'b1;
   end
