@@ -20,7 +20,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ---------------------------------------------------------------------------
 # Scan enable on: every flop shifts from its chain neighbour and the
-# engine clock gates are held open
+# clock gates are held open
 set_case_analysis 1 [get_ports scan_en]
 # Scan mode on: reset synchronizers pass the raw reset pins
 set_case_analysis 1 [get_ports scan_mode]

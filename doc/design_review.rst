@@ -276,7 +276,107 @@ fixes are listed below.
      - Section 12.1 lists the 1.1 multipliers and their stages.
      - Full-size synthesis and layout of three engines (runs R29).
 
-4 Status
+4 Clock gates of release 1.2
+============================
+
+The clock gates of release 1.2 (specification, section 11.4) change the clock
+structure, so their plan got the same review before the layout. One reviewer
+with only the requirements, the specification and the plan worked the gates
+cycle by cycle through the RTL: every mode and reset, an engine loading in the
+cycle its gate opens, a sample in the first cycle after a reset, scan shift
+and capture with the gates, the store's read register around reads, writes,
+holds and resets, the accumulator's windows for records 8 cycles apart, the
+port registers, and the power targets. No case gave a wrong output bit at a
+port. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 29 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``smp_valid`` went from its port straight to the enable of a gate
+       over the 43 sample port registers. The gate's clock pin is about
+       0.7 to 0.9 ns ahead of the mean register leaf that port budgets count
+       from, so the port's budget would differ from the other sample pins
+       and the port register skew rule could fail.
+     - medium
+     - The port registers stay on the free clock as in release 1.1, and
+       only the accepted sample is gated.
+     - Demodulator unit bench (514 passed) and ``unit-demod-negative``;
+       sign-off clocks, port skew of every port register.
+   * - P2
+     - The enable of a store slice's read gate held ``drain_hold``, which is
+       combinational from the engines' ``load_ready`` across the block. The
+       gate's early clock pin would take the margin that section 12.1 counts
+       for that path.
+     - medium
+     - The read gate's enable is ``read_pending`` alone, and ``drain_hold``
+       stays the read register's hold multiplexer, so no gate sees the path.
+     - Covariance bench ``read_register_shadow`` in every cycle, and the
+       ``unit-cov-negative`` copies ``read_open``, ``read_early`` and
+       ``read_unheld``.
+   * - P3
+     - The scan phase unit's valid flags were behind its pipeline gate, so
+       a commit in IDLE, with the gate closed, no longer marked the two
+       heights in the pipeline invalid. Correctness rested on the drain's
+       lead of three cycles before a wake alone, which nothing checked.
+     - medium
+     - The valid flags stay on the free clock as in release 1.1. The drain
+       asserts ``wake_after_window``: a wake has ``drain_active`` in its
+       cycle and in the three before.
+     - Scan bench, five commits with the gate closed and a reopening lead of
+       3 (221 passed), and ``unit-phase-negative`` (eight copies fail).
+   * - P4
+     - A store whose ``read_pending`` resets to 0 passed the covariance
+       bench, whose only reset during traffic came while the read register
+       already showed bank 0.
+     - low
+     - None in the design. The bench adds a core reset while the read
+       register holds row 1 and no read is pending.
+     - Covariance bench (27 passed); ``unit-cov-negative`` copy
+       ``read_noreset``.
+   * - P5
+     - The drain table of section 6.5 showed ``drain_hold`` in cycles 4 and
+       5, where the RTL has ``drain_view``, and did not define the view.
+     - low
+     - Section 6.5 is written again from the RTL, with the view and the
+       hold by cycle.
+     - Per-cycle trace of the covariance bench, not committed.
+   * - P6
+     - Section 11.4 said that control registers stay on the free clock and
+       that every enable comes from its own unit, which the RTL does not
+       follow for a few flags and for the store's and phase unit's enables.
+     - low
+     - Section 11.4 names the gated control flops and the enables that come
+       from other units.
+     - None needed.
+   * - P7
+     - The clock table of section 4.1, the unit table of section 5 and the
+       clock plan of section 10.6 described the engine gates alone.
+     - low
+     - The three sections name the gates of section 11.4 and the free-clock
+       SRAM taps.
+     - None needed.
+   * - P8
+     - Section 4.2 said that the internal reset ends at the second rising
+       edge. The core units are released through two synchronizers in series,
+       after the fourth edge.
+     - low
+     - Section 4.2 gives the edge of each reset.
+     - Reset trace of the top, not committed.
+   * - P9
+     - Section 6.3 placed a transport register before the accumulator's
+       add, which the RTL does not have.
+     - low
+     - Section 6.3 follows the accumulator's phase schedule.
+     - Per-cycle trace of the covariance bench, not committed.
+
+5 Status
 ========
 
 The testbench runs named in section 2 pass on the RTL of release 1.1 with

@@ -12,8 +12,8 @@ file mkdir $report_dir
 # Clock trees
 # ---------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster
-# holds at most 8 sinks. clk and ring_clk get a tree each, and the engine
-# clock gate's branch is balanced against the free registers of clk.
+# holds at most 8 sinks. clk and ring_clk get a tree each, and the branches
+# of the clock gates are balanced against the free registers of clk.
 # The tree builder puts the SRAM clock pins on a macro tree of their own,
 # which clocked them 1.3 ns ahead of the registers. They are taken off clk
 # for the build and tapped afterwards one level above the register leaves.

@@ -1,6 +1,6 @@
 // ============================================================================
 // rim_clock_gate.sv
-// Engine clock gate on the kit's scan gating cell
+// Clock gate on the kit's scan gating cell
 // ============================================================================
 
 module rim_clock_gate (

@@ -5,7 +5,7 @@
 
 // A request presented in cycle t is registered at the end of t and reaches
 // the macros in t+1. A read of bank b presented in t returns its row on rdata
-// in t+2, and rdata holds it until a later read's row replaces it. A write
+// in t+3, and rdata holds it until a later read's row replaces it. A write
 // presented in t is seen by a read presented in t+1. Bit k of bank selects
 // bank k; write is only meaningful with a bank selected, and a drain write
 // always writes zero. drain_view points the bank select at one bank without
