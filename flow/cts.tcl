@@ -45,9 +45,19 @@ proc clock_arrival {inst} {
 # don't tell, since the builder also names trunk buffers clkbuf_leaf_*.
 # Only leaves on the free clock count: a tap behind a clock gate would stop
 # the SRAM with the gated registers.
+proc clock_pin {inst output} {
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} continue
+        if {[$pin isOutputSignal] == $output} {
+            return $pin
+        }
+    }
+    error "no clock [expr {$output ? {output} : {input}}] on [$inst getName]"
+}
+
 proc on_free_clock {buffer} {
     while {[string match clkbuf_* [$buffer getName]]} {
-        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        set driver [[[clock_pin $buffer 0] getNet] getFirstOutput]
         if {$driver eq "NULL" || $driver eq ""} {
             return 1
         }
@@ -64,7 +74,7 @@ foreach buffer [$block getInsts] {
     if {![string match clkbuf_* $name] || [string match *_ring_clk $name] || ![string match *_clk $name]} continue
     if {![on_free_clock $buffer]} continue
     set registers 0
-    foreach sink [[[$buffer findITerm X] getNet] getITerms] {
+    foreach sink [[[clock_pin $buffer 1] getNet] getITerms] {
         set inst [$sink getInst]
         if {[$sink isOutputSignal] || [string match clkbuf_* [$inst getName]]} continue
         set sink_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$sink getMTerm] getName]"]
@@ -91,7 +101,7 @@ foreach pin $sram_clock_pins {
         set buffer [lindex $entry 1]
         set best_miss 1e9
         while {[string match clkbuf_* [$buffer getName]]} {
-            set net [[$buffer findITerm A] getNet]
+            set net [[clock_pin $buffer 0] getNet]
             set miss [expr {abs([clock_arrival $buffer] - $tap_target)}]
             if {[llength [$net getITerms]] <= 8 && $miss < $best_miss} {
                 set chosen $net
