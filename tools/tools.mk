@@ -4,6 +4,7 @@
 # =====================================================================
 
 THREADS       ?= 6
+THREADS_FLOW  := 8
 NUM_ENGINES   ?= 3
 SYNTHESIS     := gatesyn
 LAYOUT        := laypnr
@@ -25,10 +26,12 @@ endef
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+# Synthesis and layout run at THREADS_FLOW whatever THREADS says, so that
+# the side jobs of CI can take fewer threads while the layout keeps its own.
 # $(1): output folder, $(2): sources
 define run_synthesis
 	@mkdir -p $(1)
-	$(SYNTHESIS) tools/synth.tcl $(1) $(NUM_ENGINES) $(THREADS) $(2) > $(1)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(1) $(NUM_ENGINES) $(THREADS_FLOW) $(2) > $(1)/synth.log 2>&1 \
 	    || (tail -20 $(1)/synth.log; exit 1)
 	$(SYNTHESIS) counts --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -42,7 +45,7 @@ endef
 # $(1): stage script, $(2): log, then FLOW_* variables for the stage
 define run_layout
 	@mkdir -p $(FLOW_BUILD)
-	env FLOW_BUILD=$(FLOW_BUILD) $(3) $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	env FLOW_BUILD=$(FLOW_BUILD) $(3) $(LAYOUT) -threads $(THREADS_FLOW) -exit $(1) > $(2) 2>&1 \
 	    || (grep -E "ERROR|Error" $(2) | tail -5; exit 1)
 endef
 
