@@ -295,7 +295,9 @@ bench-kills: $(FOUR)/bench.f
 	echo "$$(( $(words $(BENCH_KILLS)) + $(words $(sort $(foreach mutant,$(BENCH_KILLS),$(KILL_RUN_$(mutant))))) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-bench-kills-negative:
+# The bench list is written before the inner make starts, which then only
+# reads it, so the two never write it at once under make -j.
+bench-kills-negative: $(FOUR)/bench.f
 	@status=0; $(MAKE) --no-print-directory bench-kills BENCH_KILLS=none KILLS=build/bench_kills_negative \
 	    > build/bench_kills_negative.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^SURVIVED none" build/bench_kills_negative.log; then \
