@@ -323,12 +323,13 @@ UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad110:edi
 
 # The lane sum ranges that cov_acc_clamp assumes take about 7 minutes to
 # prove, so that run has a target of its own outside ci. It writes into the
-# folder of cov_acc_clamp, so the two targets must not run at once.
+# folder of cov_acc_clamp, so where both are asked for it waits for
+# unit-proofs-formal.
 UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad3held:edits
 
 .PHONY: unit-proofs-formal unit-proofs-range
 
-unit-proofs-range:
+unit-proofs-range: | $(if $(filter ci ci-rtl signoff unit-proofs-formal,$(MAKECMDGOALS)),unit-proofs-formal)
 	@$(MAKE) --no-print-directory unit-proofs-formal UNIT_MITERS=$(UNIT_RANGE)
 
 unit-proofs-formal:
@@ -480,8 +481,10 @@ global-route: $(FLOW_BUILD)/2_place.def
 equivalence: $(FLOW_BUILD)/final.def
 	$(call run_equivalence,build/flow/equivalence,$(RTL),$(FLOW_BUILD)/final.v)
 
+THREADS_SIGNOFF ?= $(THREADS)
+
 signoff-ci:
-	signoff run signoff/rim_top.toml -j $(THREADS) --out build/signoff/ci --only lock,design,bench,mutants,coverage
+	signoff run signoff/rim_top.toml -j $(THREADS_SIGNOFF) --out build/signoff/ci --only lock,design,bench,mutants,coverage
 
 # Utilization, clock latency, port skew and straps of the routed layout
 measure: $(FLOW_BUILD)/final.def
@@ -507,8 +510,24 @@ power-sources: $(FLOW_BUILD)/final.def
 # The gate-level benches run on the routed netlist
 gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 
-ci: accuracy unit unit-kills bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap cov-mult-range unit-proofs-formal unit-proofs-15 unit-proofs-107 gate-cell-compare signoff-ci synth place early check-floorplan finish gds check-slack measure maps \
-    power-sources gate equivalence check-views
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# With make -j the two groups run side by side. The layout stages hold the
+# critical path, so their group comes first and make starts each stage as
+# soon as it can, with the longest checks of each group ahead of the short
+# ones. No target of one group writes where a target of the other reads.
+CI_LAYOUT := synth place finish check-views gate equivalence measure gds check-slack maps power-sources \
+             early check-floorplan
+CI_RTL    := signoff-ci unit-proofs-formal unit-proofs-107 unit-kills unit accuracy unit-proofs-15 \
+             bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap \
+             cov-mult-range gate-cell-compare
+
+.PHONY: ci-layout ci-rtl
+
+ci: ci-layout ci-rtl
+ci-layout: $(CI_LAYOUT)
+ci-rtl: $(CI_RTL)
 
 # ---------------------------------------------------------------------------
 # Sign-off
