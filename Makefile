@@ -329,7 +329,7 @@ UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad3held:edits
 
 .PHONY: unit-proofs-formal unit-proofs-range
 
-unit-proofs-range: | $(if $(filter ci ci-rtl signoff unit-proofs-formal,$(MAKECMDGOALS)),unit-proofs-formal)
+unit-proofs-range: | $(if $(filter ci ci-rtl ci-proofs signoff unit-proofs-formal,$(MAKECMDGOALS)),unit-proofs-formal)
 	@$(MAKE) --no-print-directory unit-proofs-formal UNIT_MITERS=$(UNIT_RANGE)
 
 unit-proofs-formal:
@@ -513,21 +513,25 @@ gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# With make -j the two groups run side by side. The layout stages hold the
-# critical path, so their group comes first and make starts each stage as
-# soon as it can, with the longest checks of each group ahead of the short
-# ones. No target of one group writes where a target of the other reads.
+# With make -j the layout and three lanes of RTL checks run side by side.
+# The layout stages hold the critical path, so their group comes first, and
+# its longest checks lead. Each lane runs its checks one after another
+# (.WAIT), so the lanes take about seven threads beside the layout's eight
+# and make always has a free job slot for the next stage. No target of one
+# group writes where a target of the other reads.
 CI_LAYOUT := synth place finish check-views gate equivalence measure gds check-slack maps power-sources \
              early check-floorplan
-CI_RTL    := signoff-ci unit-proofs-formal unit-proofs-107 unit-kills unit accuracy unit-proofs-15 \
-             bench-four-state bench-four-state-negative bench-kills bench-kills-negative bench-beats prof-gap \
-             cov-mult-range gate-cell-compare
 
-.PHONY: ci-layout ci-rtl
+.PHONY: ci-layout ci-rtl ci-signoff ci-proofs ci-benches
 
 ci: ci-layout ci-rtl
 ci-layout: $(CI_LAYOUT)
-ci-rtl: $(CI_RTL)
+ci-rtl: ci-signoff ci-proofs ci-benches
+
+ci-signoff: signoff-ci .WAIT bench-four-state .WAIT bench-four-state-negative .WAIT bench-kills \
+            .WAIT bench-kills-negative .WAIT bench-beats
+ci-proofs: unit-proofs-formal .WAIT unit-proofs-15 .WAIT prof-gap .WAIT cov-mult-range .WAIT gate-cell-compare
+ci-benches: unit .WAIT unit-kills .WAIT accuracy .WAIT unit-proofs-107
 
 # ---------------------------------------------------------------------------
 # Sign-off
