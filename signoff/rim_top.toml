@@ -24,7 +24,7 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/config_before_sync.patch"
-build = "make netlist-def THREADS=4"
+build = "make netlist-def THREADS_FLOW=4"
 fails = "crossings"
 
 [[fault]]
