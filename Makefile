@@ -516,9 +516,9 @@ gate-scan gate-reset gate-latency: $(FLOW_BUILD)/final.def
 # With make -j the layout and three lanes of RTL checks run side by side.
 # The layout stages hold the critical path, so their group comes first, and
 # its longest checks lead. Each lane runs its checks one after another
-# (.WAIT), so the lanes take about seven threads beside the layout's eight
-# and make always has a free job slot for the next stage. No target of one
-# group writes where a target of the other reads.
+# (.WAIT), so the lanes take about seven threads beside the layout's eight,
+# and under make -j 8 a job slot is always free for the next layout stage.
+# No target of one group writes where a target of the other reads.
 CI_LAYOUT := synth place finish check-views gate equivalence measure gds check-slack maps power-sources \
              early check-floorplan
 
