@@ -4,6 +4,7 @@
 # =====================================================================
 
 THREADS       ?= 6
+THREADS_FLOW  := 8
 NUM_ENGINES   ?= 3
 SYNTHESIS     := gatesyn
 LAYOUT        := laypnr
@@ -25,10 +26,12 @@ endef
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+# Synthesis and layout run at THREADS_FLOW whatever THREADS says, so that
+# the side jobs of CI can take fewer threads while the layout keeps its own.
 # $(1): output folder, $(2): sources
 define run_synthesis
 	@mkdir -p $(1)
-	$(SYNTHESIS) tools/synth.tcl $(1) $(NUM_ENGINES) $(THREADS) $(2) > $(1)/synth.log 2>&1 \
+	$(SYNTHESIS) tools/synth.tcl $(1) $(NUM_ENGINES) $(THREADS_FLOW) $(2) > $(1)/synth.log 2>&1 \
 	    || (tail -20 $(1)/synth.log; exit 1)
 	$(SYNTHESIS) counts --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -42,7 +45,7 @@ endef
 # $(1): stage script, $(2): log, then FLOW_* variables for the stage
 define run_layout
 	@mkdir -p $(FLOW_BUILD)
-	env FLOW_BUILD=$(FLOW_BUILD) $(3) $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	env FLOW_BUILD=$(FLOW_BUILD) $(3) $(LAYOUT) -threads $(THREADS_FLOW) -exit $(1) > $(2) 2>&1 \
 	    || (grep -E "ERROR|Error" $(2) | tail -5; exit 1)
 endef
 
@@ -292,7 +295,9 @@ bench-kills: $(FOUR)/bench.f
 	echo "$$(( $(words $(BENCH_KILLS)) + $(words $(sort $(foreach mutant,$(BENCH_KILLS),$(KILL_RUN_$(mutant))))) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-bench-kills-negative:
+# The bench list is written before the inner make starts, which then only
+# reads it, so the two never write it at once under make -j.
+bench-kills-negative: $(FOUR)/bench.f
 	@status=0; $(MAKE) --no-print-directory bench-kills BENCH_KILLS=none KILLS=build/bench_kills_negative \
 	    > build/bench_kills_negative.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep -q "^SURVIVED none" build/bench_kills_negative.log; then \
