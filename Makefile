@@ -375,7 +375,7 @@ UNIT_MITERS     ?= status_miter:cfg_cross_status:rtl/rim_cfg_cross.sv:bad110:edi
                    cov_acc_outputs_miter:cov_acc_outputs:rtl/rim_cov_acc.sv:bad3sticky:edits \
                    buffer_miter:buffer_gate:rtl/rim_packet_buffer.sv:bad100:edits
 
-# The lane sum ranges that cov_acc_clamp assumes take about 7 minutes to
+# The lane sum ranges that cov_acc_clamp assumes take about 20 minutes to
 # prove, so that run has a target of its own outside ci. It writes into the
 # folder of cov_acc_clamp, so the two targets must not run at once.
 UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad3held:edits

@@ -52,6 +52,7 @@ module cov_acc_outputs_proof (
   rim_cov_acc u_cov_acc (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .z_valid          (z_valid),
     .z_gate           (z_gate),
     .z_data           (z_data),

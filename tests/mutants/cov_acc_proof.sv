@@ -49,18 +49,19 @@ module cov_acc_proof (
   logic         sat_event;
 
   rim_cov_acc u_cov_acc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .z_valid   (z_valid),
-    .z_gate    (z_gate),
-    .z_data    (z_data),
-    .mem_bank  (mem_bank),
-    .mem_write (mem_write),
-    .mem_addr  (mem_addr),
-    .mem_wdata (mem_wdata),
-    .mem_rdata (mem_rdata),
-    .acc_busy  (acc_busy),
-    .sat_event (sat_event)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .z_valid     (z_valid),
+    .z_gate      (z_gate),
+    .z_data      (z_data),
+    .mem_bank    (mem_bank),
+    .mem_write   (mem_write),
+    .mem_addr    (mem_addr),
+    .mem_wdata   (mem_wdata),
+    .mem_rdata   (mem_rdata),
+    .acc_busy    (acc_busy),
+    .sat_event   (sat_event)
   );
 
   // ---------------------------------------------------------------------------
