@@ -17,6 +17,7 @@ set region_file $build_dir/regions.txt
 # reaches. Logic that feeds two units, macros or output ports stays with the
 # rest of the block.
 proc unit_of_name {name} {
+    if {[regexp {^g_engine\[(\d+)\]\.u_engine\.u_buffer\.} $name -> engine]} { return buffer_$engine }
     if {[regexp {^g_engine\[(\d+)\]\.} $name -> engine]} { return engine_$engine }
     if {[string match u_prof.* $name]} { return profile }
     if {[string match u_drain.* $name]} { return drain }
@@ -177,22 +178,38 @@ foreach inst [macros_matching u_cov_mem.*] {
 set drain_width [expr {$unit_area(drain) / $mean_density / $core_height}]
 set engine_limit [snap [expr {$column_east + $halo + $drain_width}] $core_x0 $site_width]
 
+# The packet buffer of each engine feeds the profile output west of the
+# engines, so it gets a band at the west end of its engine's box. Left to
+# the placer, the three buffers of the 1.2 netlist went to the east edge,
+# and their output buses overflowed global routing by 97,000 tracks in the
+# engines' west halves (runs R37).
+foreach engine $engines {
+    set buffer [string map {engine_ buffer_} $engine]
+    if {![info exists unit_area($buffer)]} {
+        error "regions: no packet buffer cells for $engine"
+    }
+    set whole_area($engine) [expr {$unit_area($engine) + $unit_area($buffer)}]
+}
+
 set engine_total 0.0
-foreach engine $engines { set engine_total [expr {$engine_total + $unit_area($engine)}] }
+foreach engine $engines { set engine_total [expr {$engine_total + $whole_area($engine)}] }
 
 set region_boxes {}
 set top $core_y1
 foreach engine $engines {
-    set bottom [snap [expr {$top - $core_height * $unit_area($engine) / $engine_total}] $core_y0 $row_height]
+    set bottom [snap [expr {$top - $core_height * $whole_area($engine) / $engine_total}] $core_y0 $row_height]
     if {$engine eq [lindex $engines end]} { set bottom $core_y0 }
     set east [expr {$profile_box && $bottom < $profile_y1 && $top > $profile_y0 ? $profile_x0 : $core_x1}]
-    set west [snap [expr {$east - $unit_area($engine) / $mean_density / ($top - $bottom)}] $core_x0 $site_width]
+    set west [snap [expr {$east - $whole_area($engine) / $mean_density / ($top - $bottom)}] $core_x0 $site_width]
     if {$west < $engine_limit} {
         puts "regions: $engine needs to reach x [format %.1f $west] and stops at [format %.1f $engine_limit],\
               so it runs above the mean density"
         set west $engine_limit
     }
-    dict set region_boxes $engine [list $west $bottom $east $top]
+    set buffer [string map {engine_ buffer_} $engine]
+    set split [snap [expr {$west + ($east - $west) * $unit_area($buffer) / $whole_area($engine)}] $core_x0 $site_width]
+    dict set region_boxes $buffer [list $west $bottom $split $top]
+    dict set region_boxes $engine [list $split $bottom $east $top]
     set top $bottom
 }
 if {$profile_box} {
@@ -228,7 +245,7 @@ dict for {name box} $region_boxes {
     puts $table [format "%-11s %9.2f %9.2f %9.2f %9.2f %8d %12.0f %8.3f" \
         $name $x0 $y0 $x1 $y1 $unit_cells($name) $unit_area($name) $density]
 }
-set engine_west [tcl::mathfunc::min {*}[lmap engine $engines { lindex [dict get $region_boxes $engine] 0 }]]
+set engine_west [tcl::mathfunc::min {*}[lmap engine $engines { lindex [dict get $region_boxes [string map {engine_ buffer_} $engine]] 0 }]]
 puts $table [format "# drain %.0f um2 in %d cells, along the column from x %.1f to %.1f" \
     $unit_area(drain) $unit_cells(drain) [expr {$column_east + $halo}] $engine_west]
 set region_area 0.0

@@ -28,6 +28,7 @@ REGION_TOLERANCE = 10.0
 
 # Units with a region, by instance name
 REGION_UNITS = [
+    (r"g_engine\[(\d+)\]\.u_engine\.u_buffer\.", "buffer_{}"),
     (r"g_engine\[(\d+)\]\.", "engine_{}"),
     (r"u_prof\.", "profile"),
 ]
