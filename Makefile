@@ -154,6 +154,14 @@ finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 
 # ---------------------------------------------------------------------------
+# Top bench runs beyond sign-off's
+# ---------------------------------------------------------------------------
+# Sign-off takes at most twelve runs of the top bench, which design.json
+# lists. The runs below, separated by commas, go to the four-state bench
+# alone: scan_fraction reaches the scan interpolation on a second case.
+BENCH_MORE_RUNS := +test=stalls +seed=13 +case=scan_fraction
+
+# ---------------------------------------------------------------------------
 # Unit testbenches
 # ---------------------------------------------------------------------------
 UNIT     := build/unit

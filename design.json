@@ -79,8 +79,7 @@
       "+test=saturate",
       "+test=filters +seed=11",
       "+test=short_dwell",
-      "+test=small",
-      "+test=stalls +seed=13 +case=scan_fraction"
+      "+test=small"
     ]
   },
   "spec": "doc/spec.rst",
