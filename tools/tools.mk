@@ -155,10 +155,10 @@ $(FOUR)/bench.f: design.json
 	@mkdir -p $(FOUR)
 	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" > $@
 
-$(FOUR)/runs.txt: design.json
+$(FOUR)/runs.txt: design.json FORCE
 	@mkdir -p $(FOUR)
 	$(PYTHON) -c "import json; d = json.load(open('design.json')); period = d['clocks'][0]['period_ns']; \
-	    print('\n'.join(f'{run} +period_ns={period}' for run in d['bench']['plusargs']))" > $@
+	    print('\n'.join(f'{run} +period_ns={period}' for run in d['bench']['plusargs'] + '$(BENCH_MORE_RUNS)'.split(',') if run))" > $@
 
 # Every run must exit 0 and end in BENCH PASS
 bench-four-state: $(FOUR)/bench.f $(FOUR)/runs.txt
