@@ -94,6 +94,61 @@ foreach round {1 2 3 4} {
     global_route -end_incremental
     route_changed_nets
 }
+
+# ---------------------------------------------------------------------------
+# Weak drivers on late paths
+# ---------------------------------------------------------------------------
+# A cell whose kit family has no larger size (nand3, for one) can be left
+# driving a long wire on a late path, which the repair above neither sizes
+# nor buffers: on the 1.2 layout a nand3_1 with a 1.6 ns output slew held
+# setup at -0.087 ns through four rounds (runs R37). Each cell whose output
+# slew exceeds 0.5 ns, on a path with less than the 0.05 ns that the rounds
+# above aim for, gets a buffer at its output.
+set weak_round 0
+while {[worst slow max] < 0.05 && $weak_round < 4} {
+    incr weak_round
+    set late_paths $report_dir/eco_late_paths_$weak_round.txt
+    report_checks -path_delay max -corner slow -group_path_count 100 -slack_max 0.05 \
+        -fields {slew cap fanout} -digits 3 > $late_paths
+
+    # Lines read: fanout, cap, slew, delay, time, edge, pin (cell)
+    set nets {}
+    set paths [open $late_paths]
+    while {[gets $paths line] >= 0} {
+        if {[regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[\^v]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)\)} \
+                $line -> slew inst pin master]} {
+            if {$slew > 0.5 && ![string match sg13g2_buf_* $master]} {
+                set cell [[ord::get_db_block] findInst $inst]
+                if {$cell eq "NULL"} {
+                    set cell [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst]]
+                }
+                if {$cell eq "NULL"} {
+                    error "eco: no instance $inst in the database"
+                }
+                lappend nets [[$cell findITerm $pin] getNet]
+            }
+        }
+    }
+    close $paths
+    set nets [lsort -unique [lmap net $nets { $net getName }]]
+    puts "eco: [llength $nets] weak drivers on late paths"
+    if {![llength $nets]} break
+
+    global_route -start_incremental
+    set index 0
+    foreach net $nets {
+        insert_buffer -net [get_nets $net] -buffer_cell sg13g2_buf_4 \
+            -buffer_name weak_buffer_${weak_round}_$index -net_name weak_net_${weak_round}_$index
+        incr index
+    }
+    detailed_placement
+    global_route -end_incremental
+    route_changed_nets
+    extract_wires $build_dir/4_eco.spef
+    puts $rounds [format "weak round %d  buffers %3d  setup %8.3f  hold %8.3f" $weak_round [llength $nets] \
+        [worst slow max] [worst fast min]]
+    flush $rounds
+}
 close $rounds
 
 # The router's count stands only where this stage routed; otherwise the
