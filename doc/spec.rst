@@ -981,6 +981,8 @@ Region              Position                                     Size
 engine n            against the east edge, bands from north to   band height = core height x engine n area
                     south in engine order                        / all engines' area, width = engine n area
                                                                  / (mean density x band height)
+packet buffer n     the west end of engine n's band              width = band width x packet buffer n area
+                                                                 / engine n area
 along the column    from the column's east halo (x 1,495) to     what the engines leave, at least the
                     the engine regions                           drain's cell area at the mean density
 =================== ============================================ ===========================================
@@ -996,18 +998,33 @@ packet buses into 150 um and global routing overflowed beside it by 21,685
 tracks, against 1,462 without it (runs R29). Its cells are therefore placed
 freely.
 
-The regions of the release 1.1 layout are listed below (runs R29).
+Each engine's packet buffer (``g_engine[N].u_engine.u_buffer.``) has a region
+of its own at the west end of the engine's band, next to the profile output
+that reads it. Engine n's area above counts its packet buffer. Without these
+regions the placer put the three packet buffers of the 1.2 netlist against
+the east edge, and their 64-bit output buses overflowed global routing by
+97,000 tracks in the engines' west halves (runs R37).
+
+The regions of the release 1.2 layout are listed below (runs R37). An
+engine's cells are those of its two regions. Release 1.1 had 0.4196, 0.4200
+and 0.4227 mm2 (runs R29).
 
 =================== ========================== ============= ================
 Region              Box (um)                   Cells (mm2)   Density
 =================== ========================== ============= ================
-engine 0            1,746 to 2,890 x 1,168     0.4196        0.634
+packet buffer 0     1,728 to 1,874 x 1,168     0.0529        0.625
                     to 1,746
-engine 1            1,744 to 2,890 x 590 to    0.4200        0.634
+engine 0            1,874 to 2,890 x 1,168     0.3664        0.624
+                    to 1,746
+packet buffer 1     1,730 to 1,877 x 590 to    0.0529        0.625
                     1,168
-engine 2            1,737 to 2,890 x 11 to     0.4227        0.634
+engine 1            1,877 to 2,890 x 590 to    0.3655        0.624
+                    1,168
+packet buffer 2     1,724 to 1,871 x 11 to     0.0529        0.625
                     590
-along the column    1,495 to 1,737             0.0038 drain  0.601 outside
+engine 2            1,871 to 2,890 x 11 to     0.3679        0.624
+                    590
+along the column    1,495 to 1,724             0.0037 drain  0.590 outside
                                                              the regions
 =================== ========================== ============= ================
 
