@@ -1381,3 +1381,14 @@ and release 1.0 stays buildable from its tag. The changes are the engine's
 formats (section 8), the shared scan phase unit and the packet buffer written
 by height (sections 5 and 6.6), the sweep's area steps (runs R30), the drain's
 fetch ahead (section 6.5, runs R31) and NUM_ENGINES = 3.
+
+Release 1.2 changes the RTL after freeze for power. The breakdown of release
+1.1 (section 11.3, runs R36) showed that about 45% of the accumulation window
+was the clock of registers loaded in few of their cycles. The 24 clock gates
+of section 11.4 clock those banks only when they load, and every port keeps
+every bit in every cycle, so the model, the expected profiles and the twelve
+bench runs are unchanged. The plan of the gates was reviewed as the Elbert-RIM
+Design Review, section 4, records. The outline, the macros and their
+placement, the ports, the clocks, the modes and the specification's limits are
+those of 1.1, and release 1.1 stays buildable from its tag. Each engine's
+packet buffer has a placement region of its own (section 10.3, runs R37).
