@@ -119,6 +119,19 @@ foreach pin $sram_clock_pins {
     $pin connect $chosen
 }
 
+# A tap can land on a net that the builder drives with a small buffer high in
+# the tree. On the 1.2 layout a buf_1 drove one macro clock pin 200 um away
+# at 0.60 ns of slew, over the macro's limit of 0.595 ns (runs R38). Every
+# driver of a tapped net is raised to buf_8.
+foreach pin $sram_clock_pins {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set driver [$driver getInst]
+    if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Constraints behind the tree
 # ---------------------------------------------------------------------------
