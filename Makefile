@@ -320,9 +320,11 @@ COV_ACC := rtl/rim_cov_acc.sv
 COV_MEM := rtl/rim_cov_mem.sv
 ENABLE  := \.enable      
 
-.PHONY: unit-cov-negative
+.PHONY: unit-cov-negative unit-cov-negative-acc unit-cov-negative-store
 
-unit-cov-negative:
+unit-cov-negative: unit-cov-negative-acc unit-cov-negative-store
+
+unit-cov-negative-acc:
 	$(call cov_gate_bad,input_open,$(COV_ACC),$(ENABLE)(z_valid),$(ENABLE)(1'b1),u_input_window\.gate_closed)
 	$(call cov_gate_bad,input_late,$(COV_ACC),$(ENABLE)(z_valid),$(ENABLE)(z_valid | phase[0]),u_input_window\.gate_closed)
 	$(call cov_gate_bad,square_open,$(COV_ACC),$(ENABLE)(|phase\[8:0\]),$(ENABLE)(1'b1),u_square_window\.gate_closed)
@@ -333,6 +335,8 @@ unit-cov-negative:
 	$(call cov_gate_bad,diagonal_late,$(COV_ACC),$(ENABLE)(phase\[2\] | phase\[3\]),$(ENABLE)(|phase[4:2]),u_diagonal_window\.gate_closed)
 	$(call cov_gate_bad,wdata_open,$(COV_ACC),$(ENABLE)(phase\[9\] | phase\[10\]),$(ENABLE)(1'b1),u_wdata_window\.gate_closed)
 	$(call cov_gate_bad,wdata_late,$(COV_ACC),$(ENABLE)(phase\[9\] | phase\[10\]),$(ENABLE)(|phase[11:9]),u_wdata_window\.gate_closed)
+
+unit-cov-negative-store:
 	$(call cov_gate_bad,access_open,$(COV_MEM),$(ENABLE)(|request_bank),$(ENABLE)(1'b1),u_access_window\.gate_closed)
 	$(call cov_gate_bad,access_late,$(COV_MEM),$(ENABLE)(|request_bank),$(ENABLE)((|request_bank) | (|enable_q)),u_access_window\.gate_closed)
 	$(call cov_gate_bad,read_open,$(COV_MEM),$(ENABLE)(read_pending),$(ENABLE)(1'b1),u_read_window\.gate_closed)
@@ -667,10 +671,10 @@ ci-layout: $(CI_LAYOUT)
 ci-rtl: ci-signoff ci-proofs ci-benches ci-negatives
 
 ci-signoff: signoff-ci .WAIT bench-four-state .WAIT bench-four-state-negative .WAIT bench-kills \
-            .WAIT bench-kills-negative .WAIT bench-beats .WAIT unit-prof-negative
+            .WAIT bench-kills-negative .WAIT bench-beats .WAIT unit-prof-negative .WAIT unit-cov-negative-store
 ci-proofs: unit-proofs-formal .WAIT unit-proofs-15 .WAIT prof-gap .WAIT cov-mult-range .WAIT gate-cell-compare
 ci-benches: unit .WAIT unit-kills .WAIT accuracy .WAIT unit-proofs-107 .WAIT unit-scan-negative .WAIT unit-phase-negative
-ci-negatives: unit-cov-negative .WAIT unit-demod-negative
+ci-negatives: unit-cov-negative-acc .WAIT unit-demod-negative
 
 # ---------------------------------------------------------------------------
 # Power by unit
