@@ -148,6 +148,18 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
 # ---------------------------------------------------------------------------
+# Registers that synthesis moved
+# ---------------------------------------------------------------------------
+# On the gated lane clock of release 1.2, synthesis moves the pair terms'
+# clamp flags along the accumulator's delay lines (two flags exist in the
+# netlist alone, twelve and the two written flags differ from their RTL
+# namesakes, run R39). make equivalence proves the routed netlist equal to the
+# RTL with registers unpaired.
+[[retimed]]
+registers = ["u_cov_acc.shift_flag*", "u_cov_acc.mem_wdata*"]
+reason = "synthesis moves the clamp flags of the accumulator's delay lines on the gated lane clock; the project's equivalence job proves the routed netlist equal to the RTL with registers unpaired"
+
+# ---------------------------------------------------------------------------
 # Clock domain crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
