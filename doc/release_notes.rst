@@ -1,15 +1,166 @@
 ..
    ============================================================================
    release_notes.rst
-   Release notes of rim_top 1.1 and 1.0
+   Release notes of rim_top 1.2, 1.1 and 1.0
    ============================================================================
 
-=====================================
-Elbert-RIM Release Notes, 1.1 and 1.0
-=====================================
+==========================================
+Elbert-RIM Release Notes, 1.2, 1.1 and 1.0
+==========================================
 
 1 Contents
 ==========
+
+Release 1.2 of ``rim_top`` (tag ``v1.2``) is release 1.1 with its idle
+registers' clocks stopped: 24 clock gates (Elbert-RIM Specification, section
+11.4) clock the wide register banks of seven units only in the cycles that
+load them. The profile is bit-exact, and the outline, the macros and their
+placement, the ports, the clocks, the modes and the specification's limits
+are those of 1.1. The layout of run R37 is judged by the whole run R39, and the
+release hands over the items below.
+
+==============================  =================================================
+Item                            Where
+==============================  =================================================
+RTL, one module per file        ``rtl/``
+specification and interface     Elbert-RIM Specification, Interface
+abstract, timing models, SDC    ``views/``, compared with a rebuild by sign-off
+GDS, netlist, SPEF              rebuilt by ``make views`` from committed files
+memory plan                     Elbert-RIM Memory Plan
+integration notes               Elbert-RIM Integration Notes
+sign-off record                 ``runs/signoff.csv``, the excerpt of run R39
+==============================  =================================================
+
+2 Power
+=======
+
+The power of both windows of the sustained workload, from sign-off on the
+routed block, is listed below in mW (1.1: runs R34 and R34d; 1.2: runs R39 and
+R39d). The targets are those of the specification, section 11.3.
+
+==============  ========  ========  ========  =========  ==========
+Window          1.1       1.2       Target    Clock 1.1  Clock 1.2
+==============  ========  ========  ========  =========  ==========
+accumulation    42.1      16.7         28        8.8        3.3       
+drain           115.1     92.2      110       20.2       15.4
+==============  ========  ========  ========  =========  ==========
+
+By unit, from ``scripts/power_breakdown.py`` on the same runs (runs R36 for
+1.1, R39 for 1.2), registers and logic together:
+
+=====================  ==============  ==============  ===========  ===========
+Unit                   Accumulation    Accumulation    Drain 1.1    Drain 1.2
+                       1.1             1.2
+=====================  ==============  ==============  ===========  ===========
+engines 0 to 2         2.56            0.37            67.45        65.59
+clock network          8.78            3.32            20.21        15.41
+accumulator            11.63           4.13            9.67         0.38
+store slices           4.47            1.72            4.61         2.78
+demodulator            3.71            1.20            3.47         0.20
+demodulator store      3.39            2.34            1.35         0.06
+scan phase unit        4.83            1.92            4.85         5.00
+sample input           0.51            0.34            0.51         0.28
+profile output         0.88            0.08            1.36         0.97
+drain                  0.23            0.22            0.23         0.21
+ring, crossings,       1.10            1.08            1.40         1.35
+resets, ports
+=====================  ==============  ==============  ===========  ===========
+
+The accumulator, the store slices, the demodulator, its store and the sample
+input now draw clock power only in the cycles that load them, and the scan
+phase unit's pipeline and the profile output's slice stop while no engine can
+use them. The free clock reaches 454 register leaves instead of 4,178, so the
+trunk draws a quarter of its 1.1 power. In the drain the accumulator, the
+demodulator and its store are idle, and their gates stay closed.
+
+3 Changes from 1.1
+==================
+
+The changes are listed below.
+
+==================================  ==================================================  ==========
+Change                              Reason                                              Runs
+==================================  ==================================================  ==========
+24 clock gates on wide register     registers clocked in every cycle and loaded in      R36, R39
+banks (specification, section       few drew most of the accumulation window
+11.4)
+read register of a store slice      loaded in every cycle; clocked after a read or a    R39
+gated by a pending read             drain view, with its hold kept as a multiplexer
+scan phase pipeline gated while     ran in every cycle; its height round and valid      R39
+no engine can sample it             flags stay on the free clock (design review, P3)
+SRAM taps on the free clock only,   a tap behind a gate would stop the macro; a tap     R37, R38
+tap drivers raised to buf_8         on a buf_1 broke the macro's clock slew limit
+packet buffer region in each        the placer put the packet buffers at the east       R37
+engine's band                       edge and their buses overflowed global routing
+weak-driver rounds in the timing    a nand3_1 with 1.6 ns of slew held setup at         R37
+ECO                                 -0.087 ns through the repair rounds
+bench case scan_fraction            the top bench reaches the scan interpolation on     --
+                                    a second case (four-state bench)
+CI in lanes under make -j 8         41 minutes sequential                               --
+==================================  ==================================================  ==========
+
+No port, register address or behaviour changes. Every bench case gives the
+same profile in every cycle, and the expected profiles are those of 1.1.
+
+4 Sign-off
+==========
+
+The whole sign-off run R39 (``signoff run signoff/rim_top.toml -j 8
+--record``) judged the layout of run R37 on commit ``c8e48c2``. At the time
+of writing every check it had finished passed but one: setup, hold and
+electrical in both modes at every corner, the bench, coverage and mutants,
+gate-level simulation, equivalence, crossings, routing, antenna, grid, IR in
+both windows, power and LVS. The rtl check found 14 registers of the
+accumulator's clamp flags that synthesis had moved on the gated lane clock;
+the project's equivalence job proves the routed netlist equal to the RTL, and
+the registers are listed under ``[[retimed]]`` (commit after ``c8e48c2``).
+Its DRC decks were still running. The drain window's run R39d passed power
+and IR. No release run of 1.2 has been made yet, so 1.1 remains the released
+design until one ends SIGNOFF PASS.
+
+5 Listed misses
+===============
+
+signoff/pending is empty. The engine budget of 0.42 mm2 of cells with scan
+flops, which is the project's own, is exceeded by engine 2 at 0.4208 mm2
+(0.2%); engines 0 and 1 take 0.4193 and 0.4184 mm2 (runs R37).
+
+6 Known weaknesses
+==================
+
+The weaknesses below were found by tests, probes or reasoning and are not
+covered by a failing check.
+
+* A mutant that holds a clock gate's enable high changes power alone, so no
+  top bench run can kill it. Each gate's enable is checked by an assertion in
+  its unit bench against the bench's own reference, and the negative targets
+  show each assertion failing on a broken copy. Sign-off's mutant run of 1.2
+  drew no mutant of the new enables, and left the eight survivors of 1.1.
+* The unit benches' load references are written from the same schedule as
+  the RTL's enables, so a misreading of the schedule would be shared. The
+  record checks, the read register's shadow and the top bench guard against
+  it.
+* The scan phase pipeline relies on the drain waking an engine only while
+  ``drain_active`` is high and at least three cycles after it rose. The drain
+  asserts it, and the shortest lead in the covariance bench is 7 cycles.
+* The CI time of this release is not measured on a clean clone of the final commit; clean-clone runs of the same CI structure on the 1.1 RTL took 23 and 28 minutes, and the clock gate checks on broken copies added two lanes' worth of work.
+* The weaknesses of 1.1 that remain are listed in section 8.6, except that
+  the top bench now reaches the scan interpolation on a second case.
+
+7 Hold at the SRAM inputs
+=========================
+
+The flow keeps 0.1 ns of hold in hand at the SRAM inputs as in 1.1, and the
+ECO of run R37 ended with hold at +0.121 ns in the flow. Sign-off's hold
+figures of run R39 are given in its record.
+
+8 Release 1.1
+=============
+
+The notes of release 1.1 follow as they were written for it.
+
+8.1 Contents
+------------
 
 Release 1.1 of ``rim_top`` (tag ``v1.1``) is the block with three gate
 engines in the outline frozen for 1.0 (2,900 x 1,760 um), on the layout of
@@ -29,8 +180,8 @@ sign-off record                 ``runs/signoff.csv``, the excerpts of runs R34
                                 and R35
 ==============================  =================================================
 
-2 Changes from 1.0
-==================
+8.2 Changes from 1.0
+--------------------
 
 Release 1.0 was not signed off: with two engines its profile took 12,524
 cycles against 8,300, and three engines with its arithmetic did not fit the
@@ -67,8 +218,8 @@ and the register still reads back the value written. The power word, the
 packet and every port are as in 1.0. The profile's values change with the
 arithmetic, within the accuracy requirement.
 
-3 Accuracy
-==========
+8.3 Accuracy
+------------
 
 Over 1,100,624 random heights at seven LOADING values, the directed worst
 cases and every bench case, the power words of 1.1 lie within 0.048 dB of the
@@ -78,8 +229,8 @@ the default of 4096, mainly through the steering phase of its 10-bit table
 index. The loading floor bounds a gate's Capon nulls to about 12.3 dB below
 its largest power.
 
-4 Sign-off
-==========
+8.4 Sign-off
+------------
 
 The whole sign-off run R34 on the final layout ended SIGNOFF PASS: 31 checks passed, and frozen, levels and record had
 nothing to judge.
@@ -92,16 +243,16 @@ figures within 2% of runs/signoff.csv. A clean-clone CI run rebuilt the
 layout from the committed files with the same final DEF. The runs are
 recorded in runs R34 and R35.
 
-5 Listed misses
-===============
+8.5 Listed misses
+-----------------
 
 signoff/pending is empty. The engine budget of 0.42 mm2 of cells with scan
 flops, which is the project's own, is exceeded by engine 2 at 0.4227 mm2
 (0.6%); engines 0 and 1 take 0.4196 and 0.4200 mm2 (runs R29). The block
 places at 65.1% utilization and routes clean.
 
-6 Known weaknesses
-==================
+8.6 Known weaknesses
+--------------------
 
 The weaknesses below were found by tests, probes or reasoning and are not
 covered by a failing check.
@@ -134,8 +285,8 @@ covered by a failing check.
 * DRC density is not checked by sign-off, and the block carries no metal
   fill. The chip's fill must meet the kit's density rules over the block.
 
-7 Hold at the SRAM inputs
-=========================
+8.7 Hold at the SRAM inputs
+---------------------------
 
 The flow repairs hold with 0.1 ns in hand after the tree, after global
 routing and in each ECO round, because the SRAMs' data inputs need 1.05 ns of
@@ -149,12 +300,12 @@ port's register. Sign-off extracts as the flow does, so the 0.1 ns that the
 flow keeps in hand is what sign-off finds, less the small change that
 detailed routing and the last extraction bring.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 The notes of release 1.0 follow as they were written for it.
 
-8.1 Contents
+9.1 Contents
 ------------
 
 Release 1.0 of ``rim_top`` (tag ``v1.0``) is the frozen block: the RTL of
@@ -176,7 +327,7 @@ integration notes               Elbert-RIM Integration Notes
 sign-off record                 ``runs/signoff.csv``, the excerpts of runs R20, R22
 ==============================  =================================================
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 The whole sign-off run R20 on the final layout ended SIGNOFF OPEN. Thirty
@@ -191,7 +342,7 @@ profile checker gained the idle-cycle rule (bench 16 of 16, mutants 28 of 30
 and 17 of 20 in control logic). The runs are recorded in run records R20
 and R21.
 
-8.3 Listed misses
+9.3 Listed misses
 -----------------
 
 Each miss stands in signoff/pending with its figure and cause.
@@ -214,7 +365,7 @@ mutant survivors            Sign-off's mutant run leaves five alive. 16 is      
                             that the mutant netlist does not carry.
 ==========================  ==================================================  ==========
 
-8.4 Known weaknesses
+9.4 Known weaknesses
 --------------------
 
 The weaknesses below were found by tests, probes or reasoning and are not
@@ -261,7 +412,7 @@ covered by a failing check.
 * Hold at the SRAM data inputs holds by a small margin at the fast corner
   (+0.016 ns, R20).
 
-8.5 Release run
+9.5 Release run
 ---------------
 
 The release run R22 (``signoff run --release``) was made once on the tagged
@@ -275,7 +426,7 @@ with SHA-256 ``186799f6cada326e67012e859765b1f08663c1e7fd2be3464785e5bfeb363a79`
 A first release run (R21, on commit ``10d7a24``) was lost with its machine
 before its verdict.
 
-8.6 After 1.0
+9.6 After 1.0
 -------------
 
 The commits after the tag change no design file, constraint or layout
