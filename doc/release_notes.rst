@@ -11,7 +11,7 @@ Elbert-RIM Release Notes, 1.2, 1.1 and 1.0
 1 Contents
 ==========
 
-Release 1.2 of ``rim_top`` (tag ``v1.2``) is release 1.1 with its idle
+Release 1.2 of ``rim_top`` is release 1.1 with its idle
 registers' clocks stopped: 24 clock gates (Elbert-RIM Specification, section
 11.4) clock the wide register banks of seven units only in the cycles that
 load them. The profile is bit-exact, and the outline, the macros and their

@@ -57,6 +57,9 @@ R30  synthesis, sweep area        3        --       +0.23 est   --        --    
 R31  synthesis, drain ahead       3        196,466  +0.24 est   --        --         --         --   3.723       `r31_drain_ahead.rst`_
 R34  whole sign-off of R29        3        137,379  +0.110 so   0.000     +0.126 so  --         0    3.424       `r34_signoff.rst`_
 R35  release run of v1.1          3        137,379  +0.110 so   0.000     +0.126 so  --         0    3.424       `r35_release.rst`_
+R36  finish, 1.1 rebuilt          3        137,379  --          --        --         0          0    3.424       `r36_power_breakdown.rst`_
+R37  finish, 1.2 clock gates      3        133,391  +0.057      0.000     +0.120     0          0    3.402       `r37_clock_gates.rst`_
+R39  whole sign-off of R37        3        133,391  met so      0.000     met so     --         0    3.402       `r39_signoff.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -96,6 +99,9 @@ written again on the 1.1 RTL in run R31.
 .. _r33_survivors.rst: r33_survivors.rst
 .. _r34_signoff.rst: r34_signoff.rst
 .. _r35_release.rst: r35_release.rst
+.. _r36_power_breakdown.rst: r36_power_breakdown.rst
+.. _r37_clock_gates.rst: r37_clock_gates.rst
+.. _r39_signoff.rst: r39_signoff.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
