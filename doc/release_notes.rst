@@ -106,17 +106,19 @@ same profile in every cycle, and the expected profiles are those of 1.1.
 ==========
 
 The whole sign-off run R39 (``signoff run signoff/rim_top.toml -j 8
---record``) judged the layout of run R37 on commit ``c8e48c2``. At the time
-of writing every check it had finished passed but one: setup, hold and
-electrical in both modes at every corner, the bench, coverage and mutants,
-gate-level simulation, equivalence, crossings, routing, antenna, grid, IR in
-both windows, power and LVS. The rtl check found 14 registers of the
-accumulator's clamp flags that synthesis had moved on the gated lane clock;
-the project's equivalence job proves the routed netlist equal to the RTL, and
-the registers are listed under ``[[retimed]]`` (commit after ``c8e48c2``).
-Its DRC decks were still running. The drain window's run R39d passed power
-and IR. No release run of 1.2 has been made yet, so 1.1 remains the released
-design until one ends SIGNOFF PASS.
+--record``) judged the layout of run R37 on commit ``c8e48c2`` and ended
+SIGNOFF FAIL: 29 checks passed, among them setup and hold in both modes at
+every corner (+0.134 ns and +0.121 ns), power and IR drop in the accumulation
+window, LVS and every DRC deck with no marker, and rtl and faults failed. The
+rtl check found 14 of the accumulator's clamp-flag and write-data registers
+moved by synthesis on the gated lane clock; the project's equivalence job
+proves the routed netlist equal to the RTL, the registers are listed under
+``[[retimed]]``, and the rtl check alone then passed (R39b). The fault patch
+``bank_read_two_cycles`` no longer applied to the store; written again, the
+faults check alone passed 3 of 3 (R39c). The drain window's run R39d passed
+power and IR. No single run on the final commit has ended SIGNOFF PASS, no
+release run of 1.2 was made, and v1.2 is not tagged, so release 1.1 remains
+the released design. The runs are recorded in run records R37 and R39.
 
 5 Listed misses
 ===============
@@ -151,8 +153,11 @@ covered by a failing check.
 =========================
 
 The flow keeps 0.1 ns of hold in hand at the SRAM inputs as in 1.1, and the
-ECO of run R37 ended with hold at +0.121 ns in the flow. Sign-off's hold
-figures of run R39 are given in its record.
+ECO of the final layout ended with hold at +0.121 ns in the flow. Sign-off's
+worst hold in R39 is +0.121 ns, at the ring input port's register. The SRAM
+inputs are not among its 15 worst hold paths at the fast corner, whose last
+has +0.126 ns, so their margin is at least that; their own figure was not
+read.
 
 8 Release 1.1
 =============
