@@ -473,9 +473,15 @@ UNIT_RANGE := cov_acc_miter:cov_acc_range:rtl/rim_cov_acc.sv:bad3held:edits
 unit-proofs-range: | $(if $(filter ci ci-rtl ci-proofs signoff unit-proofs-formal,$(MAKECMDGOALS)),unit-proofs-formal)
 	@$(MAKE) --no-print-directory unit-proofs-formal UNIT_MITERS=$(UNIT_RANGE)
 
-unit-proofs-formal:
+# Each miter is a target of its own, so that make -j proves them side by side.
+UNIT_MITER_NAMES := $(foreach run,$(UNIT_MITERS),$(firstword $(subst :, ,$(run))))
+
+unit-proofs-formal: $(addprefix unit-proof-,$(UNIT_MITER_NAMES))
+	@echo "$(words $(UNIT_MITER_NAMES)) miters passed"
+
+unit-proof-%:
 	@failed=0; total=0; \
-	for run in $(UNIT_MITERS); do \
+	for run in $(filter $*:%,$(UNIT_MITERS)); do \
 	    set -- $$(echo $$run | tr ':' ' '); \
 	    folder=build/$$1; file=tests/mutants/$$2.sby; source=$$3; name=$$(basename $$3); \
 	    table="--design $(UNIT_DESIGN) tests/mutants/unit_edits.tsv"; \
