@@ -139,8 +139,9 @@ views-commit: $(VIEWS)/manifest.txt
 
 # Generated tables of the integration notes and the memory plan, after the
 # sign-off runs of both power windows. RUN names the run that made the
-# layout, such as RUN=R18.
-hand-off-tables: check-views
+# layout, such as RUN=R18. The clock tables read the layout's measurement,
+# which is taken again here, so that they never come from an earlier layout.
+hand-off-tables: check-views measure
 	@test -n "$(RUN)" || (echo "hand-off-tables: give the run, such as RUN=R18"; exit 1)
 	$(PYTHON) scripts/hand_off_tables.py --run $(RUN) --signoff build/signoff $(VIEWS) $(FLOW_BUILD) doc/generated
 
