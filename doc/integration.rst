@@ -9,13 +9,15 @@ Elbert-RIM Integration Notes
 at 2,900 x 1,760 um (5,104,000 um2), with the core 10 um inside the outline.
 Signals are routed on Metal1 to Metal5, and the block's supply pins are
 TopMetal1 straps. TopMetal2 over the whole block is left to the chip. The
-block of release 1.1 holds three gate engines and is signed off: the whole
-sign-off run R34 on its layout ended SIGNOFF PASS.
+block of release 1.2 holds three gate engines and is signed off: the whole
+sign-off run R40 on its layout ended SIGNOFF PASS. Release 1.2 has the ports,
+the outline, the pins and the port budgets of release 1.1, and stops the
+clocks of idle registers, which lowers its power.
 
 The generated tables in these notes are written by ``make hand-off-tables``
 from the hand-off views of one layout and name the run that made it. The
-tables now in place are from run R34 on the final layout of release 1.1
-(run R29), with the drain window's run R34d.
+tables now in place are from run R40 on the final layout of release 1.2
+(run R37), with the drain window's run R40d.
 
 2 Hand-off views
 ================
@@ -109,7 +111,11 @@ The two are asynchronous, and no phase relation between them is assumed. In
 mode shift both run at 20 MHz. Neither clock is divided or generated inside
 the block. Each clock has its own tree inside the block, and the engines'
 three clock gates lie below the ``clk`` tree, with the clock gates of each
-engine's packet buffer and held sums below them.
+engine's packet buffer and held sums below them. The 24 clock gates of the
+Elbert-RIM Specification, section 11.4, clock the wide register banks of the
+accumulator, the store slices, the demodulator, its store, the sample input,
+the scan phase pipeline and the profile output. All of them are open in scan
+shift. Registers behind a gate are counted with the others below.
 
 The insertion delay from each clock pin is given below for the routed
 layout at both corners, measured midway between the early and late arrival.

@@ -16,8 +16,9 @@ registers' clocks stopped: 24 clock gates (Elbert-RIM Specification, section
 11.4) clock the wide register banks of seven units only in the cycles that
 load them. The profile is bit-exact, and the outline, the macros and their
 placement, the ports, the clocks, the modes and the specification's limits
-are those of 1.1. The layout of run R37 is judged by the whole run R39, and the
-release hands over the items below.
+are those of 1.1. The layout of run R37 is signed off by the whole run R40,
+which ended SIGNOFF PASS on the final commit, and the release hands over the
+items below.
 
 ==============================  =================================================
 Item                            Where
@@ -28,15 +29,16 @@ abstract, timing models, SDC    ``views/``, compared with a rebuild by sign-off
 GDS, netlist, SPEF              rebuilt by ``make views`` from committed files
 memory plan                     Elbert-RIM Memory Plan
 integration notes               Elbert-RIM Integration Notes
-sign-off record                 ``runs/signoff.csv``, the excerpt of run R39
+sign-off record                 ``runs/signoff.csv``, the record of run R40
 ==============================  =================================================
 
 2 Power
 =======
 
 The power of both windows of the sustained workload, from sign-off on the
-routed block, is listed below in mW (1.1: runs R34 and R34d; 1.2: runs R39 and
-R39d). The targets are those of the specification, section 11.3.
+routed block, is listed below in mW (1.1: runs R34 and R34d; 1.2: runs R40
+and R40d, equal to R39 and R39d on the same layout). The targets are those of
+the specification, section 11.3.
 
 ==============  ========  ========  ========  =========  ==========
 Window          1.1       1.2       Target    Clock 1.1  Clock 1.2
@@ -105,20 +107,22 @@ same profile in every cycle, and the expected profiles are those of 1.1.
 4 Sign-off
 ==========
 
-The whole sign-off run R39 (``signoff run signoff/rim_top.toml -j 8
---record``) judged the layout of run R37 on commit ``c8e48c2`` and ended
-SIGNOFF FAIL: 29 checks passed, among them setup and hold in both modes at
-every corner (+0.134 ns and +0.121 ns), power and IR drop in the accumulation
-window, LVS and every DRC deck with no marker, and rtl and faults failed. The
-rtl check found 14 of the accumulator's clamp-flag and write-data registers
-moved by synthesis on the gated lane clock; the project's equivalence job
-proves the routed netlist equal to the RTL, the registers are listed under
-``[[retimed]]``, and the rtl check alone then passed (R39b). The fault patch
-``bank_read_two_cycles`` no longer applied to the store; written again, the
-faults check alone passed 3 of 3 (R39c). The drain window's run R39d passed
-power and IR. No single run on the final commit has ended SIGNOFF PASS, no
-release run of 1.2 was made, and v1.2 is not tagged, so release 1.1 remains
-the released design. The runs are recorded in run records R37 and R39.
+The whole sign-off run R40 (``signoff run signoff/rim_top.toml -j 8
+--record``) judged the layout of run R37 on commit ``12fc7f3`` and ended
+SIGNOFF PASS after 2 h 14 min: 31 checks passed, among them setup and hold in
+both modes at every corner (+0.134 ns and +0.121 ns), power and IR drop in
+the accumulation window, LVS, the faults, the rtl check and every DRC deck
+with no marker. The drain window's run R40d passed power and IR. The release
+is tagged ``v1.2``, and its release run is recorded as run R41.
+
+The whole run R39 before it, on the same layout, had ended SIGNOFF FAIL on
+two checks. The rtl check found 14 of the accumulator's clamp-flag and
+write-data registers moved by synthesis on the gated lane clock; the
+project's equivalence job proves the routed netlist equal to the RTL, and
+the registers are listed under ``[[retimed]]`` (R39b passed rtl alone). The
+fault patch ``bank_read_two_cycles`` no longer applied to the store after
+its hold multiplexer changed, and was written again (R39c passed faults
+alone). The runs are recorded in run records R37, R39 and R40.
 
 5 Listed misses
 ===============
@@ -147,6 +151,15 @@ covered by a failing check.
   asserts it, and the shortest lead in the covariance bench is 7 cycles.
 * CI took 25 minutes with eight threads for the layout on a clean clone of
   commit ``7ac5c52`` and rebuilt the final DEF of run R39.
+* The VDD drop rose from 0.023% in 1.1 to 0.148% (accumulation) and 0.162%
+  (drain) at one row, where a clock buffer of the trunk (buf_16, 80.8 uW)
+  sits on the west stub of a Metal1 rail, about 25 um from the rail's first via
+  to the grid. Every other node drops at most 0.24 mV (0.02%). The limit is
+  3%, and the layout is left as it is (run record R40, section 4).
+* The clock tables of the integration notes were first generated from a
+  measurement of the layout taken before its last rebuild; ``make
+  hand-off-tables`` now takes the measurement again (run record R40,
+  section 6).
 * The weaknesses of 1.1 that remain are listed in section 8.6, except that
   the top bench now reaches the scan interpolation on a second case.
 
@@ -154,11 +167,11 @@ covered by a failing check.
 =========================
 
 The flow keeps 0.1 ns of hold in hand at the SRAM inputs as in 1.1, and the
-ECO of the final layout ended with hold at +0.121 ns in the flow. Sign-off's
-worst hold in R39 is +0.121 ns, at the ring input port's register. The SRAM
-inputs are not among its 15 worst hold paths at the fast corner, whose last
-has +0.126 ns, so their margin is at least that; their own figure was not
-read.
+ECO of the final layout ended with hold at +0.121 ns in the flow. In run R40
+sign-off's fast-corner timing gives the least hold slack at an SRAM input as
++0.155 ns, at ``A_DIN[0]`` of store slice 2, bank 0 (1.1: +0.149 ns), and
++0.488 ns at the slow corner at the same pin. The block's worst hold,
++0.121 ns, is at the ring input port's register.
 
 8 Release 1.1
 =============
