@@ -113,7 +113,10 @@ SIGNOFF PASS after 2 h 14 min: 31 checks passed, among them setup and hold in
 both modes at every corner (+0.134 ns and +0.121 ns), power and IR drop in
 the accumulation window, LVS, the faults, the rtl check and every DRC deck
 with no marker. The drain window's run R40d passed power and IR. The release
-is tagged ``v1.2``, and its release run is recorded as run R41.
+is tagged ``v1.2`` (commit ``387d562``), and its release run R41 (``signoff
+run --release``, 1 h 9 min) ended SIGNOFF PASS: 32 checks passed, and the
+record check found all 18 figures within 2% of those R40 wrote. Release 1.2
+replaces 1.1 as the released design.
 
 The whole run R39 before it, on the same layout, had ended SIGNOFF FAIL on
 two checks. The rtl check found 14 of the accumulator's clamp-flag and
@@ -122,7 +125,7 @@ project's equivalence job proves the routed netlist equal to the RTL, and
 the registers are listed under ``[[retimed]]`` (R39b passed rtl alone). The
 fault patch ``bank_read_two_cycles`` no longer applied to the store after
 its hold multiplexer changed, and was written again (R39c passed faults
-alone). The runs are recorded in run records R37, R39 and R40.
+alone). The runs are recorded in run records R37, R39, R40 and R41.
 
 5 Listed misses
 ===============

@@ -61,6 +61,7 @@ R36  finish, 1.1 rebuilt          3        137,379  --          --        --    
 R37  finish, 1.2 clock gates      3        133,391  +0.057      0.000     +0.120     0          0    3.402       `r37_clock_gates.rst`_
 R39  whole sign-off of R37        3        133,391  +0.134 so   0.000     +0.121 so  --         0    3.402       `r39_signoff.rst`_
 R40  whole sign-off of R37        3        133,391  +0.134 so   0.000     +0.121 so  --         0    3.402       `r40_signoff.rst`_
+R41  release run of v1.2          3        133,391  +0.134 so   0.000     +0.121 so  --         0    3.402       `r41_release.rst`_
 ===  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -104,6 +105,7 @@ written again on the 1.1 RTL in run R31.
 .. _r37_clock_gates.rst: r37_clock_gates.rst
 .. _r39_signoff.rst: r39_signoff.rst
 .. _r40_signoff.rst: r40_signoff.rst
+.. _r41_release.rst: r41_release.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
