@@ -493,8 +493,8 @@ def case_singular():
 def case_stale():
     # d0 stops inside an interval and is cut off by a core reset, which leaves
     # partial sums in every row. In d1 each gate but the last misses pulse 0
-    # of one carrier in every interval, so it adds onto whatever the store
-    # holds. After the reset sweep that is zero.
+    # of one carrier in every interval, so it adds onto whatever its row
+    # holds, which must read as zero in the new dwell.
     config = config_of(8, 2, scan_start=0x0400, scan_step=0x0380, loading=0x1000)
     first = echo_train(config, 7, seed=1011)
     second = echo_train(config, 20, seed=1012)
@@ -749,10 +749,9 @@ def check_case(name, config, dwells, results):
         # the profile needs the interpolation
         assert table_only_packets(config, dwells[0]) != results[0][1]
     if name == "stale":
-        # the partial sums of d0 would change d1
-        block = model.Block(**config)
-        block.run_dwell(dwells[0])
-        assert block.run_dwell(dwells[1])[1] != results[1][1]
+        # the partial sums of d0 would change d1 if they were carried
+        carried = model.Block(**config).run_dwell(dwells[0] + dwells[1])[1]
+        assert carried != results[1][1]
         results = results[1:]
     for records, packets in results:
         assert [gate for gate, _ in packets] == list(range(model.effective_gate_count(config["gate_count"])))

@@ -105,21 +105,27 @@ def rotate(i, q, phase):
 class Demodulator:
     """Coherent sums per gate and carrier, with the per-carrier pulse counters.
 
-    The store keeps its rows across dwells as the SRAM does. Only the pulse
-    counters are cleared at the start of a dwell.
+    The store keeps its rows across dwells as the SRAM does, but a row that
+    no sample of the current dwell has reached reads as zero.
     """
 
     def __init__(self):
         self.store = [[(0, 0)] * 5 for _ in range(256)]
         self.pulse = [0] * 5
+        self.live = set()
 
     def start_dwell(self):
         self.pulse = [0] * 5
+        self.live = set()
 
     def sample(self, gate, carrier, i, q, gate_count, coh_len, phases):
         """Process one accepted sample; return the five sums z when complete."""
         rotated = rotate(i, q, phases[carrier])
-        row = list(self.store[gate])
+        if gate in self.live:
+            row = list(self.store[gate])
+        else:
+            row = [(0, 0)] * 5
+            self.live.add(gate)
         if self.pulse[carrier] == 0:
             row[carrier] = rotated
         else:

@@ -168,7 +168,20 @@ module rim_cfg_cross (
   // synchronized request is high.
   always_ff @(posedge clk) begin
     if (cfg_take) begin
-      {cfg_gate_count, cfg_coh_len, cfg_phase, cfg_scan_start, cfg_scan_step, cfg_loading} <= commit_copy;
+      {cfg_gate_count, cfg_coh_len, cfg_phase} <= commit_copy[COPY_BITS-1:48];
+      cfg_loading <= commit_copy[15:0];
+    end
+  end
+
+  // The scan phase unit compares its copies with these two on every cycle,
+  // so they are cleared by the reset to keep that compare known before the
+  // first commit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_scan_start <= 16'd0;
+      cfg_scan_step  <= 16'd0;
+    end else if (cfg_take) begin
+      {cfg_scan_start, cfg_scan_step} <= commit_copy[47:16];
     end
   end
 
@@ -237,9 +250,22 @@ module rim_cfg_cross (
     .data_out (status_req_ring)
   );
 
+  // The loop stops while the core is in reset, so the ring shows the reset
+  // state itself from the synchronized run flag.
+  logic core_running_ring;
+
+  rim_sync u_sync_running (
+    .clk      (ring_clk),
+    .data_in  (core_running),
+    .data_out (core_running_ring)
+  );
+
   // Qualified crossing: status_hold is held while status_req is high.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      status_ack  <= 1'b0;
+      status_word <= '0;
+    end else if (!core_running_ring) begin
       status_ack  <= 1'b0;
       status_word <= '0;
     end else if (status_req_ring && !status_ack) begin

@@ -102,6 +102,36 @@ module rim_demod (
   end
 
   // ---------------------------------------------------------------------------
+  // Rows started in this dwell
+  // ---------------------------------------------------------------------------
+
+  // The store cannot be swept at dwell_start, because a sample may come in
+  // the same cycle. A row that no sample of the current dwell has read is
+  // taken as zero instead, whatever the last dwell left in it.
+  logic [255:0] row_live;
+  logic         live_now;
+  logic         live_clk;
+
+  assign live_now = row_live[s_gate] & ~dwell_start_accept;
+
+  rim_clock_gate u_clock_gate_live (
+    .clk_in      (clk),
+    .enable      (s_valid | dwell_start_accept),
+    .test_enable (test_enable),
+    .clk_out     (live_clk)
+  );
+
+  always_ff @(posedge live_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_live <= '0;
+    end else begin
+      for (int row = 0; row < 256; row++) begin
+        row_live[row] <= (row_live[row] & ~dwell_start_accept) | (s_valid && s_gate == 8'(row));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sample capture (t0)
   // ---------------------------------------------------------------------------
 
@@ -112,6 +142,7 @@ module rim_demod (
   logic [7:0]         gate;
   logic [2:0]         carrier;
   logic               first;
+  logic               live;
   logic               complete;
   logic [15:0]        phase;
   logic [15:0]        phase_select;
@@ -140,6 +171,7 @@ module rim_demod (
       gate     <= 8'd0;
       carrier  <= 3'd0;
       first    <= 1'b0;
+      live     <= 1'b0;
       complete <= 1'b0;
       phase    <= 16'd0;
     end else begin
@@ -147,7 +179,8 @@ module rim_demod (
       sample_q <= s_q;
       gate     <= s_gate;
       carrier  <= s_carrier;
-      first    <= pulse_first;
+      first    <= pulse_first | ~live_now;
+      live     <= live_now;
       complete <= (s_carrier == 3'd4) && pulse_final;
       phase    <= phase_select;
     end
@@ -293,7 +326,7 @@ module rim_demod (
   assign new_q = first ? 24'(rotated_q) : sat_add(old_q, rotated_q);
 
   always_comb begin
-    new_row = mem_rdata[239:0];
+    new_row = live ? mem_rdata[239:0] : 240'd0;
     for (int c = 0; c < 5; c++) begin
       if (carrier == 3'(c)) begin
         new_row[48*c+:48] = {new_q, new_i};

@@ -18,6 +18,9 @@ CAPTURE = """\
     if (!ring_rst_n) begin
       status_ack  <= 1'b0;
       status_word <= '0;
+    end else if (!core_running_ring) begin
+      status_ack  <= 1'b0;
+      status_word <= '0;
     end else if (status_req_ring && !status_ack) begin
       status_ack  <= 1'b1;
       status_word <= status_hold;
@@ -34,6 +37,9 @@ TWIN = """\
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      mutant_ack  <= 1'b0;
+      mutant_word <= '0;
+    end else if (!core_running_ring) begin
       mutant_ack  <= 1'b0;
       mutant_word <= '0;
     end else if (status_req_ring && !1'b0) begin
