@@ -164,8 +164,8 @@ reason = "synthesis moves the clamp flags of the accumulator's delay lines on th
 # ---------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg.cfg_req", "u_cfg.cfg_ack", "u_cfg.cfg_valid", "u_cfg.status_req", "u_cfg.status_ack"]
-reason = "request, acknowledge and configuration-valid levels of the two four-phase handshakes"
+from   = ["u_cfg.cfg_req", "u_cfg.cfg_ack", "u_cfg.cfg_valid", "u_cfg.status_req", "u_cfg.status_ack", "u_cfg.core_running"]
+reason = "request, acknowledge and configuration-valid levels of the two four-phase handshakes, and the core's run flag that clears the status word during a core reset"
 
 [[crossing]]
 scheme = "qualified"
