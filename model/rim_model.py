@@ -492,7 +492,8 @@ class Block:
     Configuration values are register values; they are mapped to their
     effective values as the core does. run_dwell() takes the samples that
     reach the filters of the sample input inside one dwell, at a legal rate,
-    in arrival order. The demodulator store persists from dwell to dwell; the
+    in arrival order. The demodulator store persists from dwell to dwell, but
+    its rows read as zero until a sample of the dwell reaches them. The
     covariance records are cleared by the drain.
     """
 

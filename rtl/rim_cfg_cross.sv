@@ -131,8 +131,8 @@ module rim_cfg_cross (
     .data_out (cfg_req_core)
   );
 
-  // No take while the core is held in reset, so the shadow registers keep
-  // their value through it.
+  // No take while the core is held in reset, so the shadow registers without
+  // a reset keep their value through it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_running <= 1'b0;
@@ -163,7 +163,7 @@ module rim_cfg_cross (
     end
   end
 
-  // Shadow registers keep their value through a core reset; cfg_valid
+  // These shadow registers keep their value through a core reset; cfg_valid
   // qualifies them. Qualified crossing: the copy is held stable while the
   // synchronized request is high.
   always_ff @(posedge clk) begin
