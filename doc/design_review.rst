@@ -47,7 +47,8 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
      - high
      - Both stores are swept to zero after a core reset before a dwell_start
        is accepted. The first pulse of each coherent interval writes instead
-       of adding.
+       of adding, and a demodulator row that no sample of the current dwell
+       has reached reads as zero (specification, section 6.2).
      - test=resets_min (random start state), test=core_reset (core reset in
        mid-dwell, then a clean dwell), test=short_dwell (dwell_end in
        mid-interval, then a clean dwell).

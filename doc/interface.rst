@@ -187,7 +187,8 @@ CONTROL        Writing 1 to bit 0 requests a commit. Writing 0 does nothing.
 STATUS         Read only. Bit 0 (COMMIT_BUSY) is set by the write that requests
                a commit and clears once the last requested commit has landed in
                the core. Bits 1 to 6 show the core's status with a delay of at
-               most 12 ``ring_clk`` cycles.
+               most 12 ``ring_clk`` cycles, and read 0 while the core is in
+               reset (Elbert-RIM specification, section 4.2).
 GATE_COUNT     Reads back the 9 bits written. The effective count is the value,
                or 256 for 0 and for values over 256.
 COH_LEN        Reads back the 7 bits written. The effective length is the value,

@@ -74,8 +74,8 @@ Address  Name           Access Reset    Fields
 
 Phases are unsigned fractions of a turn (0x10000 is one turn). STATUS bit 0 is
 kept on the ring side. Bits 1 to 6 are the latest status snapshot received from
-the core (section 3.3), and read 0 until the first snapshot arrives after a
-ring reset.
+the core (section 3.3). They read 0 after a ring reset until the first snapshot
+arrives, and during a core reset (section 4.2).
 
 3 Configuration and status crossings
 ====================================
@@ -103,6 +103,7 @@ status snapshot  core to ring   6      captured by the ring while synchronized
                                        ``sreq`` is high, stable until ``sack``
                                        is seen
 ``sack``         ring to core   1      ``rim_sync`` in the core
+core run flag    core to ring   1      ``rim_sync`` on ``ring_clk`` in ``u_cfg``
 ``rst_n``        pin to core    1      ``rim_reset_sync`` on ``clk``
 ``ring_rst_n``   pin to ring    1      ``rim_reset_sync`` on ``ring_clk``
 ================ ============== ====== ===========================================
@@ -166,9 +167,13 @@ DRAIN_ACTIVE, DWELL_OPEN, CFG_VALID} into its holding register and raises
 ``sreq``. The ring captures the snapshot on its synchronized ``sreq`` and raises
 ``sack``. The core drops ``sreq`` on its synchronized ``sack``, the ring drops
 ``sack`` when its synchronized ``sreq`` falls, and the core then loads the next
-snapshot. The loop runs without stop. One round takes at most six ``ring_clk``
-and eight ``clk`` cycles (364 ns), so a change in the core is visible in STATUS
-within 12 ``ring_clk`` cycles (600 ns).
+snapshot. The loop runs while the core is out of reset. One round takes at most
+six ``ring_clk`` and eight ``clk`` cycles (364 ns), so a change in the core is
+visible in STATUS within 12 ``ring_clk`` cycles (600 ns).
+
+A core reset stops the loop. The core's run flag also crosses to ``ring_clk``
+(section 3.1), and while it is low the ring clears its captured snapshot and
+``sack``, so bits 1 to 6 read 0 until the first snapshot after the release.
 
 The sticky bits DWELL_REFUSED, SAMPLE_OVERRUN and SATURATED are set by their
 events in the core. They clear on a core reset and when a commit lands. An
@@ -218,12 +223,14 @@ it is in reset. The behaviour of each reset is given below.
      - Ring domain
    * - ``rst_n`` alone
      - Control state cleared, samples and strobes ignored, ``prof_tvalid``
-       low. The shadow registers keep their values, but ``cfg_valid`` and
-       ``ack`` go low. After release both stores are swept to zero and
-       dwell_start is refused until the sweep has ended and a commit has
-       landed.
+       low. ``cfg_valid``, ``ack``, ``cfg_scan_start`` and ``cfg_scan_step``
+       are cleared, and the other shadow registers keep their values. After
+       release both stores are swept to zero and dwell_start is refused until
+       the sweep has ended and a commit has landed.
      - Registers kept. The ring sees ``cfg_valid`` low and commits the current
-       registers by itself.
+       registers by itself, and COMMIT_BUSY shows that commit. STATUS bits 1
+       to 6 read 0 from at most four ``ring_clk`` cycles after the assertion
+       until the core reports again after its release.
    * - ``ring_rst_n`` alone
      - Configuration kept. The core sees ``req`` fall and drops ``ack``, so
        its side of the handshake is idle before the ring reset ends.
@@ -368,13 +375,17 @@ The sample input registers the sample at the port and applies the filters of
 the interface specification. The demodulator looks up the cosine and sine of
 the carrier's phase offset, rotates the sample, and reads, updates and writes
 back the gate's row of the demodulator store. A row holds five complex coherent
-sums of 24-bit I and Q (240 of 256 bits). Each carrier has a pulse counter that
-is cleared by an accepted dwell_start. The first pulse of a coherent interval
-writes its rotated sample into the sum, later pulses add to it. On the sample
-that completes the last pulse of carrier 4, the demodulator passes all five sums
-(vector z) to the covariance accumulator and writes the row back as zero in the
-same slot. A carrier's pulse counter advances on its accepted sample of the last
-gate (``cfg_gate_count`` - 1) and wraps after ``cfg_coh_len`` pulses.
+sums of 24-bit I and Q (240 of 256 bits). Each carrier has a pulse counter and
+each row a live bit, and an accepted dwell_start clears all of them. A row's bit
+is set by its first read in the dwell, and a row whose bit is clear reads as
+zero in all five sums, so no sum is carried from one dwell into the next. The
+store itself cannot be swept at dwell_start, because a sample can arrive in the
+same cycle. The first pulse of a coherent interval writes its rotated sample
+into the sum, later pulses add to it. On the sample that completes the last
+pulse of carrier 4, the demodulator passes all five sums (vector z) to the
+covariance accumulator and writes the row back as zero in the same slot. A
+carrier's pulse counter advances on its accepted sample of the last gate
+(``cfg_gate_count`` - 1) and wraps after ``cfg_coh_len`` pulses.
 
 6.3 Covariance accumulator
 --------------------------
