@@ -139,7 +139,8 @@ high, 256 gates and three engines, the last beat is specified to move within
 
 When ``prof_tready`` is low, the block holds the beat and stops the engines and
 the drain as their buffers fill. No data are lost, and the profile ends later.
-A dwell_start is refused until the last beat has moved.
+A dwell_start is refused up to and including the cycle in which the last beat
+moves.
 
 6 Register ring
 ===============
@@ -184,11 +185,11 @@ Register       Behaviour
 ============== ====================================================================
 CONTROL        Writing 1 to bit 0 requests a commit. Writing 0 does nothing.
                Reads return 0.
-STATUS         Read only. Bit 0 (COMMIT_BUSY) is set by the write that requests
-               a commit and clears once the last requested commit has landed in
-               the core. Bits 1 to 6 show the core's status with a delay of at
-               most 12 ``ring_clk`` cycles, and read 0 while the core is in
-               reset (Elbert-RIM specification, section 4.2).
+STATUS         Read only. Bit 0 (COMMIT_BUSY) is 1 while a commit, requested or
+               automatic, waits or is in flight, and clears once the last has
+               landed in the core. Bits 1 to 6 show the core's status with a
+               delay of at most 12 ``ring_clk`` cycles, and read 0 while the
+               core is in reset (Elbert-RIM specification, section 4.2).
 GATE_COUNT     Reads back the 9 bits written. The effective count is the value,
                or 256 for 0 and for values over 256.
 COH_LEN        Reads back the 7 bits written. The effective length is the value,
@@ -280,14 +281,14 @@ clocks, the table says so and either outcome is correct.
      - The later one is dropped and sets SAMPLE_OVERRUN, if it meets the other
        rules. The rate is counted from the last accepted sample.
    * - commit landing in the cycle of an accepted dwell_start
-     - The dwell uses the new configuration throughout. Only the sample in
-       that same cycle is filtered against the gate count in force before the
-       commit.
+     - Does not occur: the dwell_start is accepted with the configuration in
+       force, and the commit waits for the end of its profile.
    * - commit requested during a dwell or the drain
-     - The commit waits until the last beat of the profile has moved, and
-       lands before the next dwell_start is accepted unless that dwell_start
-       comes first. The profile uses the configuration in force at its
-       dwell_start. COMMIT_BUSY stays 1 while the commit waits.
+     - The commit waits until the last beat of the profile has moved. A
+       dwell_start in the cycle after the last beat is accepted first; from
+       the second cycle after the last beat, the waiting commit has landed.
+       The profile uses the configuration in force at its dwell_start.
+       COMMIT_BUSY stays 1 while the commit waits.
    * - second commit during a handshake
      - Remembered. When the first handshake ends, a fresh copy is taken and
        sent. The core ends with the second copy, and COMMIT_BUSY clears only

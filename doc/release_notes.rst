@@ -246,6 +246,9 @@ arithmetic, within the accuracy requirement.
 Over 1,100,624 random heights at seven LOADING values, the directed worst
 cases and every bench case, the power words of 1.1 lie within 0.048 dB of the
 double-precision Capon power, against the requirement of 0.1 dB (runs R28).
+A single-layer record that the measurement did not draw reaches 0.067 dB
+(Elbert-RIM Specification, section 8.11), so the margin left to the
+requirement is 0.033 dB.
 The 1.0 arithmetic missed it by up to 0.34 dB at LOADING 2048 and 0.11 dB at
 the default of 4096, mainly through the steering phase of its 10-bit table
 index. The loading floor bounds a gate's Capon nulls to about 12.3 dB below

@@ -28,7 +28,7 @@ The single top-level parameter is listed below.
 =============== ======= ======= ==========================================
 Parameter       Default Range   Meaning
 =============== ======= ======= ==========================================
-``NUM_ENGINES`` 1       1 to 4  number of gate engines, chosen as in
+``NUM_ENGINES`` 3       1 to 4  number of gate engines, chosen as in
                                 section 13
 =============== ======= ======= ==========================================
 
@@ -93,16 +93,16 @@ listed below.
 ================ ============== ====== ===========================================
 Signal           Direction      Bits   Method
 ================ ============== ====== ===========================================
-``req``          ring to core   1      ``rim_sync`` in the core
+``req``          ring to core   1      ``rim_sync`` on ``clk`` in ``u_cfg``
 commit copy      ring to core   144    captured by the core while synchronized
                                        ``req`` is high, stable until ``ack`` falls
-``ack``          core to ring   1      ``rim_sync`` in the ring node
-``cfg_valid``    core to ring   1      ``rim_sync`` in the ring node
-``sreq``         core to ring   1      ``rim_sync`` in the ring node
+``ack``          core to ring   1      ``rim_sync`` on ``ring_clk`` in ``u_cfg``
+``cfg_valid``    core to ring   1      ``rim_sync`` on ``ring_clk`` in ``u_cfg``
+``sreq``         core to ring   1      ``rim_sync`` on ``ring_clk`` in ``u_cfg``
 status snapshot  core to ring   6      captured by the ring while synchronized
                                        ``sreq`` is high, stable until ``sack``
                                        is seen
-``sack``         ring to core   1      ``rim_sync`` in the core
+``sack``         ring to core   1      ``rim_sync`` on ``clk`` in ``u_cfg``
 core run flag    core to ring   1      ``rim_sync`` on ``ring_clk`` in ``u_cfg``
 ``rst_n``        pin to core    1      ``rim_reset_sync`` on ``clk``
 ``ring_rst_n``   pin to ring    1      ``rim_reset_sync`` on ``ring_clk``
@@ -134,11 +134,12 @@ fallen.
 
 The core takes a commit when its synchronized ``req`` is high, its ``ack`` is
 low and the dwell sequencer permits it. The sequencer permits a commit only in
-its states RESET_WAIT and IDLE (section 6.4). Taking a commit loads every core
-shadow register from the copy in one cycle, sets ``cfg_valid``, raises ``ack``
-and pulses ``cfg_landed``, which clears the sticky status bits. The core drops
-``ack`` when its synchronized ``req`` falls, and the ring drops ``req`` when it
-sees ``ack`` high.
+its state RESET_WAIT, and in IDLE outside the cycle of an accepted dwell_start
+(section 6.4). Taking a commit loads every core shadow register from the copy
+in one cycle, sets ``cfg_valid``, raises ``ack`` and pulses ``cfg_landed``,
+which clears the sticky status bits. The core drops ``ack`` when its
+synchronized ``req`` falls, and the ring drops ``req`` when it sees ``ack``
+high.
 
 A commit requested while a handshake is in flight sets one pending bit. When
 the ring sees ``ack`` fall, a fresh copy is taken from the registers as they
@@ -246,9 +247,9 @@ Each reset must be held low for at least 8 ``ring_clk`` cycles (400 ns, which
 is 50 ``clk`` cycles), whether it is applied alone or together with the other.
 The length is set by what the reset must clear.
 
-* The ring node's data registers (input register, held first word and output
-  register) have no reset. Four ``ring_clk`` cycles with valid low flush one
-  whole frame and its two-cycle forwarding path (200 ns).
+* ``ring_rst_n`` clears every register of the ring node (input register, word
+  phase, held first word and output register) as it is asserted, so no frame
+  has to be flushed.
 * The other side of each handshake must see the reset side's signals fall and
   answer before the reset ends. That takes the ring-side synchronizer depth of
   two ``ring_clk`` cycles (100 ns) and the core-side depth of two ``clk``
@@ -256,7 +257,8 @@ The length is set by what the reset must clear.
 * The reset edge has an arbitrary phase to both clocks, which can lose one
   cycle of each (58 ns).
 
-The sum is 374 ns, which is rounded up to eight ``ring_clk`` cycles.
+The sum is 174 ns, which rounds up to four ``ring_clk`` cycles (200 ns). The
+minimum is twice that, eight cycles (400 ns), which leaves 226 ns of margin.
 
 The internal resets end at the edges given below. Edge 1 is the first rising
 edge of the clock that samples the pin high.
@@ -610,8 +612,8 @@ power word               16      5-bit exponent, 11-bit         truncated mantis
                                  mantissa
 ======================== ======= ============================== ===================================
 
-The engine's formats are the narrowest that keep the powers within half of
-their accuracy bound (section 8.11).
+The engine's formats are the narrowest that keep the powers of the measured
+records within half of their accuracy bound (section 8.11).
 
 8.1 Cosine and sine
 -------------------
@@ -640,9 +642,10 @@ The rotation removes the phase offset of the sample's carrier c::
 
 The sums of I and Q are kept separately. The first pulse of a coherent interval
 sets ``sum = r``, and every later pulse sets ``sum = sat(24, sum + r)``.
-Within one interval 64 pulses of at most 2^16 cannot clamp. A gate that misses
-its carrier's first pulse in every interval is never written fresh, so its sum
-keeps growing across intervals and can clamp.
+Within one interval 64 pulses of at most 2^16 cannot clamp. A row is zero at
+the start of a dwell and after its vector completes, so a sum whose first pulse
+is missed starts from zero. Only a gate whose vector never completes in the
+dwell keeps adding across intervals, and can clamp.
 
 8.3 Covariance terms
 --------------------
@@ -840,8 +843,8 @@ resolved to 0.1 dB. An arithmetic error below that step does not change what
 is read from the profile. The 11-bit mantissa resolves 0.0021 dB, so its
 truncation (at most 0.0042 dB) takes under a twentieth of such a step. The
 requirement is therefore set at 0.1 dB. The formats of the table above are the
-narrowest whose measured worst error stays at or below 0.05 dB, so half of
-the bound is left as margin for records that the measurement did not draw.
+narrowest whose worst error over the records that the measurement draws stays
+at or below 0.05 dB.
 
 The reference power at height h is::
 
@@ -859,7 +862,8 @@ LOADING                         every value (values below 4096 act as 4096)
 records                         unflagged, loaded matrix with no eigenvalue
                                 below delta / 2
 heights                         P_h in [1, 2^32); beyond, the word is 0x0000
-                                or 0xFFFF, and a limit word counts its
+                                or 0xFFFF, or lies within 0.1 dB of the
+                                nearer limit, and a limit word counts its
                                 distance to that limit in dB
 =============================== ===============================================
 
@@ -873,6 +877,24 @@ record at the edge of the domain, and a record at the condition limit) and the
 bench cases (runs R28). A record outside the domain gets the words that the
 formulas give, which need not approach its Capon power. The loading floor bounds the Capon nulls to about
 10 log10(1 + 2^16 / 4096) = 12.3 dB below the largest power of a gate.
+
+Over the records that the measurement draws, the worst error is 0.048 dB (runs
+R28). The worst error known is 0.067 dB, on a single-layer record that the
+measurement did not draw, so the margin left to the requirement is 0.033 dB.
+The record is given below. Its loaded matrix has its smallest eigenvalue at
+118.8 against a loading delta of 120, so it lies in the domain.
+
+=============== ===========================================================
+Item            Value
+=============== ===========================================================
+registers       GATE_COUNT 1, COH_LEN 1, PHASE0 to PHASE4 0, LOADING 4096,
+                SCAN_START 62251, SCAN_STEP 1
+samples         one per carrier at pulse 0, (I, Q) = (5000, 0),
+                (4758, -1538), (4054, -2927), (2957, -4032) and
+                (1574, -4746) for carriers 0 to 4
+worst height    19, word 0x44DE (411.75) from the reference model against a
+                Capon power of 405.448, 0.067 dB
+=============== ===========================================================
 
 9 Memory plan
 =============
@@ -1312,10 +1334,10 @@ count are given below.
 =========== ================= ================= ============ ===========================
 NUM_ENGINES Gates on engine 0 Profile estimate  Meets 8,300  Planned cells
 =========== ================= ================= ============ ===========================
-1           256               about 23,170      no           56,000
-2           128               about 11,650      no           83,000
-3           86                7,866             yes          110,000
-4           64                about 5,900       yes          137,000
+1           256               about 23,930      no           56,000
+2           128               about 12,030      no           83,000
+3           86                8,124             yes          110,000
+4           64                about 6,130       yes          137,000
 =========== ================= ================= ============ ===========================
 
 The synthesized counts are recorded below. The first synthesis, with the
