@@ -123,12 +123,15 @@ gate-negative: gate-scan gate-latency
 	    --fail "chain 4 returns the pattern" --fail "chain 4 length" --fail "chain 4 flops in traced order" \
 	    --fail "chain 6 returns the pattern" --fail "chain 6 length" --fail "chain 6 flops in traced order"
 	$(PYTHON) scripts/gate_mutate.py $(GATE_NET) $(GATE)/bad/reset.v \
-	    x:prof_tvalid x:prof_tlast xlow:ring_out_valid "x:ring_out_data[3]"
+	    x:prof_tvalid x:prof_tlast xlow:ring_out_valid "x:ring_out_data[1]" "x:ring_out_data[3]" \
+	    "x:prof_tuser[2]" "x:prof_tdata[5]"
 	status=0; $(GATE_SIM) -nospecify -initreg 0 -f tb/gate/reset.f $(GATE)/bad/reset.v --top gate_reset_tb \
 	    > $(GATE)/bad/reset.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/gate_expect.py $(GATE)/bad/reset.log --status $$status \
 	    --fail "outputs unknown at power-up" --fail "prof_tvalid known" --fail "prof_tlast known" \
-	    --fail "ring_out_valid known" --fail "ring_out_data known while valid"
+	    --fail "ring_out_valid known" --fail "ring_out_data known while valid" \
+	    --fail "configuration commits" --fail "profile leaves" --fail "prof_tuser known" \
+	    --fail "prof_tdata known while valid" --fail "STATUS known"
 	$(PYTHON) scripts/gate_mutate.py $(GATE_NET) $(GATE)/bad/latency.v "delay:u_cov_mem.g_slice[2].read_q[5]"
 	status=0; $(GATE_SIM) -nospecify -f tb/gate/latency.f +incdir+$(GATE)/net $(GATE)/bad/latency.v \
 	    --top gate_latency_tb > $(GATE)/bad/latency.log 2>&1 || status=$$?; \
