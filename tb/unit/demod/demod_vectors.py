@@ -282,6 +282,45 @@ def partial_then_clean(stream, rng):
     interval_dwell(stream, rng, 2)
 
 
+def carried_sums(stream, rng):
+    """Sums that a dwell leaves incomplete, then dwells that do not restart them."""
+    # A vector that completes before its other carriers have had pulse 0
+    stream.config(2, 1, random_phases(rng))
+    stream.drive((20000, -20000 & 0xFFFF, 0, 2), start=True)
+    stream.drive(end=True)
+    stream.idle(20)
+    stream.drive((1000, 1000, 0, 4), start=True)
+    stream.drive(end=True)
+    stream.idle(12)
+
+    # Pulse 0 of every carrier and gate, and no pulse 1
+    stream.config(6, 2, random_phases(rng))
+    stream.drive(start=True)
+    for carrier in range(5):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    stream.drive(end=True)
+    stream.idle(20)
+
+    # Carrier 0, pulse 0 of gates 0 to 2 comes before the window opens and
+    # that of gate 4 inside the rate window, so these gates start their new
+    # sums at carrier 1.
+    for gate in range(3):
+        stream.sample(random_value(rng), random_value(rng), gate, 0)
+    stream.idle(SLOT - 1)
+    stream.drive((random_value(rng) & 0xFFFF, random_value(rng) & 0xFFFF, 3, 0), start=True)
+    stream.sample(random_value(rng), random_value(rng), 4, 0, gap=3)
+    stream.sample(random_value(rng), random_value(rng), 5, 0)
+    for carrier in range(1, 5):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    for carrier in range(5):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    stream.drive(end=True)
+    stream.idle(12)
+
+
 def random_phases(rng):
     phases = [rng.randint(0, 0xFFFF) for _ in range(5)]
     phases[rng.randint(0, 4)] = rng.choice([0x0000, 0x4000, 0x8000, 0xC000, 0xFFFF])
@@ -336,6 +375,7 @@ def build(seed):
     interval_dwell(stream, rng, 1)
     stream.check()
 
+    carried_sums(stream, rng)
     stream.finish()
     return stream
 
