@@ -124,12 +124,15 @@ class Stream:
             return False
         self.accepted += 1
         self.last_accept = self.cycle
-        z = self.demod.sample(gate, carrier, model.to_signed(i, 16), model.to_signed(q, 16),
-                              self.gate_count, self.coh_len, self.phases)
+        i = model.to_signed(i, 16)
+        q = model.to_signed(q, 16)
+        if gate in self.demod.live and self.demod.pulse[carrier] != 0:
+            rotated = model.rotate(i, q, self.phases[carrier])
+            total = [old + term for old, term in zip(self.demod.store[gate][carrier], rotated)]
+            self.clamped += sum(not -(1 << 23) <= value < 1 << 23 for value in total)
+        z = self.demod.sample(gate, carrier, i, q, self.gate_count, self.coh_len, self.phases)
         if z is not None:
             self.z_total += 1
-            full = (1 << 23) - 1
-            self.clamped += sum(value in (full, -full - 1) for pair in z for value in pair)
             when = self.cycle + Z_LATENCY
             self.emit(OP_EXPECT_Z, a=gate, b=when >> 16, c=when & 0xFFFF,
                       data=model.pack_demod_row(z))
@@ -142,11 +145,14 @@ class Stream:
 
     def poke(self, gate, row):
         """Set a store row behind the demodulator's back, in RTL and model."""
+        # A row that no sample of the dwell has read yet is taken as zero
+        if gate not in self.demod.live:
+            sys.exit(f"poke of gate {gate} before its first sample of the dwell is lost")
         self.demod.store[gate] = [tuple(pair) for pair in row]
         self.emit(OP_POKE, a=gate, data=model.pack_demod_row(row))
 
     def check(self):
-        self.emit(OP_CHECK, a=self.z_total, b=self.overruns, c=self.accepted)
+        self.emit(OP_CHECK, a=self.z_total, b=self.overruns, c=self.accepted, d=self.clamped)
         self.cycle += CHECK_CYCLES
 
     def finish(self):
@@ -249,6 +255,7 @@ def dropped_dwell(stream, rng):
 def saturation_dwell(stream, rng):
     """Store rows set near full scale so that the second pulse clamps."""
     full = (1 << 23) - 1
+    clamped = stream.clamped
     stream.drive(start=True)
     cases = [(full - 5, -full), (-full - 1 + 7, full - 3), (full, full), (-full - 1, -full - 1)]
     for carrier in range(5):
@@ -266,6 +273,8 @@ def saturation_dwell(stream, rng):
                 stream.sample(value_i, value_q, gate, carrier)
     stream.drive(end=True)
     stream.idle(12)
+    if stream.clamped == clamped:
+        sys.exit("saturation dwell: no sum clamped")
 
 
 def partial_then_clean(stream, rng):

@@ -89,5 +89,12 @@ broken pins_complete rtl/rim_demod.sv "s/row_clear ? 240'd0/complete ? 240'd0/" 
 broken pins_reset rtl/rim_demod.sv "s/row_clear <= 1'b1;/row_clear <= 1'b0;/" \
   "store pins moved in a cycle with no access"
 
+# ---------------------------------------------------------------------------
+# Coherent sums
+# ---------------------------------------------------------------------------
+
+broken sums_restarted rtl/rim_demod.sv "s/first    <= pulse_first | ~live_now;/first    <= 1'b1;/" \
+  "clamped sums 0, want"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

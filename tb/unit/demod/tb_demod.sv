@@ -342,6 +342,21 @@ module tb_demod;
   int busy_errors = 0;
   int first_mismatches = 0;
   int accept_errors = 0;
+  int clamps_seen = 0;
+
+  function automatic int overflows(input logic signed [23:0] sum, input logic signed [17:0] term);
+    logic signed [24:0] total;
+    total = 25'(sum) + 25'(term);
+    return int'(total[24] != total[23]);
+  endfunction
+
+  // Sums that sat_add clamps, counted at t4
+  always @(posedge clk) begin
+    if (rst_n && valid_history[4] && !u_demod.first) begin
+      clamps_seen += overflows(u_demod.old_i, u_demod.rotated_i)
+                   + overflows(u_demod.old_q, u_demod.rotated_q);
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -445,14 +460,17 @@ module tb_demod;
     int z_want;
     int overrun_want;
     int accepted_want;
+    int clamps_want;
     repeat (10) step();
     z_want = int'(command[319:304]);
     overrun_want = int'(command[303:288]);
     accepted_want = int'(command[287:272]);
+    clamps_want = int'(command[271:256]);
     result(expected_z.size() == 0, $sformatf("%0d expected z missing", expected_z.size()));
     result(z_seen == z_want, $sformatf("z count %0d, want %0d", z_seen, z_want));
     result(overruns_seen == overrun_want, $sformatf("overruns %0d, want %0d", overruns_seen, overrun_want));
     result(accepted_seen == accepted_want, $sformatf("accepted %0d, want %0d", accepted_seen, accepted_want));
+    result(clamps_seen == clamps_want, $sformatf("clamped sums %0d, want %0d", clamps_seen, clamps_want));
     result(busy_errors == 0, $sformatf("demod_busy wrong in %0d cycles", busy_errors));
     result(!demod_busy, "demod_busy high when idle");
     result(accept_errors == 0, $sformatf("s_valid differs from the accepted samples in %0d cycles", accept_errors));
@@ -539,7 +557,8 @@ module tb_demod;
       endcase
     end
 
-    $display("%0d cycles, %0d z, %0d overruns, %0d accepted", now, z_seen, overruns_seen, accepted_seen);
+    $display("%0d cycles, %0d z, %0d overruns, %0d accepted, %0d clamped sums", now, z_seen, overruns_seen,
+             accepted_seen, clamps_seen);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);
