@@ -50,6 +50,8 @@ broken accept_open rtl/rim_sample_in.sv "s/\.enable      (accept),/.enable      
   "u_smp.u_clock_gate_sample: clock ran with no load"
 broken sample_open rtl/rim_demod.sv "s/\.enable      (s_valid),/.enable      (1'b1),/" \
   "u_demod.u_clock_gate_sample: clock ran with no load"
+broken live_open rtl/rim_demod.sv "s/\.enable      (s_valid | dwell_start_accept),/.enable      (1'b1),/" \
+  "u_demod.u_clock_gate_live: clock ran with no load"
 broken sincos_open rtl/rim_demod.sv "s/\.enable      (stage_valid\[1\]),/.enable      (1'b1),/" \
   "u_demod.u_clock_gate_sincos: clock ran with no load"
 broken product_open rtl/rim_demod.sv "s/\.enable      (stage_valid\[2\]),/.enable      (1'b1),/" \
@@ -69,6 +71,9 @@ broken accept_late rtl/rim_sample_in.sv "s/\.enable      (accept),/.enable      
   "u_smp.u_clock_gate_sample: registers changed with no load"
 broken sample_late rtl/rim_demod.sv "s/\.enable      (s_valid),/.enable      (stage_valid[1]),/" \
   "u_demod.u_clock_gate_sample: registers changed with no load"
+broken live_late rtl/rim_demod.sv \
+  "s/\.enable      (s_valid | dwell_start_accept),/.enable      (stage_valid[1] | dwell_start_accept),/" \
+  "u_demod.u_clock_gate_live: clock ran with no load"
 broken sincos_late rtl/rim_demod.sv "s/\.enable      (stage_valid\[1\]),/.enable      (stage_valid[2]),/" \
   "u_demod.u_clock_gate_sincos: registers changed with no load"
 broken product_late rtl/rim_demod.sv "s/\.enable      (stage_valid\[2\]),/.enable      (stage_valid[3]),/" \

@@ -201,6 +201,7 @@ module tb_demod;
 
   int accept_faults;
   int sample_faults;
+  int live_faults;
   int sincos_faults;
   int product_faults;
   int rotate_faults;
@@ -217,15 +218,25 @@ module tb_demod;
     .faults      (accept_faults)
   );
 
-  tb_gate_check #(.WIDTH(61), .NAME("u_demod.u_clock_gate_sample")) u_check_sample (
+  tb_gate_check #(.WIDTH(62), .NAME("u_demod.u_clock_gate_sample")) u_check_sample (
     .clk         (clk),
     .rst_n       (rst_n),
     .cycle       (now),
     .gated_clock (u_demod.sample_clk),
     .load        (demod_valid),
     .value       ({u_demod.sample_i, u_demod.sample_q, u_demod.gate, u_demod.carrier,
-                   u_demod.first, u_demod.complete, u_demod.phase}),
+                   u_demod.first, u_demod.live, u_demod.complete, u_demod.phase}),
     .faults      (sample_faults)
+  );
+
+  tb_gate_check #(.WIDTH(256), .NAME("u_demod.u_clock_gate_live")) u_check_live (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.live_clk),
+    .load        (demod_valid | dwell_start_accept),
+    .value       (u_demod.row_live),
+    .faults      (live_faults)
   );
 
   tb_gate_check #(.WIDTH(32), .NAME("u_demod.u_clock_gate_sincos")) u_check_sincos (
@@ -476,6 +487,7 @@ module tb_demod;
     result(accept_errors == 0, $sformatf("s_valid differs from the accepted samples in %0d cycles", accept_errors));
     result(accept_faults == 0, $sformatf("%0d faults at u_smp.u_clock_gate_sample", accept_faults));
     result(sample_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sample", sample_faults));
+    result(live_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_live", live_faults));
     result(sincos_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sincos", sincos_faults));
     result(product_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_product", product_faults));
     result(rotate_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_rotate", rotate_faults));
