@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # negative.sh
-# Demodulator testbench on broken copies of the clock gates
+# Demodulator testbench on broken copies of the RTL
 # ============================================================================
 set -u
 
@@ -98,6 +98,8 @@ broken pins_reset rtl/rim_demod.sv "s/row_clear <= 1'b1;/row_clear <= 1'b0;/" \
 # Coherent sums
 # ---------------------------------------------------------------------------
 
+broken live_kept rtl/rim_demod.sv "s/(row_live\[row\] & ~dwell_start_accept)/row_live[row]/" \
+  ": z gate "
 broken sums_restarted rtl/rim_demod.sv "s/first    <= pulse_first | ~live_now;/first    <= 1'b1;/" \
   "clamped sums 0, want"
 
