@@ -201,6 +201,7 @@ module tb_demod;
 
   int accept_faults;
   int sample_faults;
+  int live_faults;
   int sincos_faults;
   int product_faults;
   int rotate_faults;
@@ -217,15 +218,25 @@ module tb_demod;
     .faults      (accept_faults)
   );
 
-  tb_gate_check #(.WIDTH(61), .NAME("u_demod.u_clock_gate_sample")) u_check_sample (
+  tb_gate_check #(.WIDTH(62), .NAME("u_demod.u_clock_gate_sample")) u_check_sample (
     .clk         (clk),
     .rst_n       (rst_n),
     .cycle       (now),
     .gated_clock (u_demod.sample_clk),
     .load        (demod_valid),
     .value       ({u_demod.sample_i, u_demod.sample_q, u_demod.gate, u_demod.carrier,
-                   u_demod.first, u_demod.complete, u_demod.phase}),
+                   u_demod.first, u_demod.live, u_demod.complete, u_demod.phase}),
     .faults      (sample_faults)
+  );
+
+  tb_gate_check #(.WIDTH(256), .NAME("u_demod.u_clock_gate_live")) u_check_live (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (now),
+    .gated_clock (u_demod.live_clk),
+    .load        (demod_valid | dwell_start_accept),
+    .value       (u_demod.row_live),
+    .faults      (live_faults)
   );
 
   tb_gate_check #(.WIDTH(32), .NAME("u_demod.u_clock_gate_sincos")) u_check_sincos (
@@ -342,6 +353,21 @@ module tb_demod;
   int busy_errors = 0;
   int first_mismatches = 0;
   int accept_errors = 0;
+  int clamps_seen = 0;
+
+  function automatic int overflows(input logic signed [23:0] sum, input logic signed [17:0] term);
+    logic signed [24:0] total;
+    total = 25'(sum) + 25'(term);
+    return int'(total[24] != total[23]);
+  endfunction
+
+  // Sums that sat_add clamps, counted at t4
+  always @(posedge clk) begin
+    if (rst_n && valid_history[4] && !u_demod.first) begin
+      clamps_seen += overflows(u_demod.old_i, u_demod.rotated_i)
+                   + overflows(u_demod.old_q, u_demod.rotated_q);
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -445,19 +471,23 @@ module tb_demod;
     int z_want;
     int overrun_want;
     int accepted_want;
+    int clamps_want;
     repeat (10) step();
     z_want = int'(command[319:304]);
     overrun_want = int'(command[303:288]);
     accepted_want = int'(command[287:272]);
+    clamps_want = int'(command[271:256]);
     result(expected_z.size() == 0, $sformatf("%0d expected z missing", expected_z.size()));
     result(z_seen == z_want, $sformatf("z count %0d, want %0d", z_seen, z_want));
     result(overruns_seen == overrun_want, $sformatf("overruns %0d, want %0d", overruns_seen, overrun_want));
     result(accepted_seen == accepted_want, $sformatf("accepted %0d, want %0d", accepted_seen, accepted_want));
+    result(clamps_seen == clamps_want, $sformatf("clamped sums %0d, want %0d", clamps_seen, clamps_want));
     result(busy_errors == 0, $sformatf("demod_busy wrong in %0d cycles", busy_errors));
     result(!demod_busy, "demod_busy high when idle");
     result(accept_errors == 0, $sformatf("s_valid differs from the accepted samples in %0d cycles", accept_errors));
     result(accept_faults == 0, $sformatf("%0d faults at u_smp.u_clock_gate_sample", accept_faults));
     result(sample_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sample", sample_faults));
+    result(live_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_live", live_faults));
     result(sincos_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_sincos", sincos_faults));
     result(product_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_product", product_faults));
     result(rotate_faults == 0, $sformatf("%0d faults at u_demod.u_clock_gate_rotate", rotate_faults));
@@ -539,7 +569,8 @@ module tb_demod;
       endcase
     end
 
-    $display("%0d cycles, %0d z, %0d overruns, %0d accepted", now, z_seen, overruns_seen, accepted_seen);
+    $display("%0d cycles, %0d z, %0d overruns, %0d accepted, %0d clamped sums", now, z_seen, overruns_seen,
+             accepted_seen, clamps_seen);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);
