@@ -9,28 +9,31 @@
 #
 #   regs.hex     count of ring writes, then one 24-bit {addr, data} per write.
 #                The testbench writes them in order, then writes COMMIT.
-#   samples.hex  count N (48 bits), then N samples {5'b0, carrier[2:0],
+#   samples.hex  count N (48 bits), then N samples {start, 4'b0, carrier[2:0],
 #                gate[7:0], i[15:0], q[15:0]} in presentation order, one
-#                every 8 cycles inside one dwell.
+#                every 8 cycles. dwell_start comes 8 cycles before the first
+#                sample, or, if a sample has start set, in that sample's
+#                cycle. Samples before that one arrive before the dwell opens
+#                and are dropped, so the model never sees them.
 #   expect.hex   packet count P (64 bits), then per packet the gate number
 #                (64 bits) and its 12 beats (64 bits each), in output order.
 #
-# A case is one dwell, except short_dwell, which has two dwells in the
-# subfolders d0 and d1. They must run in that order with no reset between
-# them, because d0 ends in mid-interval and d1 checks that its partial sums
-# do not reach the second dwell. d1/regs.hex repeats the configuration of d0.
-# scan_table has three dwells in d0 to d2, each with its own configuration
-# and complete in itself.
+# A case is one dwell, except those with subfolders d0, d1 and so on, one per
+# dwell. The dwells of short_dwell, start_sample and late_start must run in
+# order with no reset between them, because d0 ends with incomplete sums that
+# must not reach d1. Each dwell's regs.hex repeats the configuration of d0.
+# short_dwell's d0 stops in mid-interval. In start_sample each dwell has one
+# sample, in the cycle of dwell_start, and dwell_end comes in the next cycle.
+# In late_start d1's dwell_start comes with its fourth sample, so gates 0 to
+# 2 miss pulse 0 of carrier 0. scan_table has three dwells, each with its own
+# configuration and complete in itself.
 #
 # sum_clamp leaves out pulse 0 of carrier 0 for gate 0 in every interval and
-# presents only carriers 0 and 4. It needs the demodulator rows of gates 0 and
-# 1 at zero when it starts, as they are after a reset or a complete dwell, and
-# leaves them at zero.
+# presents only carriers 0 and 4.
 #
-# Every case starts its coherent intervals on carrier 0 and presents all five
-# carriers for every gate, so its results do not depend on the cases run
-# before it. The samples are made from seeded generators and the output is
-# the same on every run.
+# Every other case starts its coherent intervals on carrier 0 and presents all
+# five carriers for every gate. The samples are made from seeded generators
+# and the output is the same on every run.
 
 import argparse
 import cmath
@@ -87,7 +90,7 @@ def write_hex(path, count_width, lines):
             handle.write(line + "\n")
 
 
-def write_case(folder, config, samples, packets):
+def write_case(folder, config, samples, packets, start=None):
     os.makedirs(folder, exist_ok=True)
 
     values = register_values(config)
@@ -95,8 +98,10 @@ def write_case(folder, config, samples, packets):
     write_hex(os.path.join(folder, "regs.hex"), 6, (writes, writes))
 
     words = []
-    for gate, carrier, i, q in samples:
+    for n, (gate, carrier, i, q) in enumerate(samples):
         word = (carrier & 7) << 40 | (gate & 0xFF) << 32 | (i & 0xFFFF) << 16 | (q & 0xFFFF)
+        if n == start:
+            word |= 1 << 47
         words.append("%012x" % word)
     write_hex(os.path.join(folder, "samples.hex"), 12, (words, words))
 
@@ -260,6 +265,32 @@ def case_short_dwell():
     first = echo_train(config, 17, seed=1007)
     second = echo_train(config, 13, seed=1008)
     return config, [first, second]
+
+
+def case_start_sample():
+    # Carrier 2's sum of d0 is never completed. d1's one sample completes
+    # gate 0's vector and must find that sum gone.
+    config = config_of(2, 1, scan_start=0x2017, scan_step=0x2FD9, loading=0x1000, phases=[0] * 5)
+    return config, [[(0, 2, 20000, -20000)], [(0, 4, 1000, 1000)]]
+
+
+def case_late_start():
+    # d0 has pulse 0 of every carrier at every gate and ends. d1 is the next
+    # train of pulses 0 and 1, of which the first three samples arrive before
+    # its dwell_start.
+    config = config_of(6, 2, scan_start=0x0A00, scan_step=0x0400, loading=0x1000)
+    first = echo_train(config, 5, seed=1020)
+    second = echo_train(config, 10, seed=1021)
+    return config, [first, second]
+
+
+# Sample of each dwell that comes with dwell_start, by case and dwell; the
+# samples before it are dropped.
+DWELL_START = {
+    ("start_sample", 0): 0,
+    ("start_sample", 1): 0,
+    ("late_start", 1):   3,
+}
 
 
 # ---------------------------------------------------------------------------
@@ -612,6 +643,8 @@ CASES = [
     ("scan_table",    case_scan_table),
     ("sum_clamp",     case_sum_clamp),
     ("scan_fraction", case_scan_fraction),
+    ("start_sample",  case_start_sample),
+    ("late_start",    case_late_start),
 ]
 
 
@@ -733,8 +766,50 @@ def table_only_packets(config, samples):
         model.scan_sincos = plain
 
 
+def carried_rows_block(config):
+    """A Block whose store rows carry into the next dwell unchanged."""
+    block = model.Block(**config)
+    block.demod.live = set(range(256))
+
+    def start_dwell():
+        block.demod.pulse = [0] * 5
+
+    block.demod.start_dwell = start_dwell
+    return block
+
+
+def check_start_sample(config, dwells, results):
+    """d1 holds R_44 alone, so every power is zero unless carrier 2 carries."""
+    records, packets = results[1]
+    terms, _, _ = model.unpack_record(*records[0])
+    assert terms[:4] == [0, 0, 0, 0] and terms[4] == 31 and not any(terms[5:]), terms
+    assert all(not any(beats) for _, beats in packets)
+    block = carried_rows_block(config)
+    block.run_dwell(dwells[0])
+    carried = block.run_dwell(dwells[1])[1]
+    assert carried[0][1][0] == 0x3BF93BC53B973C0E, hex(carried[0][1][0])
+
+
+def check_late_start(config, dwells, results):
+    """Only the gates that missed carrier 0's pulse 0 see d0's sums."""
+    block = carried_rows_block(config)
+    block.run_dwell(dwells[0])
+    carried = block.run_dwell(dwells[1])[1]
+    changed = [gate for gate, beats in results[1][1] if beats != carried[gate][1]]
+    assert changed == [0, 1, 2], changed
+    assert dwells[1][0][:2] == (3, 0)
+    for _, beats in results[1][1]:
+        assert any(beats)
+
+
 def check_case(name, config, dwells, results):
     overflow = [0xFFFFFFFFFFFFFFFF] * 12
+    if name == "start_sample":
+        check_start_sample(config, dwells, results)
+        return
+    if name == "late_start":
+        check_late_start(config, dwells, results)
+        return
     if name == "clamps":
         check_clamps(config, dwells, results)
         return
@@ -787,19 +862,21 @@ def generate(output):
             for n, (c, samples, (_, packets)) in enumerate(zip(config, dwells, results)):
                 write_case(os.path.join(output, name, "d%d" % n), c, samples, packets)
             continue
+        starts = [DWELL_START.get((name, n)) for n in range(len(dwells))]
+        accepted = [samples[start or 0:] for samples, start in zip(dwells, starts)]
         block = model.Block(**config)
-        results = [block.run_dwell(samples) for samples in dwells]
+        results = [block.run_dwell(samples) for samples in accepted]
         if name == "stale":
             # d0 never ends: a core reset clears the block before d1
             results = [(None, None), model.Block(**config).run_dwell(dwells[1])]
-        check_case(name, config, dwells, results)
+        check_case(name, config, accepted, results)
 
         if len(dwells) == 1:
             folders = [os.path.join(output, name)]
         else:
             folders = [os.path.join(output, name, "d%d" % n) for n in range(len(dwells))]
-        for folder, samples, (_, packets) in zip(folders, dwells, results):
-            write_case(folder, config, samples, packets)
+        for folder, samples, start, (_, packets) in zip(folders, dwells, starts, results):
+            write_case(folder, config, samples, packets, start)
 
 
 def main():
