@@ -202,6 +202,67 @@ bench-four-state-negative: $(FOUR)/bench.f
 	$(call four_state_bad,cov,rtl/rim_cov_mem.sv,  assign use_drain = |drain_bank;,  assign use_drain = |drain_bank | |acc_bank;,rim_tb.dut.u_cov_mem.ports_exclusive)
 
 # ---------------------------------------------------------------------------
+# Dwell bench in four states
+# ---------------------------------------------------------------------------
+DWELL        := build/dwell
+DWELL_TESTS  := carry status_reset
+DWELL_PERIOD := +period_ns=8
+
+.PHONY: bench-dwell bench-dwell-negative
+
+$(DWELL)/bench.f: design.json
+	@mkdir -p $(DWELL)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files'] + ['tb/rim_prof_check.sv', 'tb/rim_dwell_tb.sv']))" > $@
+
+# Every test must end in BENCH PASS
+bench-dwell: $(DWELL)/bench.f
+	@failed=0; \
+	for test in $(DWELL_TESTS); do \
+	    status=0; log=$(DWELL)/$$test.log; \
+	    $(FOUR_SIM) -f $(DWELL)/bench.f --top rim_dwell_tb +test=$$test $(DWELL_PERIOD) > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	        echo "PASS $$test: $$(grep -E "^core reset|^dwell .*/d1" $$log | paste -sd ';')"; \
+	    else \
+	        echo "FAIL $$test: exit $$status"; grep -E "ERROR|BENCH FAIL|beats differ" $$log | head -6; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$(( $(words $(DWELL_TESTS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# $(1): copy, $(2): source, $(3): edit. Edits of one copy add up, and each
+# must change the file.
+define dwell_edit
+	@mkdir -p $(DWELL)/bad/$(1)
+	@[ -f $(DWELL)/bad/$(1)/$(notdir $(2)) ] || cp $(2) $(DWELL)/bad/$(1)/
+	sed -e "$(3)" $(DWELL)/bad/$(1)/$(notdir $(2)) > $(DWELL)/bad/$(1)/edit.sv
+	@if cmp -s $(DWELL)/bad/$(1)/$(notdir $(2)) $(DWELL)/bad/$(1)/edit.sv; then echo "FAIL $(1): edit changed nothing"; exit 1; fi
+	@mv $(DWELL)/bad/$(1)/edit.sv $(DWELL)/bad/$(1)/$(notdir $(2))
+endef
+
+# $(1): copy, $(2): source, $(3): test, $(4): text the run must print. The
+# exit code of the simulator is not judged, only the last line and the text.
+define dwell_bad
+	sed -e 's|^$(2)$$|$(DWELL)/bad/$(1)/$(notdir $(2))|' $(DWELL)/bench.f > $(DWELL)/bad/$(1)/bench.f
+	@status=0; log=$(DWELL)/bad/$(1)/$(3).log; \
+	$(FOUR_SIM) -f $(DWELL)/bad/$(1)/bench.f --top rim_dwell_tb +test=$(3) $(DWELL_PERIOD) > $$log 2>&1 || status=$$?; \
+	if tail -1 $$log | grep -q "^BENCH FAIL: " && grep -qF "$(4)" $$log; then \
+	    echo "PASS $(1): $$(grep -m1 -F "$(4)" $$log)"; \
+	else \
+	    echo "FAIL $(1): exit $$status, \"$(4)\" not printed, last line: $$(tail -1 $$log)"; exit 1; \
+	fi
+endef
+
+# Copies of the RTL that carry a dwell's rows into the next one, and that
+# keep the last STATUS capture through a core reset
+bench-dwell-negative: $(DWELL)/bench.f
+	@rm -rf $(DWELL)/bad
+	$(call dwell_edit,carry,rtl/rim_demod.sv,s/new_row = live ? mem_rdata\[239:0\] : 240'd0;/new_row = mem_rdata[239:0];/)
+	$(call dwell_edit,carry,rtl/rim_demod.sv,s/first    <= pulse_first | ~live_now;/first    <= pulse_first;/)
+	$(call dwell_bad,carry,rtl/rim_demod.sv,carry,start_sample/d1: gate 0 beat 0 is 3bf93bc53b973c0e)
+	$(call dwell_edit,status,rtl/rim_cfg_cross.sv,s/end else if (!core_running_ring) begin/end else if (1'b0) begin/)
+	$(call dwell_bad,status,rtl/rim_cfg_cross.sv,status_reset,BENCH FAIL: STATUS 0x000b read)
+
+# ---------------------------------------------------------------------------
 # Equivalence of mutant survivors
 # ---------------------------------------------------------------------------
 # Each mutant of tests/mutants/edits.tsv is synthesized from a copy of the
