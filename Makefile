@@ -677,8 +677,9 @@ ci: ci-layout ci-rtl
 ci-layout: $(CI_LAYOUT)
 ci-rtl: ci-signoff ci-proofs ci-benches ci-negatives
 
-ci-signoff: signoff-ci .WAIT bench-four-state .WAIT bench-four-state-negative .WAIT bench-kills \
-            .WAIT bench-kills-negative .WAIT bench-beats .WAIT unit-prof-negative .WAIT unit-cov-negative-store
+ci-signoff: signoff-ci .WAIT bench-four-state .WAIT bench-four-state-negative .WAIT bench-dwell \
+            .WAIT bench-dwell-negative .WAIT bench-kills .WAIT bench-kills-negative .WAIT bench-beats \
+            .WAIT unit-prof-negative .WAIT unit-cov-negative-store
 ci-proofs: unit-proofs-formal .WAIT unit-proofs-15 .WAIT prof-gap .WAIT cov-mult-range .WAIT gate-cell-compare
 ci-benches: unit .WAIT unit-kills .WAIT accuracy .WAIT unit-proofs-107 .WAIT unit-scan-negative .WAIT unit-phase-negative
 ci-negatives: unit-cov-negative-acc .WAIT unit-demod-negative

@@ -51,7 +51,9 @@ fails a packet that is not 12 beats of one gate in ascending gate order.
        has reached reads as zero (specification, section 6.2).
      - test=resets_min (random start state), test=core_reset (core reset in
        mid-dwell, then a clean dwell), test=short_dwell (dwell_end in
-       mid-interval, then a clean dwell).
+       mid-interval, then a clean dwell), and test=carry of the dwell
+       testbench (dwells whose dwell_start comes with a sample or after the
+       first samples of a pulse train).
    * - R3
      - The configuration crossing samples live ring registers. A commit taken
        at once changes phases in mid-interval, a deferred one captures
@@ -384,6 +386,8 @@ The testbench runs named in section 2 pass on the RTL of release 1.1 with
 three engines, and test=workload gives 8,094 cycles against 8,300. The gate
 period measured by the engine's unit bench is 93 cycles at most. Both power
 windows of C1 are judged by sign-off in every whole run since R20.
+The dwell testbench's test=carry (``make bench-dwell``) passes on the
+current RTL and fails on that of release 1.2.
 
 The findings of section 3 are fixed in the specification, and their checks
 pass on release 1.1: ``make accuracy`` (worst 0.048 dB over random, directed
