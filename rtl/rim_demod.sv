@@ -107,12 +107,14 @@ module rim_demod (
 
   // The store cannot be swept at dwell_start, because a sample may come in
   // the same cycle. A row that no sample of the current dwell has read is
-  // taken as zero instead, whatever the last dwell left in it.
+  // taken as zero instead, whatever the last dwell left in it. The dwell's
+  // first sample reaches this stage a cycle after the accepted dwell_start,
+  // so the clear wins over the bit of a sample in that cycle.
   logic [255:0] row_live;
   logic         live_now;
   logic         live_clk;
 
-  assign live_now = row_live[s_gate] & ~dwell_start_accept;
+  assign live_now = row_live[s_gate];
 
   rim_clock_gate u_clock_gate_live (
     .clk_in      (clk),
@@ -126,7 +128,7 @@ module rim_demod (
       row_live <= '0;
     end else begin
       for (int row = 0; row < 256; row++) begin
-        row_live[row] <= (row_live[row] & ~dwell_start_accept) | (s_valid && s_gate == 8'(row));
+        row_live[row] <= (row_live[row] | (s_valid && s_gate == 8'(row))) & ~dwell_start_accept;
       end
     end
   end

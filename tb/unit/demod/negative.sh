@@ -98,7 +98,7 @@ broken pins_reset rtl/rim_demod.sv "s/row_clear <= 1'b1;/row_clear <= 1'b0;/" \
 # Coherent sums
 # ---------------------------------------------------------------------------
 
-broken live_kept rtl/rim_demod.sv "s/(row_live\[row\] & ~dwell_start_accept)/row_live[row]/" \
+broken live_kept rtl/rim_demod.sv "s/ & ~dwell_start_accept;\$/;/" \
   ": z gate "
 broken sums_restarted rtl/rim_demod.sv "s/first    <= pulse_first | ~live_now;/first    <= 1'b1;/" \
   "clamped sums 0, want"
