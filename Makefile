@@ -65,11 +65,11 @@ $(STAMPS)/route.sha: $(FLOW_BUILD)/3_cts.def flow/route.tcl FORCE
 $(FLOW_BUILD)/4_route.def: $(STAMPS)/route.sha
 	$(call run_layout,flow/route.tcl,$(FLOW_BUILD)/4_route.log,FLOW_DB=$(FLOW_BUILD)/3_cts.odb)
 
-$(STAMPS)/eco.sha: $(FLOW_BUILD)/4_route.def flow/setup.tcl flow/eco.tcl FORCE
+$(STAMPS)/eco.sha: $(FLOW_BUILD)/4_route.def flow/setup.tcl flow/eco.tcl tools/eco_settings.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/4_eco.def: $(STAMPS)/eco.sha
-	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/4_eco.log,FLOW_DB=$(FLOW_BUILD)/4_route.odb)
+	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/4_eco.log,FLOW_DB=$(FLOW_BUILD)/4_route.odb FLOW_ECO_SETTINGS=tools/eco_settings.tcl)
 
 $(STAMPS)/finish.sha: $(FLOW_BUILD)/4_eco.def flow/finish.tcl FORCE
 	$(content_stamp)

@@ -77,6 +77,11 @@ if {$bare_ports} {
 # setup in one round. Each round extracts, repairs what misses with 0.1 ns in
 # hand, and routes the touched nets, until setup and hold hold with a small
 # margin or three repairs are spent. The last extraction only measures.
+# Repair settings of the router's own, kept with the other tool files
+if {[info exists ::env(FLOW_ECO_SETTINGS)]} {
+    source $::env(FLOW_ECO_SETTINGS)
+}
+
 set rounds [open $report_dir/eco_rounds.txt w]
 foreach round {1 2 3 4} {
     extract_wires $build_dir/4_eco.spef
@@ -103,7 +108,17 @@ foreach round {1 2 3 4} {
 # nor buffers: on the 1.2 layout a nand3_1 with a 1.6 ns output slew held
 # setup at -0.087 ns through four rounds (runs R37). Each cell whose output
 # slew exceeds 0.5 ns, on a path with less than the 0.05 ns that the rounds
-# above aim for, gets a buffer at its output.
+# above aim for, gets a buffer at its output. The repair also leaves small
+# buffers of its own and single-drive flops on such paths, since it weighs
+# their larger size against area: buf_1 repeaters with five or six loads
+# and 0.6 ns slews held setup at -0.085 ns (runs R42). A buffer or scan flop
+# whose output slew exceeds 0.4 ns there takes the next larger size.
+set larger_size {
+    sg13g2_buf_1     sg13g2_buf_4
+    sg13g2_buf_2     sg13g2_buf_4
+    sg13g2_buf_4     sg13g2_buf_8
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+}
 set weak_round 0
 while {[worst slow max] < 0.05 && $weak_round < 4} {
     incr weak_round
@@ -113,11 +128,13 @@ while {[worst slow max] < 0.05 && $weak_round < 4} {
 
     # Lines read: fanout, cap, slew, delay, time, edge, pin (cell)
     set nets {}
+    set sized {}
     set paths [open $late_paths]
     while {[gets $paths line] >= 0} {
         if {[regexp {^\s+\d+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+[\^v]\s+(\S+)/(\w+)\s+\((sg13g2_\w+)\)} \
                 $line -> slew inst pin master]} {
-            if {$slew > 0.5 && ![string match sg13g2_buf_* $master]} {
+            set sizable [dict exists $larger_size $master]
+            if {($slew > 0.5 && ![string match sg13g2_buf_* $master]) || ($slew > 0.4 && $sizable)} {
                 set cell [[ord::get_db_block] findInst $inst]
                 if {$cell eq "NULL"} {
                     set cell [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst]]
@@ -125,16 +142,23 @@ while {[worst slow max] < 0.05 && $weak_round < 4} {
                 if {$cell eq "NULL"} {
                     error "eco: no instance $inst in the database"
                 }
-                lappend nets [[$cell findITerm $pin] getNet]
+                if {$sizable} {
+                    dict set sized [$cell getName] [dict get $larger_size $master]
+                } else {
+                    lappend nets [[$cell findITerm $pin] getNet]
+                }
             }
         }
     }
     close $paths
     set nets [lsort -unique [lmap net $nets { $net getName }]]
-    puts "eco: [llength $nets] weak drivers on late paths"
-    if {![llength $nets]} break
+    puts "eco: [llength $nets] weak drivers and [dict size $sized] small drivers on late paths"
+    if {![llength $nets] && ![dict size $sized]} break
 
     global_route -start_incremental
+    dict for {name master} $sized {
+        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
     set index 0
     foreach net $nets {
         insert_buffer -net [get_nets $net] -buffer_cell sg13g2_buf_4 \
@@ -145,8 +169,8 @@ while {[worst slow max] < 0.05 && $weak_round < 4} {
     global_route -end_incremental
     route_changed_nets
     extract_wires $build_dir/4_eco.spef
-    puts $rounds [format "weak round %d  buffers %3d  setup %8.3f  hold %8.3f" $weak_round [llength $nets] \
-        [worst slow max] [worst fast min]]
+    puts $rounds [format "weak round %d  buffers %3d  sized %3d  setup %8.3f  hold %8.3f" $weak_round \
+        [llength $nets] [dict size $sized] [worst slow max] [worst fast min]]
     flush $rounds
 }
 close $rounds
