@@ -216,8 +216,8 @@ unit-scan-negative:
 # The demodulator bench on copies with a clock gate enable forced open or
 # one cycle off, and with the store's data pins no longer held, must fail
 # the check of that gate or of the pins. A copy whose live rows survive an
-# accepted dwell_start must fail a z, and one that starts every sum afresh
-# must fail the count of clamped sums.
+# accepted dwell_start, or only the row of a sample in that cycle, must fail a
+# z, and one that starts every sum afresh must fail the count of clamped sums.
 .PHONY: unit-demod-negative
 
 unit-demod-negative:

@@ -10,7 +10,8 @@ Every command is one 328-bit word of commands.hex:
 The script follows the sample filters cycle by cycle and runs every accepted
 sample through the reference model, so each expected z carries the cycle in
 which the testbench must see it. Bit 0 of a drive's data is set when the
-filters accept its sample.
+filters accept its sample. The end command carries the number of samples
+that reach the demodulator in the cycle of an accepted dwell_start.
 """
 
 import argparse
@@ -56,6 +57,7 @@ class Stream:
         self.accepted = 0
         self.dropped = {"gate": 0, "carrier": 0, "rate": 0, "window": 0}
         self.clamped = 0
+        self.meetings = 0
 
     def emit(self, op, a=0, b=0, c=0, d=0, data=0):
         word = op
@@ -90,6 +92,13 @@ class Stream:
         start_accepted = start and not self.dwell_open
         if start_accepted:
             self.demod.start_dwell()
+
+        # The sample input delays a sample one cycle more than dwell_start, so
+        # a sample accepted in the port cycle before reaches the demodulator
+        # together with the accepted dwell_start.
+        if start_accepted and self.last_accept == self.cycle - 1:
+            self.meetings += 1
+
         window = self.dwell_open or start_accepted
         flags = (int(sample is not None) << 2) | (int(start) << 1) | int(end)
         i = q = gate = carrier = 0
@@ -157,7 +166,7 @@ class Stream:
 
     def finish(self):
         self.check()
-        self.emit(OP_END)
+        self.emit(OP_END, a=self.meetings)
 
 
 # ---------------------------------------------------------------------------
@@ -330,6 +339,43 @@ def carried_sums(stream, rng):
     stream.idle(12)
 
 
+def sample_meets_start(stream, rng):
+    """Dwells whose last sample reaches the demodulator with the next dwell_start."""
+    stream.config(2, 2, random_phases(rng))
+    meetings = stream.meetings
+
+    # Gate 0 completes its sums with dwell_end
+    stream.drive(start=True)
+    for carrier in range(5):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    for carrier in range(4):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    stream.sample(random_value(rng), random_value(rng), 0, 4, end=True)
+    stream.drive(start=True)
+
+    # Gate 0 starts at pulse 1 and leaves its sums in the row with dwell_end
+    for carrier in range(5):
+        stream.sample(random_value(rng), random_value(rng), 1, carrier)
+    for carrier in range(3):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    stream.sample(random_value(rng), random_value(rng), 0, 3, end=True)
+    stream.drive(start=True)
+
+    # Gate 0 starts at pulse 1 again, so a row left live would add to its sums
+    for carrier in range(5):
+        stream.sample(random_value(rng), random_value(rng), 1, carrier)
+    for carrier in range(5):
+        for gate in range(stream.gate_count):
+            stream.sample(random_value(rng), random_value(rng), gate, carrier)
+    stream.drive(end=True)
+    stream.idle(12)
+    if stream.meetings != meetings + 2:
+        sys.exit("sample_meets_start: a dwell's last sample does not meet dwell_start")
+
+
 def random_phases(rng):
     phases = [rng.randint(0, 0xFFFF) for _ in range(5)]
     phases[rng.randint(0, 4)] = rng.choice([0x0000, 0x4000, 0x8000, 0xC000, 0xFFFF])
@@ -385,6 +431,9 @@ def build(seed):
     stream.check()
 
     carried_sums(stream, rng)
+    stream.check()
+
+    sample_meets_start(stream, rng)
     stream.finish()
     return stream
 
@@ -403,7 +452,7 @@ def main():
             handle.write(f"{word:082x}\n")
     print(f"{len(stream.words)} commands, {stream.cycle} cycles, {stream.accepted} accepted, "
           f"{stream.z_total} z ({stream.clamped} clamped sums), {stream.overruns} overruns, "
-          f"dropped {stream.dropped}")
+          f"dropped {stream.dropped}, {stream.meetings} samples meeting dwell_start")
 
 
 if __name__ == "__main__":

@@ -100,6 +100,9 @@ broken pins_reset rtl/rim_demod.sv "s/row_clear <= 1'b1;/row_clear <= 1'b0;/" \
 
 broken live_kept rtl/rim_demod.sv "s/ & ~dwell_start_accept;\$/;/" \
   ": z gate "
+broken set_wins rtl/rim_demod.sv \
+  "s/(row_live\[row\] | (s_valid && s_gate == 8'(row))) & ~dwell_start_accept;/(row_live[row] \& ~dwell_start_accept) | (s_valid \&\& s_gate == 8'(row));/" \
+  ": z gate "
 broken sums_restarted rtl/rim_demod.sv "s/first    <= pulse_first | ~live_now;/first    <= 1'b1;/" \
   "clamped sums 0, want"
 

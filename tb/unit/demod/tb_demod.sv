@@ -354,6 +354,7 @@ module tb_demod;
   int first_mismatches = 0;
   int accept_errors = 0;
   int clamps_seen = 0;
+  int meetings_seen = 0;
 
   function automatic int overflows(input logic signed [23:0] sum, input logic signed [17:0] term);
     logic signed [24:0] total;
@@ -388,6 +389,9 @@ module tb_demod;
       end
       if (s_valid) begin
         accepted_seen++;
+      end
+      if (demod_valid && dwell_start_accept) begin
+        meetings_seen++;
       end
       if (s_valid != accept_late) begin
         accept_errors++;
@@ -561,7 +565,12 @@ module tb_demod;
           expected_z.push_back(record);
         end
         OP_CHECK: check_counts(command);
-        OP_END: done = 1'b1;
+        OP_END: begin
+          result(meetings_seen == int'(command[319:304]),
+                 $sformatf("%0d samples met an accepted dwell_start, want %0d", meetings_seen,
+                           int'(command[319:304])));
+          done = 1'b1;
+        end
         default: begin
           result(1'b0, $sformatf("unknown command %h", command[327:320]));
           done = 1'b1;
@@ -569,8 +578,8 @@ module tb_demod;
       endcase
     end
 
-    $display("%0d cycles, %0d z, %0d overruns, %0d accepted, %0d clamped sums", now, z_seen, overruns_seen,
-             accepted_seen, clamps_seen);
+    $display("%0d cycles, %0d z, %0d overruns, %0d accepted, %0d clamped sums, %0d meeting dwell_start", now,
+             z_seen, overruns_seen, accepted_seen, clamps_seen, meetings_seen);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1);
