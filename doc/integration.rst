@@ -111,7 +111,7 @@ The two are asynchronous, and no phase relation between them is assumed. In
 mode shift both run at 20 MHz. Neither clock is divided or generated inside
 the block. Each clock has its own tree inside the block, and the engines'
 three clock gates lie below the ``clk`` tree, with the clock gates of each
-engine's packet buffer and held sums below them. The 24 clock gates of the
+engine's packet buffer and held sums below them. The 25 clock gates of the
 Elbert-RIM Specification, section 11.4, clock the wide register banks of the
 accumulator, the store slices, the demodulator, its store, the sample input,
 the scan phase pipeline and the profile output. All of them are open in scan

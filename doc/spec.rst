@@ -1203,15 +1203,17 @@ drain's state. Banks that were loaded in every cycle get a window that covers
 each cycle whose load is read later. Counters, valid pipelines, the port
 registers of the sample input and banks under about 16 flops stay on the free
 clock. A few control flops that load with a bank share its gate: the output
-valid, last and done flags of the profile slice, the first, complete and row
-clear flags of the demodulator, and the RMW gate number of the accumulator.
+valid, last and done flags of the profile slice, the first, live, complete and
+row clear flags of the demodulator, and the RMW gate number of the accumulator.
 The gates are listed below.
 
 ===========================  ===============================  =======================================  =====
 Gate                         Enable                           Registers                                Flops
 ===========================  ===============================  =======================================  =====
 ``u_smp`` sample             sample accepted                  accepted sample                          43
-``u_demod`` sample           ``s_valid``                      sample, gate, carrier, phase             61
+``u_demod`` live             ``s_valid`` or accepted          live bit of each row                     256
+                             ``dwell_start``
+``u_demod`` sample           ``s_valid``                      sample, gate, carrier, phase             62
 ``u_demod`` sincos           stage 1 valid                    carrier cosine and sine                  32
 ``u_demod`` product          stage 2 valid                    eight partial products                   196
 ``u_demod`` rotate           stage 3 valid                    rotated sample, old sums                 84
@@ -1230,7 +1232,7 @@ Gate                         Enable                           Registers         
                              ``prof_tvalid``
 ===========================  ===============================  =======================================  =====
 
-The 24 gates hold about 3,800 flops.
+The 25 gates hold about 4,060 flops.
 
 The read register of a store slice was loaded in every cycle without a hold.
 A macro output changes only at its read edge, and the bank select only at a
@@ -1417,7 +1419,7 @@ fetch ahead (section 6.5, runs R31) and NUM_ENGINES = 3.
 
 Release 1.2 changes the RTL after freeze for power. The breakdown of release
 1.1 (section 11.3, runs R36) showed that about 45% of the accumulation window
-was the clock of registers loaded in few of their cycles. The 24 clock gates
+was the clock of registers loaded in few of their cycles. The clock gates
 of section 11.4 clock those banks only when they load, and every port keeps
 every bit in every cycle, so the model, the expected profiles and the twelve
 bench runs are unchanged. The plan of the gates was reviewed as the Elbert-RIM
