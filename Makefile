@@ -288,6 +288,23 @@ unit-prof-negative:
 	$(call gate_bad,prof_forced,rtl/rim_prof_out.sv,$(PROF_EDIT_forced),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(PROF_HELD))
 	$(call gate_bad,prof_novalid,rtl/rim_prof_out.sv,$(PROF_EDIT_novalid),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(PROF_LATE))
 
+# The ring bench must also fail on copies of the crossing whose core reset
+# clears cfg_loading as well as the scan shadows, clears the scan shadows to
+# 1, or leaves STATUS showing the last snapshot.
+CROSS_RESET  := core configuration changed in a core reset
+CROSS_STATUS := STATUS bits 1 to 6 read
+
+CROSS_EDIT_loading := s/      cfg_loading <= commit_copy\[15:0\];//;s/{cfg_scan_start, cfg_scan_step} <= commit_copy\[47:16\];/{cfg_scan_start, cfg_scan_step, cfg_loading} <= commit_copy[47:0];/;s/      cfg_scan_step  <= 16'd0;/&\n      cfg_loading    <= 16'd0;/
+CROSS_EDIT_nonzero := s/<= 16'd0;/<= 16'd1;/
+CROSS_EDIT_frozen  := s/end else if (!core_running_ring) begin/end else if (1'b0) begin/
+
+.PHONY: unit-cross-negative
+
+unit-cross-negative:
+	$(call gate_bad,cross_loading,rtl/rim_cfg_cross.sv,$(CROSS_EDIT_loading),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(CROSS_RESET))
+	$(call gate_bad,cross_nonzero,rtl/rim_cfg_cross.sv,$(CROSS_EDIT_nonzero),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(CROSS_RESET))
+	$(call gate_bad,cross_frozen,rtl/rim_cfg_cross.sv,$(CROSS_EDIT_frozen),tb/unit/ring/ring_tb.f,--top-module ring_tb,+seed=1,$(CROSS_STATUS))
+
 # ---------------------------------------------------------------------------
 # Covariance clock gates on broken copies
 # ---------------------------------------------------------------------------
@@ -681,7 +698,7 @@ ci-rtl: ci-signoff ci-proofs ci-benches ci-negatives
 
 ci-signoff: signoff-ci .WAIT bench-four-state .WAIT bench-four-state-negative .WAIT bench-dwell \
             .WAIT bench-dwell-negative .WAIT bench-kills .WAIT bench-kills-negative .WAIT bench-beats \
-            .WAIT unit-prof-negative .WAIT unit-cov-negative-store
+            .WAIT unit-prof-negative .WAIT unit-cross-negative .WAIT unit-cov-negative-store
 ci-proofs: unit-proofs-formal .WAIT unit-proofs-15 .WAIT prof-gap .WAIT cov-mult-range .WAIT gate-cell-compare
 ci-benches: unit .WAIT unit-kills .WAIT accuracy .WAIT unit-proofs-107 .WAIT unit-scan-negative .WAIT unit-phase-negative
 ci-negatives: unit-cov-negative-acc .WAIT unit-demod-negative

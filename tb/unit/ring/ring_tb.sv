@@ -442,13 +442,26 @@ module ring_tb;
   end
 
   // The core bus may change only in the cycle of cfg_landed, after a cycle
-  // with cfg_take_ok high.
+  // with cfg_take_ok high. A core reset may also clear cfg_scan_start and
+  // cfg_scan_step, and nothing else. The clear is asynchronous, so a reset
+  // asserted since the last edge counts as well.
   logic [143:0] bus_before;
   logic         take_ok_before = 1'b0;
+  bit           core_reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_seen = 1'b1;
+  end
 
   always @(posedge clk) begin
     logic [143:0] bus_now;
-    bus_now = {cfg_gate_count, cfg_coh_len, cfg_phase, cfg_scan_start, cfg_scan_step, cfg_loading};
+    logic [15:0]  start_now;
+    logic [15:0]  step_now;
+    bit           in_reset;
+    bus_now   = {cfg_gate_count, cfg_coh_len, cfg_phase, cfg_scan_start, cfg_scan_step, cfg_loading};
+    start_now = bus_now[47:32];
+    step_now  = bus_now[31:16];
+    in_reset  = core_reset_seen || core_rst_n !== 1'b1;
     if (cfg_landed === 1'b1) begin
       landed_count++;
       if (!take_ok_before) begin
@@ -458,10 +471,18 @@ module ring_tb;
         monitor_error("cfg_valid low in the landing cycle");
       end
     end else if (!$isunknown(bus_before) && bus_now !== bus_before) begin
-      monitor_error("core configuration changed without cfg_landed");
+      if (!in_reset) begin
+        monitor_error("core configuration changed without cfg_landed");
+      end else if ({bus_now[143:48], bus_now[15:0]} !== {bus_before[143:48], bus_before[15:0]}
+                   || (start_now !== bus_before[47:32] && start_now !== 16'd0)
+                   || (step_now !== bus_before[31:16] && step_now !== 16'd0)) begin
+        monitor_error($sformatf("core configuration changed in a core reset beyond the scan clear: %h, was %h",
+                                bus_now, bus_before));
+      end
     end
-    bus_before     = bus_now;
-    take_ok_before = cfg_take_ok;
+    bus_before      = bus_now;
+    take_ok_before  = cfg_take_ok;
+    core_reset_seen = 1'b0;
   end
 
   // The commit copy must stay still while the core can capture it.
@@ -514,6 +535,44 @@ module ring_tb;
       monitor_error("status word changed during a capture");
     end
     hold_before = u_cfg.status_hold;
+  end
+
+  // STATUS bits 1 to 6 must read 0 from the 12th ring_clk edge of a core
+  // reset until its release. status_clear_edges keeps the most edges that a
+  // nonzero word took to clear, from core resets that met no ring reset.
+  localparam int STATUS_RESET_EDGES = 12;
+
+  int reset_edges = 0;
+  int status_clear_edges = 0;
+  bit status_pending = 1'b0;
+
+  always @(negedge rst_n) begin
+    status_pending = status_word !== '0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (rst_n) begin
+      reset_edges    = 0;
+      status_pending = 1'b0;
+    end else begin
+      reset_edges++;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (!rst_n) begin
+      if (ring_core_rst_n !== 1'b1) begin
+        status_pending = 1'b0;
+      end
+      if (status_pending && status_word === '0) begin
+        status_pending     = 1'b0;
+        status_clear_edges = (reset_edges > status_clear_edges) ? reset_edges : status_clear_edges;
+      end
+      if (reset_edges >= STATUS_RESET_EDGES && status_word !== '0) begin
+        monitor_error($sformatf("STATUS bits 1 to 6 read %b %0d ring_clk edges into a core reset",
+                                status_word, reset_edges));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1040,6 +1099,7 @@ module ring_tb;
     cfg_take_ok = 1'b1;
     wait_core_match(40, met);
     check(met, "automatic commit lands once cfg_take_ok rises");
+    check_monitors("core reset alone");
 
     // -------------------------------------------------------------------------
     // Ring reset alone
@@ -1237,6 +1297,57 @@ module ring_tb;
     check_monitors("status crossing");
 
     // -------------------------------------------------------------------------
+    // Status during a core reset
+    // -------------------------------------------------------------------------
+
+    // STATUS is read back to back through a reset of 80 ring_clk cycles. The
+    // drain drops in the reset with the rest of the core's control state.
+    begin
+      int start;
+      int checked;
+      bit zero_good;
+      @(negedge clk);
+      overrun_event = 1'b1;
+      @(negedge clk);
+      overrun_event = 1'b0;
+      drain_active  = 1'b1;
+      wait_status(16'h007E, 16'h002A, 20, met);
+      check(met, "STATUS before a core reset: CFG_VALID, DRAIN_ACTIVE, SAMPLE_OVERRUN");
+
+      rst_n        = 1'b0;
+      drain_active = 1'b0;
+      checked      = 0;
+      zero_good    = 1'b1;
+      while (reset_edges < 80) begin
+        start = reset_edges;
+        ring_read(8'h01, status);
+        if (start >= STATUS_RESET_EDGES) begin
+          checked++;
+          if (status[6:1] != 6'd0) begin
+            $display("  STATUS reads %h from ring_clk edge %0d of the core reset", status, start);
+            zero_good = 1'b0;
+          end
+        end
+      end
+      check(zero_good && checked >= 10, "STATUS bits 1 to 6 read 0 in a core reset from 12 ring_clk cycles on");
+
+      @(posedge ring_clk);
+      #1.7;
+      rst_n = 1'b1;
+      wait_status(16'h007E, 16'h0002, 40, met);
+      check(met, "STATUS after the release: CFG_VALID again, sticky bits clear");
+      drain_active = 1'b1;
+      wait_status(16'h007E, 16'h000A, 20, met);
+      check(met, "STATUS follows the core again after the release");
+      drain_active = 1'b0;
+      wait_status(16'h007E, 16'h0002, 20, met);
+      $display("STATUS bits 1 to 6 cleared at most %0d ring_clk edges into a core reset", status_clear_edges);
+      check(met && status_clear_edges > 0 && status_clear_edges < STATUS_RESET_EDGES,
+            "STATUS returns to CFG_VALID alone, and the clear was seen");
+    end
+    check_monitors("status during a core reset");
+
+    // -------------------------------------------------------------------------
     // Reset synchronizer and clock gate
     // -------------------------------------------------------------------------
 
@@ -1272,6 +1383,7 @@ module ring_tb;
       cfg_take_ok = 1'b1;
       wait_core_match(60, met);
       check(met, "configuration reloaded after the resets");
+      check_monitors("reset synchronizer");
     end
 
     begin
