@@ -31,9 +31,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8
 report_cts -out_file $report_dir/cts_tree.txt
 
-# Each SRAM joins the clk tree net, above the leaf buffer nearest to its
-# pin, whose arrival is closest to 0.4 ns ahead of the mean register leaf
-# and which has room under the fanout limit of 8.
+# Each SRAM joins the clk tree net, above one of the six leaf buffers
+# nearest to its pin, whose arrival is closest to 0.4 ns ahead of the mean
+# register leaf and which has room under the fanout limit of 8. Taking the
+# nearest leaf's chain alone once tapped two store slices 1.0 ns ahead, where
+# that chain had room only high in the tree (runs R42).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -97,9 +99,9 @@ foreach pin $sram_clock_pins {
         lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $buffer]
     }
     set chosen {}
-    foreach entry [lsort -integer -index 0 $ranked] {
+    set best_miss 1e9
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 5] {
         set buffer [lindex $entry 1]
-        set best_miss 1e9
         while {[string match clkbuf_* [$buffer getName]]} {
             set net [[clock_pin $buffer 0] getNet]
             set miss [expr {abs([clock_arrival $buffer] - $tap_target)}]
@@ -111,7 +113,6 @@ foreach pin $sram_clock_pins {
             if {$driver eq "NULL" || $driver eq ""} break
             set buffer [$driver getInst]
         }
-        if {$chosen ne {}} break
     }
     if {$chosen eq {}} {
         error "no clock net with room for [[$pin getInst] getName]"
