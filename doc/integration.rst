@@ -9,15 +9,15 @@ Elbert-RIM Integration Notes
 at 2,900 x 1,760 um (5,104,000 um2), with the core 10 um inside the outline.
 Signals are routed on Metal1 to Metal5, and the block's supply pins are
 TopMetal1 straps. TopMetal2 over the whole block is left to the chip. The
-block of release 1.2 holds three gate engines and is signed off: the whole
-sign-off run R40 on its layout ended SIGNOFF PASS. Release 1.2 has the ports,
-the outline, the pins and the port budgets of release 1.1, and stops the
-clocks of idle registers, which lowers its power.
+block holds three gate engines and is signed off: the whole sign-off run R43
+on its layout ended SIGNOFF PASS. It has the ports, the outline, the pins and
+the port budgets of release 1.1, and stops the clocks of idle registers, which
+lowers its power.
 
 The generated tables in these notes are written by ``make hand-off-tables``
 from the hand-off views of one layout and name the run that made it. The
-tables now in place are from run R40 on the final layout of release 1.2
-(run R37), with the drain window's run R40d.
+tables now in place are from run R43 on the final layout (run R42e), with the
+drain window's run R43d.
 
 2 Hand-off views
 ================

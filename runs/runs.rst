@@ -67,6 +67,7 @@ R42b  ECO sizes small drivers      3        135,559  -0.030      -0.097    +0.12
 R42c  ECO area per period 20       3        135,559  -0.034      --        +0.124     0          0    --          `r42_layout.rst`_
 R42d  finish, RTL 1292982          3        134,351  +0.050      0.000     +0.122     0          0    --          `r42_layout.rst`_
 R42e  finish, SRAM taps            3        134,351  +0.074      0.000     +0.122     0          0    3.350       `r42_layout.rst`_
+R43   whole sign-off of R42e       3        134,351  +0.156 so   0.000     +0.108 so  --         0    3.350       `r43_signoff.rst`_
 ====  ===========================  =======  =======  ==========  ========  =========  =========  ===  ==========  ===========================
 
 Area is the placed cell and macro area as the layout tool reports it, or the
@@ -114,6 +115,7 @@ written again on the 1.1 RTL in run R31.
 .. _r41_release.rst: r41_release.rst
 .. _r42_defects.rst: r42_defects.rst
 .. _r42_layout.rst: r42_layout.rst
+.. _r43_signoff.rst: r43_signoff.rst
 
 .. _r19_engine_breakdown.rst: r19_engine_breakdown.rst
 .. _r19_scan_steps.rst: r19_scan_steps.rst
